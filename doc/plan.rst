@@ -1,0 +1,296 @@
+==========================
+auxerre-ccs specification
+==========================
+
+auxerre-ccs polishes a draft consensus. A window holds a draft template of up
+to 256 bases and 8 to 24 subread passes of one molecule. Four aligner
+partitions align the passes against the template with a banded max-plus
+pair-HMM and, on the way back, score nine single-base edits at every template
+position. The top sums those scores over all passes, applies the best
+non-adjacent edits and runs another round until no edit improves the score.
+The polished bases and their qualities leave on an AXI4-Stream.
+
+The engine is built in ASAP7 at 850 MHz (``core_clk``, 1.176 ns). The result
+side runs on ``res_clk`` at 1.2 GHz (0.833 ns). Ports, packet formats and
+resets are in the interface description. This document fixes the arithmetic,
+which the reference model (``model/ccs_model.py``) follows bit for bit, and
+the structure, floorplan, clocking, power and budgets.
+
+Sizes and names
+===============
+
+============================  =============================================
+Item                          Value
+============================  =============================================
+Top level                     ``ccs_engine``
+Partition                     ``ccs_aligner``, instances ``u_aligner0`` to ``u_aligner3``
+Band width                    ``BAND_WIDTH`` (W), 24 to 32, set by the cell count
+Half band                     H = W / 2 (W is even)
+Template length T             16 to 256 bases
+Subread length L              16 to 256 bases, and at most 2T
+Passes N                      8 to 24
+Round limit                   1 to 15, from the window header
+Score                         16-bit two's complement, never positive
+Floor                         -32768; every addition saturates at the floor
+Edit sum                      24-bit two's complement, one per candidate and position
+============================  =============================================
+
+W was planned at up to 40 with 12-bit offsets in the forward store. Offsets
+saturate on cells that can lie on the best path (a run of missing bases with a
+large insert penalty reads 4,095 below the reference where the truth is
+4,500), so the store keeps plain 16-bit scores. 32 of them fill the 512-bit
+column word exactly, which caps W at 32.
+
+Model
+=====
+
+Bases are coded A = 0, C = 1, G = 2, T = 3. The template is t[1..T] and a
+subread is r[1..L] with qualities q[1..L] (0 to 63). We write t[T+1] = t[T],
+so the last base has a context like any other.
+
+Tables
+------
+
+All table entries are 8-bit penalties, loaded by configuration packets. A term
+is the negated penalty (or sum of penalties), so no score can become positive.
+
+The transition table has 16 contexts times four moves. The context of column
+j is c(j) = 4 t[j] + t[j+1].
+
+========  =====  ====================================================
+Move      Index  Used for
+========  =====  ====================================================
+match     0      the move into (i, j) from (i-1, j-1)
+branch    1      an insertion whose subread base equals t[j+1]
+stick     2      any other insertion
+delete    3      the move into (i, j) from (i, j-1)
+========  =====  ====================================================
+
+The emission table is indexed by the quality bin b(q) = q >> 2 (16 bins) and
+holds three penalties a bin: match (``em``), mismatch (``ex``) and insert
+(``ei``).
+
+Terms, for row i >= 1 and column j >= 1:
+
+- Mterm(i, j) = -(pt[c(j)][match] + (r[i] == t[j] ? em[b(q[i])] : ex[b(q[i])]))
+- Iterm(i, j) = -(pt[c(j)][r[i] == t[j+1] ? branch : stick] + ei[b(q[i])])
+- Dterm(j) = -pt[c(j)][delete]
+
+Every term is saturated at the floor. Sums of two 8-bit penalties never reach
+it, so this matters only for the score additions below.
+
+Forward recurrence
+------------------
+
+sat(x) = max(x, -32768). F(0, 0) = 0, F(i, 0) = floor for i >= 1, and any
+cell outside the band or outside 0 <= i <= L is floor.
+
+F(i, j) = max(sat(F(i-1, j-1) + Mterm(i, j)), sat(F(i-1, j) + Iterm(i, j)), sat(F(i, j-1) + Dterm(j)))
+
+for j = 1 to T. Row 0 has only the delete move. The alignment score of the
+pass is F(L, T).
+
+Band
+----
+
+Cell k (0 to W-1) of the band array holds row i = j + o(j) + k - H at
+column j, where o(j) is the band's diagonal offset and o(0) = 0. Between
+columns j-1 and j the offset can change by delta(j) in {-1, 0, +1}.
+
+Shift opportunities are shared by the four partitions of a slot. With s the
+largest |L - T| over the slot's active passes, column j has an opportunity
+when floor(j s / T) > floor((j-1) s / T). Each partition keeps a slope
+accumulator a, starting at 0, and for each column j:
+
+1. a = a + 2 (L - T)
+2. at an opportunity, delta(j) = +1 if a > T, -1 if a < -T, else 0
+3. a = a - 2 T delta(j), and o(j) = o(j-1) + delta(j)
+
+Without an opportunity, delta(j) = 0. The rule keeps each partition within
+about one diagonal of the line from (0, 0) to (L, T).
+
+A cell's predecessors at column j, by delta(j), in cells of the band:
+
+===========  ======================  ==================  ======================
+delta(j)     match (i-1, j-1)        insert (i-1, j)     delete (i, j-1)
+===========  ======================  ==================  ======================
+-1           cell k-1, column j-1    cell k-1, column j  cell k, column j-1
+0            cell k, column j-1      cell k-1, column j  cell k+1, column j-1
++1           cell k+1, column j-1    cell k-1, column j  cell k+2, column j-1
+===========  ======================  ==================  ======================
+
+A predecessor outside cells 0 to W-1 is floor.
+
+Backward recurrence
+-------------------
+
+B(i, j) is the best score from cell (i, j) to the end, without the cell's own
+entry term. The exit of a cell is its best move into the next column:
+
+- X(i, T) = 0 for i = L, else floor
+- X(i, j) = max(sat(B(i+1, j+1) + Mterm(i+1, j+1)), sat(B(i, j+1) + Dterm(j+1))) for j < T
+- B(i, j) = max(X(i, j), sat(B(i+1, j) + Iterm(i+1, j)))
+
+with floor for cells outside the band, for i+1 > L, and for i < 0. B is
+computed for columns T down to 1, and X also for column 0. Both use the same
+offsets o(j) as the forward pass.
+
+Candidate scores
+----------------
+
+At position j (1 to T) the scorer rates nine edits: the four bases at j (the
+unedited base among them), the four bases inserted ahead of t[j], and the
+deletion of t[j]. An edited column is entered from forward column j-1, by a
+match or by a delete, and is left into the next original column by its exit
+X. Insertions inside the edited column are not counted. Transition terms of
+the edited column use its edited context; the neighbouring columns keep their
+original context.
+
+For each row i of column j's band (cell k), with out-of-band values floor:
+
+- Fm = F(i-1, j-1), Fd = F(i, j-1), X1 = X(i, j), X0 = X(i, j-1)
+- E1 = -em[b(q[i])], E0 = -ex[b(q[i])] (rows 1 to L only)
+- S1 = sat(sat(Fm + E1) + X1), S0 = sat(sat(Fm + E0) + X1)
+- N1 = sat(sat(Fm + E1) + X0), N0 = sat(sat(Fm + E0) + X0)
+- D1 = sat(Fd + X1), D2 = sat(Fd + X0)
+
+The band-wide maxima, over rows 1 to L for the first two and rows 0 to L for
+the last two:
+
+- Sub(b) = max over i of (r[i] == b ? S1 : S0)
+- Ins(b) = max over i of (r[i] == b ? N1 : N0)
+- Dl = max of D1, Di = max of D2
+
+and the nine scores, with c'(b) = 4 b + t[j+1] and c''(b) = 4 b + t[j]:
+
+- sub(b) = max(sat(Sub(b) - pt[c'(b)][match]), sat(Dl - pt[c'(b)][delete]))
+- ins(b) = max(sat(Ins(b) - pt[c''(b)][match]), sat(Di - pt[c''(b)][delete]))
+- del = Dl
+
+The delete terms price the passes that skip the edited base. Without them a
+pass that lacks a base has to pay a mismatch and a deletion against the
+unedited template and only a deletion against the edit, and a correct base is
+removed when three of eight passes lack it.
+
+The scores of a position leave the partition in two cycles, five and four:
+sub(A), sub(C), sub(G), sub(T), del in the first, ins(A) to ins(T) in the
+second.
+
+Sums, selection and rounds
+--------------------------
+
+The combiner adds the active passes' scores of each candidate and position
+into a 24-bit sum, with no saturation (24 passes of -32768 fit). For position
+j, the base sum is that of sub(t[j]); the best alternative is the greatest of
+the other eight, the first in the order sub(A..T), ins(A..T), del on a tie.
+
+gain(j) = best alternative - base. Position j is chosen when gain(j) > 0,
+gain(j) > gain(j+1) and gain(j) >= gain(j-1), where gain(0) and gain(T+1) do
+not block. This picks exactly one position in a run of equal gains (a
+homopolymer) and never two neighbours.
+
+The new length is T plus the chosen insertions less the chosen deletions.
+While it is over 256, the chosen insertion with the lowest gain is dropped
+(on a tie, the one at the highest position), and the window is marked capped.
+A dropped position stays unedited.
+
+The new template takes each position in order: an inserted base ahead of
+t[j], then the substituted base or t[j], or nothing for a deletion.
+
+A round runs every pass and ends with the selection. The window is finished
+when no edit is left to apply or when the round was the limit; its edits are
+then not applied, so the output template is the one that the last round
+scored. The quality of position j is min(63, max(0, base - best alternative) >> 3)
+from that round.
+
+Data flow
+=========
+
+Dispatcher
+----------
+
+Flits enter an eight-entry input buffer. A flit's credit is returned on
+``lnk_credit`` in the cycle after the flit leaves the buffer. The decoder
+separates configuration packets, which write the tables of all four
+partitions over ``cfg_``, from window packets, which go into the window
+store. A configuration packet waits at the head of the input buffer until
+every window ahead of it has been polished, so one window never sees two sets
+of tables. A window header that breaks the limits above is drained by its line
+count and reported as rejected.
+
+The window store is two 256x128 SRAMs used as one circular buffer of 512
+16-byte lines. A window takes two header lines, ceil(T/16) template lines and
+ceil(L/16) lines for each subread, at most 2 + 16 + 24 x 16 = 402 lines, so
+the next window loads while the current one is polished.
+
+Pass scheduler and streamers
+----------------------------
+
+A round runs the N passes in slots of four: pass n goes to partition n mod 4
+in slot n div 4. Partitions without a pass in the last slot idle with their
+scores masked. The subread streamer copies the next slot's subreads from the
+window store into each partition's subread buffer over ``srl_`` while the
+current slot runs. The template sequencer sends template bases, their
+successors and the shift opportunities over ``tpl_``, in ascending column
+order for the forward pass and descending for the backward pass.
+
+Aligner partition
+-----------------
+
+The band array has W cells in a systolic wavefront. In the forward pass cell
+k computes column j two cycles after column j-1 and one cycle after cell k-1,
+and each shift opportunity delays the wavefront by one cycle. Each cell keeps
+its last two results, so every predecessor in the table above is in a
+register of the cell or a neighbour when it is needed. The update is one
+addition of a precomputed term to each of the three predecessors and a
+saturating three-way compare-select, in one cycle.
+
+Completed columns are gathered by skew buffers and written to the forward
+store, four 256x128 SRAMs holding column j at address j as one 512-bit word of
+W 16-bit scores (cell k in bits 16k to 16k+15).
+
+The backward pass runs the same array from cell W-1 to cell 0 with separate
+score registers, two cycles a column, and hands each column's exits X to the
+candidate scorer. The scorer reads forward column j-1 from the store, forms
+the per-cell terms and runs five band-wide maximum trees, four selected by
+base and one for the delete terms, twice per position.
+
+The subread buffer (128x64 SRAM) holds the current and the next subread in two
+halves. Subread bases enter the array at cell W-1 with their emission
+penalties, looked up once, and move up the array with the band.
+
+Score combiner, banks and edit selector
+---------------------------------------
+
+The partitions of a slot deliver the scores of the same position and
+candidate group in the same cycle, each tagged with its position, and the
+combiner checks that they agree. It adds them and accumulates the nine sums
+of position j in bank j mod 4 at address j div 4 (nine 24-bit fields of a
+256-bit word). The first slot of a round writes without reading.
+
+The selector walks the positions in descending order behind the last slot's
+backward front, computes gain and the choice with one position of look-ahead,
+and writes the new template from its end into the other of two template
+registers, so the next round starts without another pass over the template.
+
+Cycle budget
+============
+
+The round figure is measured at the ports as the difference between the
+output times of one window polished with a round limit of 2 and of 1.
+
+=============================================  =====================
+Part of a slot (T = 256, W = 28, s = 8)        Cycles
+=============================================  =====================
+Forward pass, 2T plus the wavefront W          540
+Backward fill, W                               28
+Backward pass and scorer, 2 (T + 1)            514
+Band shifts, s forward and s backward          16
+Control, memory and scorer latency             24
+Slot                                           1,122
+=============================================  =====================
+
+Two slots and the selector's tail give about 2,280 cycles against the goal of
+2,750. The backward wavefront starts at cell W-1 only after that cell has
+finished forward column T, so its fill cannot hide in the forward drain, and
+the backward pass runs at two cycles a column to stay within the goal.
