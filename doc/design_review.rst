@@ -1,0 +1,78 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second set of cases came from a later
+reading. Each row gives the failing case, its severity, the fix and the test
+or run that covers it. A row whose test does not exist yet says so.
+
+First review
+============
+
+===  ==================================================================  ========  ==========================================================  ==================================================
+#    Failing case                                                        Severity  Fix                                                         Covered by
+===  ==================================================================  ========  ==========================================================  ==================================================
+1    One broadcast shift schedule for a slot with subreads of 240 and    serious   Shift opportunities at the slot's largest rate, each        bench run ``slope``; combiner position check
+     272 against T = 256 leaves one path 16 diagonals off centre, and              partition takes them by its own slope and holds
+     per-partition shifts put the partitions out of step.                          otherwise; scores carry their position.
+2    A 256-base draft with one net insertion gives T = 257, and column   serious   Insertions admitted only while the length stays at or       bench run ``growth``; model test of the cap
+     256 overwrites column 0 in the store and the banks.                           below 256, lowest gains dropped first; capped flag.
+3    Draft GAAT for GAT gives equal gains at both A's: a strict rule     serious   Choose j when gain(j) > gain(j+1) and gain(j) >=            model test ``homopolymer``; bench run ``slope``
+     picks neither, a loose one deletes both.                                      gain(j-1).
+4    Building each edited column for nine candidates in three cycles     serious   Shared per-cell terms, one select per cell and a            first synthesis cell count (not run yet)
+     needs about 25,000 cells for the scorer alone.                                band-wide maximum per candidate.
+5    One stored value per cell cannot serve a three-state model          serious   One score per cell, three moves with context-dependent      model against RTL on every bench run
+     (M = -100, D = -90 keeps only -90).                                           transition terms.
+6    The plan's cycle budget had no margin and grew with W.              serious   Shift cycles counted; the backward pass at two cycles a     bench run ``workload``, FIGURE round_cycles
+                                                                                   column (see the second review).
+7    A core reset with the store full and the read assembler's pool at   serious   The engine owns the credit count and grants eight           bench run ``core_reset`` with credit accounting
+     zero returns no credit ever.                                                  credits after release; the read assembler clears its
+                                                                                   count under ``core_rst_n``.
+8    A one-domain reset makes a Gray pointer jump (5 to 0 changes three  serious   The result FIFO is cleared only by the result reset, on     bench runs ``res_reset`` and ``both_resets``
+     bits) and the far side pops stale beats.                                      both sides, with the far side held in reset until the
+                                                                                   near side's pointer is stable; the core reset leaves
+                                                                                   the FIFO alone.
+9    A configuration packet behind a 24-pass window rewrites the tables  serious   The packet waits in the input buffer, with credits          bench run ``config``
+     in mid-window.                                                                holding off the link, until the window ahead is done.
+10   24 subreads of 340 bases need 526 lines of 512 and deadlock the     serious   T and L at most 256 (402 lines at most); a header beyond    bench run ``errors``
+     link.                                                                         the limits is drained by its line count and rejected.
+11   55 ps of derated SRAM hold on about 600 inputs a partition and      serious   SRAM clock pins hung on the register tree one stage         first full pass (not run yet)
+     1,300 at the top would add thousands of delay cells.                          early.
+12   At the round limit the last round's sums refer to the template      minor     The last round's edits are not applied at the limit.        bench run ``limit``
+     before its edits, so qualities after an indel are shifted.
+13   Four chains of 1,280 flops a partition are too long.                minor     Eight chains a partition, each a chain of the top.          scan shift simulation (not written yet)
+14   At W = 40 twelve-bit offsets do not fit one 128-bit macro.          minor     Superseded: plain 16-bit scores, W at most 32 (second       synthesis at W = 24 and 32 in the W record
+                                                                                   review, case 2).
+15   A skew split of 40 + 40 + 20 ps leaves nothing for the partition's  minor     35 ps in a partition, 35 at the top, 15 between partition   flat skew script (not written yet)
+     insertion delay tracking differently between corners.                         pins, 15 for corner tracking.
+16   The plan's 54% and sign-off's utilisation count different areas.   minor     Utilization is standard-cell area over the core less the    floorplan target script in CI
+                                                                                   macros, measured by the project's script.
+===  ==================================================================  ========  ==========================================================  ==================================================
+
+Second review
+=============
+
+===  ==================================================================  ========  ==========================================================  ==================================================
+#    Failing case                                                        Severity  Fix                                                         Covered by
+===  ==================================================================  ========  ==========================================================  ==================================================
+17   Template ACG, five passes read ACG and three read AG, every         serious   Delete-entry terms priced separately: the maximum of        model test ``delete_entry``; bench run ``workload``
+     mismatch, insertion and deletion costs 100. With match and                    Fd + X per position, with the delete transition of the
+     mismatch terms only, deleting C gains +100 and a correct base is              edited context added before the final compare. Five
+     removed.                                                                      trees over two cycles.
+18   A run of ten missing bases with an insert penalty of 450 stores     serious   Plain 16-bit scores in the forward store; W at most 32.     model test of the cap; bench run ``growth``
+     the true path at 4,095 below the reference, so the insertion's
+     gain reads 45 per pass instead of 450.
+19   After a core reset in mid-packet, the rest of the packet is         serious   The interface requires the first flit after a core reset    bench run ``core_reset`` (reset within a packet)
+     decoded as a header.                                                          to be a header; the read assembler drops the rest of the
+                                                                                   interrupted packet.
+20   A result reset while window A's last beats wait behind a low        serious   At most one window between the packer and the pins; on a    bench run ``res_reset``
+     ``cns_tready`` loses A without a report.                                      result reset every window whose last beat was not
+                                                                                   accepted is reported aborted.
+21   An asynchronous reset edge reaches synchronous-reset flops of the   serious   Each reset is synchronised on assertion as well as          bench run ``both_resets`` (phase sweep); crossings
+     running domain inside their setup window, and a false beat leaves.            release, so every flop of a domain enters reset on the      check
+                                                                                   same edge; the minimum reset length covers both domains.
+22   The backward wavefront starts at cell W-1, which finishes the       serious   The backward pass runs at two cycles a column with five     bench run ``workload``, FIGURE round_cycles
+     forward pass last, so its fill cannot hide in the forward drain                maximum trees; the budget is about 2,280 cycles.
+     and a round at three cycles a column comes to about 2,770.
+===  ==================================================================  ========  ==========================================================  ==================================================

@@ -1,0 +1,492 @@
+"""Tests of the reference model against independent computations and the specification's cases."""
+
+import glob
+import os
+import random
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import ccs_model as model
+import gen_cases
+
+FLOOR = -32768
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def clamp(x):
+    return max(x, FLOOR)
+
+
+# Independent full-matrix alignment. Each column is given as (base, context, successor,
+# insertions allowed), so an edited template can keep its neighbours' original context.
+
+def full_alignment(columns, bases, quals, tables):
+    pt, em = tables.transition, tables.emission
+    rows, cols = len(bases), len(columns)
+    score = [[FLOOR] * (cols + 1) for _ in range(rows + 1)]
+    score[0][0] = 0
+    for j in range(1, cols + 1):
+        base, context, successor, insertions = columns[j - 1]
+        for i in range(rows + 1):
+            best = clamp(score[i][j - 1] - pt[4 * context + 3])
+            if i:
+                quality_bin = quals[i - 1] // 4
+                emission = em[3 * quality_bin] if bases[i - 1] == base else em[3 * quality_bin + 1]
+                best = max(best, clamp(score[i - 1][j - 1] - pt[4 * context] - emission))
+                if insertions:
+                    move = 1 if bases[i - 1] == successor else 2
+                    best = max(best, clamp(score[i - 1][j] - pt[4 * context + move] - em[3 * quality_bin + 2]))
+            score[i][j] = best
+    return score[rows][cols]
+
+
+def template_columns(template):
+    extended = template + [template[-1]]
+    return [(extended[j], 4 * extended[j] + extended[j + 1], extended[j + 1], True)
+            for j in range(len(template))]
+
+
+def random_tables(rng, high=60):
+    return model.Tables([rng.randint(0, high) for _ in range(64)],
+                        [rng.randint(0, high) for _ in range(48)])
+
+
+def random_pass(rng, max_template, max_read):
+    template = [rng.randrange(4) for _ in range(rng.randint(1, max_template))]
+    read_length = rng.randint(1, max_read)
+    bases = [rng.randrange(4) for _ in range(read_length)]
+    quals = [rng.randint(0, 63) for _ in range(read_length)]
+    return template, bases, quals
+
+
+def related_pass(rng, template_length, skew):
+    template = [rng.randrange(4) for _ in range(template_length)]
+    bases = list(template)
+    target = template_length + skew
+    while len(bases) > target:
+        del bases[rng.randrange(len(bases))]
+    while len(bases) < target:
+        bases.insert(rng.randrange(len(bases) + 1), rng.randrange(4))
+    for _ in range(template_length // 20):
+        place = rng.randrange(len(bases))
+        bases[place] = (bases[place] + 1) % 4
+    quals = [rng.randint(10, 40) for _ in bases]
+    return template, bases, quals
+
+
+def reads_of(text, count, quality=30):
+    bases = model.encode_bases(text)
+    return [(list(bases), [quality] * len(bases)) for _ in range(count)]
+
+
+# Alignment
+
+def test_banded_forward_equals_full_matrix_when_band_covers_all_rows():
+    rng = random.Random(11)
+    for _ in range(150):
+        template, bases, quals = random_pass(rng, 13, 13)
+        tables = random_tables(rng)
+        result = model.align(template, bases, quals, tables, 0, 28)
+        assert result.score() == full_alignment(template_columns(template), bases, quals, tables)
+    for _ in range(20):
+        template, bases, quals = random_pass(rng, 40, 40)
+        tables = random_tables(rng)
+        width = 2 * (len(template) + len(bases)) + 4
+        result = model.align(template, bases, quals, tables, rng.randint(0, 8), width)
+        assert result.score() == full_alignment(template_columns(template), bases, quals, tables)
+
+
+def test_forward_score_equals_best_path_through_backward_scores():
+    rng = random.Random(12)
+    for _ in range(25):
+        length = rng.randint(16, 120)
+        skew = rng.randint(-length // 10, length // 10)
+        template, bases, quals = related_pass(rng, length, skew)
+        span = abs(skew) + rng.randint(0, 3)
+        result = model.align(template, bases, quals, model.default_tables(), span, 28)
+        score = result.score()
+        assert score > FLOOR
+        assert result.X[0][-result.low[0]] == score
+        for j in range(1, length + 1):
+            through = max(clamp(f + b) for f, b in zip(result.F[j], result.B[j]))
+            assert through == score
+
+
+def test_band_follows_the_slope():
+    rng = random.Random(13)
+    for skew in (-10, -4, 0, 3, 10):
+        template, bases, quals = related_pass(rng, 100, skew)
+        result = model.align(template, bases, quals, model.default_tables(), 10, 28)
+        for j in range(101):
+            assert abs(result.offsets[j] - j * skew / 100) <= 1
+        assert result.score() > FLOOR
+    assert model.band_offsets(100, 100, 10) == [0] * 101
+    assert sum(model.shift_opportunities(100, 10)) == 10
+
+
+def test_band_offsets_worked_examples():
+    assert model.shift_opportunities(4, 2) == [False, False, True, False, True]
+    assert model.band_offsets(4, 6, 2) == [0, 0, 1, 1, 2]
+    assert model.band_offsets(4, 6, 4) == [0, 0, 1, 1, 2]
+    assert model.band_offsets(4, 2, 2) == [0, 0, -1, -1, -2]
+    assert model.band_offsets(4, 2, 4) == [0, 0, -1, -1, -2]
+    assert model.band_offsets(4, 6, 0) == [0] * 5
+    assert [j for j in range(41) if model.shift_opportunities(40, 6)[j]] == [7, 14, 20, 27, 34, 40]
+    assert model.band_offsets(40, 36, 6) == [0] * 7 + [-1] * 13 + [-2] * 7 + [-3] * 13 + [-4]
+
+
+def test_candidate_scores_equal_realignment_against_each_edit():
+    rng = random.Random(14)
+    for _ in range(60):
+        template, bases, quals = random_pass(rng, 12, 12)
+        tables = random_tables(rng)
+        result = model.align(template, bases, quals, tables, 0, 28)
+        original = template_columns(template)
+        extended = template + [template[-1]]
+        for j in range(1, len(template) + 1):
+            scores = result.candidates(j)
+            for b in range(4):
+                columns = list(original)
+                columns[j - 1] = (b, 4 * b + extended[j], None, False)
+                assert scores[b] == full_alignment(columns, bases, quals, tables)
+                columns = list(original)
+                columns.insert(j - 1, (b, 4 * b + extended[j - 1], None, False))
+                assert scores[5 + b] == full_alignment(columns, bases, quals, tables)
+            columns = list(original)
+            del columns[j - 1]
+            assert scores[4] == full_alignment(columns, bases, quals, tables)
+
+
+def test_scores_saturate_at_the_floor():
+    template, bases, quals, tables, span = gen_cases.saturating_pass()
+    stream = model.pass_stream(template, bases, quals, tables, span, 28)
+    scores = [score for _, _, group in stream for score in group]
+    assert min(scores) == FLOOR
+    assert max(scores) > FLOOR
+    assert all(FLOOR <= score <= 0 for score in scores)
+
+
+def test_pass_stream_order():
+    rng = random.Random(15)
+    template, bases, quals = related_pass(rng, 20, 2)
+    stream = model.pass_stream(template, bases, quals, model.default_tables(), 2, 28)
+    assert [(group, position) for group, position, _ in stream] == \
+        [(g, j - 1) for j in range(20, 0, -1) for g in (0, 1)]
+    assert [len(scores) for _, _, scores in stream] == [5, 4] * 20
+    result = model.align(template, bases, quals, model.default_tables(), 2, 28)
+    assert stream[0][2] + stream[1][2] == result.candidates(20)
+
+
+# Rounds
+
+def test_round_sums_use_slot_spans():
+    rng = random.Random(16)
+    truth = [rng.randrange(4) for _ in range(40)]
+    reads = [related_pass(rng, 40, skew)[1:] for skew in (-4, 4, 0, 1, 0, -1, 2, 0, 1, 0)]
+    reads = [(bases, quals) for bases, quals in reads]
+    lengths = [len(bases) for bases, _ in reads]
+    assert model.slot_spans(40, lengths) == [4, 2, 1]
+    sums = model.round_sums(truth, reads, model.default_tables(), 28)
+    expected = [[0] * 9 for _ in range(40)]
+    for n, (bases, quals) in enumerate(reads):
+        span = [4, 2, 1][n // 4]
+        for group, position, scores in model.pass_stream(truth, bases, quals, model.default_tables(), span, 28):
+            for index, score in enumerate(scores):
+                expected[position][5 * group + index] += score
+    assert sums == expected
+
+
+def test_homopolymer_run_gets_exactly_one_deletion():
+    template = model.encode_bases("GAAT")
+    tables = model.flat_tables(20)
+    sums = model.round_sums(template, reads_of("GAT", 8), tables, 28)
+    selection = model.Selection(template, sums)
+    assert selection.gains[1] == selection.gains[2] > 0
+    assert selection.chosen == [3]
+    assert model.decode_bases(selection.new_template) == "GAT"
+    window = model.polish(template, reads_of("GAT", 8), tables, 15, 28)
+    assert model.decode_bases(window.template) == "GAT"
+    assert window.rounds == 2
+
+
+def test_selection_rule_on_gain_runs():
+    assert model.choose_positions([0, 5, 5, 0]) == [3]
+    assert model.choose_positions([5, 5, 5, 5]) == [4]
+    assert model.choose_positions([1, 2, 3]) == [3]
+    assert model.choose_positions([3, 2, 1]) == [1]
+    assert model.choose_positions([5, 0, 5]) == [1, 3]
+    assert model.choose_positions([0, -1, 0]) == []
+    rng = random.Random(17)
+    for _ in range(500):
+        gains = [rng.choice([-3, 0, 2, 2, 5]) for _ in range(rng.randint(1, 12))]
+        chosen = model.choose_positions(gains)
+        assert all(b - a > 1 for a, b in zip(chosen, chosen[1:]))
+        assert all(gains[j - 1] > 0 for j in chosen)
+        for j in range(1, len(gains) + 1):
+            run = [k for k in range(1, len(gains) + 1) if gains[k - 1] == gains[j - 1]]
+            run = [k for k in run if all(gains[m - 1] == gains[j - 1] for m in range(min(j, k), max(j, k) + 1))]
+            assert len([k for k in run if k in chosen]) <= 1
+
+
+def test_delete_entry_keeps_a_base_that_three_of_eight_passes_lack():
+    template = model.encode_bases("ACG")
+    reads = reads_of("ACG", 5) + reads_of("AG", 3)
+    tables = model.flat_tables(100)
+    sums = model.round_sums(template, reads, tables, 28)
+    base_c = sums[1][1]
+    delete_c = sums[1][4]
+    assert base_c == -300
+    assert delete_c == -500
+    selection = model.Selection(template, sums)
+    assert 2 not in selection.chosen
+    assert selection.chosen == []
+    for j in range(1, 4):
+        row = sums[j - 1]
+        base = row[template[j - 1]]
+        best = max(value for index, value in enumerate(row) if index != template[j - 1])
+        assert selection.qualities[j - 1] == min(63, (base - best) // 8)
+    assert selection.qualities[1] == 25
+
+
+def cap_sums(template, edits):
+    sums = []
+    for j, base in enumerate(template, 1):
+        row = [-1000] * 9
+        row[base] = 0
+        if j in edits:
+            index, gain = edits[j]
+            row[index] = gain
+        sums.append(row)
+    return sums
+
+
+def test_insertion_cap_drops_lowest_gains_first():
+    template = [0] * 256
+    insert_c, delete = 6, 4
+    edits = {10: (insert_c, 30), 50: (insert_c, 10), 90: (insert_c, 20), 130: (insert_c, 12),
+             170: (insert_c, 40), 200: (delete, 25), 220: (delete, 25)}
+    selection = model.Selection(template, cap_sums(template, edits))
+    assert selection.capped
+    assert selection.chosen == [10, 170, 200, 220]
+    assert selection.new_length == 256
+    assert len(selection.new_template) == 256
+
+    edits = {50: (insert_c, 10), 130: (insert_c, 10), 170: (insert_c, 40), 200: (delete, 25), 220: (delete, 25)}
+    selection = model.Selection(template, cap_sums(template, edits))
+    assert selection.capped
+    assert selection.chosen == [50, 170, 200, 220]
+
+    short = [0] * 250
+    selection = model.Selection(short, cap_sums(short, {10: (insert_c, 5), 20: (insert_c, 6)}))
+    assert not selection.capped
+    assert selection.new_length == 252
+
+
+def test_round_limit_leaves_last_edits_unapplied():
+    rng = random.Random(18)
+    truth = [rng.randrange(4) for _ in range(48)]
+    draft = truth[:10] + truth[13:]
+    reads = [gen_cases.sequence_read(rng, truth) for _ in range(8)]
+    tables = model.default_tables()
+    full = model.polish(draft, reads, tables, 15, 28)
+    assert full.rounds >= 3 and not full.limit_reached
+    limited = model.polish(draft, reads, tables, 2, 28)
+    assert limited.rounds == 2 and limited.limit_reached and limited.pending > 0
+    assert limited.template == full.history[0].new_template
+    assert limited.qualities == full.history[1].qualities
+    assert limited.template != limited.history[1].new_template
+
+
+def test_polishing_reduces_edit_distance_to_truth():
+    rng = random.Random(19)
+    tables = model.default_tables()
+    before = after = 0
+    for length in (40, 64, 80):
+        truth = gen_cases.random_template(rng, length)
+        draft = gen_cases.make_draft(rng, truth, 1, 1, 2)
+        reads = [gen_cases.sequence_read(rng, truth) for _ in range(8)]
+        window = model.polish(draft, reads, tables, 15, 28)
+        assert gen_cases.edit_distance(window.template, truth) < gen_cases.edit_distance(draft, truth)
+        before += gen_cases.edit_distance(draft, truth)
+        after += gen_cases.edit_distance(window.template, truth)
+    assert after == 0 < before
+
+
+# Link and stream
+
+def good_window(rng, identifier=0x1234, length=32, limit=15):
+    truth = gen_cases.random_template(rng, length)
+    draft = gen_cases.make_draft(rng, truth, 0, 0, 1)
+    reads = [gen_cases.sequence_read(rng, truth) for _ in range(8)]
+    return draft, reads, model.window_packet(identifier, limit, draft, reads)
+
+
+def statuses(flits, tables=None):
+    engine = model.Engine(28, tables)
+    engine.run(flits)
+    return [report["status"] for report in engine.reports]
+
+
+def exact_reads(rng, truth, lengths):
+    return [gen_cases.read_of_length(rng, truth, length) for length in lengths]
+
+
+def test_rejection_rules():
+    rng = random.Random(20)
+    tables = model.default_tables()
+    truth = gen_cases.random_template(rng, 32)
+    reads = exact_reads(rng, truth, [32] * 24)
+    lines = model.window_lines(32, [32] * 8)
+    boundary = [
+        (model.window_packet(1, 0, truth, reads[:8]), model.window_packet(2, 1, truth, reads[:8])),
+        (model.window_packet(3, 15, truth[:15], exact_reads(rng, truth, [30] * 8)),
+         model.window_packet(4, 15, truth[:16], exact_reads(rng, truth, [32] * 8))),
+        (model.window_packet(5, 15, truth, reads[:7]), model.window_packet(6, 15, truth, reads[:8])),
+        (model.window_packet(7, 15, truth, reads + reads[:1], passes=25), model.window_packet(8, 15, truth, reads)),
+        (model.window_packet(9, 15, truth, exact_reads(rng, truth, [15] + [32] * 7)),
+         model.window_packet(10, 15, truth, exact_reads(rng, truth, [16] + [32] * 7))),
+        (model.window_packet(11, 15, truth[:20], exact_reads(rng, truth, [41] + [32] * 7)),
+         model.window_packet(12, 15, truth[:20], exact_reads(rng, truth, [40] + [32] * 7))),
+        (model.window_packet(13, 15, truth, reads[:8], lines=lines + 1),
+         model.window_packet(14, 15, truth, reads[:8], lines=lines)),
+        (model.window_packet(15, 15, truth, reads[:8], lines=lines - 1),
+         model.window_packet(16, 15, truth, reads[:8], lines=lines)),
+    ]
+    for rejected, accepted in boundary:
+        assert statuses(rejected + accepted, tables) == [1, 0]
+    assert len(model.window_packet(13, 15, truth, reads[:8], lines=lines + 1)) == 2 * (lines + 1)
+
+    engine = model.Engine(28, tables)
+    beats = engine.run([(5 << 60) | 0xBEEF, 0] + model.window_packet(17, 15, truth, reads[:8]))
+    assert [report["status"] for report in engine.reports] == [3, 3, 0]
+    assert beats[0] == (1 << 72) | (0xFF << 64) | (3 << 32) | 0xBEEF
+    assert beats[1] == (1 << 72) | (0xFF << 64) | (3 << 32)
+
+
+def test_tables_reset_to_zero_and_persist_across_windows():
+    rng = random.Random(21)
+    draft, reads, window = good_window(rng)
+    engine = model.Engine(28)
+    engine.run(window)
+    zero = engine.reports[0]["window"]
+    assert zero.template == draft and zero.rounds == 1 and set(zero.qualities) == {0}
+
+    tables = model.default_tables()
+    configured = model.Engine(28)
+    beats = configured.run(model.config_packet(tables.writes()) + window + window)
+    assert configured.tables == tables
+    first, second = [report["window"] for report in configured.reports]
+    assert first.template == second.template and first.qualities == second.qualities
+    assert len(beats) == 2 * (1 + 4)
+
+    partial = model.Engine(28, tables)
+    ignored = (0 << 15) | (5 << 8) | 200
+    kind_three = (1 << 15) | ((64 + 4 * 3 + 3) << 8) | 201
+    written = (1 << 15) | (6 << 8) | 202
+    partial.run([(1 << 60) | 1, ignored | (kind_three << 16) | (written << 32)])
+    expected = tables.copy()
+    expected.transition[6] = 202
+    assert partial.tables == expected
+
+
+def test_output_beat_format():
+    window = model.WindowResult()
+    window.template = [i % 4 for i in range(37)]
+    window.qualities = [(7 * i) % 64 for i in range(37)]
+    window.rounds = 3
+    window.capped = True
+    window.limit_reached = False
+    beats = model.consensus_beats(0xA5C3, window)
+    assert len(beats) == 1 + 5
+    last, keep, data = model.split_beat(beats[0])
+    assert (last, keep) == (0, 0xFF)
+    assert data == 0xA5C3 | (37 << 16) | (3 << 25) | (0 << 32) | (1 << 36)
+    for m, value in enumerate(beats[1:]):
+        last, keep, data = model.split_beat(value)
+        assert last == (m == 4)
+        assert keep == (0xFF if m < 4 else 0x1F)
+        for n in range(8):
+            byte = (data >> (8 * n)) & 0xFF
+            position = 8 * m + n
+            if position < 37:
+                assert byte == window.template[position] | (window.qualities[position] << 2)
+            else:
+                assert byte == 0
+
+    report = model.report_beats(0x0042, model.STATUS_REJECTED)
+    assert report == [(1 << 72) | (0xFF << 64) | (1 << 32) | 0x42]
+
+    window.template = window.template[:32]
+    window.qualities = window.qualities[:32]
+    window.limit_reached = True
+    beats = model.consensus_beats(7, window)
+    assert len(beats) == 5
+    assert model.split_beat(beats[-1])[:2] == (1, 0xFF)
+    assert (beats[0] >> 37) & 1 == 1
+
+
+def test_engine_stream_for_a_polished_window():
+    rng = random.Random(22)
+    tables = model.default_tables()
+    draft, reads, window = good_window(rng, 0x0777, 40, 15)
+    beats = model.Engine(28, tables).run(model.config_packet(tables.writes()) + window)
+    direct = model.polish(draft, reads, tables, 15, 28)
+    header = model.split_beat(beats[0])[2]
+    assert header & 0xFFFF == 0x0777
+    assert (header >> 16) & 0x1FF == len(direct.template)
+    assert (header >> 25) & 0xF == direct.rounds
+    assert (header >> 32) & 0xF == 0
+    assert beats == model.consensus_beats(0x0777, direct)
+
+
+# Committed cases are current
+
+def read_hex(path):
+    with open(path) as handle:
+        comment = handle.readline()
+        words = [int(line, 16) for line in handle.read().split()]
+    assert comment.startswith("// generated by model/gen_cases.py")
+    assert words[0] == len(words) - 1
+    return comment, words[1:]
+
+
+def signed(word):
+    return word - (1 << 32) if word >> 31 else word
+
+
+@pytest.mark.parametrize("path", sorted(glob.glob(os.path.join(CASES, "pass_*.hex"))))
+def test_pass_case_matches_model(path):
+    comment, words = read_hex(path)
+    assert "--width %d," % words[3] in comment
+    T, L, span, width = words[0] + 1, words[1] + 1, words[2], words[3]
+    tables = model.Tables(words[4:68], words[68:116])
+    template = words[116:116 + T]
+    subread = words[116 + T:116 + T + L]
+    expected = []
+    for group, position, scores in model.pass_stream(template, [b & 3 for b in subread],
+                                                     [b >> 2 for b in subread], tables, span, width):
+        expected += [position] + scores
+    assert [signed(w) for w in words[116 + T + L:]] == expected
+
+
+def test_case_files_present():
+    names = {os.path.basename(path) for path in glob.glob(os.path.join(CASES, "*.hex"))}
+    for name in ("pass_equal", "pass_short", "pass_long", "pass_small"):
+        assert name + ".hex" in names
+    for name in ("workload_a", "workload_b", "workload_c", "passes24", "slope", "growth",
+                 "limit", "config", "errors", "small"):
+        assert name + ".lnk.hex" in names and name + ".cns.hex" in names
+
+
+@pytest.mark.parametrize("name", ["workload_a", "workload_b", "workload_c", "passes24", "slope",
+                                  "growth", "limit", "config", "errors", "small"])
+def test_link_case_matches_model(name):
+    comment, flits = read_hex(os.path.join(CASES, name + ".lnk.hex"))
+    _, beats = read_hex(os.path.join(CASES, name + ".cns.hex"))
+    width = int(comment.split("--width ")[1].split(",")[0])
+    tables = model.default_tables() if "tables of workload_a" in comment else None
+    assert model.Engine(width, tables).run(flits) == beats
