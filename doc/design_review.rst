@@ -44,9 +44,9 @@ First review
 13   Four chains of 1,280 flops a partition are too long.                minor     Eight chains a partition, each a chain of the top.          scan shift simulation (not written yet)
 14   At W = 40 twelve-bit offsets do not fit one 128-bit macro.          minor     Superseded: plain 16-bit scores, W at most 32 (second       synthesis at W = 24 and 32 in the W record
                                                                                    review, case 2).
-15   A skew split of 40 + 40 + 20 ps leaves nothing for the partition's  minor     35 ps in a partition, 35 at the top, 15 between partition   flat skew script (not written yet)
-     insertion delay tracking differently between corners.                         pins, 15 for corner tracking.
-16   The plan's 54% and sign-off's utilisation count different areas.   minor     Utilization is standard-cell area over the core less the    floorplan target script in CI
+15   A skew split of 40 + 40 + 20 ps leaves nothing for the partition's  minor     35 ps in a partition, 35 at the top, 15 between the         flat skew script (not written yet)
+     insertion delay tracking differently between corners.                         partition pins, 15 for corner tracking.
+16   The plan's 54% and sign-off's figure count different areas.         minor     Utilization is standard-cell area over the core less the    floorplan target script in CI
                                                                                    macros, measured by the project's script.
 ===  ==================================================================  ========  ==========================================================  ==================================================
 

@@ -17,8 +17,8 @@ the floorplan ECO.
 ==========================  ===============================  ===============================
 Pins                        Base revision                    ECO revision
 ==========================  ===============================  ===============================
-``lnk_valid``, ``lnk_data`` west edge, in the horizontal     vertical edge of the notch,
-``lnk_credit``              channel between the rows         facing the read assembler
+``lnk_*``                   west edge, in the horizontal     vertical edge of the notch,
+                            channel between the rows         facing the read assembler
 ``cns_*``                   south edge                       south edge
 clocks, resets              south edge                       south edge
 ``scan_*``, ``test_mode``   south edge                       south edge
@@ -56,7 +56,7 @@ Clocks and resets
 
 ``core_clk`` (850 MHz) and ``res_clk`` (1.2 GHz, from the chip fabric) are
 asynchronous and have no fixed phase. Each reset pin is asynchronous, active
-low and must be held for at least 16 ``core_clk`` cycles. At power-up both
+low and must be held for at least 19.2 ns (16 ``core_clk`` and 23 ``res_clk`` cycles). At power-up both
 must be asserted together. In scan shift both clocks run at 100 MHz,
 ``scan_en`` and ``test_mode`` are 1, and the resets are held inactive.
 

@@ -165,8 +165,8 @@ While the core is in reset ``lnk_credit`` is 0 and no flit is taken. While
 the result side is in reset ``cns_tvalid`` is 0. Both pins must be asserted
 together at power-up.
 
-Minimum reset length: 16 cycles of ``core_clk`` (18.8 ns) for either pin,
-which is 23 cycles of ``res_clk``. This covers the two-stage synchronisers of
+Minimum reset length: 19.2 ns for either pin, which is at least 16 cycles of
+``core_clk`` and 23 cycles of ``res_clk``. This covers the two-stage synchronisers of
 both domains and the clearing of the result FIFO's far side.
 
 The cycle after each reset ends accepts traffic: a flit may arrive on the

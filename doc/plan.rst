@@ -98,7 +98,7 @@ column j, where o(j) is the band's diagonal offset and o(0) = 0. Between
 columns j-1 and j the offset can change by delta(j) in {-1, 0, +1}.
 
 Shift opportunities are shared by the four partitions of a slot. With s the
-largest |L - T| over the slot's active passes, column j has an opportunity
+largest abs(L - T) over the slot's active passes, column j has an opportunity
 when floor(j s / T) > floor((j-1) s / T). Each partition keeps a slope
 accumulator a, starting at 0, and for each column j:
 
@@ -294,3 +294,128 @@ Two slots and the selector's tail give about 2,280 cycles against the goal of
 2,750. The backward wavefront starts at cell W-1 only after that cell has
 finished forward column T, so its fill cannot hide in the forward drain, and
 the backward pass runs at two cycles a column to stay within the goal.
+
+Verification
+============
+
+The top-level testbench ``ccs_engine_tb`` works at the ports only. It sends
+the link flits of the reference model's cases and compares every accepted
+beat of the stream with the case's expected beats, bit for bit. It is built
+with Verilator (``--binary --timing``), and each run below is one plusargs
+entry, to which sign-off adds ``+period_ns``.
+
+``core_clk`` runs at ``+period_ns`` (1.176 ns unless given) and ``res_clk``
+at 0.833 ns, started 0.291 ns late, so at the default period the two never
+share an edge. Every reset pulse, the power-up one included, lasts 19.16 ns,
+the longer of 16 ``core_clk`` cycles and 23 ``res_clk`` cycles, which are
+not quite the same length. Reset pins are never moved in the time step of a
+clock edge, so the bench counts the same edges as the synchronisers.
+
+Link and stream
+---------------
+
+The link driver keeps the credit count as the read assembler does. The count
+starts at 0, gains one for each cycle with ``lnk_credit`` high, is cleared
+while ``core_rst_n`` is low, and a flit is sent only against a credit. A
+flit goes out on the first edge that its credit allows, and after a core
+reset the driver drops the rest of the interrupted packet and starts again
+with a header. While it waits, ``lnk_data`` carries random values with
+``lnk_valid`` low.
+
+To measure the credit return, the first window of a run is held until all
+eight credits are home, so the engine holds nothing, and each of its first
+eight flits is then paired with the credit that follows it in order.
+
+The stream monitor holds ``cns_tready`` high unless a run says otherwise, and
+keeps it high through every reset, so it is high on the first edge after.
+
+A window's expected output is queued when its first flit is sent, and
+windows must leave in link order. After a reset the bench decides from what
+it saw at the pins which windows owe an aborted report:
+
+============  ===========================================================
+Reset         Expected output
+============  ===========================================================
+core only     The window whose output had reached the pins continues with
+              any beats already in the result FIFO, then its aborted
+              report. Every other window in the engine gives nothing.
+result only   The window whose output had reached the pins gives its
+              aborted report and no further beat of its own. Windows still
+              in the core are not affected.
+both          As for the result reset for the window at the pins. Every
+              other window in the engine gives nothing.
+============  ===========================================================
+
+The ports cannot show a window that the packer has begun and whose header
+has not yet reached the pins, so every reset is placed where the next window
+is at least a round of polishing away from the packer.
+
+Checks
+------
+
+======================================  ==============================================================
+Check                                   Fails when
+======================================  ==============================================================
+Output                                  an accepted beat differs from the expected beat in any of
+                                        ``cns_tdata``, ``cns_tkeep`` or ``cns_tlast``, or a beat comes
+                                        when none is expected
+Aborted report                          it is not a lone header beat with the window's identifier,
+                                        T' = 0, status 2, ``cns_tlast`` and all of ``cns_tkeep``, or
+                                        the window's output runs to its last beat instead
+Stream rules                            ``cns_tdata``, ``cns_tkeep`` or ``cns_tlast`` change, or
+                                        ``cns_tvalid`` falls, while ``cns_tvalid`` is 1 and
+                                        ``cns_tready`` is 0
+Beat form                               ``cns_tkeep`` is not all ones on a beat without
+                                        ``cns_tlast``, or not a run of low bytes on a last beat
+Result reset                            ``cns_tvalid`` is 1 from the fourth ``res_clk`` edge after
+                                        ``res_rst_n`` falls to the second edge after it rises
+Core reset                              ``lnk_credit`` is 1 over the same span of ``core_clk`` edges
+Credit count                            the engine returns more than eight credits outstanding, or
+                                        fewer than eight are home once the engine is idle
+Credit return                           a measured flit's credit is seen more than four ``core_clk``
+                                        edges after the flit, or a run measures none
+Watchdog                                no flit is sent and no beat accepted for longer than the
+                                        slowest case window's rounds plus one at about twice the
+                                        budgeted slot (23,888 cycles with the present cases), or a
+                                        run passes two million ``core_clk`` cycles
+======================================  ==============================================================
+
+The round figure is the difference, in ``core_clk`` cycles, between the time
+from a window's first flit to its output header for ``workload_b`` (round
+limit 2) and for ``workload_a`` (round limit 1). Each goes into an idle
+engine at full rate. The workload run prints it as ``FIGURE round_cycles``.
+
+Runs
+----
+
+Review numbers refer to the findings of the design review.
+
+======================  ==============================  ========================================================  ================
+Run                     Plusargs                        Covers                                                    Review
+======================  ==============================  ========================================================  ================
+workload                ``+test=workload``              ``workload_a``, ``workload_b`` and ``workload_c`` in      5, 6, 12, 17, 22
+                                                        turn, each after the output before it, and the round
+                                                        figure
+passes24                ``+test=passes24``              24 passes, then 10 (a part slot) and a 16-base window     5
+slope                   ``+test=slope``                 subreads 10% shorter and longer than the template in one  1, 3
+                                                        slot
+growth                  ``+test=growth``                a 256-base window whose insertions are capped             2, 18
+limit                   ``+test=limit``                 polishing stopped at the round limit                      12
+config                  ``+test=config``                configuration queued behind a window                      9
+errors                  ``+test=errors``                rejected windows drained by line count, a malformed       10
+                                                        header, then a good window
+stalls, seed 1 and 2    ``+test=stalls +seed=N``        ``small`` and ``passes24`` with random link gaps while    5
+                                                        credits are held and random ``cns_tready``, with stalls
+                                                        of up to 440 cycles
+core_reset              ``+test=core_reset +seed=1``    core reset within a configuration packet, within a        7, 19
+                                                        window packet, at the end of a window packet, while
+                                                        polishing with windows loading behind, and with an
+                                                        output under way; then the credits come back and
+                                                        configuration and windows are sent again
+res_reset               ``+test=res_reset +seed=2``     result reset in mid-stream, with a finished window        8, 20
+                                                        waiting behind a low ``cns_tready``, and while polishing
+                                                        with the stream idle
+both_resets             ``+test=both_resets +seed=3``   both resets from a random point of loading or polishing,  8, 21
+                                                        then eight resets started across the phases of
+                                                        ``res_clk`` while an output crosses; then exact output
+======================  ==============================  ========================================================  ================
