@@ -1,0 +1,108 @@
+// Forward store: column j of the forward pass at address j of four 256x128
+// SRAMs, cell k in bits 16k+15:16k. Cells of one macro finish a column one
+// cycle apart, so each field waits in short stages that load on the compute
+// strobe of the cell two places up until the macro's top cell is done. The
+// backward pass runs the band mirrored, which reverses the skew, and the same
+// kind of stages deliver each field to its scorer lane at that lane's strobe.
+module ccs_forward_store #(
+  parameter int BAND_WIDTH = 28
+) (
+  input  logic                  clk,
+  input  logic                  start,
+  input  logic                  backward,
+  input  logic [8:0]            template_length,
+  input  logic signed [15:0]    score [BAND_WIDTH],
+  input  logic [BAND_WIDTH-1:0] prefetch_strobe,
+  input  logic [BAND_WIDTH-1:0] compute_strobe,
+  output logic signed [15:0]    fetch_score [BAND_WIDTH]
+);
+
+  localparam int MACROS = (BAND_WIDTH + 7) / 8;
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    localparam int BASE = 8 * macro;
+    localparam int FIELDS = (BAND_WIDTH - BASE < 8) ? BAND_WIDTH - BASE : 8;
+    localparam int TOP_LANE = BAND_WIDTH - BASE - FIELDS;
+
+    logic         sram_enable;
+    logic         sram_write;
+    logic [7:0]   sram_address;
+    logic [127:0] write_data;
+    logic [127:0] read_data;
+    logic [8:0]   write_column;
+    logic [9:0]   read_column;
+
+    // Port control
+    always_ff @(posedge clk) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+      if (start) begin
+        write_column <= 9'd0;
+        read_column <= {1'b0, template_length} - 10'd1;
+      end else if (!backward && compute_strobe[BASE+FIELDS-1]) begin
+        sram_enable <= write_column < template_length;
+        sram_write <= 1'b1;
+        sram_address <= write_column[7:0];
+        write_column <= write_column + 9'd1;
+      end else if (backward && (prefetch_strobe[TOP_LANE] || prefetch_strobe[TOP_LANE+1])) begin
+        sram_enable <= ~read_column[9];
+        sram_address <= read_column[7:0];
+        if (prefetch_strobe[TOP_LANE+1]) begin
+          read_column <= read_column - 10'd1;
+        end
+      end
+    end
+
+    // Field stages
+    for (genvar d = 0; d < FIELDS; d++) begin : g_field
+      localparam int STAGES = (FIELDS - 1 - d) / 2;
+      localparam int LANE = BAND_WIDTH - 1 - BASE - d;
+
+      logic signed [15:0] field_read;
+
+      assign field_read = read_data[16*d +: 16];
+
+      if (STAGES == 0) begin : g_direct
+        assign write_data[16*d +: 16] = score[BASE+d];
+        assign fetch_score[LANE] = field_read;
+      end else begin : g_staged
+        logic signed [15:0] write_stage [STAGES+1];
+        logic signed [15:0] read_stage [STAGES+2];
+
+        assign write_stage[0] = score[BASE+d];
+        assign read_stage[STAGES+1] = field_read;
+
+        for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+          always_ff @(posedge clk) begin
+            if (compute_strobe[BASE+d+2*s]) begin
+              write_stage[s] <= write_stage[s-1];
+            end
+          end
+
+          always_ff @(posedge clk) begin
+            if (compute_strobe[LANE-2*s]) begin
+              read_stage[s] <= read_stage[s+1];
+            end
+          end
+        end
+
+        assign write_data[16*d +: 16] = write_stage[STAGES];
+        assign fetch_score[LANE] = read_stage[1];
+      end
+    end
+
+    if (FIELDS < 8) begin : g_spare
+      assign write_data[127:16*FIELDS] = '0;
+    end
+
+    ccs_sram_256x128 u_sram (
+      .clk        (clk),
+      .enable     (sram_enable),
+      .write      (sram_write),
+      .address    (sram_address),
+      .write_data (write_data),
+      .read_data  (read_data)
+    );
+  end
+
+endmodule

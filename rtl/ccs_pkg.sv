@@ -1,0 +1,46 @@
+// Shared types and saturating arithmetic of the aligner
+package ccs_pkg;
+
+  localparam logic signed [15:0] FLOOR = 16'sh8000;
+
+  // One subread row as it travels through the band
+  typedef struct packed {
+    logic       in_range;
+    logic       has_base;
+    logic [1:0] base;
+    logic [7:0] match_penalty;
+    logic [7:0] mismatch_penalty;
+    logic [7:0] insert_penalty;
+  } row_t;
+
+  // One template column as it travels through the band
+  typedef struct packed {
+    logic              last;
+    logic              store_only;
+    logic              match_block;
+    logic signed [1:0] delta;
+    logic [7:0]        match_penalty;
+    logic [7:0]        branch_penalty;
+    logic [7:0]        stick_penalty;
+    logic [7:0]        delete_penalty;
+    logic [1:0]        match_base;
+    logic [1:0]        next_base;
+  } column_t;
+
+  function automatic logic signed [15:0] sub_sat(input logic signed [15:0] score, input logic [8:0] penalty);
+    logic signed [16:0] difference;
+    difference = {score[15], score} - {8'd0, penalty};
+    return (difference[16] & ~difference[15]) ? FLOOR : difference[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] add_sat(input logic signed [15:0] left, input logic signed [15:0] right);
+    logic signed [16:0] sum;
+    sum = {left[15], left} + {right[15], right};
+    return (sum[16] & ~sum[15]) ? FLOOR : sum[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] max_score(input logic signed [15:0] left, input logic signed [15:0] right);
+    return (left > right) ? left : right;
+  endfunction
+
+endpackage
