@@ -232,6 +232,9 @@ or three when flit j had ``tpl_shift``. The partition sends the scores of
 positions T down to 1 on ``scr_``, group 0 then group 1 for each position, and
 raises ``ctl_done`` for one cycle after the last.
 
+The subread buffer has one port, so while a pass runs ``srl_valid`` must be
+low in at least one cycle of every three.
+
 An inactive partition (``ctl_active`` = 0) ignores the flits, sends no scores
 and raises ``ctl_done`` like an active one. The top writes ``srl_`` only into
 the half that the current pass does not use; a write to the half in use has

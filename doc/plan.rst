@@ -239,21 +239,21 @@ Aligner partition
 
 The band array has W cells in a systolic wavefront. In the forward pass cell
 k computes column j two cycles after column j-1 and one cycle after cell k-1,
-and each shift opportunity delays the wavefront by one cycle. Each cell keeps
-its last two results, so every predecessor in the table above is in a
-register of the cell or a neighbour when it is needed. The update is one
-addition of a precomputed term to each of the three predecessors and a
+and each shift opportunity delays the wavefront by one cycle. The update is
+one addition of a precomputed term to each of the three predecessors and a
 saturating three-way compare-select, in one cycle.
 
-Completed columns are gathered by skew buffers and written to the forward
-store, four 256x128 SRAMs holding column j at address j as one 512-bit word of
-W 16-bit scores (cell k in bits 16k to 16k+15).
+Completed columns are written to the forward store, four 256x128 SRAMs
+holding column j at address j as one 512-bit word of W 16-bit scores (cell k
+in bits 16k to 16k+15), through short per-macro stages that follow the
+wavefront.
 
-The backward pass runs the same array from cell W-1 to cell 0 with separate
-score registers, two cycles a column, and hands each column's exits X to the
-candidate scorer. The scorer reads forward column j-1 from the store, forms
-the per-cell terms and runs five band-wide maximum trees, four selected by
-base and one for the delete terms, twice per position.
+The backward pass runs the same array mirrored, two cycles a column, and
+hands each column's exits X to the candidate scorer. The scorer reads
+forward column j-1 from the store, forms the per-cell terms and carries five
+band-wide maxima from lane to lane along the backward wavefront, four
+selected by base and one for the delete terms, twice per position. The
+details are in the section on the aligner microarchitecture.
 
 The subread buffer (128x64 SRAM) holds the current and the next subread in two
 halves. Subread bases enter the array at cell W-1 with their emission
@@ -419,3 +419,182 @@ both_resets             ``+test=both_resets +seed=3``   both resets from a rando
                                                         then eight resets started across the phases of
                                                         ``res_clk`` while an output crosses; then exact output
 ======================  ==============================  ========================================================  ================
+
+Aligner microarchitecture
+=========================
+
+The partition is built around the band array, W cells in a line that hold
+one diagonal each. Two neighbouring cells work one cycle apart on the same
+column, so each pair of cells shares one update datapath and the array has
+W/2 of them. The forward pass writes every column of the band into the
+forward store. The backward pass runs the same array mirrored, so that its
+dependencies have the same shape as in the forward pass, and feeds a
+candidate scorer with one lane per cell. The band-wide maxima of the scorer
+are carried from lane to lane along the backward wavefront, so no lane waits
+for a whole column.
+
+Pipeline
+--------
+
+A template flit passes the stages below. Cell k of the array works on a
+column one cycle after cell k-1, and a column enters the array two cycles
+after the one before it, or three after a shift opportunity.
+
+=============================  ======================================================
+Stage                          Work
+=============================  ======================================================
+Pin registers                  every port, and the core reset
+Entry delay                    W/2 + 11 cycles, so that the band holds its first rows
+                               before the first column (see Rows)
+Column entry                   slope accumulator and band shift, transition lookup
+                               of the column's contexts, one column register
+Pair column register           loaded two cycles after the pair below
+Precompute, cell k             match candidate sat(F + match term), insert and
+                               delete terms, row moved into the cell
+Compute, cell k                insert and delete candidates, three-way maximum,
+                               score and exit registers of the cell
+Scorer lane, two cycles later  terms of one candidate group of the cell's row
+Scorer fold                    terms folded into the running maxima of the lane
+Final subtract                 transition penalties of the edited contexts,
+                               after lane W-1
+Final compare                  candidate scores, then the ``scr_`` pin registers
+=============================  ======================================================
+
+Each cell keeps one score register, its exit register X and its row. The
+match predecessor of a cell is always in a register one cycle ahead of the
+cell's compute cycle, so the match candidate is formed in the precompute
+cycle. The compute cycle then adds the precomputed insert and delete terms
+to the two predecessors that were computed in the cycle before and takes the
+maximum of three. The three candidates are compared at once, one bit wider
+than a score, and the result is saturated once at the floor, which gives the
+same value as saturating every candidate. The predecessors, by the band
+shift delta of the column, are the score registers below.
+
+=========  ==================  ==================  ==================
+delta      match (precompute)  insert (compute)    delete (compute)
+=========  ==================  ==================  ==================
+-1         cell k-1            cell k-1            cell k
+0          cell k              cell k-1            cell k+1
++1         cell k+1            cell k-1            cell k+2
+=========  ==================  ==================  ==================
+
+Backward pass
+-------------
+
+We run the backward recurrence in mirrored coordinates, row L - i and column
+T - j, on cell W-1-k for band cell k of the specification. In these
+coordinates B has the forward form, with the match and delete terms of
+column j+1, the insert term of column j and the subread read from its end,
+so the array needs no second set of predecessor paths. A backward column's
+shift is the forward shift of the column above it. The forward pass keeps
+its shifts two bits a column in the subread buffer and the backward pass
+reads them back.
+
+The first backward column (j = T) holds the band in place and takes its exit
+from start values. The score register of the cell of row L starts at 0 and
+all others at the floor, the match move is blocked and the delete term is 0.
+X(i, T) then comes out as the specification defines it and B(i, T) gets its
+insert chain. From then on the cell's exit register holds X(i, j) for the
+scorer and its score register B(i, j) for the next column.
+
+Rows
+----
+
+A row is a subread base with its three emission penalties and two flags, in
+range (0 <= i <= L) and has base (i >= 1). Rows move down the array with the
+band, into cell k from cell k+1+delta, and enter at the top from a queue of
+four rows that the row producer fills from the subread buffer, one a cycle,
+with the emission lookup. At the start of a pass every row is cleared to out
+of range and the rows of the first column are shifted in from the top, one
+a cycle, up to W/2 + 2 of them. The entry delay is set so that this fill
+ends before the first column enters the array, even when ``srl_`` writes hold
+the buffer's port.
+
+Forward store
+-------------
+
+Column j is stored at address j, cell k in bits 16k+15:16k of the
+512-bit word of the four 256x128 macros, for columns 0 to T-1. Column 0 is
+written from the start values by a store-only column that passes the array
+ahead of column 1. Column T is not needed by the scorer and is not written.
+The cells of one macro finish a column one cycle apart. Each field waits in
+stages that load on the compute strobe of the cell two places up, and the
+macro is written in the cycle after its top cell finishes the column.
+
+=========================  ==================  ==============================
+Cell of the macro (0-7)    Stages to write     Stages to read
+=========================  ==================  ==============================
+0, 1                       3                   3
+2, 3                       2                   2
+4, 5                       1                   1
+6, 7                       0                   0
+=========================  ==================  ==============================
+
+The mirrored backward pass reaches the cells of a macro in the opposite
+order, so the read side is the same chain run the other way. Each macro is
+read twice per column, once for each parity of cells, and every field
+reaches its scorer lane in the lane's own slot. A macro with fewer than
+eight cells (W < 32) uses the same rule with its own top cell.
+
+Candidate scorer
+----------------
+
+Lane p of the scorer works with band cell p in the backward pass. In the two
+cycles after the cell has computed column j it forms the terms of group 1 of
+position j+1 and then of group 0 of position j, both for the row of the cell
+at column j. Group 1 uses X(i, j) with the forward column j and group 0 uses
+X(i, j) with the forward column j-1. Each lane keeps the forward score of
+its field (fetched) and the same value one cycle later (previous), and its
+operands come from itself and its neighbours by the shift of column j.
+
+================  ========================  ========================
+Group, delta      F(i-1, .)                 F(i, .)
+================  ========================  ========================
+group 1           fetched of lane p+1       previous of lane p
+group 0, -1       fetched of lane p+1       previous of lane p
+group 0, 0        previous of lane p        previous of lane p-1
+group 0, +1       previous of lane p-1      previous of lane p-2
+================  ========================  ========================
+
+A lane forms sat(F(i-1) + X - em), sat(F(i-1) + X - ex) and sat(F(i) + X) in
+one cycle and, in the next, selects by the subread base and folds four base
+maxima and the delete maximum into the five running maxima from lane p-1.
+For group 1, the rows of column j that are not in column j+1's band fold the
+floor. That is lane W-1 unless delta(j+1) is -1, and also lane W-2 when it
+is +1. The final stage after lane W-1 subtracts the transition penalties of
+the edited contexts, which for both groups of a slot use t(j+1), and drives
+``scr_``.
+
+Timing of a pass
+----------------
+
+With the first flit two cycles after ``ctl_start``, a pass takes the cycles
+below from ``ctl_start`` to ``ctl_done`` at the pins, where s is the number of
+shift opportunities. The forward ``ctl_done`` comes when the top cell has
+computed column T, after column T-1 is in the store.
+
+=====================  ======================  =======================================
+Pass                   Cycles                  T = 256, s = 8 (W = 24, 28, 32)
+=====================  ======================  =======================================
+Forward                2T + s + 3W/2 + 15      571, 577, 583
+Backward               2T + s + 3W/2 + 21      577, 583, 589
+=====================  ======================  =======================================
+
+Subread buffer
+--------------
+
+The 128x64 macro holds two halves of 64 words. A pass reads its subread from
+words 0 to 31 of its half, eight bytes a word, and keeps the band shifts of
+the forward pass in words 32 to 47, sixteen columns a word. The port serves
+``srl_`` writes first, then row reads, then band shift words. Internal
+accesses wait for a free cycle, and the entry delay allows each word read of
+the fill to wait two cycles. While a pass runs, ``srl_valid`` must therefore
+be low in at least one cycle of every three.
+
+Clock gating
+------------
+
+Two clock gates open for the core reset and the start of a pass. The band
+array's gate is open while a pass runs and the scorer's while a backward
+pass runs. Pin registers, tables, pass control, the subread buffer and the
+forward store run on the core clock. ``test_mode`` holds both gates open.
