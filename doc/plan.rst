@@ -280,20 +280,21 @@ The round figure is measured at the ports as the difference between the
 output times of one window polished with a round limit of 2 and of 1.
 
 =============================================  =====================
-Part of a slot (T = 256, W = 28, s = 8)        Cycles
+Part of a slot (T = 256, W = 24, s = 8)        Cycles
 =============================================  =====================
-Forward pass, 2T plus the wavefront W          540
-Backward fill, W                               28
-Backward pass and scorer, 2 (T + 1)            514
-Band shifts, s forward and s backward          16
-Control, memory and scorer latency             24
-Slot                                           1,122
+Forward pass, 2T + s + 3W/2 + 15               571
+Backward pass and scorer, 2T + s + 3W/2 + 21   577
+Handover between passes and slots              about 10
+Slot                                           about 1,160
 =============================================  =====================
 
-Two slots and the selector's tail give about 2,280 cycles against the goal of
-2,750. The backward wavefront starts at cell W-1 only after that cell has
-finished forward column T, so its fill cannot hide in the forward drain, and
-the backward pass runs at two cycles a column to stay within the goal.
+The forward and backward terms are the partition's measured pass times (see
+the aligner microarchitecture). 3W/2 covers the wavefront fill and the entry
+delay in which the band loads its first rows. The backward wavefront starts
+at cell W-1 only after that cell has finished forward column T, so its fill
+cannot hide in the forward drain, and the backward pass runs at two cycles a
+column to stay within the goal. Two slots and the selector's tail give about
+2,310 cycles against the goal of 2,750. The workload run measures 2,308.
 
 Verification
 ============
@@ -545,7 +546,10 @@ position j+1 and then of group 0 of position j, both for the row of the cell
 at column j. Group 1 uses X(i, j) with the forward column j and group 0 uses
 X(i, j) with the forward column j-1. Each lane keeps the forward score of
 its field (fetched) and the same value one cycle later (previous), and its
-operands come from itself and its neighbours by the shift of column j.
+operands come from itself and its neighbours by the shift of column j. Each
+band pair gives its two lanes that shift from a register of its own, loaded
+one cycle ahead from the same sources as the pair's column register, so the
+operand selects do not wait on the column register's fanout.
 
 ================  ========================  ========================
 Group, delta      F(i-1, .)                 F(i, .)
@@ -594,7 +598,248 @@ be low in at least one cycle of every three.
 Clock gating
 ------------
 
-Two clock gates open for the core reset and the start of a pass. The band
+Two unit gates open for the core reset and the start of a pass. The band
 array's gate is open while a pass runs and the scorer's while a backward
-pass runs. Pin registers, tables, pass control, the subread buffer and the
-forward store run on the core clock. ``test_mode`` holds both gates open.
+pass runs. Pin registers, the compute stage registers of the band pairs, the
+scorer's terms, maxima and delayed forward scores, and the SRAM enables load
+in every cycle of their clock.
+
+Every other register group with a load strobe has a gate of its own, one per
+group of registers that share the strobe. The flops of the library have no
+enable, so a register that holds its value would otherwise need a
+multiplexer in front of each bit. A group gate below a unit gate is
+cascaded on that unit's clock. Each enable is decoded from registers in the
+cycle before the edge it opens, and the gate's enable pin is timed like the
+data pin of a flop.
+
+============================  ==============================================  ====================
+Register group                Gate enable                                     Gates
+============================  ==============================================  ====================
+Pair column register          the pair's column load                          W/2
+Cell row                      pass start, a fill step, or the cell's          W
+                              precompute strobe of a column that is not
+                              store-only
+Cell score                    pass start or the cell's compute strobe         W
+Cell exit                     the cell's compute strobe                       W
+Lane forward score            the lane's compute strobe                       W
+Scorer rows above the band    compute strobe of cell W-2, of cell W-1         2
+Forward store stages          one compute strobe, shared by every write and   one per strobe that
+                              read stage that loads on it                     loads a stage (W at
+                                                                              W = 24)
+Forward store port            pass start, the macro's write or read turn      one per macro
+Table entry                   reset or a write to its address                 112
+Pass parameters               ``ctl_start``                                   1
+Slope and column count        pass start or a column flit                     1
+Row queue entry               a push into the entry or a pop                  4
+Subread word                  a row word returned by the macro                1
+============================  ==============================================  ====================
+
+At W = 24 the partition has 258 gates. A pass start clears the whole row of
+a cell, not only its flags, so the row gate needs no hold path. Only the
+flags of a cleared row matter until the fill or the band brings in a real
+row, because an out-of-range row gives a floor exit and floor terms whatever
+its base and penalties. ``test_mode`` holds every gate open.
+
+Top microarchitecture
+=====================
+
+The top takes flits into an eight-entry buffer, decodes them into table
+writes and window records, and keeps the records in the window store until
+their window is polished. The pass scheduler runs one window at a time. The
+subread streamer fills the partitions' idle buffer halves, the template
+sequencer sends the columns, the score combiner accumulates the partitions'
+scores in the banks and the edit selector turns the last slot's sums into the
+next template. The packer then walks the banks once more for the qualities
+and sends the window through the result FIFO and the register slice. Every
+partition port has its own register on the top side, one copy for each
+partition, so that it can sit at that partition's port edge.
+
+Link and window store
+---------------------
+
+A flit is captured at the pins into a single register. When the buffer is
+empty and the decoder can take the flit, it leaves from that register on the
+next edge, and its credit is registered on the same edge. Otherwise it moves
+into the buffer and its credit goes out on the edge where it leaves the
+buffer. After a core reset the receiver grants its eight credits one a cycle.
+A credit for a taken flit always goes out at once and an initial grant waits a
+cycle when the two fall together, so a credit never costs an extra stage.
+
+The decoder broadcasts a configuration packet as one table write a cycle, four
+cycles a flit, once the store holds no record and the scheduler is idle. It
+checks a window header as its flits arrive and writes the window into the
+store as it comes, two flits a line. A record that is not a good window keeps
+one line. The status of a record goes into header bits 35:32, which the link
+leaves unused.
+
+==========  =============================  ===================================
+Record      Lines in the store             Header bits 35:32
+==========  =============================  ===================================
+window      all lines of the packet        0
+rejected    line 0 only, the rest drained  1
+malformed   one line holding the flit      3
+==========  =============================  ===================================
+
+Line a of the circular store is word a div 2 of macro a mod 2. The decoder
+owns the head and the committed pointer, which moves past a record when its
+last line is written, and the scheduler owns the tail, which moves past a
+record when its window has been polished or its report handed to the packer.
+The decoder stalls the link when the next line would reach the tail. A write
+takes its macro in the cycle it is presented. One read a cycle is granted, in
+the order header, template, subreads, to a requester whose macro is not being
+written, and its line returns two cycles later from the output register.
+
+Pass scheduling
+---------------
+
+The scheduler reads a record's two header lines and either passes a report to
+the packer or loads the window: the template sequencer reads the template
+lines while the streamer loads the first slot's subreads into buffer half 0.
+Slot s of a round runs passes 4s to 4s + 3. While a slot runs in one half,
+the streamer loads the next slot into the other half, writing a word at most
+every other cycle because the partition's buffer port also feeds the running
+pass. After the last slot the next slot is slot 0 of the same window, loaded
+only when the round limit leaves another round. A half that already holds the
+wanted slot is not loaded again, so with eight passes both slots stay in the
+buffer for all rounds.
+
+The template registers are two rings of 256 bases. Position 0 of the ring
+holds the base of the current column and position 1 its successor. A forward
+pass turns the ring one base down after each column and a backward pass one
+base up, so between passes the ring rests at t[1]. A new template is pushed
+in at position 0 from its last base to its first. Columns leave two cycles
+after ``ctl_start``, then every two cycles, with one more cycle before a
+forward column that has a shift opportunity and after a backward column that
+has one. The opportunities come from the remainder of j s / T, kept going up
+and recovered going down. Between flits ``tpl_shift`` and ``tpl_last`` are 0.
+
+The span s of a slot is computed in two registered steps that run every
+cycle. During a backward pass they work on the next slot, so a slot can start
+as soon as the pass before it is done. The scheduler holds the first backward
+pass of a window until the packer has finished reading the banks for the
+window before it.
+
+The workload window (T = 256, eight passes, W = 24) runs as follows in
+simulation of the engine, counted at the partition pins:
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+``ctl_start`` to the first column             2
+Forward columns, slot 0 (s = 3)             515
+Forward ``ctl_start`` to ``ctl_done``       567
+Forward ``ctl_done`` to backward start        2
+Backward ``ctl_start`` to ``ctl_done``      573
+Backward ``ctl_done`` to the next slot        3
+Last backward ``ctl_done`` to next round     14
+Round                                       2,305
+==========================================  ======
+
+The testbench's workload run measures 2,308 cycles a round at its output
+header, against the goal of 2,750. The partition's drain after the last
+column (52 cycles forward and 56 backward) takes most of the margin over 4T,
+and the top adds 21 cycles a round besides the two cycles before each pass's
+first column.
+
+Scores and selection
+--------------------
+
+The combiner registers each partition's ``scr_`` outputs and sums the active
+partitions' five scores in two registered steps. At a group 0 it reads bank
+j mod 4 at address j div 4, except in the first slot, and adds group 0 into
+fields 0 to 4 of the word and group 1 into fields 5 to 8. The word is written
+back two cycles after group 1 arrives. Group 1 may come any cycle after group
+0 and before the next position's group 0. An immediate assertion checks that
+the active partitions deliver the same position and group in the same cycle.
+
+The selector works in a pipeline of six stages: the base sum and the first
+level of the candidate tree, three more levels in the tie order sub(A..T),
+ins(A..T), del, then the gain and the quality. In the last slot it takes each
+word as the combiner writes it back and reads t[j] from the current ring at
+the distance between its own position and the sequencer's, which stays below
+64. A position is decided when the next one arrives. The new template goes
+through a four-entry queue into the other ring, from its end.
+
+When the new length would pass 256 and the round is not the last, the
+selector finds the k-th smallest gain g of the chosen insertions bit by bit,
+one walk of the banks a bit, starting from the highest set bit of the largest
+such gain. Each walk counts the chosen insertions with a gain below the probe.
+A last walk, one position every other cycle in descending order, writes the
+template again without the insertions below g and without the highest k - n
+of those at g, where n insertions lie below g. In the growth case the largest
+gain has eight bits, and a capped round takes about 2,900 cycles more than
+a plain one.
+
+Result path
+-----------
+
+The packer asks the selector for eight positions at a time, which the
+selector reads from the banks in ascending order with the finished ring, and
+returns base and quality bytes. It writes a header beat, then the data beats,
+into the result FIFO of two entries with Gray-coded pointers. The register
+slice holds two beats and drives the ``cns_`` pins from its entries, so
+``cns_tready`` reaches only its pointers and count. For each last beat
+accepted at the pins the slice flips a toggle, which reaches the packer
+through a synchronizer. The packer starts a window's output only when its own
+toggle of written last beats equals that toggle, so at most one window lies
+between the packer and the pins.
+
+Resets inside
+-------------
+
+Four synchronizers take the reset pins into the domains: the core reset to
+``core_clk`` and ``res_clk``, the result reset to both as well. The core reset
+in ``res_clk`` serves only the acceptance toggle.
+
+===========================  ==================================================
+Register group               Cleared by
+===========================  ==================================================
+Link, decoder, store         core reset
+pointers, scheduler,
+streamer, sequencer,
+combiner, selector
+Partitions                   core reset, through one register on the top side
+Packer state                 core reset or result reset in ``core_clk``
+FIFO write side              result reset in ``core_clk``
+FIFO read side               result reset in ``res_clk``, held until the write
+                             side has left reset
+Register slice               result reset in ``res_clk``
+Written toggle and the       both resets at once; the written toggle then
+flag of a window in writing  copies the acceptance toggle
+Acceptance toggle            both resets at once in ``res_clk``
+===========================  ==================================================
+
+The written toggle and the writing flag decide the aborted report. After a
+core reset alone the packer writes one when a window was being written. While
+the result reset alone is asserted, they are compared with the acceptance
+toggle in every cycle, so that a last beat accepted just before the reset is counted,
+and a report is written when a window was being written or its last beat was
+not accepted. A reset of both pins together is the reset of power-up and
+leaves no report.
+
+Size
+----
+
+A quick synthesis of the top with the partitions and macros as black boxes
+(Yosys and ABC, ASAP7 LVT at the slow corner, before scan insertion and
+buffering) gives 23,400 cells, 5,140 of them flops, against the 16,000 of
+the plan. Most of the difference is in registers that hold their value: ASAP7
+has no flop with an enable, so each such bit costs a mux as well, and the two
+template rings, the input buffer and the bank word registers alone hold about
+2,000 of them.
+
+==========================  ======
+Unit                        Cells
+==========================  ======
+Score combiner              5,420
+Edit selector               4,220
+Template sequencer          3,360
+Pass scheduler              2,690
+Link receiver               2,480
+Packet decoder              1,580
+Subread streamer              950
+Window store                  850
+Packer                        730
+Result FIFO                   630
+Register slice                610
+==========================  ======

@@ -6,7 +6,7 @@
 module ccs_aligner
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 28
+  parameter int BAND_WIDTH = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -106,6 +106,7 @@ module ccs_aligner
   ccs_tables u_tables (
     .clk        (core_clk),
     .rst        (rst),
+    .test_mode  (test_mode),
     .write      (cfg_valid_q),
     .address    (cfg_addr_q),
     .data       (cfg_data_q),
@@ -144,6 +145,7 @@ module ccs_aligner
   ) u_pass_control (
     .clk                 (core_clk),
     .rst                 (rst),
+    .test_mode           (test_mode),
     .ctl_start           (ctl_start_q),
     .ctl_dir             (ctl_dir_q),
     .ctl_active          (ctl_active_q),
@@ -226,6 +228,7 @@ module ccs_aligner
   ) u_band_array (
     .clk               (band_clk),
     .rst               (rst),
+    .test_mode         (test_mode),
     .init              (start),
     .init_zero         (init_zero),
     .fill              (fill),
@@ -251,6 +254,7 @@ module ccs_aligner
   ccs_subread_buffer u_subread_buffer (
     .clk                 (core_clk),
     .rst                 (rst),
+    .test_mode           (test_mode),
     .load_valid          (srl_valid_q),
     .load_address        (srl_addr_q),
     .load_data           (srl_data_q),
@@ -293,6 +297,7 @@ module ccs_aligner
     .BAND_WIDTH (W)
   ) u_forward_store (
     .clk             (core_clk),
+    .test_mode       (test_mode),
     .start           (start),
     .backward        (backward),
     .template_length (template_length),
@@ -313,6 +318,7 @@ module ccs_aligner
   ) u_candidate_scorer (
     .clk               (scorer_clk),
     .rst               (rst),
+    .test_mode         (test_mode),
     .start             (start),
     .template_length   (template_length),
     .transition        (transition),

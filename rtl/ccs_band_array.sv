@@ -2,10 +2,11 @@
 module ccs_band_array
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 28
+  parameter int BAND_WIDTH = 24
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
   input  logic                  init,
   input  logic [BAND_WIDTH-1:0] init_zero,
   input  logic                  fill,
@@ -67,6 +68,7 @@ module ccs_band_array
     ccs_band_pair u_pair (
       .clk               (clk),
       .rst               (rst),
+      .test_mode         (test_mode),
       .init              (init),
       .init_zero         (init_zero[2*m+1:2*m]),
       .fill              (fill),

@@ -2,12 +2,14 @@
 // Cell 2m and cell 2m+1 work one cycle apart on the same column, so a single
 // precompute stage (match candidate, insert and delete terms) and a single
 // compute stage (two saturating subtractions and the three-way maximum) serve
-// both. Each cell keeps its latest score, its exit score and its subread row.
+// both. Each cell keeps its latest score, its exit score and its subread row,
+// and every register group with a load strobe has its own clock gate.
 module ccs_band_pair
   import ccs_pkg::*;
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_mode,
   input  logic               init,
   input  logic [1:0]         init_zero,
   input  logic               fill,
@@ -57,12 +59,18 @@ module ccs_band_pair
   assign group1_strobe = {loaded_4, loaded_3};
 
   // Column register
+  logic    column_clk;
   column_t column;
 
-  always_ff @(posedge clk) begin
-    if (load_in) begin
-      column <= column_in;
-    end
+  ccs_clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    (load_in),
+    .test_mode (test_mode),
+    .gated_clk (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column <= column_in;
   end
 
   assign column_out = column;
@@ -78,18 +86,31 @@ module ccs_band_pair
   assign row_self_up[1][1] = row_above[0];
   assign row_self_up[1][2] = row_above[1];
 
+  // A pass start clears the whole row. Only the flags of a cleared row matter
+  // until the fill or the band brings in a real one, and the row gate then
+  // needs no hold path.
   for (genvar c = 0; c < 2; c++) begin : g_row
     logic [1:0] source_index;
+    logic       row_enable;
+    logic       row_clk;
 
     assign source_index = 2'(column.delta + 2'sd1);
     assign row_source[c] = row_self_up[c][source_index];
+    assign row_enable = init | fill | (precompute_strobe[c] & ~column.store_only);
 
-    always_ff @(posedge clk) begin
+    ccs_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (row_enable),
+      .test_mode (test_mode),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (init) begin
-        row[c] <= row_t'({2'b00, row[c][25:0]});
+        row[c] <= '0;
       end else if (fill) begin
         row[c] <= row_self_up[c][1];
-      end else if (precompute_strobe[c] && !column.store_only) begin
+      end else begin
         row[c] <= row_source[c];
       end
     end
@@ -103,7 +124,7 @@ module ccs_band_pair
   logic [1:0]         match_index;
   logic signed [15:0] match_source;
   logic [7:0]         emission;
-  logic [8:0]         match_term;
+  logic signed [17:0] match_sum;
   logic [8:0]         insert_term;
   logic signed [15:0] match_candidate;
 
@@ -120,12 +141,12 @@ module ccs_band_pair
   assign match_source = score_window[match_index];
 
   assign emission = (active_row.base == column.match_base) ? active_row.match_penalty : active_row.mismatch_penalty;
-  assign match_term = {1'b0, column.match_penalty} + {1'b0, emission};
+  assign match_sum = 18'(match_source) - 18'({1'b0, column.match_penalty}) - 18'({1'b0, emission});
   assign insert_term = {1'b0, (active_row.base == column.next_base) ? column.branch_penalty : column.stick_penalty} + {1'b0, active_row.insert_penalty};
 
   always_comb begin
     if (active_row.has_base && !column.match_block) begin
-      match_candidate = sub_sat(match_source, match_term);
+      match_candidate = floor_sat(match_sum);
     end else begin
       match_candidate = FLOOR;
     end
@@ -161,14 +182,32 @@ module ccs_band_pair
   end
 
   assign compute_delta = compute_shift;
-  assign scorer_delta = (loaded_2 | loaded_3) ? compute_shift : column.delta;
 
-  // Compute stage
+  // The scorer's shift is the compute shift while the pair computes and the
+  // column's shift otherwise. We register it one cycle ahead from the same
+  // sources, so that the lanes' operand selects do not hang on the column
+  // register's fanout.
+  always_ff @(posedge clk) begin
+    if (load_in && !(loaded_1 || loaded_2)) begin
+      scorer_delta <= column_in.delta;
+    end else begin
+      scorer_delta <= column.delta;
+    end
+  end
+
+  // Compute stage: candidates below the floor are compared as they are and
+  // saturated once, which gives the same maximum.
   logic signed [15:0] delete_window [4];
   logic [1:0]         delete_index;
   logic signed [15:0] insert_source;
-  logic signed [15:0] insert_candidate;
-  logic signed [15:0] delete_candidate;
+  logic signed [17:0] match_wide;
+  logic signed [17:0] insert_wide;
+  logic signed [17:0] delete_wide;
+  logic               match_over_delete;
+  logic               match_over_insert;
+  logic               delete_over_insert;
+  logic signed [17:0] exit_wide;
+  logic signed [17:0] best_wide;
   logic signed [15:0] exit_value;
   logic signed [15:0] best_value;
 
@@ -180,31 +219,64 @@ module ccs_band_pair
   assign delete_index = 2'({1'b0, compute_cell} + compute_shift + 2'sd1);
   assign insert_source = compute_cell ? score[0] : score_below;
 
-  assign insert_candidate = compute_insert_enable ? sub_sat(insert_source, compute_insert_term) : FLOOR;
-  assign delete_candidate = sub_sat(delete_window[delete_index], {1'b0, compute_delete_term});
+  assign match_wide = 18'(compute_match);
+  assign insert_wide = compute_insert_enable ? 18'(insert_source) - 18'(compute_insert_term) : 18'(FLOOR);
+  assign delete_wide = 18'(delete_window[delete_index]) - 18'(compute_delete_term);
+
+  assign match_over_delete = match_wide > delete_wide;
+  assign match_over_insert = match_wide > insert_wide;
+  assign delete_over_insert = delete_wide > insert_wide;
 
   always_comb begin
-    exit_value = max_score(compute_match, delete_candidate);
-    best_value = max_score(exit_value, insert_candidate);
+    exit_wide = match_over_delete ? match_wide : delete_wide;
+    if (match_over_delete) begin
+      best_wide = match_over_insert ? match_wide : insert_wide;
+    end else begin
+      best_wide = delete_over_insert ? delete_wide : insert_wide;
+    end
+  end
+
+  always_comb begin
+    exit_value = floor_sat(exit_wide);
+    best_value = floor_sat(best_wide);
     if (!compute_in_range) begin
       exit_value = FLOOR;
       best_value = FLOOR;
     end
   end
 
+  // Score and exit registers, gated by the cell's compute strobe
   for (genvar c = 0; c < 2; c++) begin : g_score
-    always_ff @(posedge clk) begin
+    logic write;
+    logic score_clk;
+    logic exit_clk;
+
+    assign write = compute_write & (compute_cell == 1'(c));
+
+    ccs_clock_gate u_score_gate (
+      .clk       (clk),
+      .enable    (init | write),
+      .test_mode (test_mode),
+      .gated_clk (score_clk)
+    );
+
+    ccs_clock_gate u_exit_gate (
+      .clk       (clk),
+      .enable    (write),
+      .test_mode (test_mode),
+      .gated_clk (exit_clk)
+    );
+
+    always_ff @(posedge score_clk) begin
       if (init) begin
         score[c] <= init_zero[c] ? 16'sd0 : FLOOR;
-      end else if (compute_write && compute_cell == 1'(c)) begin
+      end else begin
         score[c] <= best_value;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (compute_write && compute_cell == 1'(c)) begin
-        exit_score[c] <= exit_value;
-      end
+    always_ff @(posedge exit_clk) begin
+      exit_score[c] <= exit_value;
     end
   end
 

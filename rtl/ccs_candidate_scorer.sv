@@ -6,10 +6,11 @@
 module ccs_candidate_scorer
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 28
+  parameter int BAND_WIDTH = 24
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
   input  logic                  start,
   input  logic [8:0]            template_length,
   input  logic [511:0]          transition,
@@ -37,22 +38,37 @@ module ccs_candidate_scorer
 
   assign chain[0] = {5{FLOOR}};
 
-  // Rows that leave the band before the next column
+  // Rows that leave the band before the next column, and the context base
+  // of the edited column
+  logic              below_top_clk;
   logic signed [1:0] top_delta;
+  logic [1:0]        next_base_early;
 
-  always_ff @(posedge clk) begin
-    if (compute_strobe[W-2]) begin
-      top_delta <= top_compute_delta;
-    end
+  ccs_clock_gate u_below_top_gate (
+    .clk       (clk),
+    .enable    (compute_strobe[W-2]),
+    .test_mode (test_mode),
+    .gated_clk (below_top_clk)
+  );
+
+  always_ff @(posedge below_top_clk) begin
+    top_delta <= top_compute_delta;
+    next_base_early <= top_column.next_base;
   end
 
   // Row above the band, held like the row of a cell W
+  logic top_clk;
   row_t top_row;
 
-  always_ff @(posedge clk) begin
-    if (compute_strobe[W-1]) begin
-      top_row <= entry_row;
-    end
+  ccs_clock_gate u_top_gate (
+    .clk       (clk),
+    .enable    (compute_strobe[W-1]),
+    .test_mode (test_mode),
+    .gated_clk (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_row <= entry_row;
   end
 
   // Lanes
@@ -90,6 +106,7 @@ module ccs_candidate_scorer
 
     ccs_scorer_lane u_lane (
       .clk              (clk),
+      .test_mode        (test_mode),
       .exit_score       (exit_score[p]),
       .row              (lane_row),
       .fetch            (compute_strobe[p]),
@@ -108,27 +125,30 @@ module ccs_candidate_scorer
   end
 
   // Output sequencing
-  logic [1:0] next_base_early;
+  logic [1:0] next_base_middle;
   logic [1:0] next_base;
+  logic       fold_group1;
   logic       out_group1;
   logic       out_group0;
   logic [8:0] column;
 
   always_ff @(posedge clk) begin
-    if (compute_strobe[W-2]) begin
-      next_base_early <= top_column.next_base;
-    end
     if (group1_strobe[W-1]) begin
-      next_base <= next_base_early;
+      next_base_middle <= next_base_early;
+    end
+    if (fold_group1) begin
+      next_base <= next_base_middle;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      fold_group1 <= 1'b0;
       out_group1 <= 1'b0;
       out_group0 <= 1'b0;
     end else begin
-      out_group1 <= group1_strobe[W-1];
+      fold_group1 <= group1_strobe[W-1];
+      out_group1 <= fold_group1;
       out_group0 <= out_group1;
     end
   end
@@ -141,29 +161,55 @@ module ccs_candidate_scorer
     end
   end
 
-  // Transition terms of the edited context
-  logic signed [15:0] candidate [4];
+  // Transition terms of the edited context, subtracted in one cycle and
+  // compared in the next
+  logic signed [17:0] by_match [4];
+  logic signed [17:0] by_delete [4];
+  logic signed [15:0] delete_score;
+  logic               final_valid;
+  logic               final_group;
+  logic [7:0]         final_position;
+  logic               final_last;
 
   for (genvar b = 0; b < 4; b++) begin : g_final
-    logic [5:0]         context_index;
-    logic [7:0]         match_penalty;
-    logic [7:0]         delete_penalty;
-    logic signed [15:0] by_match;
-    logic signed [15:0] by_delete;
+    logic [5:0] context_index;
+    logic [7:0] match_penalty;
+    logic [7:0] delete_penalty;
 
     assign context_index = {2'(b), next_base, 2'b00};
     assign match_penalty = transition[8*context_index +: 8];
     assign delete_penalty = transition[8*(context_index + 6'd3) +: 8];
-    assign by_match = sub_sat(signed'(chain[W][b]), {1'b0, match_penalty});
-    assign by_delete = sub_sat(signed'(chain[W][4]), {1'b0, delete_penalty});
-    assign candidate[b] = max_score(by_match, by_delete);
+
+    always_ff @(posedge clk) begin
+      by_match[b] <= 18'(signed'(chain[W][b])) - 18'({1'b0, match_penalty});
+      by_delete[b] <= 18'(signed'(chain[W][4])) - 18'({1'b0, delete_penalty});
+    end
   end
 
-  assign score_valid = (out_group1 && column != template_length) || (out_group0 && column != 9'd0);
-  assign score_group = out_group1;
-  assign score_position = out_group1 ? column[7:0] : 8'(column - 9'd1);
-  assign score[63:0] = {candidate[3], candidate[2], candidate[1], candidate[0]};
-  assign score[79:64] = out_group1 ? 16'd0 : chain[W][4];
-  assign score_last = out_group1 && column == 9'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_valid <= 1'b0;
+      final_last <= 1'b0;
+    end else begin
+      final_valid <= (out_group1 && column != template_length) || (out_group0 && column != 9'd0);
+      final_last <= out_group1 && column == 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    final_group <= out_group1;
+    final_position <= out_group1 ? column[7:0] : 8'(column - 9'd1);
+    delete_score <= out_group1 ? 16'sd0 : signed'(chain[W][4]);
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_score
+    assign score[16*b +: 16] = floor_sat((by_match[b] > by_delete[b]) ? by_match[b] : by_delete[b]);
+  end
+
+  assign score[79:64] = delete_score;
+  assign score_valid = final_valid;
+  assign score_group = final_group;
+  assign score_position = final_position;
+  assign score_last = final_last;
 
 endmodule

@@ -3,7 +3,8 @@
 // In the last slot it works on the words as the combiner completes them, decides each
 // position with one position of look-ahead and pushes the new template into the other
 // ring from its end. A template that would pass 256 bases is cut by a bitwise search for
-// the k-th smallest insertion key over repeated walks of the banks, then written again.
+// the k-th smallest insertion gain over repeated walks of the banks, one walk a bit from
+// the highest bit of the largest such gain, and is then written again.
 // For the packer it walks the banks in ascending order and returns base and quality bytes.
 module ccs_edit_selector (
   input  logic          clk,
@@ -77,10 +78,14 @@ module ccs_edit_selector (
   logic [8:0]  chosen_count;
   logic [9:0]  grown_length;
   logic [8:0]  excess;
-  logic [31:0] key_limit;
-  logic [31:0] probe;
+  logic [23:0] gain_limit;
+  logic [8:0]  count_below_limit;
+  logic [23:0] probe;
   logic [4:0]  search_bit;
   logic [8:0]  search_count;
+  logic [23:0] insertion_gain_max;
+  logic [4:0]  insertion_gain_bit;
+  logic [8:0]  ties_dropped;
   logic        ring_at_end;
   logic        flush_done;
   logic        pipeline_busy;
@@ -143,6 +148,13 @@ module ccs_edit_selector (
     tag_last <= {tag_last[0], issue_last};
   end
 
+  // The sequencer must stay within reach of the tap
+  always_ff @(posedge clk) begin
+    if (rst_n && state == LIVE && live_valid) begin
+      assert (distance < 7'd64);
+    end
+  end
+
   // Input select
   logic          in_valid;
   logic [215:0]  in_sums;
@@ -200,7 +212,7 @@ module ccs_edit_selector (
   candidate_t    stage3_best [2];
   candidate_t    stage4_best;
 
-  // Leaves in tie order; the unedited base is no alternative
+  // Leaves in tie order, without the unedited base
   candidate_t    leaf [9];
 
   always_comb begin
@@ -288,13 +300,12 @@ module ccs_edit_selector (
   logic        beats_prior;
   logic        beats_following;
   logic        descending;
-  logic [31:0] key;
 
   assign descending = (mode == MODE_LIVE) || walker_descending;
   assign flush = mid_valid && mid_last && !(gain_tag.valid && mode != MODE_QUALITY);
   assign decide = mid_valid && ((gain_tag.valid && mode != MODE_QUALITY) || flush);
 
-  // Descending, the prior position is j + 1 and must be beaten; ascending, it is j - 1
+  // Descending, the prior position is j + 1 and must be beaten. Ascending, it is j - 1
   // and only has to be matched.
   always_comb begin
     if (descending) begin
@@ -307,7 +318,15 @@ module ccs_edit_selector (
     chosen = !mid_gain[24] && (mid_gain != 25'd0) && beats_prior && beats_following;
   end
 
-  assign key = {mid_gain[23:0], ~mid_pos};
+  // Highest set bit of the largest chosen insertion gain
+  always_comb begin
+    insertion_gain_bit = 5'd0;
+    for (int b = 0; b < 24; b++) begin
+      if (insertion_gain_max[b]) begin
+        insertion_gain_bit = 5'(b);
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || mode == MODE_QUALITY || state == IDLE || state == COUNT_START || state == SEEK) begin
@@ -338,7 +357,12 @@ module ccs_edit_selector (
   logic [1:0]  queue [4];
   logic [2:0]  queue_fill;
 
-  assign dropped = (mode == MODE_APPLY) && (mid_index >= 4'd5) && (key <= key_limit);
+  // Insertions below the k-th smallest gain go, and of those at that gain the ones at
+  // the highest positions, which the descending walk meets first
+  logic drop_tie;
+
+  assign drop_tie = (mid_gain[23:0] == gain_limit) && (ties_dropped < excess - count_below_limit);
+  assign dropped = (mode == MODE_APPLY) && (mid_index >= 4'd5) && ((mid_gain[23:0] < gain_limit) || drop_tie);
   assign applied = decide && chosen && !dropped;
   assign push = (queue_fill != 3'd0);
   assign push_base = queue[0];
@@ -423,8 +447,11 @@ module ccs_edit_selector (
       end
 
       // Counting walks
-      if (decide && chosen && mode == MODE_COUNT && mid_index >= 4'd5 && key < probe) begin
+      if (decide && chosen && mode == MODE_COUNT && mid_index >= 4'd5 && mid_gain[23:0] < probe) begin
         search_count <= search_count + 9'd1;
+      end
+      if (decide && chosen && dropped && drop_tie) begin
+        ties_dropped <= ties_dropped + 9'd1;
       end
 
       // Live counts
@@ -435,6 +462,9 @@ module ccs_edit_selector (
           deletions <= deletions + 9'd1;
         end else if (mid_index >= 4'd5) begin
           insertions <= insertions + 9'd1;
+          if (mid_gain[23:0] > insertion_gain_max) begin
+            insertion_gain_max <= mid_gain[23:0];
+          end
         end
       end
 
@@ -455,6 +485,7 @@ module ccs_edit_selector (
             insertions <= 9'd0;
             deletions <= 9'd0;
             chosen_count <= 9'd0;
+            insertion_gain_max <= 24'd0;
             any <= 1'b0;
             capped <= 1'b0;
             state <= LIVE;
@@ -496,8 +527,10 @@ module ccs_edit_selector (
           end
           if (grown_length > 10'd256 && !final_round && chosen_count > 9'(grown_length - 10'd256)) begin
             excess <= 9'(grown_length - 10'd256);
-            key_limit <= 32'd0;
-            search_bit <= 5'd31;
+            gain_limit <= 24'd0;
+            count_below_limit <= 9'd0;
+            ties_dropped <= 9'd0;
+            search_bit <= insertion_gain_bit;
             ring_at_end <= 1'b0;
             state <= COUNT_START;
           end else begin
@@ -508,7 +541,7 @@ module ccs_edit_selector (
 
         COUNT_START: begin
           mode <= MODE_COUNT;
-          probe <= key_limit | (32'd1 << search_bit);
+          probe <= gain_limit | (24'd1 << search_bit);
           search_count <= 9'd0;
           walker_active <= 1'b1;
           walker_seek <= 1'b0;
@@ -522,11 +555,12 @@ module ccs_edit_selector (
           state <= COUNT_RUN;
         end
 
-        // Keep the probe when fewer than k chosen insertions have smaller keys
+        // Keep the probe when fewer than k chosen insertions have smaller gains
         COUNT_RUN: begin
           if (flush_done && !walker_active) begin
             if (search_count < excess) begin
-              key_limit <= probe;
+              gain_limit <= probe;
+              count_below_limit <= search_count;
             end
             search_bit <= search_bit - 5'd1;
             if (search_bit == 5'd0) begin

@@ -1,5 +1,5 @@
 // Subread link receiver. A flit is captured at the pin, waits in an eight-entry buffer
-// and leaves when the decoder takes it; its credit is registered on the edge where it
+// and leaves when the decoder takes it. Its credit is registered on the edge where it
 // leaves. After reset the eight credits of the buffer are granted one a cycle.
 module ccs_link_receiver (
   input  logic        clk,
@@ -67,7 +67,7 @@ module ccs_link_receiver (
   end
 
   // Credits
-  // A taken flit always returns its credit at once; the initial grant waits a cycle
+  // A taken flit always returns its credit at once. The initial grant waits a cycle
   // when both fall together.
   logic [3:0] grant_count;
   logic       credit;

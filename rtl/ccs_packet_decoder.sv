@@ -1,6 +1,6 @@
 // Packet decoder. Configuration packets wait at the head of the input buffer until the
 // engine is idle and are then broadcast as table writes. Window packets are checked as
-// their header flits arrive and written into the window store line by line; a rejected
+// their header flits arrive and written into the window store line by line. A rejected
 // window keeps one record line and the rest of its flits are drained. Every record
 // carries its status in header bits 35:32, which the link leaves unused.
 module ccs_packet_decoder (
@@ -174,7 +174,7 @@ module ccs_packet_decoder (
         end
 
         // Line 0 is written with the first length flit and written again if the window
-        // is rejected; line 1 collects in the write register.
+        // is rejected. Line 1 collects in the write register.
         LENGTHS: begin
           if (head_take) begin
             rejected <= rejected || (length_bad != 8'd0);

@@ -6,11 +6,12 @@
 module ccs_pass_control
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 28,
+  parameter int BAND_WIDTH = 24,
   parameter int ENTRY_DELAY = BAND_WIDTH / 2 + 11
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
   input  logic                  ctl_start,
   input  logic                  ctl_dir,
   input  logic                  ctl_active,
@@ -53,14 +54,21 @@ module ccs_pass_control
   localparam int H = BAND_WIDTH / 2;
 
   // Pass parameters, sampled with ctl_start
-  always_ff @(posedge clk) begin
-    if (ctl_start) begin
-      backward <= ctl_dir;
-      active <= ctl_active;
-      half <= ctl_half;
-      template_length <= {1'b0, ctl_tlen} + 9'd1;
-      read_length <= {1'b0, ctl_slen} + 9'd1;
-    end
+  logic parameter_clk;
+
+  ccs_clock_gate u_parameter_gate (
+    .clk       (clk),
+    .enable    (ctl_start),
+    .test_mode (test_mode),
+    .gated_clk (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
+    backward <= ctl_dir;
+    active <= ctl_active;
+    half <= ctl_half;
+    template_length <= {1'b0, ctl_tlen} + 9'd1;
+    read_length <= {1'b0, ctl_slen} + 9'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -176,8 +184,16 @@ module ccs_pass_control
   logic       first_flit;
   logic [1:0] previous_base;
   logic [1:0] previous_next;
+  logic       flit_clk;
 
-  always_ff @(posedge clk) begin
+  ccs_clock_gate u_flit_gate (
+    .clk       (clk),
+    .enable    (start | flit_column),
+    .test_mode (test_mode),
+    .gated_clk (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
     if (start) begin
       slope <= 12'sd0;
       column_index <= backward ? 9'd0 : 9'd1;
@@ -185,7 +201,7 @@ module ccs_pass_control
       if (!backward) begin
         offset <= 10'sd0;
       end
-    end else if (flit_column) begin
+    end else begin
       first_flit <= 1'b0;
       previous_base <= flit_base;
       previous_next <= flit_next;

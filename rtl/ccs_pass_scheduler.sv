@@ -132,7 +132,7 @@ module ccs_pass_scheduler (
   end
 
   // Span: |L - T| for each pass, then the largest, in two registered steps. The steps
-  // run every cycle; during a backward pass they work on the slot after it, so that
+  // run every cycle, and during a backward pass they work on the slot after it, so that
   // slot can start as soon as the pass ends.
   logic [2:0]       span_slot;
   logic [3:0][7:0]  slot_distance;
@@ -302,7 +302,7 @@ module ccs_pass_scheduler (
           current <= !finished_register;
           if (header_flit[35:32] != 4'd0) begin
             state <= REPORT;
-          end else begin
+          end else if (!stream_busy) begin
             load_start <= 1'b1;
             load_register <= !finished_register;
             stream_start <= 1'b1;

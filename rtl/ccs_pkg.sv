@@ -39,6 +39,11 @@ package ccs_pkg;
     return (sum[16] & ~sum[15]) ? FLOOR : sum[15:0];
   endfunction
 
+  // Sums of up to three non-positive terms, saturated once at the floor
+  function automatic logic signed [15:0] floor_sat(input logic signed [17:0] sum);
+    return (sum < -18'sd32768) ? FLOOR : sum[15:0];
+  endfunction
+
   function automatic logic signed [15:0] max_score(input logic signed [15:0] left, input logic signed [15:0] right);
     return (left > right) ? left : right;
   endfunction

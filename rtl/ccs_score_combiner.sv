@@ -1,6 +1,6 @@
 // Score combiner. Adds the five scores of the active partitions for each position and
 // candidate group and accumulates the nine 24-bit sums of position j in bank j mod 4,
-// address j div 4, by read, add and write back; the first slot of a round writes without
+// address j div 4, by read, add and write back. The first slot of a round writes without
 // reading. In the last slot each completed word also goes to the edit selector, and
 // between passes the selector reads the banks through the same path.
 module ccs_score_combiner (

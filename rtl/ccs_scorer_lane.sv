@@ -1,12 +1,14 @@
 // One scorer lane: per-row terms of the candidate scores folded into the
 // running maxima that come from the lane below. The lane works every cycle,
 // group 1 of position j+1 right after its band cell has computed column j and
-// group 0 of position j in the next cycle. Forward scores arrive in fetched
-// (this slot's column) and a one-cycle-late copy that the neighbours read.
+// group 0 of position j in the next cycle, and folds each group's terms one
+// cycle after it forms them. Forward scores arrive in fetched (this slot's
+// column) and a one-cycle-late copy that the neighbours read.
 module ccs_scorer_lane
   import ccs_pkg::*;
 (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic signed [15:0] exit_score,
   input  row_t               row,
   input  logic               fetch,
@@ -24,10 +26,17 @@ module ccs_scorer_lane
 );
 
   // Forward scores of this lane
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      fetched <= fetch_score;
-    end
+  logic fetch_clk;
+
+  ccs_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (fetch),
+    .test_mode (test_mode),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetched <= fetch_score;
   end
 
   always_ff @(posedge clk) begin
@@ -62,21 +71,23 @@ module ccs_scorer_lane
   assign exit_value = mask ? FLOOR : exit_score;
 
   // Terms
-  logic signed [15:0] path;
   logic signed [15:0] term_match;
   logic signed [15:0] term_mismatch;
   logic signed [15:0] term_delete;
+  logic [1:0]         term_base;
 
-  assign path = add_sat(match_forward, exit_value);
-  assign term_match = sub_sat(path, {1'b0, row.match_penalty});
-  assign term_mismatch = sub_sat(path, {1'b0, row.mismatch_penalty});
-  assign term_delete = add_sat(delete_forward, exit_value);
+  always_ff @(posedge clk) begin
+    term_match <= floor_sat(18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.match_penalty}));
+    term_mismatch <= floor_sat(18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.mismatch_penalty}));
+    term_delete <= floor_sat(18'(delete_forward) + 18'(exit_value));
+    term_base <= row.base;
+  end
 
   // Fold into the running maxima
   for (genvar b = 0; b < 4; b++) begin : g_base
     logic signed [15:0] term;
 
-    assign term = (row.base == 2'(b)) ? term_match : term_mismatch;
+    assign term = (term_base == 2'(b)) ? term_match : term_mismatch;
 
     always_ff @(posedge clk) begin
       maxima[b] <= max_score(signed'(maxima_in[b]), term);

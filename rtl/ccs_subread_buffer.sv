@@ -8,6 +8,7 @@ module ccs_subread_buffer
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
   input  logic              load_valid,
   input  logic [6:0]        load_address,
   input  logic [63:0]       load_data,
@@ -96,14 +97,30 @@ module ccs_subread_buffer
   assign remaining = count - {1'b0, taken};
   assign push = running && remaining != 3'd4 && (!has_base || have_byte);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (push && remaining == 3'(i)) begin
-        queue[i] <= produced;
+  // Queue entries, each gated by its own push or by a pop
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic entry_push;
+    logic entry_clk;
+    row_t entry;
+
+    assign entry_push = push && remaining == 3'(i);
+
+    ccs_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_push | (taken != 2'd0)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_push) begin
+        entry <= produced;
       end else if (i + int'(taken) < 4) begin
-        queue[i] <= queue[i + int'(taken)];
+        entry <= queue[i + int'(taken)];
       end
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -207,10 +224,21 @@ module ccs_subread_buffer
     if (row_grant) begin
       read_word <= row_word;
     end
-    if (read_was_row) begin
-      word <= read_data;
-      word_address <= read_word;
-    end
+  end
+
+  // Word register
+  logic word_clk;
+
+  ccs_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (read_was_row),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= read_data;
+    word_address <= read_word;
   end
 
   assign shift_read_valid = read_was_shift;

@@ -72,7 +72,7 @@ module ccs_template_sequencer (
   assign column_base = ring[pass_ring][0];
   assign column_next = (column == length) ? ring[pass_ring][0] : ring[pass_ring][1];
 
-  // Column j has an opportunity when floor(j s / T) steps; the remainder of j s / T is
+  // Column j has an opportunity when floor(j s / T) steps. The remainder of j s / T is
   // kept going up and recovered going down, where it starts again from 0 at column T.
   assign remainder_up = {1'b0, remainder} + {1'b0, span};
   always_comb begin

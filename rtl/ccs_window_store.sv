@@ -1,6 +1,6 @@
 // Window store: two 256x128 macros form one circular buffer of 512 lines of 16 bytes,
 // even lines in the first macro and odd lines in the second. A write takes its macro
-// in the cycle it is presented; one read a cycle is granted to the highest requester
+// in the cycle it is presented. One read a cycle is granted to the highest requester
 // whose macro is free, and its line returns two cycles later, registered.
 module ccs_window_store (
   input  logic             clk,
