@@ -75,4 +75,7 @@ Second review
 22   The backward wavefront starts at cell W-1, which finishes the       serious   The backward pass runs at two cycles a column with five     bench run ``workload``, FIGURE round_cycles
      forward pass last, so its fill cannot hide in the forward drain                maximum trees; the budget is about 2,280 cycles.
      and a round at three cycles a column comes to about 2,770.
+23   Both resets overlap while a window's output is at the pins. Each    serious   Overlapping resets restart the engine as at power-up, with  bench run ``both_resets``
+     reset's report needs state that the other reset clears, and keeping           no aborted report; the interface says so.
+     it across both leaves it unknown at power-up.
 ===  ==================================================================  ========  ==========================================================  ==================================================

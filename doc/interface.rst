@@ -161,6 +161,10 @@ Reset           Effect
                 ends.
 ==============  ==========================================================
 
+When the two resets overlap, the engine starts afresh as at power-up. The
+state that remembers an unfinished window lives in the domain of the other
+reset, so nothing is left to report and no aborted report is sent.
+
 While the core is in reset ``lnk_credit`` is 0 and no flit is taken. While
 the result side is in reset ``cns_tvalid`` is 0. Both pins must be asserted
 together at power-up.
@@ -217,6 +221,8 @@ Port                Dir    Width  Use
 
 ``ctl_active``, ``ctl_half``, ``ctl_tlen``, ``ctl_slen`` and ``ctl_span``
 are sampled with ``ctl_start`` and must not change during the pass.
+
+``tpl_shift`` and ``tpl_last`` are 0 in every cycle where ``tpl_valid`` is 0.
 
 A forward pass starts with ``ctl_start`` and ``ctl_dir`` = 0. Column flits for
 j = 1 to T follow, the first at least two cycles after ``ctl_start``. Flit j

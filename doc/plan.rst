@@ -343,8 +343,8 @@ core only     The window whose output had reached the pins continues with
 result only   The window whose output had reached the pins gives its
               aborted report and no further beat of its own. Windows still
               in the core are not affected.
-both          As for the result reset for the window at the pins. Every
-              other window in the engine gives nothing.
+both          Nothing from any window that was in the engine. The engine
+              starts afresh as at power-up.
 ============  ===========================================================
 
 The ports cannot show a window that the packer has begun and whose header

@@ -646,7 +646,8 @@ module ccs_engine_tb;
   function automatic void core_reset_expectations(bit with_result);
     expectation_t head;
     bit keep;
-    keep = expected.size() > 0 && (expected[0].visible || expected[0].accepted > 0);
+    // Both resets together restart the engine as at power-up, with no report
+    keep = !with_result && expected.size() > 0 && (expected[0].visible || expected[0].accepted > 0);
     if (keep)
       head = expected[0];
     expected.delete();
