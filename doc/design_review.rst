@@ -76,6 +76,6 @@ Second review
      forward pass last, so its fill cannot hide in the forward drain                maximum trees; the budget is about 2,280 cycles.
      and a round at three cycles a column comes to about 2,770.
 23   Both resets overlap while a window's output is at the pins. Each    serious   Overlapping resets restart the engine as at power-up, with  bench run ``both_resets``
-     reset's report needs state that the other reset clears, and keeping           no aborted report; the interface says so.
-     it across both leaves it unknown at power-up.
+     reset's report needs state that the other reset clears, and                   no aborted report; the interface says so.
+     keeping it across both leaves it unknown at power-up.
 ===  ==================================================================  ========  ==========================================================  ==================================================
