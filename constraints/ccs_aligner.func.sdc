@@ -1,0 +1,47 @@
+# ccs_aligner, functional mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Test controls
+# test_mode is held at 0 in the functional mode
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::flow_scan_enable_free]} {
+    # scan_en is held at 0 in the functional mode
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Flow only: scan_en stays free so that the shift paths get hold repair. It changes
+    # between scan patterns alone and sign-off times it at the shift clock, so the flow
+    # gives it eight functional cycles.
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their delays and checks carry 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# Drive and load
+# The partition's timing views are written without the driving cell, which
+# write_timing_model would count into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Partition boundary
+# Every port is registered at its pin here and again at the top, so the boundary carries
+# wire only. Each side keeps 40% of the period, and the other 60% is the external delay.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 706 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 706 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

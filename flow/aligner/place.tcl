@@ -1,0 +1,37 @@
+# ccs_aligner global placement
+
+source flow/common/platform.tcl
+read_db build/ccs_aligner/scan.odb
+source flow/common/design.tcl
+set ::flow_scan_enable_free 1
+read_sdc constraints/ccs_aligner.func.sdc
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Port buffers
+# Every switching port gets a buffer of its own, which also isolates the boundary
+# registers from the top's wires.
+buffer_ports
+
+# Placement
+# The density sits ten points over the planned 54%, so that the placer spreads cells
+# evenly and leaves room for the tree and repair buffers.
+global_placement -timing_driven -routability_driven -density 0.64
+
+# Electrical repair
+# Slew, capacitance and fanout first, since scan_en and the reset reach thousands of pins.
+estimate_parasitics -placement
+repair_design
+
+# Legalization
+# The repair buffers stand where they were inserted, some of them on the memories.
+detailed_placement
+check_placement
+
+# Timing before the clock tree (ideal clocks); setup binds at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_design_area
+
+write_db build/ccs_aligner/place.odb
