@@ -112,8 +112,10 @@ module ccs_packer (
                          && ({6'd0, byte_index} + 9'd1 == (beat_last ? bytes_left : 9'd8));
 
   always_comb begin
-    beat_data = beat;
-    beat_data[8 * byte_index +: 8] = quality_byte;
+    // Byte by byte, since Yosys lost the variable part-select write
+    for (int lane = 0; lane < 8; lane++) begin
+      beat_data[8 * lane +: 8] = (byte_index == 3'(lane)) ? quality_byte : beat[8 * lane +: 8];
+    end
     beat_keep = beat_last ? 8'((9'd1 << bytes_left) - 9'd1) : 8'hff;
   end
 

@@ -244,12 +244,18 @@ module ccs_pass_control
   assign shift_read_request = running && backward && half_free[read_word[0]] && {4'd0, read_word} <= 9'(template_length - 9'd1) >> 4;
   assign shift_read_word = read_word[3:0];
 
+  // Written field by field, since Yosys lost the variable part-select write.
   always_ff @(posedge clk) begin
-    if (!backward && flit_column) begin
-      shifts[2*position[4:0] +: 2] <= forward_delta;
+    for (int field = 0; field < 32; field++) begin
+      if (!backward && flit_column && position[4:0] == 5'(field)) begin
+        shifts[2*field +: 2] <= forward_delta;
+      end
     end
-    if (shift_read_valid) begin
-      shifts[32*read_half +: 32] <= read_data[31:0];
+    if (shift_read_valid && !read_half) begin
+      shifts[31:0] <= read_data[31:0];
+    end
+    if (shift_read_valid && read_half) begin
+      shifts[63:32] <= read_data[31:0];
     end
   end
 

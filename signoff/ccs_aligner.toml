@@ -32,6 +32,11 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The top's score banks, for the bench that tests the partition in place
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
