@@ -24,7 +24,7 @@ Item                          Value
 ============================  =============================================
 Top level                     ``ccs_engine``
 Partition                     ``ccs_aligner``, instances ``u_aligner0`` to ``u_aligner3``
-Band width                    ``BAND_WIDTH`` (W), 24 to 32, set by the cell count
+Band width                    ``BAND_WIDTH`` (W), 24 to 32 legal, 26 in the design
 Half band                     H = W / 2 (W is even)
 Template length T             16 to 256 bases
 Subread length L              16 to 256 bases, and at most 2T
@@ -280,12 +280,12 @@ The round figure is measured at the ports as the difference between the
 output times of one window polished with a round limit of 2 and of 1.
 
 =============================================  =====================
-Part of a slot (T = 256, W = 24, s = 8)        Cycles
+Part of a slot (T = 256, W = 26, s = 8)        Cycles
 =============================================  =====================
-Forward pass, 2T + s + 3W/2 + 15               571
-Backward pass and scorer, 2T + s + 3W/2 + 21   577
+Forward pass, 2T + s + 3W/2 + 15               574
+Backward pass and scorer, 2T + s + 3W/2 + 21   580
 Handover between passes and slots              about 10
-Slot                                           about 1,160
+Slot                                           about 1,165
 =============================================  =====================
 
 The forward and backward terms are the partition's measured pass times (see
@@ -294,7 +294,7 @@ delay in which the band loads its first rows. The backward wavefront starts
 at cell W-1 only after that cell has finished forward column T, so its fill
 cannot hide in the forward drain, and the backward pass runs at two cycles a
 column to stay within the goal. Two slots and the selector's tail give about
-2,310 cycles against the goal of 2,750. The workload run measures 2,308.
+2,320 cycles against the goal of 2,750. The workload run measures 2,319.
 
 Verification
 ============

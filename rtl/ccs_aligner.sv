@@ -6,7 +6,7 @@
 module ccs_aligner
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 24
+  parameter int BAND_WIDTH = 26
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

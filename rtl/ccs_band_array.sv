@@ -2,7 +2,7 @@
 module ccs_band_array
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 24
+  parameter int BAND_WIDTH = 26
 ) (
   input  logic                  clk,
   input  logic                  rst,

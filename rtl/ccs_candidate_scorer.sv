@@ -6,7 +6,7 @@
 module ccs_candidate_scorer
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 24
+  parameter int BAND_WIDTH = 26
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -6,7 +6,7 @@
 // kind of stages deliver each field to its scorer lane at that lane's strobe.
 // Stages that load on the same strobe share one clock gate.
 module ccs_forward_store #(
-  parameter int BAND_WIDTH = 24
+  parameter int BAND_WIDTH = 26
 ) (
   input  logic                  clk,
   input  logic                  test_mode,

@@ -6,7 +6,7 @@
 module ccs_pass_control
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 24,
+  parameter int BAND_WIDTH = 26,
   parameter int ENTRY_DELAY = BAND_WIDTH / 2 + 11
 ) (
   input  logic                  clk,

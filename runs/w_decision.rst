@@ -2,10 +2,12 @@
 Band width of the aligner
 ==========================
 
-The band width W of ``ccs_aligner`` is set to 24, the smallest width that
-the specification allows. Every width from 24 to 32 synthesizes well above
-the planned 26,000 cells, so the rule that picks the W nearest to that
-figure picks 24. This record gives the synthesis counts by W and by unit,
+The band width W of ``ccs_aligner`` is set to 26. Every width from 24 to 32
+synthesizes well above the planned 26,000 cells, so the rule that picks the
+W nearest to that figure picks the smallest width that the design allows.
+That is 26 and not 24, because the requirements fix four 256x128 macros in
+each partition's forward store (26 macros in all), and at W = 24 the column
+word of 384 bits fills only three of them. This record gives the synthesis counts by W and by unit,
 before and after the clock gating of the register groups, and what limits
 the size.
 
@@ -141,7 +143,9 @@ W = 26, 28 and 30 the regression of 79 cases also passes on the final RTL.
 Decision and limits
 ===================
 
-W = 24. The partition synthesizes to 66,620 logic cells in the configured
+W = 26. Its synthesis was not counted separately. From the steps below it
+lies between the W = 24 and W = 28 figures, about 71,000 logic cells. At W =
+24 the partition synthesizes to 66,620 logic cells in the configured
 flow, inside the 78,000 that synthesis may hold. At W = 28 it is 75,969,
 just inside, and at W = 32 it is 85,737, outside. Each step of 2 in W adds
 one band pair and two lanes, about 5,000 cells.
@@ -162,6 +166,7 @@ gate-level simulation, equivalence check, scan shift simulation or
 four-state simulation was run, and ``signoff`` was not run. ``ABC_AREA`` 1
 was not run on the RTL from before the change. The top-level testbench,
 built with Verilator outside sign-off, passes eleven of its twelve runs on
-the new RTL. ``both_resets`` fails in the same way with the aligner RTL from
+the new RTL (since then all twelve pass, at W = 24 and at W = 26, where the
+workload run prints ``FIGURE round_cycles 2319``). ``both_resets`` failed in the same way with the aligner RTL from
 before the change (an aborted report expected after the result reset), so
 the fault is not in the aligner.
