@@ -41,6 +41,27 @@ large insert penalty reads 4,095 below the reference where the truth is
 4,500), so the store keeps plain 16-bit scores. 32 of them fill the 512-bit
 column word exactly, which caps W at 32.
 
+Size
+----
+
+The plan counted 26,000 cells a partition and 16,000 at the top. The first
+syntheses in the flow count far more, and the planned sizes are corrected
+here rather than the function cut:
+
+============================  ==============  ==========================================
+Level                         Planned         Synthesized (OpenROAD-flow-scripts)
+============================  ==============  ==========================================
+``ccs_aligner``, W = 24       26,000          66,620 logic cells, 70,971 in all
+``ccs_aligner``, W = 26       26,000          about 71,000 logic cells (between 24 and 28)
+``ccs_aligner``, W = 28       26,000          75,969 logic cells
+``ccs_engine`` top logic      16,000          36,908 cells in all
+============================  ==============  ==========================================
+
+The scorer lanes take about half of a partition and the band array a third.
+ASAP7 has no flop with a load enable, so each held register bit costs a
+multiplexer unless its group has a clock gate. The band width record in the
+run records gives the counts by unit.
+
 Model
 =====
 
