@@ -13,7 +13,7 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_
 
 COMMON_TCL := flow/common/platform.tcl flow/common/design.tcl
 
-.PHONY: all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner abstract-aligner \
+.PHONY: model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner abstract-aligner \
         synth-engine floorplan-engine pdn-engine scan-engine place-engine \
         bench early-aligner early-engine check-aligner check-engine images ci FORCE
 all: place-aligner place-engine
@@ -102,8 +102,11 @@ images: doc/ccs_aligner_place.png doc/ccs_engine_place.png
 
 # Sign-off
 bench:
-	$(SIGNOFF) run signoff/ccs_aligner.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/ccs_engine.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ccs_aligner.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/ccs_engine.toml --only lock,design,bench,mutants -j $(THREADS)
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests
 
 early-aligner: build/ccs_aligner/place.odb
 	$(SIGNOFF) run signoff/ccs_aligner.toml --early build/ccs_aligner/place.odb
@@ -111,4 +114,4 @@ early-aligner: build/ccs_aligner/place.odb
 early-engine: build/ccs_engine/synth.v
 	$(SIGNOFF) run signoff/ccs_engine.toml --early build/ccs_engine/synth.v
 
-ci: bench place-aligner early-aligner early-engine check-aligner
+ci: model-test bench place-aligner early-aligner early-engine check-aligner

@@ -6,17 +6,16 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test controls
-# test_mode is held at 0 in the functional mode
-set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::flow_scan_enable_free]} {
-    # scan_en is held at 0 in the functional mode
-    set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::flow_test_controls_free]} {
+    # scan_en and test_mode are held at 0 in the functional mode
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-    # Flow only: scan_en stays free so that the shift paths get hold repair. It changes
-    # between scan patterns alone and sign-off times it at the shift clock, so the flow
-    # gives it eight functional cycles.
-    set_multicycle_path 8 -setup -from [get_ports scan_en]
-    set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # Flow only: both pins stay free, so that the shift paths get hold repair and the
+    # pins' nets get buffers, which the resizer withholds from a net under case analysis.
+    # They change between scan patterns alone and sign-off times them at the shift clock,
+    # so the flow gives them eight functional cycles.
+    set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
+    set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Derates

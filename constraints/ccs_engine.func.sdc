@@ -9,17 +9,19 @@ set_clock_uncertainty -setup 25 [get_clocks res_clk]
 set_clock_uncertainty -hold 8 [get_clocks res_clk]
 
 # Test controls
-# test_mode is held at 0 in the functional mode
-set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::flow_scan_enable_free]} {
-    # scan_en is held at 0 in the functional mode
-    set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::flow_test_controls_free]} {
+    # scan_en and test_mode are held at 0 in the functional mode
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-    # Flow only: scan_en stays free so that the shift paths get hold repair. It changes
-    # between scan patterns alone and sign-off times it at the shift clock, so the flow
-    # gives it eight functional cycles.
-    set_multicycle_path 8 -setup -from [get_ports scan_en]
-    set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # Flow only: both pins stay free, so that the shift paths get hold repair and the
+    # pins' nets get buffers, which the resizer withholds from a net under case analysis.
+    # They change between scan patterns alone and sign-off times them at the shift clock,
+    # so the flow gives them eight functional cycles.
+    set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
+    set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
+    # Flow only: with test_mode free, it and the reset pins reach lnk_credit and
+    # cns_tvalid through the reset synchronizers' test bypass, which sign-off holds off.
+    set_false_path -from [get_ports {core_rst_n res_rst_n test_mode}] -to [all_outputs]
 }
 
 # Derates
@@ -63,8 +65,8 @@ for {set chain 0} {$chain < 39} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 470 [get_ports [concat $core_scan_in scan_en]]
-set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_in scan_en]]
+set_input_delay {*}$core_outside -max 470 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_in scan_en test_mode]]
 set_output_delay {*}$core_outside -max 470 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$result_outside -max 333 [get_ports {scan_in[39]}]

@@ -53,8 +53,8 @@ for {set chain 0} {$chain < 39} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 4000 [get_ports [concat $core_scan_in scan_en]]
-set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_in scan_en]]
+set_input_delay {*}$core_outside -max 4000 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_in scan_en test_mode]]
 set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$result_outside -max 4000 [get_ports {scan_in[39]}]

@@ -2,9 +2,10 @@
 #
 #   CHECK_LEVEL=aligner CHECK_ODB=build/ccs_aligner/place.odb openroad -exit scripts/check_targets.tcl
 #
-# Utilization is standard-cell area (logic, scan, buffers, taps) over the core less the
-# memories. Before the clock tree and hold repair it must leave room for them: at most
-# the final 54%, and no less than 44%, which would mean an outline far too large.
+# A partition's utilization is standard-cell area (logic, scan, buffers, taps) over the
+# core less the memories. Before the clock tree and hold repair it must leave room for
+# them: at most the final 54%, and no less than 44%, which would mean an outline far too
+# large. The top is held to its channels instead.
 
 set level $::env(CHECK_LEVEL)
 set odb_file $::env(CHECK_ODB)
@@ -75,9 +76,9 @@ foreach inst $macros {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-puts [format "utilization %.1f%% (cells %.0f um2, core less memories %.0f um2)" \
-    [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}]]
 if {$level eq "aligner"} {
+    puts [format "utilization %.1f%% (cells %.0f um2, core less memories %.0f um2)" \
+        [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}]]
     expect {$utilization <= 0.54 && $utilization >= 0.44} \
         [format "utilization %.1f%% is outside 44%% to 54%% before the tree" [expr {100 * $utilization}]]
 }

@@ -5,7 +5,7 @@ read_verilog build/ccs_aligner/synth.v
 link_design ccs_aligner
 source flow/common/design.tcl
 
-set ::flow_scan_enable_free 1
+set ::flow_test_controls_free 1
 read_sdc constraints/ccs_aligner.func.sdc
 
 set block [ord::get_db_block]

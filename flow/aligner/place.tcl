@@ -3,7 +3,7 @@
 source flow/common/platform.tcl
 read_db build/ccs_aligner/scan.odb
 source flow/common/design.tcl
-set ::flow_scan_enable_free 1
+set ::flow_test_controls_free 1
 read_sdc constraints/ccs_aligner.func.sdc
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -16,6 +16,12 @@ buffer_ports
 # The density sits ten points over the planned 54%, so that the placer spreads cells
 # evenly and leaves room for the tree and repair buffers.
 global_placement -timing_driven -routability_driven -density 0.64
+
+# Tie cells
+# Synthesis leaves one tie cell of each kind a module, with hundreds of loads. Each load
+# gets its own, next to it.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
 # Electrical repair
 # Slew, capacitance and fanout first, since scan_en and the reset reach thousands of pins.
@@ -32,6 +38,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 write_db build/ccs_aligner/place.odb

@@ -4,7 +4,7 @@ source flow/common/platform.tcl
 source flow/common/scan.tcl
 read_db build/ccs_aligner/pdn.odb
 source flow/common/design.tcl
-set ::flow_scan_enable_free 1
+set ::flow_test_controls_free 1
 read_sdc constraints/ccs_aligner.func.sdc
 
 set swapped [swap_to_scan_flops scan_en]

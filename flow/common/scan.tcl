@@ -54,9 +54,9 @@ proc scan_flops {} {
     return $flops
 }
 
-# First stages of synchronizers: flops whose data comes from another clock or from an
-# asynchronous port, and which feed a single flop. Each must be followed in its chain
-# by that flop.
+# First stages of synchronizers: flops whose data is a single signal from another clock
+# or from an asynchronous port, and which feed a single flop of their own clock. Each
+# must be followed in its chain by that flop.
 proc synchronizer_pairs {flops async_ports} {
     set clock_of {}
     foreach flop $flops {
@@ -65,26 +65,25 @@ proc synchronizer_pairs {flops async_ports} {
     set pairs {}
     foreach flop $flops {
         lassign $flop name clock
-        set foreign 0
-        foreach start [get_fanin -to [get_pins $name/D] -startpoints_only -flat] {
-            set start_name [get_full_name $start]
-            if {[$start is_top_level_port]} {
-                set foreign [expr {$foreign || $start_name in $async_ports}]
-            } else {
-                set owner [sta::sta_to_db_inst [$start instance]]
-                if {$owner ne "NULL"} {
-                    set owner [$owner getName]
-                    set foreign [expr {$foreign || ([dict exists $clock_of $owner] && [dict get $clock_of $owner] ne $clock)}]
-                }
-            }
+        set starts [get_fanin -to [get_pins $name/D] -startpoints_only -flat]
+        if {[llength $starts] != 1} {
+            continue
+        }
+        set start [lindex $starts 0]
+        if {[$start is_top_level_port]} {
+            set foreign [expr {[get_full_name $start] in $async_ports}]
+        } else {
+            set owner [sta::sta_to_db_inst [$start instance]]
+            set owner [expr {$owner eq "NULL" ? "" : [$owner getName]}]
+            set foreign [expr {[dict exists $clock_of $owner] && [dict get $clock_of $owner] ne $clock}]
         }
         if {!$foreign} {
             continue
         }
-        # Data captured under a synchronized qualifier (the FIFO entries) feeds logic,
-        # not a single second stage, and needs no place of its own in a chain.
+        # Data captured under a synchronized qualifier feeds logic, not a single second
+        # stage, and needs no place of its own in a chain.
         set next [scan_follower $name]
-        if {$next ne ""} {
+        if {[dict exists $clock_of $next] && [dict get $clock_of $next] eq $clock} {
             dict set pairs $name $next
         }
     }

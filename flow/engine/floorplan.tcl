@@ -9,7 +9,7 @@ source flow/common/platform.tcl
 read_verilog build/ccs_engine/synth.v
 link_design ccs_engine
 source flow/common/design.tcl
-set ::flow_scan_enable_free 1
+set ::flow_test_controls_free 1
 read_sdc constraints/ccs_engine.func.sdc
 
 set block [ord::get_db_block]
