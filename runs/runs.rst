@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner with
+5% derates and the specified uncertainty, ideal clocks before the tree.
+
+======================  ========  ==========  ===========  ==========  =========  ========  ===========  ===========================================
+Run (commit)            Level     Stage       WNS ps       TNS ps      Hold ps    Overflow  Area um2     Note
+======================  ========  ==========  ===========  ==========  =========  ========  ===========  ===========================================
+first synthesis         aligner   synthesis   +19 (est.)   -           -          -         17,987       W = 28, 104,776 cells before clock gating
+(150aa71 .. 9942762)                                                                        with macros
+W record (d9ff154)      aligner   synthesis   +217 (est.)  -           -          -         -            W = 24 gated, 66,620 logic cells;
+                                                                                                         runs/w_decision.rst
+place (d9ff154)         aligner   global      +99          0           not run    0.19      14,037       W = 24, three forward-store macros,
+                                  placement                                                 cells        caught by the target check
+place (d9ff154)         engine    global      -14.7        -           not run    -         115,183      res_clk +153.7; test_mode to cns_tvalid
+                                  placement   core_clk                                      with blocks  max-delay path -205.6 (open)
+bench (5d733bc)         engine    RTL         -            -           -          -         -            12 of 12 runs, round 2,308 at W = 24
+mutants (95713cd)       both      RTL         -            -           -          -         -            22 of 30 caught at each level (pending)
+======================  ========  ==========  ===========  ==========  =========  ========  ===========  ===========================================
+
+No run has reached clock tree synthesis or routing, so there is no DRC count
+yet. "est." marks slack from the synthesized netlist without wires.
+
+Mutation check, first clean run
+===============================
+
+The first ``signoff run --only mutants`` on the top failed before any mutant
+was drawn, because its clean run did not pass: every bench run failed on the
+design as Yosys reads it, for example::
+
+    BENCH FAIL window 0a01 beat 0 of 33: got 0ff0000003003000a01,
+    expected 0ff0000002003000a01 (at 3548.871 ns)
+
+The same bench passed on the RTL in Verilator, so the two readings of the RTL
+differed, and the synthesized netlist would have carried the fault. The
+partition read through Yosys failed its own unit bench only on passes with
+band shifts. A trace of both readings side by side put the first difference
+in the pass control's store of band shifts, whose variable part-select write
+was lost, and after that fix the top still failed in every data beat but the
+first byte, which led to the same kind of write in the packer's byte lane.
+Both were rewritten with one write for each field. Afterwards the unit bench
+passed on every pass case and all twelve top runs passed on both readings.
+
+============================  ===================  ==================
+Reading of the RTL            Before               After
+============================  ===================  ==================
+Verilator, RTL                12 of 12             12 of 12
+Yosys read, flattened         0 of 12              12 of 12
+Partition unit bench, Yosys   4 of 7 pass cases    7 of 7
+============================  ===================  ==================

@@ -28,9 +28,9 @@ yet. Figures below come from the commits named in each row.
 | Mutants, all / control | 85% / 70% | 73% / 85% (partition), 73% / 85% (top) | `signoff --only mutants` (95713cd), pending |
 | Partition cells | 26,000 planned | about 71,000 logic at W = 26 (66,620 at W = 24) | flow synthesis, runs/w_decision.rst |
 | Top cells | 16,000 planned | 36,908 | flow synthesis (5d733bc) |
-| Partition setup, placed, slow corner | WNS >= -59 ps | +99 ps (W = 24) | `make place-aligner` (95713cd) |
-| Top core_clk setup, placed | WNS >= -59 ps | -14.7 ps | `make place-engine` (5d733bc) |
-| Top res_clk setup, placed | WNS >= -42 ps | +153.7 ps | `make place-engine` (5d733bc) |
+| Partition setup, placed, slow corner | WNS >= -59 ps | +99 ps (W = 24) | `make place-aligner` (RTL of d9ff154) |
+| Top core_clk setup, placed | WNS >= -59 ps | -14.7 ps | `make place-engine` (RTL of d9ff154) |
+| Top res_clk setup, placed | WNS >= -42 ps | +153.7 ps | `make place-engine` (RTL of d9ff154) |
 | Partition utilization | 54% final | 57% at placement, tool figure with taps | `make place-aligner` |
 | Clock tree, routing, DRC, LVS, IR | as specified | not run | |
 
