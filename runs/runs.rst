@@ -14,6 +14,8 @@ W record (d9ff154)      aligner   synthesis   +217 (est.)  -           -        
                                                                                                          runs/w_decision.rst
 place (d9ff154)         aligner   global      +99          0           not run    0.19      14,037       W = 24, three forward-store macros,
                                   placement                                                 cells        caught by the target check
+place (9515bfb)         aligner   global      +80          0           not run    -         16,124       W = 26, four forward-store macros; target
+                                  placement                                                 cells        check 10,848 passed, 0 failed
 place (d9ff154)         engine    global      -14.7        -           not run    -         115,183      res_clk +153.7; test_mode to cns_tvalid
                                   placement   core_clk                                      with blocks  max-delay path -205.6 (open)
 bench (5d733bc)         engine    RTL         -            -           -          -         -            12 of 12 runs, round 2,308 at W = 24
