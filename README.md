@@ -25,7 +25,7 @@ yet. Figures below come from the commits named in each row.
 |---|---|---|---|
 | Round, 8 passes, T = 256 | at most 2,750 cycles | 2,319 cycles | bench `+test=workload`, W = 26 (9515bfb) |
 | Bench runs on RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench` (5d733bc), and Verilator at 9515bfb |
-| Mutants, all / control | 85% / 70% | 73% / 85% (partition), 73% / 85% (top) | `signoff --only mutants` (95713cd), pending |
+| Mutants, all / control | 85% / 70% | 67% / 80% (partition, 9515bfb), 73% / 85% (top, 95713cd) | `signoff --only mutants`, pending |
 | Partition cells | 26,000 planned | about 71,000 logic at W = 26 (66,620 at W = 24) | flow synthesis, runs/w_decision.rst |
 | Top cells | 16,000 planned | 36,908 | flow synthesis (5d733bc) |
 | Partition setup, placed, slow corner | WNS >= -59 ps | +80 ps (W = 24: +99 ps) | `make place-aligner` (RTL of 9515bfb) |
