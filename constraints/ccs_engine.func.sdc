@@ -16,12 +16,12 @@ if {![info exists ::flow_test_controls_free]} {
     # Flow only: both pins stay free, so that the shift paths get hold repair and the
     # pins' nets get buffers, which the resizer withholds from a net under case analysis.
     # They change between scan patterns alone and sign-off times them at the shift clock,
-    # so the flow gives them eight functional cycles.
-    set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
-    set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
-    # Flow only: with test_mode free, it and the reset pins reach lnk_credit and
-    # cns_tvalid through the reset synchronizers' test bypass, which sign-off holds off.
-    set_false_path -from [get_ports {core_rst_n res_rst_n test_mode}] -to [all_outputs]
+    # so the flow bounds their paths at eight core cycles, into res_clk as well.
+    set_max_delay 9408 -from [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
+    # Flow only: with test_mode free the reset pins reach lnk_credit and cns_tvalid
+    # through the synchronizers' test bypass, which sign-off holds off.
+    set_false_path -from [get_ports {core_rst_n res_rst_n}] -to [all_outputs]
 }
 
 # Derates

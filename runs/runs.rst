@@ -18,6 +18,8 @@ place (9515bfb)         aligner   global      +80          0           not run  
                                   placement                                                 cells        check 10,848 passed, 0 failed
 place (d9ff154)         engine    global      -14.7        -           not run    -         115,183      res_clk +153.7; test_mode to cns_tvalid
                                   placement   core_clk                                      with blocks  max-delay path -205.6 (open)
+place (9515bfb)         engine    global      -20.0        -20.0       not run    -         126,631      res_clk +133.3; test-control paths now
+                                  placement   core_clk                                      with blocks  bounded by max delay, +103.4
 bench (5d733bc)         engine    RTL         -            -           -          -         -            12 of 12 runs, round 2,308 at W = 24
 mutants (95713cd)       both      RTL         -            -           -          -         -            22 of 30 caught at each level (pending)
 ======================  ========  ==========  ===========  ==========  =========  ========  ===========  ===========================================

@@ -29,8 +29,8 @@ yet. Figures below come from the commits named in each row.
 | Partition cells | 26,000 planned | about 71,000 logic at W = 26 (66,620 at W = 24) | flow synthesis, runs/w_decision.rst |
 | Top cells | 16,000 planned | 36,908 | flow synthesis (5d733bc) |
 | Partition setup, placed, slow corner | WNS >= -59 ps | +80 ps (W = 24: +99 ps) | `make place-aligner` (RTL of 9515bfb) |
-| Top core_clk setup, placed | WNS >= -59 ps | -14.7 ps | `make place-engine` (RTL of d9ff154) |
-| Top res_clk setup, placed | WNS >= -42 ps | +153.7 ps | `make place-engine` (RTL of d9ff154) |
+| Top core_clk setup, placed | WNS >= -59 ps | -20.0 ps (at `lnk_credit`) | `make place-engine` (RTL of 9515bfb) |
+| Top res_clk setup, placed | WNS >= -42 ps | +133.3 ps | `make place-engine` (RTL of 9515bfb) |
 | Partition utilization | 54% final | 47.3% at placement (plan's definition), 59% tool figure | `make place-aligner`, scripts/check_targets.tcl (9515bfb) |
 | Clock tree, routing, DRC, LVS, IR | as specified | not run | |
 
