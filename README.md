@@ -12,7 +12,7 @@ result clock domain. The design holds 26 SRAM macros.
 ![Placed top level](doc/ccs_engine_place.png)
 
 The picture is the placed top: the four partitions (green, as abstracts), the
-top's six macros in the south-centre tile and the notch at the northeast.
+top's six macros in the south-centre tile, the notch at the northeast and, in yellow, the channel kept free along the notch for the ECO's link pins.
 
 ## Status
 
