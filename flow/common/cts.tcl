@@ -44,11 +44,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair
-# Hold keeps 10 ps in hand, since flat timing at the top reads hold inside a partition
-# a few picoseconds worse than the partition alone.
+# Hold keeps a margin in hand (hold_margin, ps; 10 unless the level sets it), since
+# flat timing at the top reads hold inside a partition worse than the partition alone.
+if {![info exists hold_margin]} {
+    set hold_margin 10
+}
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

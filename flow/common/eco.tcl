@@ -31,10 +31,12 @@ foreach inst [$block getInsts] {
 # The fill comes out so that new buffers have room, and goes back after legalization.
 # Sign-off's own extraction read the top 27 ps worse in setup and 13 ps worse in hold
 # than the flow's, after the first ECO, and it found slew misses on long nets that this
-# stage had not repaired. The margins cover that difference.
+# stage had not repaired (up to 369 ps against the limit of 320 ps after the rebuild's
+# ECO, 15% over). The margins cover that difference; slew and capacitance are repaired
+# to 20% below their limits.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 15
 detailed_placement

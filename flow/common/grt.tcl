@@ -22,9 +22,17 @@ report_worst_slack -min
 report_tns -min
 
 # Repair
-repair_design
+# Hold keeps the level's margin (hold_margin, ps; 10 unless the level sets it).
+if {![info exists hold_margin]} {
+    set hold_margin 10
+}
+# Slew and capacitance keep the level's margin (slew_margin, percent; none unless set).
+if {![info exists slew_margin]} {
+    set slew_margin 0
+}
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/grt_congestion_repair.rpt
