@@ -935,17 +935,21 @@ M5          0.12 um straps, 5.4 um pitch, and     the same, in SC and the channe
             straps over the macros' M4 pins
 M6          0.288 um straps, 5.4 um pitch, which  the same, in SC and the channels
             are the partition's supply pins
-M7          signals                               0.544 um straps, 10.8 um pitch, over
-                                                  the partitions too; top signals
-M8, M9      none                                  1.6 um straps, 25 um apart for each
+M7          signals                               0.544 um straps, 10.8 um pitch over
+                                                  SC, 5.4 um over the partitions;
+                                                  top signals
+M8, M9      none                                  1.8 um straps, 10 um apart for each
                                                   rail; M9 carries the supply pins
 ==========  ====================================  ====================================
 
 Partition signals use M2 to M6 and the top's M2 to M7, with clocks from M4
 up. The static drop is 0.8% of the supply inside a partition and 2.2% at the
 top. The top's feed points are the M9 straps under the chip's bumps: each
-rail has a 16 um bump every 50 um, over every other strap of that rail, and
-each bump feeds its strap at four points under its pad.
+rail has a 16 um bump every 50 um in both directions, the two rails' bumps
+offset by half that pitch, and each bump feeds every strap of its rail that
+lies under its pad at four points. M8 and M9 carry no signal, and their
+sheet resistance is high, so they are dense: with 1.6 um straps 25 um apart
+the top dropped 4.9% in its first analysis.
 
 Timing budgets
 --------------

@@ -2,20 +2,24 @@
 #
 #   SOURCES_ODB=build/ccs_engine/pdn.odb SOURCES_OUT=build/ccs_engine/sources.toml openroad -exit scripts/bump_sources.tcl
 #
-# The chip gives each rail a 16 um bump every 50 um. The bumps of a rail stand over every
-# other M9 strap of that rail, 50 um apart along it, and the two rails' bumps are offset
-# by half the pitch. Each bump feeds its strap at four points under its pad.
+# The chip gives each rail a 16 um bump every 50 um in both directions, the two rails'
+# bumps offset from each other by half that pitch in both directions. A bump's pad joins
+# every M9 strap of its rail that lies wholly under the pad, and feeds each such strap at
+# four points under the pad. A bump whose pad does not lie wholly on the die, or over no
+# strap of its rail, is left out, and the script fails if a rail is left with none.
 
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set die [$block getDieArea]
 set pitch 50.0
 set pad 16.0
+# Bump centres of the first bump of each rail (um)
+set first {VDD {10.0 25.0} VSS {35.0 50.0}}
 
-# M9 straps of a net: {centre low high vertical}
+# M9 straps of a net: {centre low high width}, all in one direction
 proc straps {net_name} {
     set found {}
+    set directions {}
     set net [[ord::get_db_block] findNet $net_name]
     if {$net eq "NULL"} {
         error "no net $net_name"
@@ -26,62 +30,75 @@ proc straps {net_name} {
                 continue
             }
             set vertical [expr {[$wire getDY] > [$wire getDX]}]
+            dict set directions $vertical 1
             if {$vertical} {
-                lappend found [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax] 1]
+                lappend found [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax] [$wire getDX]]
             } else {
-                lappend found [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax] 0]
+                lappend found [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax] [$wire getDY]]
             }
         }
     }
     if {![llength $found]} {
         error "$net_name has no M9 strap"
     }
-    return [lsort -integer -index 0 $found]
-}
-
-# Straps of one rail merge into lines by their centre, since the L cuts some in two.
-proc strap_lines {straps} {
-    set lines {}
-    foreach strap $straps {
-        dict lappend lines [lindex $strap 0] [lrange $strap 1 2]
+    if {[dict size $directions] != 1} {
+        error "$net_name has M9 straps in both directions"
     }
-    return $lines
+    return [list [dict keys $directions] $found]
 }
 
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
 set output {}
 set total 0
-foreach {net first_line first_along} {VDD 0 25.0 VSS 1 50.0} {
-    set all [straps $net]
-    set vertical [lindex $all 0 3]
-    set lines [strap_lines $all]
-    puts stderr "$net M9 lines: [llength [dict keys $lines]], first at [expr {[lindex [lsort -integer [dict keys $lines]] 0] / double($dbu)}] um"
-    set centres [lsort -integer [dict keys $lines]]
+foreach net {VDD VSS} {
+    lassign [straps $net] vertical all
+    lassign [dict get $first $net] first_x first_y
     set points {}
-    for {set k $first_line} {$k < [llength $centres]} {incr k 2} {
-        set centre [lindex $centres $k]
-        foreach span [dict get $lines $centre] {
-            lassign $span low high
-            for {set along [expr {$first_along * $dbu}]} {$along < $high} {set along [expr {$along + $pitch * $dbu}]} {
-                foreach offset {-6.0 -2.0 2.0 6.0} {
-                    set position [expr {round($along + $offset * $dbu)}]
-                    if {$position <= $low || $position >= $high} {
-                        continue
-                    }
-                    if {$vertical} {
-                        set x [expr {$centre / double($dbu)}]
-                        set y [expr {$position / double($dbu)}]
-                    } else {
-                        set x [expr {$position / double($dbu)}]
-                        set y [expr {$centre / double($dbu)}]
-                    }
-                    lappend points [format {    ["M9", %.3f, %.3f],} $x $y]
+    set bumps 0
+    for {set bx $first_x} {$bx + $pad / 2 <= $die_width} {set bx [expr {$bx + $pitch}]} {
+        for {set by $first_y} {$by + $pad / 2 <= $die_height} {set by [expr {$by + $pitch}]} {
+            # Across the straps and along them, in um
+            if {$vertical} {
+                set across $bx
+                set along $by
+            } else {
+                set across $by
+                set along $bx
+            }
+            set fed 0
+            foreach strap $all {
+                lassign $strap centre low high width
+                set centre_um [expr {$centre / double($dbu)}]
+                set half_um [expr {$width / 2.0 / $dbu}]
+                # The strap lies wholly under the pad across its width ...
+                if {$centre_um - $half_um < $across - $pad / 2 || $centre_um + $half_um > $across + $pad / 2} {
+                    continue
                 }
+                # ... and runs the pad's whole length.
+                if {$low / double($dbu) > $along - $pad / 2 || $high / double($dbu) < $along + $pad / 2} {
+                    continue
+                }
+                foreach offset {-6.0 -2.0 2.0 6.0} {
+                    set position [expr {$along + $offset}]
+                    if {$vertical} {
+                        lappend points [format {    ["M9", %.3f, %.3f],} $centre_um $position]
+                    } else {
+                        lappend points [format {    ["M9", %.3f, %.3f],} $position $centre_um]
+                    }
+                }
+                incr fed
+            }
+            if {$fed} {
+                incr bumps
             }
         }
     }
     if {![llength $points]} {
         error "no feed point for $net"
     }
+    puts stderr "$net: $bumps bumps, [llength $points] feed points"
     incr total [llength $points]
     lappend output "sources.$net = \[" {*}$points "\]"
 }

@@ -25,8 +25,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# M8 and M9 carry no signal. Their sheet resistance is high (M9 about 0.4 ohm a square),
+# and with 1.6 um straps 25 um apart the rebuilt top dropped 4.9%, so both are dense:
+# 1.8 um straps (the deck allows 2 um at most) every 10 um for each rail.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,8 +41,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Their supply pins are the M6 straps. M7 straps cross them and take the mesh above;
 # the V6 cuts are spread to keep their spacing. The halo reaches the core's edge, where
 # the margin alone is too narrow for a strap of its own.
+# The partitions draw the most current, and their M6 straps are fed only where M7 crosses
+# them, so M7 over them is twice as dense as over the standard cells.
 define_pdn_grid -name partitions -macro -cells ccs_aligner -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 

@@ -1,10 +1,14 @@
 # ccs_engine detailed route and hand-off files
 
+# The partition's routed timing views: the top's tree was balanced to the early views,
+# and read with the routed ones the rebuilt top missed hold by 41.9 ps, which its ECO
+# mended with 1,293 buffers in a new detailed route. Repaired here, they are placed
+# before the route. The early abstract stays, whose pins equal the routed one's.
 set partition_views {
     lef build/ccs_aligner/early/ccs_aligner.lef
-    slow build/ccs_aligner/early/ccs_aligner_slow.lib
-    fast build/ccs_aligner/early/ccs_aligner_fast.lib
-    typical build/ccs_aligner/early/ccs_aligner_typical.lib
+    slow build/ccs_aligner/ccs_aligner_slow.lib
+    fast build/ccs_aligner/ccs_aligner_fast.lib
+    typical build/ccs_aligner/ccs_aligner_typical.lib
 }
 set level ccs_engine
 set signal_layers M2-M7
