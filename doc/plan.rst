@@ -946,8 +946,9 @@ Partition signals use M2 to M6 and the top's M2 to M7, with clocks from M4
 up. The static drop is 0.8% of the supply inside a partition and 2.2% at the
 top. The top's feed points are the M9 straps under the chip's bumps: each
 rail has a 16 um bump every 50 um in both directions, the two rails' bumps
-offset by half that pitch, and each bump feeds every strap of its rail that
-lies under its pad at four points. M8 and M9 carry no signal, and their
+offset by half that pitch. The mesh is laid so that each pad stands midway
+between two M9 straps of its rail, and each bump feeds both at four points
+under its pad. M8 and M9 carry no signal, and their
 sheet resistance is high, so they are dense: with 1.6 um straps 25 um apart
 the top dropped 4.9% in its first analysis.
 

@@ -13,8 +13,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set pitch 50.0
 set pad 16.0
-# Bump centres of the first bump of each rail (um)
-set first {VDD {10.0 25.0} VSS {35.0 50.0}}
+# Along the straps, the first bump of each rail stands this far from the die's edge (um).
+# Across them, the VDD bumps stand midway between two VDD straps, so that each pad
+# joins two, and the VSS bumps half the bump pitch further on, which puts them midway
+# between two VSS straps where the two rails' straps alternate evenly.
+set first_along {VDD 25.0 VSS 50.0}
 
 # M9 straps of a net: {centre low high width}, all in one direction
 proc straps {net_name} {
@@ -52,9 +55,23 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set output {}
 set total 0
+lassign [straps VDD] vertical vdd_straps
+set centres [lsort -integer -unique [lmap strap $vdd_straps {lindex $strap 0}]]
+if {[llength $centres] < 2} {
+    error "VDD has fewer than two M9 strap lines"
+}
+set strap_pitch [expr {([lindex $centres 1] - [lindex $centres 0]) / double($dbu)}]
+set vdd_across [expr {[lindex $centres 0] / double($dbu) + $strap_pitch / 2.0}]
+set first_across [dict create VDD $vdd_across VSS [expr {$vdd_across + $pitch / 2.0}]]
 foreach net {VDD VSS} {
     lassign [straps $net] vertical all
-    lassign [dict get $first $net] first_x first_y
+    if {$vertical} {
+        set first_x [dict get $first_across $net]
+        set first_y [dict get $first_along $net]
+    } else {
+        set first_x [dict get $first_along $net]
+        set first_y [dict get $first_across $net]
+    }
     set points {}
     set bumps 0
     for {set bx $first_x} {$bx + $pad / 2 <= $die_width} {set bx [expr {$bx + $pitch}]} {
