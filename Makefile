@@ -204,10 +204,12 @@ handoff-%: build/%/final.gds build/%/abstract.done
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/handoff/$*/
 handoff: handoff-ccs_aligner handoff-ccs_engine
 
-# The test command. The benches and the partition's flow run side by side.
+# The test command: the model's tests, both benches with coverage and mutants, and the
+# top's early sign-off on its synthesized netlist, side by side. The layout stages are
+# left to make signoff, since with them the test command took 41 minutes.
 ci:
-	$(MAKE) -j 3 ci-parts
-ci-parts: model-test bench-aligner bench-engine place-aligner early-aligner early-engine check-aligner
+	$(MAKE) -j 3 BENCH_JOBS=6 ci-parts
+ci-parts: model-test bench-aligner bench-engine early-engine
 
 # The project's own checks
 include mk/checks.mk

@@ -102,4 +102,18 @@ Findings from the flow
 28   At the top, the edit selector's gated branch reached its registers  serious   Buffers ahead of every gate whose registers arrive over     top clock-tree stage log; sign-off slack check of
      69 ps before the mean while its data come from the late score                 30 ps early, timed after each (runs/clock_tree.rst).        the top
      combiner, and the first top layout missed setup there by 19 ps.
+29   The top's first drop analysis read 4.9% on VDD and 4.1% on VSS      serious   M8 and M9 straps of 1.8 um every 10 um for each rail, M7    sign-off ir check of the top
+     against 2.2%, worst inside the south partitions: M8 and M9 (1.6 um            twice as dense over the partitions, and each bump centred
+     straps 25 um apart) are thin, and a partition's M6 straps are fed             between two M9 straps of its rail (doc/plan.rst, power
+     only where M7 crosses them.                                                   grid).
+30   Flat timing read hold inside the partitions 14.5 ps worse than the  serious   The partition's repairs keep 25 ps of hold in hand instead  own check flat_timing; sign-off slack check of the
+     partition alone (-14.3 ps at 304 endpoints), and the routed                   of 10.                                                      partition
+     partition read 10 ps less than its flow.
+31   Sign-off read slew on long top nets 15% above the flow's reading    minor     The top's repair_design keeps 20% of slew and capacitance   sign-off electrical check of the top
+     (369 ps against 320 ps at 21 pins).                                           in hand at global route and in the ECO.
+32   Synthesis widened the edit selector's stage arrays into one word    serious   The top's canonicalization maps small register arrays to    sign-off rtl check of the top
+     and merged the per-partition copies of the registers at the                   flops word by word and keeps every flop from merging
+     partitions' pins into one flop, so that the rtl check found no                (runs/rtl_check_engine.rst).
+     partner for 527 of the RTL's registers, and one flop drove all
+     four partitions.
 ===  ==================================================================  ========  ==========================================================  ==================================================

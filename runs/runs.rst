@@ -71,6 +71,14 @@ eco (47bd084)           engine    ECO         -            -           -        
                                                                                                                 13,010 neighbouring cells rerouted
 signoff (47bd084)       engine    sign-off    met          0           met        -         2      -            unfinished at the stop (rtl, drc); IR
                                                                                                                 4.9%, slew 369 ps; runs/signoff_engine.rst
+cts (e90b78f)           aligner   clock tree  +23.2        0           -55.9      -         -      -            second rebuild: 16 wide leaves split; hold
+                                                                                                                margin 25 ps, 12,267 hold buffers, RSZ-0064
+grt (e90b78f)           aligner   global      +17.3        0           +24.7      0         -      17,891       2,813 more hold buffers; 92,532 cells
+                                  route
+route (e90b78f)         aligner   detailed    -            -           -          -         0      -            1 h 37 min at 8 threads, 0 violations
+                                  route
+signoff (e90b78f)       aligner   sign-off    +38.7        0           +7.3       -         0      11,801       every check passes but record and two
+                                                                                                                stale pending rows (hold, clock slew)
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

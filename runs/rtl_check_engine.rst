@@ -1,0 +1,64 @@
+====================================
+The top's rtl check: why it differed
+====================================
+
+The rebuilt top's sign-off found its final netlist equal to the synthesized
+one (equiv) and every gate-level run passing, but the rtl check, which
+compares the final netlist with the RTL register by register, failed on 73 of
+75 outputs, 1,388 registers and 339 partition inputs. The check was run again
+on the top's placed database of the next rebuild, with a configuration that
+points it at that database (``signoff run ... --only rtl``, 8 minutes), and
+its list of unproved points (``rtl/points.txt``) was read.
+
+Probe on the placed top, synthesis of 9a28f9b
+=============================================
+
+::
+
+    FAIL  rtl          3 of 6 items passed, 477 s
+          fail outputs: 73 of 75 outputs differ from the RTL
+          fail registers: 1386 of 5175 registers' next states differ from the RTL
+          fail macros: 339 of 1886 macro inputs differ from the RTL
+          note: 527 registers of the RTL have no partner
+          note: 191 registers of the final netlist have no partner
+
+Two causes stand out in the unpartnered registers:
+
+1. Register arrays widened by synthesis. The edit selector's stage results
+   (``candidate_t stage1_best [5]`` and its neighbours) are arrays whose words
+   are all written in every cycle. Synthesis collects each into a memory and
+   widens it into one word, so that its flops are named
+   ``stage1_best[0][0]`` to ``[0][127]``, while the check reads the RTL's
+   ``stage1_best[1][0]`` and so on. Unpaired, the next states of everything
+   they feed (the selector's sums and gains, the packer's beats, the result
+   FIFO's entries, and so the stream outputs) could not be compared.
+2. Replicated registers merged by synthesis. The RTL gives each partition its
+   own copy of the registers at its pins (``partition_rst_n <= {4{...}}``,
+   ``cfg_valid[p]``, ``srl_data[p]``, ``tpl_base <= {4{...}}`` and more).
+   Their next states are equal, and synthesis merged each set into one flop,
+   which then drove all four partitions across the die. The RTL's other
+   copies had no partner, and 339 partition inputs differed.
+
+Probe with the arrays mapped word by word before synthesis
+==========================================================
+
+A trial synthesis that maps every register array to flops before synthesis
+(in the top's canonicalization hook) gave per-word names. The same check on
+it::
+
+    FAIL  rtl          4 of 6 items passed, 541 s
+          fail registers: 771 of 5352 registers' next states differ from the RTL
+          fail macros: 339 of 1886 macro inputs differ from the RTL
+          note: 344 registers of the RTL have no partner: tpl_valid[1], ...
+
+The outputs now matched; the merged copies remained. That trial mapped the
+template sequencer's 512-bit ring too and took 24 minutes of synthesis
+instead of about one.
+
+Change
+======
+
+The top's canonicalization hook now maps the small register arrays (words
+under 100 bits) to flops and then marks every flop keep, so that synthesis
+merges no copy. Its result on the check is recorded below once the rebuilt
+top has run.
