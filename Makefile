@@ -204,12 +204,13 @@ handoff-%: build/%/final.gds build/%/abstract.done
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/handoff/$*/
 handoff: handoff-ccs_aligner handoff-ccs_engine
 
-# The test command: the model's tests, both benches with coverage and mutants, and the
-# top's early sign-off on its synthesized netlist, side by side. The layout stages are
-# left to make signoff, since with them the test command took 41 minutes.
+# The test command: the model's tests and both benches with coverage and mutants, side by
+# side. Synthesis and the layout stages are left to make signoff, since with the
+# partition's placement the test command took 41 minutes, and the top's synthesis alone
+# takes about 25.
 ci:
 	$(MAKE) -j 3 BENCH_JOBS=6 ci-parts
-ci-parts: model-test bench-aligner bench-engine early-engine
+ci-parts: model-test bench-aligner bench-engine
 
 # The project's own checks
 include mk/checks.mk

@@ -116,8 +116,8 @@ Verilog, KLayout, Python 3 and the `signoff` command. `signoff` is the
 project's sign-off and is needed to run the checks; only its SIGNOFF PASS
 counts as signed off.
 
-    make ci                 # the test command: the model's tests, benches with coverage and
-                            # mutants, early sign-off of the top's synthesized netlist
+    make ci                 # the test command: the model's tests, and both benches with
+                            # coverage and mutants
     make gds-aligner        # partition to GDS (synthesis, floorplan, grid, scan, placement, tree,
                             # chains in clock order and repair, global and detailed route)
     make gds-engine         # top to GDS, on the partition's early views, with the ECO stage that
