@@ -6,6 +6,10 @@ export FLOW_HOME
 # detailed routing waits for the partition's, since the two routers (28 GB and about
 # 20 GB) do not fit side by side in 48 GB.
 THREADS ?= 8
+# The top's detailed routes run alone on the machine, so they take more threads. Results
+# depend on the count, so it is fixed here as well.
+THREADS_engine_route := 14
+THREADS_engine_eco := 14
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 SIGNOFF ?= signoff
 STAMP := scripts/stamp.sh

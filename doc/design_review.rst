@@ -111,9 +111,9 @@ Findings from the flow
      partition read 10 ps less than its flow.
 31   Sign-off read slew on long top nets 15% above the flow's reading    minor     The top's repair_design keeps 20% of slew and capacitance   sign-off electrical check of the top
      (369 ps against 320 ps at 21 pins).                                           in hand at global route and in the ECO.
-32   Synthesis widened the edit selector's stage arrays into one word    serious   The top's canonicalization maps small register arrays to    sign-off rtl check of the top
-     and merged the per-partition copies of the registers at the                   flops word by word and keeps every flop from merging
-     partitions' pins into one flop, so that the rtl check found no                (runs/rtl_check_engine.rst).
-     partner for 527 of the RTL's registers, and one flop drove all
-     four partitions.
+32   Synthesis widened the edit selector's stage arrays into one word    serious   The top's canonicalization maps register arrays to flops    sign-off rtl check of the top
+     and merged the per-partition copies of the registers at the                   word by word (runs/rtl_check_engine.rst). The merged        (runs/rtl_check_engine.rst)
+     partitions' pins into one flop, so that the rtl check found no                copies remain: one flop drives all four partitions (open;
+     partner for 527 of the RTL's registers, and one flop drove all                the keep attribute set for it is lost when synthesis
+     four partitions.                                                              splits the cell into bits).
 ===  ==================================================================  ========  ==========================================================  ==================================================

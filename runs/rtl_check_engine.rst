@@ -55,10 +55,25 @@ The outputs now matched; the merged copies remained. That trial mapped the
 template sequencer's 512-bit ring too and took 24 minutes of synthesis
 instead of about one.
 
-Change
-======
+Change and result
+=================
 
-The top's canonicalization hook now maps the small register arrays (words
-under 100 bits) to flops and then marks every flop keep, so that synthesis
-merges no copy. Its result on the check is recorded below once the rebuilt
-top has run.
+The top's canonicalization hook now maps every register array to flops
+before synthesis (its synthesis takes 23 minutes instead of about one; a
+trial that mapped only the arrays under 100 bits wide was still in Yosys's
+check pass after 40 minutes and was stopped). It also marks every flop cell
+keep, meant to stop the merges; that does not work, since the copies are
+bits of one multi-bit cell and the attribute is lost when synthesis splits
+it. The same check on this synthesis (placeholder database from the
+synthesized netlist, 442 s)::
+
+    PASS  rtl          7 of 7 items passed, 442 s
+          note: compared only with scan_en = 0, test_mode = 0, scan_in = 0
+          note: not a full proof: 10 of 18306 compare points rest on 20000
+                random cycles (u_packet_decoder.subread_lines[2], ...)
+
+With the array names matching, the check paired the merged copies by
+itself. The merges remain in the netlist: one flop still drives the same pin
+of all four partitions, against the plan's register at each partition's pin.
+A trial that splits every flop into bits before marking it keep
+(``simplemap``, then ``setattr -set keep``) was started to keep the copies.

@@ -2,17 +2,19 @@
 # built with the RTL's default band width. The timer's Verilog reader takes no parameters.
 setparam -unset BAND_WIDTH -unset W t:ccs_aligner
 
-# Register arrays and replicated registers keep the RTL's registers
+# Register arrays keep the RTL's names
 # The RTL's register arrays (the edit selector's stage results, the link's entries, the
 # template sequencer's ring, the result FIFO's and register slice's entries) are mapped to
 # flops here, word by word, since synthesis otherwise widens an array whose words are all
 # written at once into one word, and its flops then carry names that match no register of
-# the RTL. Synthesis then takes about 25 minutes instead of one. Mapping only the arrays
-# under 100 bits wide left synthesis in its check pass for over 40 minutes.
-# Every flop is then kept from merging: the RTL gives each partition its own copy of the
-# registers at the partition's pins (configuration, template, subread and control words,
-# and the partition resets), and merged, one flop would drive all four partitions across
-# the die and the RTL's copies would have no flop in the netlist.
+# the RTL (the rtl check then failed on 73 of 75 outputs). Synthesis then takes about 25
+# minutes instead of one. Mapping only the arrays under 100 bits wide left synthesis in
+# its check pass for over 40 minutes.
+# The keep attribute then set on every flop cell does not stop synthesis from merging the
+# RTL's per-partition copies of a register at the partitions' pins: those are bits of one
+# multi-bit cell, and the attribute is lost when synthesis splits the cell into bits. The
+# rtl check pairs such merged copies by itself. The attribute stays, since the layout of
+# this revision was built with it; whether it changes the netlist was not tried apart.
 yosys proc
 yosys memory_collect
 yosys memory_map
