@@ -5,6 +5,7 @@
 # the top was built on.
 
 source flow/common/platform.tcl
+source flow/common/hold_mend.tcl
 read_db build/$level/routed.odb
 source flow/common/design.tcl
 set ::flow_test_controls_free 1
@@ -39,6 +40,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 15
+# repair_timing left 29 hold endpoints of the top at global route (RSZ-0064), most of
+# them with hundreds of picoseconds of setup slack; buffers go straight ahead of those.
+puts "hold endpoints mended (buffers, endpoints left): [mend_hold_endpoints BUFx2_ASAP7_75t_L]"
+report_worst_slack -min
 detailed_placement
 
 # Nets of new, moved or resized cells lose their wires and are routed again, and so do
