@@ -17,53 +17,47 @@ yellow, the channel kept free along the notch for the ECO's link pins.
 
 ## Status
 
-Not signed off. Both levels were built again from an empty build folder in
-this round, with the scan restitch fixed, a split of wide clock leaves in the
-partition (which, through a script fault, moved almost none of its pins),
-and, at the top, buffers ahead of early gated branches and a fallback for
-SRAMs behind a late gate.
+Not signed off as a whole: the partition is signed off, the top is not.
+Both levels were built again from an empty build folder in this round.
 
-- Partition: routed, streamed and through full `signoff` runs. The recorded
-  run is OPEN: 25 checks pass; `slack` (hold -0.18 ps at one scan input, fast
-  corner) and `clocks` (slew 69.7 ps at 15 of 10,045 clock pins, against 60)
-  are on the pending list. Layout of the stages of 8dc5cf2 (the scripts up to
-  f3bb99c give byte-identical partition databases), RTL of 3a8cb64.
-- Top: routed on the partition's early views and closed by its ECO stage
-  against the routed views (stages of 47bd084: the ECO also reroutes the
-  nets of cells beside every changed one, after a DRT-1231 stop). Its full
-  `signoff` run ended FAIL with 18 checks passed; equiv, gatesim, slack,
-  lvs, power and drc passed every item and failed only on stale pending rows
-  of the first layout (now removed);
-  electrical (slew 369 ps at 21 pins), routing (2 spacing markers) and IR
-  (4.9% against 2.2%) are open, and rtl differs from the RTL on 73 of 75
-  outputs while the final netlist equals the synthesized one (not yet
-  looked into). Details in `runs/signoff_engine.rst`.
-- The split fix for the partition's clock leaves (2541fb1) is in the
-  clock-tree stage's script but has run on no layout; with it the next
-  `make` rebuilds the partition from that stage and the top after it.
-- CI (`.ci/run`, the test command) failed on 09c74e8 because signoff 1.6 no
-  longer accepts own-check rows under a configuration's name; they now stand
-  under `own:`.
+- Partition `ccs_aligner`: **SIGNOFF PASS**, recorded (`signoff run
+  signoff/ccs_aligner.toml --record`, 27 checks passed, the rest not
+  applicable). Layout from the stages of e90b78f (the clock-tree stage's
+  split of wide leaf nets now finds its pins, and the repairs keep 25 ps of
+  hold), RTL of 3a8cb64. Its own utilization check now fails: 54.1% against
+  54%, from the hold buffers (pending).
+- Top `ccs_engine`: rebuilt with a new power mesh (M8 and M9 straps of 1.8 um
+  every 10 um for each rail, M7 at 5.4 um over the partitions, bumps over two
+  straps each), 20% slew margin in repair, global route on the partition's
+  routed views, and a synthesis that maps register arrays word by word. The
+  rtl check passes on that synthesis (7 of 7 items, on a database made from
+  the synthesized netlist; runs/rtl_check_engine.rst). The rebuilt top's
+  route, ECO and sign-off were running when this was written; the top rows
+  below still come from the previous rebuild (stages of 47bd084) unless they
+  say otherwise.
+- CI (`.ci/run`, the test command `make ci`): the model's tests and both
+  benches with coverage and mutants, 12 min 35 s from a fresh clone with an
+  empty HOME (1044dd7).
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
-on the rebuilt layout; other rows name their runs.
+on the layout of e90b78f; other rows name their runs.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Round, 8 passes, T = 256 | at most 2,750 cycles | 2,319 cycles | bench `+test=workload` (3a8cb64) |
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench (3a8cb64) |
-| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 80% (top) | signoff mutants (rebuild, 14fa915) |
+| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 80% (top) | signoff mutants (partition e90b78f; top 14fa915) |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.4% (partition), 99.4% / 98.1% (top) | signoff coverage (rebuild, 14fa915) |
-| Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count), 81,579 placed | signoff size, placement (rebuild) |
+| Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count), 92,532 placed | signoff size, placement (e90b78f) |
 | Top cells | 32,000 planned, synthesis at most 48,000 | 36,594 synthesized | signoff size (3a8cb64) |
-| Partition setup, slow corner | WNS >= 0 | +26.6 ps | signoff slack (rebuild) |
-| Partition hold, fast corner | WNS >= 0 | -0.18 ps at 1 of 20,881 endpoints (pending) | signoff slack (rebuild) |
-| Partition clock | built tree, slew 60 ps | latency 368 ps, skew 105 ps, port skew 37 ps, slew 69.7 ps (pending) | signoff clocks (rebuild) |
-| Partition utilization | at most 54% (plan's definition) | 50.5% (61.1% by sign-off's definition) | own check, signoff placement (rebuild) |
-| Partition IR drop | at most 0.8% | 0.70% | signoff ir (rebuild) |
-| Partition power, workload | - | 54.3 mW (34.2 mW of it in the SRAMs) | signoff power (rebuild) |
-| Partition DRC, LVS, routing | clean | clean (0 markers, 0 router violations) | signoff drc, lvs, routing (rebuild) |
-| Partition SLVT share | at most 25% | 0% | own check (rebuild) |
+| Partition setup, slow corner | WNS >= 0 | +38.7 ps | signoff slack (e90b78f) |
+| Partition hold, fast corner | WNS >= 0 | +7.3 ps | signoff slack (e90b78f) |
+| Partition clock | built tree, slew 60 ps | latency 368 ps, skew 102.5 ps, port skew 36.6 ps, slew 51.7 ps | signoff clocks (e90b78f) |
+| Partition utilization | at most 54% (plan's definition) | 54.1% (63.9% by sign-off's definition; pending) | own check, signoff placement (e90b78f) |
+| Partition IR drop | at most 0.8% | 0.69% | signoff ir (e90b78f) |
+| Partition power, workload | - | 54.8 mW (34.2 mW of it in the SRAMs) | signoff power (e90b78f) |
+| Partition DRC, LVS, routing | clean | clean (0 markers, 0 router violations) | signoff drc, lvs, routing (e90b78f) |
+| Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
 | Top after global route | WNS >= 0 | setup +7.8 ps, hold +10.1 ps, no overflow | `make grt-engine` (aeaefb5) |
 | Top registers' clock arrival | one spread | 724 to 775 ps at global route (653 to 776 before the early branches were delayed) | runs/clock_tree.rst (aeaefb5) |
 | Top setup / hold, sign-off | WNS >= 0 | met at every corner in both modes | signoff slack (rebuild, 47bd084 stages) |
