@@ -112,8 +112,8 @@ Findings from the flow
 31   Sign-off read slew on long top nets 15% above the flow's reading    minor     The top's repair_design keeps 20% of slew and capacitance   sign-off electrical check of the top
      (369 ps against 320 ps at 21 pins).                                           in hand at global route and in the ECO.
 32   Synthesis widened the edit selector's stage arrays into one word    serious   The top's canonicalization maps register arrays to flops    sign-off rtl check of the top
-     and merged the per-partition copies of the registers at the                   word by word (runs/rtl_check_engine.rst). The merged        (runs/rtl_check_engine.rst)
-     partitions' pins into one flop, so that the rtl check found no                copies remain: one flop drives all four partitions (open;
-     partner for 527 of the RTL's registers, and one flop drove all                the keep attribute set for it is lost when synthesis
-     four partitions.                                                              splits the cell into bits).
+     and merged the per-partition copies of the registers at the                   word by word, splits every flop into bits and marks each    (runs/rtl_check_engine.rst)
+     partitions' pins into one flop, so that the rtl check found no                keep, so that no copy is merged. The top's layout of this
+     partner for 527 of the RTL's registers, and one flop drove all                round predates the split: there one flop still drives all
+     four partitions.                                                              four partitions.
 ===  ==================================================================  ========  ==========================================================  ==================================================

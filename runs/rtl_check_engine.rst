@@ -76,4 +76,10 @@ With the array names matching, the check paired the merged copies by
 itself. The merges remain in the netlist: one flop still drives the same pin
 of all four partitions, against the plan's register at each partition's pin.
 A trial that splits every flop into bits before marking it keep
-(``simplemap``, then ``setattr -set keep``) was started to keep the copies.
+(``simplemap``, then ``setattr -set keep``) keeps them: ``cfg_valid[0]`` to
+``[3]`` and ``partition_rst_n[0]`` to ``[3]`` are flops of their own, with
+37,378 cells (13,390 um2) against 37,729 (13,404 um2), in 34 minutes of
+synthesis. The same check on it passed again (7 of 7 items, 400 s), and size
+passed; structure failed only on the placeholder database, which has no scan
+chains and no supply connections. The hook now does that; the top's layout
+of this round was built on the synthesis before it (hook of 1044dd7).

@@ -79,6 +79,12 @@ route (e90b78f)         aligner   detailed    -            -           -        
                                   route
 signoff (e90b78f)       aligner   sign-off    +38.7        0           +7.3       -         0      11,801       every check passes but record and two
                                                                                                                 stale pending rows (hold, clock slew)
+signoff (e90b78f)       aligner   sign-off    +38.7        0           +7.3       -         0      11,801       SIGNOFF PASS, recorded (c04b795)
+cts (1044dd7)           engine    clock tree  +18.4        0           +9.6       -         -      129,308      new synthesis (arrays mapped), new mesh;
+                                                                                                                1,104 hold buffers; early views
+grt (1044dd7)           engine    global      +1.0         0           -33.5      0         -      129,465      routed partition views: -197.6 / -91.8 ps
+                                  route                                                            with blocks  before repair; RSZ-0064 left 29 endpoints;
+                                                                                                                edit selector's leaves 93 ps of wire delay
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner
