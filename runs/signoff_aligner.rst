@@ -2,6 +2,41 @@
 Partition sign-off run
 =======================
 
+Second rebuild (layout of e90b78f): SIGNOFF PASS
+================================================
+
+The partition was rebuilt from an empty build folder. Its clock-tree stage
+split 16 wide leaf nets (the fixed split of 2541fb1 finds every pin), and its
+repairs kept 25 ps of hold instead of 10 (12,267 hold buffers after the tree,
+where the repair stopped at -55.9 ps with RSZ-0064, and 2,813 more at global
+route, which ended at +24.7 ps). Detailed routing took 1 h 37 min at eight
+threads and left no violation. ``make signoff-aligner`` ended FAIL only on its
+two pending rows, under which nothing failed any more (hold, clock-pin slew),
+and on ``record``; with both rows removed, ``signoff run
+signoff/ccs_aligner.toml -j 8 --record`` (16 min) ended::
+
+    SIGNOFF PASS ccs_aligner: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+===========================  ==============================================
+Figure                       Value
+===========================  ==============================================
+Setup slack, func            +38.7 ps slow, +186.6 ps typical, +244.9 ps fast
+Hold slack, func             +31.5 ps slow, +17.0 ps typical, +7.3 ps fast
+Clock latency, slow          368 ps
+Clock skew, port skew        102.5 ps, 36.6 ps
+Clock-pin slew               51.7 ps (limit 60)
+Cells placed, cell area      92,532, 11,801 um2 (macros 5,979 um2)
+Synthesis                    78,099 cells, 73,167 without buffers and ties
+IR drop, power               0.69%, 54.8 mW (34.2 mW in the SRAMs)
+Mutants, all / control       100% / 85%
+===========================  ==============================================
+
+Own checks on this layout: reset_x (RTL and netlist) and scan shift (8 of 8
+chains) pass, SLVT 0% passes, and utilization fails at 54.1% against 54%:
+the hold buffers of the larger margin cost about 800 um2 (10,999 to 11,801
+um2 of cells). Delay cells in place of buffers for hold are the next step.
+
 Rebuild (layout of f3bb99c)
 ===========================
 
