@@ -85,6 +85,12 @@ cts (1044dd7)           engine    clock tree  +18.4        0           +9.6     
 grt (1044dd7)           engine    global      +1.0         0           -33.5      0         -      129,465      routed partition views: -197.6 / -91.8 ps
                                   route                                                            with blocks  before repair; RSZ-0064 left 29 endpoints;
                                                                                                                 edit selector's leaves 93 ps of wire delay
+route (bf186e3)         engine    detailed    -            -           -          -         2      -            43 min at 14 threads, 64 iterations; the
+                                  route                                                                         two score-bank markers again
+eco (bf186e3)           engine    ECO         +25.7        0           +15.0      -         2      -            from +8.5 / -20.2 ps on the routed SPEF;
+                                                                                                                1,936 cells changed, 22,424 nets rerouted
+signoff (bf186e3)       engine    sign-off    +16.1        0           -0.76      -         2      5,460        FAIL, 21 passed: IR 1.64% / 1.83%, rtl,
+                                                                                                                slew, levels pass; clocks, crossings open
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

@@ -2,6 +2,54 @@
 Top sign-off run
 =================
 
+Second rebuild (stages of bf186e3, synthesis hook of 1044dd7)
+==============================================================
+
+The top was rebuilt on the signed-off partition with: a synthesis that maps
+register arrays word by word (runs/rtl_check_engine.rst); a denser mesh (M8
+and M9 straps of 1.8 um every 10 um for each rail, M7 at 5.4 um over the
+partitions) with 952 feed points, eight under each bump; repair_design at 20%
+slew margin; global route and its repair on the partition's routed views;
+detailed route at 14 threads (00:11 to 00:54, 64 iterations, the same two
+M4 markers at the score banks); and an ECO that, read with the routed SPEF,
+started at setup +8.5 ps and hold -20.2 ps, changed 1,936 cells, rerouted
+22,424 nets in 16 iterations (the stage took 31 minutes) and read setup +25.7 ps,
+hold +15.0 ps afterwards. The buffers ahead of left-over hold endpoints had
+nothing to do there; at global route repair_timing had left 29.
+
+``make signoff-engine`` (``signoff run signoff/ccs_engine.toml -j 8``, 01:27
+to 01:58) ended FAIL with 21 checks passed. rtl, ir, electrical and levels
+failed only on their pending rows, under which nothing failed any more, and
+those rows were removed:
+
+=============  =================================================================
+Check          Result on the second rebuild
+=============  =================================================================
+rtl            pass on the final netlist (7 of 7 items; 10 of 18,306 points
+               rest on random cycles)
+ir             1.64% on VDD, 1.83% on VSS (limit 2.2%; 4.91% and 4.06% on the
+               first rebuild's mesh)
+electrical     pass (slew 369 ps at 21 pins on the first rebuild)
+levels         pass: the partition's own run is SIGNOFF PASS
+slack          setup +16.1 ps; hold -0.76 ps at 1 of 12,580 endpoints (edit
+               selector, fast corner)
+clocks         clock-pin slew 231.8 ps at 36 of 5,463 pins on the edit
+               selector's gated leaves; port skew 84 to 89 ps at 2 of 80 port
+               registers (score combiner)
+crossings      scan chain 39 ends on the result FIFO's write-reset
+               synchronizer's first stage
+routing        the same two M4 spacing markers at the lower score banks
+drc, lvs       pass (drc 37 minutes)
+mutants        pass
+record         figures changed with the new synthesis and mesh
+=============  =================================================================
+
+The edit selector's gated clock now has 726 sinks; its leaf nets reach far
+(93 ps of wire delay from a leaf buffer to one flop at global route), and no
+wide leaf is split at the top. That gives the slew, the hold miss and part of
+the port skew. The next tree run splits wide leaves at the top too, away from
+the partitions' clock pins.
+
 Rebuild (stages of f3bb99c and 47bd084)
 =======================================
 

@@ -26,15 +26,18 @@ Both levels were built again from an empty build folder in this round.
   split of wide leaf nets now finds its pins, and the repairs keep 25 ps of
   hold), RTL of 3a8cb64. Its own utilization check now fails: 54.1% against
   54%, from the hold buffers (pending).
-- Top `ccs_engine`: rebuilt with a new power mesh (M8 and M9 straps of 1.8 um
-  every 10 um for each rail, M7 at 5.4 um over the partitions, bumps over two
-  straps each), 20% slew margin in repair, global route on the partition's
-  routed views, and a synthesis that maps register arrays word by word. The
-  rtl check passes on that synthesis (7 of 7 items, on a database made from
-  the synthesized netlist; runs/rtl_check_engine.rst). The rebuilt top's
-  route, ECO and sign-off were running when this was written; the top rows
-  below still come from the previous rebuild (stages of 47bd084) unless they
-  say otherwise.
+- Top `ccs_engine`: rebuilt (stages of bf186e3, synthesis from the hook of
+  1044dd7) with a denser power mesh, 20% slew margin in repair, global route
+  on the partition's routed views and a synthesis that maps register arrays
+  word by word. Its full `signoff` run ended FAIL with 21 checks passed: rtl,
+  ir (1.64% / 1.83% against 2.2%), electrical (slew) and levels now pass;
+  open are slack (hold -0.76 ps at one endpoint), clocks (slew 231.8 ps at
+  36 of the edit selector's clock pins, port skew 89 ps at 2 registers),
+  crossings (a scan chain ends on a synchronizer's first stage), routing (two
+  M4 markers at the score banks) and record. Details in
+  `runs/signoff_engine.rst`. The synthesis hook committed after this layout
+  (dd8cd28) also keeps the per-partition pin registers apart; with it, `make`
+  rebuilds the top from synthesis.
 - CI (`.ci/run`, the test command `make ci`): the model's tests and both
   benches with coverage and mutants, 12 min 35 s from a fresh clone with an
   empty HOME (1044dd7).
@@ -49,7 +52,7 @@ on the layout of e90b78f; other rows name their runs.
 | Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 80% (top) | signoff mutants (partition e90b78f; top 14fa915) |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.4% (partition), 99.4% / 98.1% (top) | signoff coverage (rebuild, 14fa915) |
 | Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count), 92,532 placed | signoff size, placement (e90b78f) |
-| Top cells | 32,000 planned, synthesis at most 48,000 | 36,594 synthesized | signoff size (3a8cb64) |
+| Top cells | 32,000 planned, synthesis at most 48,000 | 37,719 synthesized | signoff size (bf186e3) |
 | Partition setup, slow corner | WNS >= 0 | +38.7 ps | signoff slack (e90b78f) |
 | Partition hold, fast corner | WNS >= 0 | +7.3 ps | signoff slack (e90b78f) |
 | Partition clock | built tree, slew 60 ps | latency 368 ps, skew 102.5 ps, port skew 36.6 ps, slew 51.7 ps | signoff clocks (e90b78f) |
@@ -58,19 +61,21 @@ on the layout of e90b78f; other rows name their runs.
 | Partition power, workload | - | 54.8 mW (34.2 mW of it in the SRAMs) | signoff power (e90b78f) |
 | Partition DRC, LVS, routing | clean | clean (0 markers, 0 router violations) | signoff drc, lvs, routing (e90b78f) |
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
-| Top after global route | WNS >= 0 | setup +7.8 ps, hold +10.1 ps, no overflow | `make grt-engine` (aeaefb5) |
-| Top registers' clock arrival | one spread | 724 to 775 ps at global route (653 to 776 before the early branches were delayed) | runs/clock_tree.rst (aeaefb5) |
-| Top setup / hold, sign-off | WNS >= 0 | met at every corner in both modes | signoff slack (rebuild, 47bd084 stages) |
-| Top equivalence, gate-level runs, LVS | pass | pass (restitch and merge faults of the first layout gone) | signoff equiv, gatesim, lvs (rebuild) |
-| Top slew | 320 ps | 369 ps at 21 pins (pending) | signoff electrical (rebuild) |
-| Top routing | clean | 2 M4 spacing markers at score-bank pins (pending) | signoff routing (rebuild) |
-| Top IR drop | at most 2.2% | 4.91% VDD, 4.06% VSS, inside the south partitions (pending) | signoff ir (rebuild) |
-| Top channels | at most 12 um | 11.83 um | own check (rebuild) |
+| Top after global route | WNS >= 0 | setup +1.0 ps, hold -33.5 ps on the routed partition views, no overflow | grt stage (1044dd7) |
+| Top registers' clock arrival | one spread | 724 to 775 ps at global route on the first rebuild; on the second the edit selector's leaves arrive late (pending under clocks) | runs/clock_tree.rst (aeaefb5), runs/signoff_engine.rst |
+| Top setup / hold, sign-off | WNS >= 0 | setup +16.1 ps; hold -0.76 ps at 1 of 12,580 endpoints (pending) | signoff slack (bf186e3) |
+| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass | signoff equiv, rtl, gatesim, lvs, drc (bf186e3) |
+| Top slew | 320 ps | met | signoff electrical (bf186e3) |
+| Top routing | clean | 2 M4 spacing markers at score-bank pins (pending) | signoff routing (bf186e3) |
+| Top IR drop | at most 2.2% | 1.64% VDD, 1.83% VSS | signoff ir (bf186e3) |
+| Top clock | slew 60 ps, port skew 58.8 ps | slew 231.8 ps at 36 pins, port skew 89 ps at 2 registers (pending) | signoff clocks (bf186e3) |
+| Top power, workload | - | 266.3 mW | signoff power (bf186e3) |
+| Top channels | at most 12 um | 11.83 um | own check (bf186e3) |
 | Flat timing, both levels | WNS >= 0 | setup +26.2 ps, hold -14.3 ps at 304 endpoints (pending) | own check (rebuild) |
 | Flat clock skew | at most 100 ps a domain | core_clk 217.3 ps, res_clk 8.4 ps (pending) | own check (rebuild) |
-| Top SLVT share | at most 25% | 0% | own check (rebuild) |
-| Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (rebuild) |
-| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists | own checks (rebuild) |
+| Top SLVT share | at most 25% | 0% | own check (bf186e3) |
+| Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, bf186e3) |
+| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists | own checks (e90b78f, bf186e3) |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`.
