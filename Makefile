@@ -208,13 +208,13 @@ handoff-%: build/%/final.gds build/%/abstract.done
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/handoff/$*/
 handoff: handoff-ccs_aligner handoff-ccs_engine
 
-# The test command: the model's tests and both benches with coverage and mutants, side by
-# side. Synthesis and the layout stages are left to make signoff, since with the
-# partition's placement the test command took 41 minutes, and the top's synthesis alone
-# takes about 25.
+# The test command: the model's tests, both benches with coverage and mutants, the
+# partition's flow through placement with its early sign-off and floorplan targets, side
+# by side. The top's early sign-off is left to make signoff, since the top's synthesis
+# now takes 25 to 35 minutes (its register arrays are mapped before synthesis).
 ci:
 	$(MAKE) -j 3 BENCH_JOBS=6 ci-parts
-ci-parts: model-test bench-aligner bench-engine
+ci-parts: model-test bench-aligner bench-engine place-aligner early-aligner check-aligner
 
 # The project's own checks
 include mk/checks.mk

@@ -38,9 +38,12 @@ Both levels were built again from an empty build folder in this round.
   `runs/signoff_engine.rst`. The synthesis hook committed after this layout
   (dd8cd28) also keeps the per-partition pin registers apart; with it, `make`
   rebuilds the top from synthesis.
-- CI (`.ci/run`, the test command `make ci`): the model's tests and both
-  benches with coverage and mutants, 12 min 35 s from a fresh clone with an
-  empty HOME (1044dd7).
+- CI (`.ci/run`, the test command `make ci`): the model's tests, both
+  benches with coverage and mutants, and the partition through placement
+  with its early sign-off and floorplan targets. Without the partition's
+  flow it passed in 12 min 35 s from a fresh clone with an empty HOME
+  (1044dd7); the top's early sign-off left CI, since its synthesis now takes
+  25 to 35 minutes.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
 on the layout of e90b78f; other rows name their runs.
@@ -115,8 +118,10 @@ Verilog, KLayout, Python 3 and the `signoff` command. `signoff` is the
 project's sign-off and is needed to run the checks; only its SIGNOFF PASS
 counts as signed off.
 
-    make ci                 # the test command: the model's tests, and both benches with
-                            # coverage and mutants
+    make ci                 # the test command: the model's tests, benches with coverage and
+                            # mutants, the partition through placement with its early sign-off
+                            # and floorplan targets (the top's early sign-off is not in it: its
+                            # synthesis takes 25 to 35 minutes)
     make gds-aligner        # partition to GDS (synthesis, floorplan, grid, scan, placement, tree,
                             # chains in clock order and repair, global and detailed route)
     make gds-engine         # top to GDS, on the partition's early views, with the ECO stage that
