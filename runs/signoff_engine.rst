@@ -44,6 +44,14 @@ mutants        pass
 record         figures changed with the new synthesis and mesh
 =============  =================================================================
 
+Own checks on this layout: reset_x (RTL and netlist), scan shift (40 of 40
+chains), SLVT 0% and channels 11.83 um pass. Flat timing fails: setup +6.6
+ps, hold -38.3 ps at 89 endpoints (func, fast) and -12.6 ps at 77 (shift),
+worst from scan_in[37] to the score combiner's port register live_sums[59],
+whose clock arrives about 210 ps after the port's budget point. Flat skew of
+core_clk is 384.3 ps (partition flops from 553 ps, score combiner registers
+to 937 ps at the slow corner).
+
 The edit selector's gated clock now has 726 sinks; its leaf nets reach far
 (93 ps of wire delay from a leaf buffer to one flop at global route), and no
 wide leaf is split at the top. That gives the slew, the hold miss and part of

@@ -74,8 +74,8 @@ on the layout of e90b78f; other rows name their runs.
 | Top clock | slew 60 ps, port skew 58.8 ps | slew 231.8 ps at 36 pins, port skew 89 ps at 2 registers (pending) | signoff clocks (bf186e3) |
 | Top power, workload | - | 266.3 mW | signoff power (bf186e3) |
 | Top channels | at most 12 um | 11.83 um | own check (bf186e3) |
-| Flat timing, both levels | WNS >= 0 | setup +26.2 ps, hold -14.3 ps at 304 endpoints (pending) | own check (rebuild) |
-| Flat clock skew | at most 100 ps a domain | core_clk 217.3 ps, res_clk 8.4 ps (pending) | own check (rebuild) |
+| Flat timing, both levels | WNS >= 0 | setup +6.6 ps; hold -38.3 ps at 89 endpoints, worst at a top port register on a late leaf (pending) | own check (bf186e3) |
+| Flat clock skew | at most 100 ps a domain | core_clk 384.3 ps, res_clk 6.0 ps (pending) | own check (bf186e3) |
 | Top SLVT share | at most 25% | 0% | own check (bf186e3) |
 | Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, bf186e3) |
 | Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists | own checks (e90b78f, bf186e3) |
