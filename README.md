@@ -40,10 +40,10 @@ Both levels were built again from an empty build folder in this round.
   rebuilds the top from synthesis.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
   benches with coverage and mutants, and the partition through placement
-  with its early sign-off and floorplan targets. Without the partition's
-  flow it passed in 12 min 35 s from a fresh clone with an empty HOME
-  (1044dd7); the top's early sign-off left CI, since its synthesis now takes
-  25 to 35 minutes.
+  with its early sign-off and floorplan targets: passed in 21 min 14 s from a
+  fresh clone with an empty HOME (9908db3, run
+  beside a sign-off run). The top's early sign-off left CI, since its
+  synthesis now takes 25 to 35 minutes.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
 on the layout of e90b78f; other rows name their runs.
