@@ -52,6 +52,14 @@ whose clock arrives about 210 ps after the port's budget point. Flat skew of
 core_clk is 384.3 ps (partition flops from 553 ps, score combiner registers
 to 937 ps at the slow corner).
 
+With the stale rows removed and rows for the new misses added, ``signoff run
+signoff/ccs_engine.toml -j 8 --record`` (34 min) wrote the figures to
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN ccs_engine (not signed off): 25 passed; open: crossings,
+    routing, slack, clocks; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
 The edit selector's gated clock now has 726 sinks; its leaf nets reach far
 (93 ps of wire delay from a leaf buffer to one flop at global route), and no
 wide leaf is split at the top. That gives the slew, the hold miss and part of

@@ -29,7 +29,9 @@ Both levels were built again from an empty build folder in this round.
 - Top `ccs_engine`: rebuilt (stages of bf186e3, synthesis from the hook of
   1044dd7) with a denser power mesh, 20% slew margin in repair, global route
   on the partition's routed views and a synthesis that maps register arrays
-  word by word. Its full `signoff` run ended FAIL with 21 checks passed: rtl,
+  word by word. A second full run with `--record` (34 min) ended SIGNOFF
+  OPEN: 25 checks passed, crossings, routing, slack and clocks open on their
+  pending rows. The first full run ended FAIL with 21 checks passed: rtl,
   ir (1.64% / 1.83% against 2.2%), electrical (slew) and levels now pass;
   open are slack (hold -0.76 ps at one endpoint), clocks (slew 231.8 ps at
   36 of the edit selector's clock pins, port skew 89 ps at 2 registers),
