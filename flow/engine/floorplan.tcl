@@ -117,7 +117,11 @@ set combiner_channel 16.0
 set bank_right [on_grid [expr {$sc_right - $bank_width}] 0.054]
 set bank_left [on_grid [expr {$bank_right - $combiner_channel - $bank_width}] 0.054]
 set bank_top [grid_below [expr {$sc_top - $bank_height}] 0.048]
-set bank_lower [grid_below [expr {$bank_top - $bank_height}] 0.048]
+# The lower pair stands a few M4 pitches below the upper one: abutted, the upper banks'
+# lowest read-data pins (0.06 um above their lower edge) left their wires 0.048 um from
+# the lower banks' top edge, and both such nets kept an M4 spacing marker after routing.
+set bank_gap [expr {8 * 0.048}]
+set bank_lower [grid_below [expr {$bank_top - $bank_height - $bank_gap}] 0.048]
 foreach inst $banks {x y orient} [list $bank_left $bank_top MY $bank_right $bank_top R0 \
                                        $bank_left $bank_lower MY $bank_right $bank_lower R0] {
     place_block $inst $x $y $orient

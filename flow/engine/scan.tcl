@@ -11,6 +11,7 @@ set partition_views {
 }
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/engine/scan_pairs.tcl
 read_db build/ccs_engine/pdn.odb
 source flow/common/design.tcl
 set ::flow_test_controls_free 1
