@@ -116,4 +116,17 @@ Findings from the flow
      partitions' pins into one flop, so that the rtl check found no                keep, so that no copy is merged. The top's layout of this
      partner for 527 of the RTL's registers, and one flop drove all                round predates the split: there one flop still drives all
      four partitions.                                                              four partitions.
+33   At the top, leaf clock nets route on M2 and M3 (about 40 ohm/um)    serious   The top's clock-tree stage judges the clock on a global     top clock-tree stage log (runs/clock_tree.rst);
+     while the tree is priced on M5 (19 ohm/um): the edit selector's               route: leaves reaching over 35 um are split by two-means    sign-off clocks and slack checks of the top
+     leaf flops saw 232 ps of clock slew against 60 ps, and the score              clustering away from block clock pins, a gated branch more
+     combiner's branch, put behind 18 delay buffers by the tree                    than 25 ps late loses delay buffers above its gate, one
+     builder, reached its registers up to 134 ps after the mean.                   more than 30 ps early gains buffers ahead of it.
+34   A top scan chain began on a late score-combiner flop, 89 ps from    serious   Each top chain's first and last flop is moved to within 20  top clock-tree stage log; sign-off clocks check
+     the mean arrival, and port skew failed at that register.                      ps of the mean arrival where the chain has such a flop.     (port skew)
+35   A top chain ended on the result FIFO's write-reset synchronizer:    serious   A first stage is any flop with a foreign startpoint whose   top clock-tree stage (stops on a chain that ends
+     its data have several startpoints (the test-mode reset bypass),               only load is a flop of its own clock; that flop follows it  on a first stage); sign-off crossings check
+     which the single-startpoint rule of the chain order missed.                   in its chain.
+36   The upper score banks' lowest read-data pins stood 0.06 um above    minor     The lower pair stands 8 M4 pitches (0.384 um) lower.        top route stage (no marker after the change);
+     the abutted lower banks' edge, and two M4 spacing markers remained                                                                        sign-off routing check of the top
+     after every top route.
 ===  ==================================================================  ========  ==========================================================  ==================================================

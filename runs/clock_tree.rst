@@ -92,3 +92,54 @@ The partitions' clock pins arrive at 308 to 343 ps, and their own tree spans
 247 to 404 ps in the view written from the partition's clock-tree database,
 so the partitions' flops run from about 555 to 747 ps. The flat spread of
 core_clk is therefore bounded by the partition's own tree, not by the top's.
+
+Top: clock nets judged on a global route
+----------------------------------------
+
+The second top layout failed sign-off's clock-pin slew (231.8 ps at 36 of
+the edit selector's pins, limit 60 ps at the typical corner) and port skew
+(89 ps at a score-combiner flop that began scan chain 37). Its routed
+database showed why: the edit selector's leaf net (30 flops, 80 um from its
+driver) was routed on M3 (103 um) and M2 (50 um), 7.1 kOhm in all, while the
+tree is built and timed with the clock wire priced on M5 (19 ohm/um against
+36 to 46 on M2 and M3). The global router keeps only the tree's trunks on
+the clock layers.
+
+All runs below start from the third top synthesis (commit dd8cd28's hook)
+and its tree stage; figures are the flow's own, at the slow corner, on
+global-route parasitics unless marked. "CLK pins over" counts flop and
+clock-gate clock pins over 60 ps of slew at the slow corner, whose slew is
+larger than the typical corner's that sign-off holds to 60 ps.
+
+=========================  ==========  ================  =======================  =========================
+Clock-tree stage           Leaves      CLK pins over     Top arrivals, mean       Gated branches from the
+(commit)                   split       60 ps             (latest)                 mean (registers' mean)
+=========================  ==========  ================  =======================  =========================
+A: leaves over 35 um cut   7           10, worst 152 ps  818 ps (952 ps)          not measured; the score
+at the median, placement               (125.7 ps on the                           combiner sits behind 18
+estimates (47c88f8)                    routed SPEF)                               delay buffers
+C: two-means split,        7           2, worst 84 ps    803 ps (896 ps)          edit selector -27 ps,
+branches balanced on a                                                            packer +8, score
+global route                                                                      combiner -7
+=========================  ==========  ================  =======================  =========================
+
+Run A's split cut each wide leaf at the median of its longer side, which
+left one half of a net whose flops lay in two clusters spanning the whole
+net (49 um) with its buffer between them. Run C clusters each wide leaf in
+two by two-means, keeps the memories' own clock buffers on the net they were
+hung on, and then moves each gated branch towards the level's mean: the
+score combiner's branch, 45 ps late, lost three of the tree builder's delay
+buffers above its gate (22 ps each), and the packer's, 53 ps early, gained
+three buffers ahead of its gate. Each step is timed again on a fresh global
+route (about a minute): an incremental route after remove_buffers priced
+the merged nets wrongly, so that every removal read later than the one
+before. The branch measure matches the timer's names without odb's escapes
+of bus brackets; the earlier top balancing of early branches
+(flow/common/clock_balance.tcl), whose measure it shares, counted only
+registers without a bus index (17 of the edit selector's 724).
+
+Run A reached detailed routing (25 min at 14 threads) with no marker, the
+lower score banks now 0.384 um below the upper pair. Run C's two remaining
+pins sit on a leaf that also drives a dummy load of the tree builder
+(clkload15), which the split had taken for a trunk; the stage now leaves
+such loads on the original net like the memories' buffers.

@@ -91,6 +91,29 @@ eco (bf186e3)           engine    ECO         +25.7        0           +15.0    
                                                                                                                 1,936 cells changed, 22,424 nets rerouted
 signoff (bf186e3)       engine    sign-off    +16.1        0           -0.76      -         2      5,460        FAIL, 21 passed: IR 1.64% / 1.83%, rtl,
                                                                                                                 slew, levels pass; clocks, crossings open
+trial, hold cells       aligner   clock tree  +14.0        0           -22.9      -         -      17,731 with  HB1-HB4xp67 delay cells freed for hold
+(e90b78f + edit)                                                                                   macros       repair only (edit not kept): 1,762
+                                                                                                                inserted, against 12,267 buffers and -55.9
+                                                                                                                ps in the stage of record
+trial, hold cells       aligner   global      +2.3         0           +24.5      0         -      17,782 with  against 17,891 um2 and +17.3 / +24.7 ps in
+(e90b78f + edit)                  route                                                            macros       the stage of record: 109 um2 less, about
+                                                                                                                53.6% by the plan's definition; setup 15 ps
+                                                                                                                lower
+cts (47c88f8)           engine    clock tree  +48.0        0           +8.7       -         -      -            third synthesis (dd8cd28 hook); leaves over
+                                                                                                                35 um cut at the median; 1,170 hold buffers
+grt (47c88f8)           engine    global      +9.5         0           +1.5       0         -      129,418      10 CLK pins over 60 ps (152 ps worst);
+                                  route                                                            with blocks  score combiner up to 952 ps against a mean
+                                                                                                                of 818 ps; runs/clock_tree.rst run A
+route (47c88f8)         engine    detailed    -            -           -          -         0      -            25 min at 14 threads; no marker at the
+                                  route                                                                         score banks (lower pair 0.384 um down);
+                                                                                                                hold -15.8 ps on the routed SPEF; not
+                                                                                                                carried on
+cts (C, not committed)  engine    clock tree  +31.2        0           +10.0      -         -      129,293      clock judged on a global route: 7 leaves
+                                                                                                   with blocks  split, 5 branch edits, 7 chain ends moved;
+                                                                                                                1,087 hold buffers
+grt (C, not committed)  engine    global      +11.0        0           -16.5      0         -      129,427      2 CLK pins over 60 ps (84 ps) on a leaf
+                                  route                                                            with blocks  with a dummy load; arrivals to 896 ps, mean
+                                                                                                                803 ps
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

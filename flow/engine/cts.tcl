@@ -1,17 +1,22 @@
-# ccs_engine scan chains in clock order, wide leaf nets and timing repair after the tree
+# ccs_engine scan chains in clock order, clock nets judged on a global route, and timing
+# repair after the tree
 #
 # The top's stage follows the partition's (flow/common/cts.tcl) with three differences:
 # - the synchronizer rule of flow/engine/scan_pairs.tcl, so that no chain ends on a
-#   first stage;
-# - wide leaf nets are split, except those that reach a partition's clock pin or a
-#   memory's, whose early arrival the tree stage set;
-# - early gated branches are delayed (clock_balance_early).
+#   first stage (checked after the reorder), and each top chain's first and last flop
+#   within 20 ps of the mean arrival where the chain has one (flow/engine/chain_ends.tcl);
+# - the clock nets are judged on a global route's parasitics, not on placement estimates
+#   (flow/engine/clock_top.tcl): wide leaf nets are split by two-means clustering, away
+#   from the partitions' and memories' clock pins, and gated branches are moved towards
+#   the level's mean arrival, the late ones by removing the tree builder's delay buffers
+#   above their gate, the early ones by buffers ahead of it;
+# - hold repair keeps the flow's 10 ps.
 #
-# Leaf nets: the second layout's edit selector leaf (30 flops, 80 um from its driver) was
-# routed on M2 and M3, about 40 ohm/um against the 19 of M5 that the tree is priced with.
-# Its flops saw 232 ps of clock slew at the typical corner (limit 60 ps), and the score
-# combiner's leaves 140 ps. The partition splits leaves that reach beyond 45 um; the top,
-# whose gated branches are wider, splits beyond 35 um.
+# The second layout's edit selector leaf (30 flops, 80 um from its driver) was routed on
+# M2 and M3, about 40 ohm/um against the 19 of M5 that the tree is priced with. Its flops
+# saw 232 ps of clock slew at the typical corner (limit 60 ps), and the score combiner's
+# leaves 140 ps. The partition splits leaves that reach beyond 45 um; the top, whose gated
+# branches are wider, splits beyond 35 um.
 
 set partition_views {
     lef build/ccs_aligner/early/ccs_aligner.lef
@@ -26,15 +31,20 @@ set top_layer M7
 set scan_chains 40
 set async_ports {core_rst_n res_rst_n}
 set clock_split_reach 35
-# Gated branches whose registers arrive more than this (s) before the mean are delayed.
+# Gated branches whose registers arrive more than this (s) before or after the mean of the
+# level's registers are moved towards it.
 set clock_balance_early 30e-12
+set clock_balance_late 25e-12
 set hold_margin 10
+# Chain ends further than this (s) from the mean arrival give way to a flop nearer to it.
+set chain_end_tolerance 20e-12
 
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/engine/scan_pairs.tcl
 source flow/common/clock.tcl
-source flow/common/clock_split.tcl
+source flow/engine/clock_top.tcl
+source flow/engine/chain_ends.tcl
 source flow/common/clock_balance.tcl
 read_db build/$level/tree.odb
 source flow/common/design.tcl
@@ -44,12 +54,31 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
-# Chains in clock order
+# Clock nets priced on a global route (flow/engine/clock_top.tcl)
+# Once a global route exists, a new buffer is legalized as it goes in, for which the
+# detailed placer must have run in the session (else it stops on a division by zero).
+set ::clock_tree_built 1
+detailed_placement
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+report_clock_pins
+puts "wide leaf nets split: [split_wide_leaves $clock_split_reach BUFx12f_ASAP7_75t_L]"
+clock_route_refresh
+puts "gated-branch edits: [balance_gated_branches core_clk $clock_balance_early $clock_balance_late BUFx4_ASAP7_75t_L 8]"
+report_clock_pins
+
+# Chains in clock order, their ends near the mean arrival
 # Chains that pass into a partition have no flop at this level and stay as they are.
+# Only the chains' SI nets change here, which the clock arrivals do not depend on.
 set pairs [synchronizer_pairs [scan_flops] $async_ports]
 puts "synchronizer first stages: [dict size $pairs]"
 for {set k 0} {$k < $scan_chains} {incr k} {
     puts "chain $k: [reorder_chain scan_in\[$k\] scan_out\[$k\] $pairs] flops in clock order"
+    set clock [expr {$k == $scan_chains - 1 ? "res_clk" : "core_clk"}]
+    foreach move [settle_chain_ends scan_in\[$k\] scan_out\[$k\] $pairs $clock $chain_end_tolerance] {
+        puts "chain $k: $move"
+    }
 }
 puts "buffers left idle by the old order, removed: [remove_idle_buffers]"
 
@@ -60,36 +89,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         error "chain $k ends on the synchronizer first stage [[lindex $chain end] getName]"
     }
 }
-
-# Wide leaf nets
-# Nets with a block's clock pin (a partition or a memory) are held out of the split by
-# marking them as signal nets for its length, since the split takes clock nets only.
-set block [ord::get_db_block]
-set held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} {
-            lappend held $net
-            break
-        }
-    }
-}
-foreach net $held {
-    $net setSigType SIGNAL
-}
-estimate_parasitics -placement
-puts "wide clock nets split: [split_wide_clock_nets $clock_split_reach BUFx12f_ASAP7_75t_L]"
-foreach net $held {
-    $net setSigType CLOCK
-}
-puts "clock nets held out of the split (a partition's or memory's clock pin): [llength $held]"
-
-# Early gated branches
-set ::clock_tree_built 1
-puts "buffers ahead of early gates: [delay_early_gated_branches core_clk $clock_balance_early BUFx4_ASAP7_75t_L 6]"
 
 # Constraints again
 # The port budgets count from the mean register arrival, which exists only now.
