@@ -155,6 +155,10 @@ build/$(1)/final.gds: build/$(1)/final.def build/$(1)/klayout.lyt scripts/stream
 endef
 $(eval $(call stream,ccs_aligner,,))
 $(eval $(call stream,ccs_engine,build/ccs_aligner/final.gds,build/ccs_aligner/early/ccs_aligner.lef))
+# The final DEF is written by the last stage, which make does not see as a recipe of
+# its own, so the stream also follows that stage's database.
+build/ccs_aligner/final.gds: build/ccs_aligner/route.odb
+build/ccs_engine/final.gds: build/ccs_engine/eco.odb
 
 # Floorplan and scan targets on the placed databases
 check-aligner: build/ccs_aligner/place.odb

@@ -113,9 +113,9 @@ Findings from the flow
      (369 ps against 320 ps at 21 pins).                                           in hand at global route and in the ECO.
 32   Synthesis widened the edit selector's stage arrays into one word    serious   The top's canonicalization maps register arrays to flops    sign-off rtl check of the top
      and merged the per-partition copies of the registers at the                   word by word, splits every flop into bits and marks each    (runs/rtl_check_engine.rst)
-     partitions' pins into one flop, so that the rtl check found no                keep, so that no copy is merged. The top's layout of this
-     partner for 527 of the RTL's registers, and one flop drove all                round predates the split: there one flop still drives all
-     four partitions.                                                              four partitions.
+     partitions' pins into one flop, so that the rtl check found no                keep, so that no copy is merged. The third top layout
+     partner for 527 of the RTL's registers, and one flop drove all                (764aa9e) is the first built with it; its rtl check
+     four partitions.                                                              passes.
 33   At the top, leaf clock nets route on M2 and M3 (about 40 ohm/um)    serious   The top's clock-tree stage judges the clock on a global     top clock-tree stage log (runs/clock_tree.rst);
      while the tree is priced on M5 (19 ohm/um): the edit selector's               route: leaves reaching over 35 um are split by two-means    sign-off clocks and slack checks of the top
      leaf flops saw 232 ps of clock slew against 60 ps, and the score              clustering away from block clock pins, a gated branch more

@@ -114,6 +114,34 @@ cts (C, not committed)  engine    clock tree  +31.2        0           +10.0    
 grt (C, not committed)  engine    global      +11.0        0           -16.5      0         -      129,427      2 CLK pins over 60 ps (84 ps) on a leaf
                                   route                                                            with blocks  with a dummy load; arrivals to 896 ps, mean
                                                                                                                 803 ps
+cts (764aa9e)           engine    clock tree  +47.7        0           +9.9       -         -      129,293      10 leaves split, 6 branch edits, 7 chain
+                                                                                                   with blocks  ends moved; 1,119 hold buffers
+grt (764aa9e)           engine    global      +8.7         0           -13.3      0         -      -            no CLK pin over 60 ps at the slow corner;
+                                  route                                                                         arrivals to 931 ps, mean 803 ps; repair
+                                                                                                                left hold endpoints (25 buffers)
+route (764aa9e)         engine    detailed    -            -           -          -         0      -            28 min at 14 threads, 0 violations; the
+                                  route                                                                         stage's own slack (+167.6 / -91.9) comes
+                                                                                                                from an extraction read in its own session,
+                                                                                                                which serves one corner only
+eco (764aa9e)           engine    ECO         +28.6        0           +15.0      -         0      -            from +0.4 / -22.7 ps on the routed SPEF;
+                                                                                                                one net 332 ps of slew after the reroute
+quick sign-off          engine    sign-off,   +22.3        0           -6.6       -         0      -            crossings, clocks, routing pass (their rows
+(764aa9e)                         5 checks                                                                      stale); hold -6.6 ps at 13 endpoints; slew
+                                                                                                                over 320 ps at 4 pins (3 leaf-buffer inputs
+                                                                                                                on one trunk, 1 signal)
+closure trial (not      engine    ECO on the  +36.8        0           -1.8       -         -      -            extraction with via resistances matched
+kept)                             ECO                                                                           sign-off's slews; its reroute found 1.34 M
+                                                                                                                violations in the first pass and stopped on
+                                                                                                                broken nets (pins without guides); the ECO
+                                                                                                                stage takes its fixes instead
+signoff (764aa9e)       engine    sign-off    +22.3        0           -6.6       -         0      5,436        FAIL, 25 passed: clocks, crossings, routing
+                                                                                                                now pass; structure, constrained fail on 23
+                                                                                                                flops in no chain; slack, electrical open;
+                                                                                                                runs/signoff_engine.rst
+eco trial, 22 ps (not   engine    ECO         -            -           -          -         -      -            4,959 hold buffers and a relieved trunk,
+kept)                                                                                                           33,575 nets to route again; incremental
+                                                                                                                global route not ended after 30 min,
+                                                                                                                stopped
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

@@ -2,6 +2,62 @@
 Top sign-off run
 =================
 
+Third rebuild (stages of 764aa9e, synthesis hook of dd8cd28)
+=============================================================
+
+The top was built again from synthesis (37,368 cells; per-partition pin
+registers kept apart) on the signed-off partition, with the top's own
+clock-tree stage (clock judged on a global route, runs/clock_tree.rst), the
+synchronizer rule of flow/engine/scan_pairs.tcl, chain ends moved towards
+the mean arrival and the lower score banks 0.384 um down. Global route: no
+overflow, no CLK pin over 60 ps at the slow corner. Detailed route: 28 min
+at 14 threads, 0 violations. ECO (the stage of 764aa9e): from +0.4 / -22.7
+ps to +28.6 / +15.0 ps on the flow's extraction.
+
+``signoff run signoff/ccs_engine.toml --record -j 10`` (08:24 to 09:07)
+ended::
+
+    SIGNOFF FAIL ccs_engine (not signed off): 25 passed; failed: structure,
+    constrained; open: slack, electrical
+
+=============  =================================================================
+Check          Result on the third rebuild
+=============  =================================================================
+clocks         pass: clock-pin slew 50.5 ps at the typical corner (limit 60;
+               231.8 ps on the second rebuild), port skew 15.7 ps (limit 58.8;
+               89 ps)
+crossings      pass: no chain ends on a synchronizer's first stage
+routing        pass: 0 markers (two M4 markers at the score banks before)
+slack          setup +22.3 ps; hold -6.6 ps at 13 of 12,573 endpoints (score
+               combiner, fast corner; pending)
+electrical     4 pins over 320 ps of slew (up to 340 ps at the fast corner):
+               three leaf-buffer inputs on one clock trunk and one signal net
+               (pending)
+structure,     fail: 23 scan flops are in no chain and their SI pins are
+constrained    undriven, already in the scan stage's database; listed in
+               signoff/pending after the run, with the likely cause
+ir             1.64% VDD, 1.83% VSS (limit 2.2%)
+rtl, equiv,    pass (rtl 7 of 7 on the final netlist, 7 of 18,323 points on
+gatesim, lvs,  random cycles; drc 34 minutes)
+drc, power     power 266.4 mW (workload, typical corner)
+=============  =================================================================
+
+A quick run of five checks before (``--only slack,clocks,crossings,routing,
+electrical --out build/signoff/quick_engine``) had shown the same slack and
+electrical figures, and the pending rows of clocks, crossings and routing
+were removed for the full run. Two further ECO attempts did not finish in the
+round and are not in the layout: a round on the ECO's own database with the
+platform's via resistances in the extraction (its reroute found 1.34 million
+violations in the first pass and stopped on nets whose pins had no guides),
+and the ECO with a hold margin of 22 ps and the slow trunk relieved (4,959
+hold buffers, 33,575 nets to route again; its incremental global route had
+not ended after 30 minutes and was stopped).
+
+Own checks on this layout: reset_x (netlist), scan shift (40 of 40 chains;
+the shift check does not count the flops left out), SLVT 0% and channels
+11.83 um pass. Flat timing and flat skew were not run on it.
+
+
 Second rebuild (stages of bf186e3, synthesis hook of 1044dd7)
 ==============================================================
 

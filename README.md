@@ -26,20 +26,18 @@ Both levels were built again from an empty build folder in this round.
   split of wide leaf nets now finds its pins, and the repairs keep 25 ps of
   hold), RTL of 3a8cb64. Its own utilization check now fails: 54.1% against
   54%, from the hold buffers (pending).
-- Top `ccs_engine`: rebuilt (stages of bf186e3, synthesis from the hook of
-  1044dd7) with a denser power mesh, 20% slew margin in repair, global route
-  on the partition's routed views and a synthesis that maps register arrays
-  word by word. A second full run with `--record` (34 min) ended SIGNOFF
-  OPEN: 25 checks passed, crossings, routing, slack and clocks open on their
-  pending rows. The first full run ended FAIL with 21 checks passed: rtl,
-  ir (1.64% / 1.83% against 2.2%), electrical (slew) and levels now pass;
-  open are slack (hold -0.76 ps at one endpoint), clocks (slew 231.8 ps at
-  36 of the edit selector's clock pins, port skew 89 ps at 2 registers),
-  crossings (a scan chain ends on a synchronizer's first stage), routing (two
-  M4 markers at the score banks) and record. Details in
-  `runs/signoff_engine.rst`. The synthesis hook committed after this layout
-  (dd8cd28) also keeps the per-partition pin registers apart; with it, `make`
-  rebuilds the top from synthesis.
+- Top `ccs_engine`: third rebuild (stages of 764aa9e, synthesis hook of
+  dd8cd28, 37,368 cells) with a clock-tree stage that judges the clock on a
+  global route (wide leaves split, gated branches balanced by the tree's
+  delay buffers, chain ends near the mean arrival), a synchronizer rule that
+  keeps first stages off chain ends, and the lower score banks 0.384 um down.
+  `signoff run signoff/ccs_engine.toml --record` (43 min) ended SIGNOFF
+  FAIL: 25 checks passed. Now passing: clocks (slew 50.5 ps, port skew 15.7
+  ps), crossings, routing (0 markers), with ir, rtl, equiv, gatesim, lvs,
+  drc, power. Open: slack (hold -6.6 ps at 13 endpoints), electrical (4 pins
+  at 322 to 340 ps against 320 ps). Failed: structure and constrained, on 23
+  scan flops that the scan stage left out of every chain (pending rows added
+  after the run). Details in `runs/signoff_engine.rst`.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
   benches with coverage and mutants, and the partition through placement
   with its early sign-off and floorplan targets: passed in 21 min 14 s from a
@@ -48,7 +46,8 @@ Both levels were built again from an empty build folder in this round.
   synthesis now takes 25 to 35 minutes.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
-on the layout of e90b78f; other rows name their runs.
+on the layout of e90b78f; top figures from the recorded run on the layout of
+764aa9e unless a row names another run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -57,7 +56,7 @@ on the layout of e90b78f; other rows name their runs.
 | Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 80% (top) | signoff mutants (partition e90b78f; top 14fa915) |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.4% (partition), 99.4% / 98.1% (top) | signoff coverage (rebuild, 14fa915) |
 | Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count), 92,532 placed | signoff size, placement (e90b78f) |
-| Top cells | 32,000 planned, synthesis at most 48,000 | 37,719 synthesized | signoff size (bf186e3) |
+| Top cells | 32,000 planned, synthesis at most 48,000 | 37,368 synthesized | signoff size (764aa9e) |
 | Partition setup, slow corner | WNS >= 0 | +38.7 ps | signoff slack (e90b78f) |
 | Partition hold, fast corner | WNS >= 0 | +7.3 ps | signoff slack (e90b78f) |
 | Partition clock | built tree, slew 60 ps | latency 368 ps, skew 102.5 ps, port skew 36.6 ps, slew 51.7 ps | signoff clocks (e90b78f) |
@@ -66,21 +65,22 @@ on the layout of e90b78f; other rows name their runs.
 | Partition power, workload | - | 54.8 mW (34.2 mW of it in the SRAMs) | signoff power (e90b78f) |
 | Partition DRC, LVS, routing | clean | clean (0 markers, 0 router violations) | signoff drc, lvs, routing (e90b78f) |
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
-| Top after global route | WNS >= 0 | setup +1.0 ps, hold -33.5 ps on the routed partition views, no overflow | grt stage (1044dd7) |
-| Top registers' clock arrival | one spread | 724 to 775 ps at global route on the first rebuild; on the second the edit selector's leaves arrive late (pending under clocks) | runs/clock_tree.rst (aeaefb5), runs/signoff_engine.rst |
-| Top setup / hold, sign-off | WNS >= 0 | setup +16.1 ps; hold -0.76 ps at 1 of 12,580 endpoints (pending) | signoff slack (bf186e3) |
-| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass | signoff equiv, rtl, gatesim, lvs, drc (bf186e3) |
-| Top slew | 320 ps | met | signoff electrical (bf186e3) |
-| Top routing | clean | 2 M4 spacing markers at score-bank pins (pending) | signoff routing (bf186e3) |
-| Top IR drop | at most 2.2% | 1.64% VDD, 1.83% VSS | signoff ir (bf186e3) |
-| Top clock | slew 60 ps, port skew 58.8 ps | slew 231.8 ps at 36 pins, port skew 89 ps at 2 registers (pending) | signoff clocks (bf186e3) |
-| Top power, workload | - | 266.3 mW | signoff power (bf186e3) |
-| Top channels | at most 12 um | 11.83 um | own check (bf186e3) |
-| Flat timing, both levels | WNS >= 0 | setup +6.6 ps; hold -38.3 ps at 89 endpoints, worst at a top port register on a late leaf (pending) | own check (bf186e3) |
-| Flat clock skew | at most 100 ps a domain | core_clk 384.3 ps, res_clk 6.0 ps (pending) | own check (bf186e3) |
-| Top SLVT share | at most 25% | 0% | own check (bf186e3) |
-| Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, bf186e3) |
-| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists | own checks (e90b78f, bf186e3) |
+| Top after global route | WNS >= 0 | setup +8.7 ps, hold -13.3 ps on the routed partition views, no overflow, no CLK pin over 60 ps (slow) | grt stage (764aa9e) |
+| Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
+| Top setup / hold, sign-off | WNS >= 0 | setup +22.3 ps; hold -6.6 ps at 13 of 12,573 endpoints (pending) | signoff slack (764aa9e) |
+| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass | signoff equiv, rtl, gatesim, lvs, drc (764aa9e) |
+| Top structure, constrained | pass | 23 scan flops in no chain, SI undriven (fail; pending) | signoff structure, constrained (764aa9e) |
+| Top slew | 320 ps | 322 to 340 ps at 4 pins (pending) | signoff electrical (764aa9e) |
+| Top routing | clean | clean (0 markers) | signoff routing (764aa9e) |
+| Top IR drop | at most 2.2% | 1.64% VDD, 1.83% VSS | signoff ir (764aa9e) |
+| Top clock | slew 60 ps, port skew 58.8 ps | slew 50.5 ps, port skew 15.7 ps | signoff clocks (764aa9e) |
+| Top power, workload | - | 266.4 mW | signoff power (764aa9e) |
+| Top channels | at most 12 um | 11.83 um | own check (764aa9e) |
+| Flat timing, both levels | WNS >= 0 | setup +6.6 ps; hold -38.3 ps at 89 endpoints on the second rebuild; not run on the third (pending) | own check (bf186e3) |
+| Flat clock skew | at most 100 ps a domain | core_clk 384.3 ps, res_clk 6.0 ps on the second rebuild; not run on the third (pending) | own check (bf186e3) |
+| Top SLVT share | at most 25% | 0% | own check (764aa9e) |
+| Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, 764aa9e) |
+| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists (23 top flops are in no chain) | own checks (e90b78f, 764aa9e) |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`.
