@@ -110,7 +110,7 @@ $(eval $(call stage,engine,route,build/ccs_engine/grt.odb build/ccs_aligner/abst
 # routers never run side by side.
 build/ccs_engine/route.odb: | build/ccs_aligner/route.odb
 $(eval $(call views,engine,ccs_engine,eco))
-$(eval $(call stage,engine,eco,build/ccs_engine/route.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) flow/common/eco.tcl flow/common/hold_mend.tcl))
+$(eval $(call stage,engine,eco,build/ccs_engine/route.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl flow/engine/clock_slew.tcl))
 build/ccs_engine/final.odb build/ccs_engine/final.def build/ccs_engine/final.v build/ccs_engine/final.spef: build/ccs_engine/eco.odb
 
 synth-aligner: build/ccs_aligner/synth.v

@@ -77,6 +77,12 @@ the chain is long, inverted where the chain inverts. Cell models come from the L
 functions through Yosys, and the clock gate's model from ``sim/``. At the top the
 partition is built once as a hierarchical block and serves all four copies.
 
+The shift test traces chains from their ports, so a scan flop left out of every chain is
+not counted there. The top's scan stage (``flow/engine/scan.tcl``) therefore stops when
+any of its scan flops is not in exactly one chain. Run once with the synchronizer rule of
+commit a066d1a, which paired 23 kept, unread flops with themselves, the stage stopped on
+23 of 5,471 flops; with the rule that skips such flops, all 5,471 are in chains.
+
 SLVT share
 ----------
 

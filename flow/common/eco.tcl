@@ -6,6 +6,10 @@
 
 source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
+source flow/common/cut_resistance.tcl
+if {[info exists eco_clock_slew]} {
+    source flow/engine/clock_slew.tcl
+}
 read_db build/$level/routed.odb
 source flow/common/design.tcl
 set ::flow_test_controls_free 1
@@ -13,7 +17,19 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef build/$level/routed.spef
+
+# Parasitics with the vias' resistance
+# The route stage's extraction gives the cut layers no resistance (see
+# flow/common/cut_resistance.tcl). After the ECO of 764aa9e, which kept 15 ps of hold on
+# such parasitics, sign-off read -6.6 ps at 13 endpoints; the same layout extracted here
+# with the platform's via resistances read the same -6.6 ps. Extraction in the session
+# annotates one corner only, so the SPEF is written and read back for each corner.
+puts "cut layers with a resistance: [set_cut_resistances $platform]"
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/eco_start.spef
+foreach corner $corners {
+    read_spef -corner $corner build/$level/eco_start.spef
+}
 
 # Timing before the ECO
 report_worst_slack -max
@@ -30,13 +46,17 @@ foreach inst [$block getInsts] {
 
 # Repair
 # The fill comes out so that new buffers have room, and goes back after legalization.
-# Sign-off's own extraction read the top 27 ps worse in setup and 13 ps worse in hold
-# than the flow's, after the first ECO, and it found slew misses on long nets that this
-# stage had not repaired (up to 369 ps against the limit of 320 ps after the rebuild's
-# ECO, 15% over). The margins cover that difference; slew and capacitance are repaired
-# to 20% below their limits.
+# Sign-off found slew misses on long nets that this stage had not repaired (up to 369 ps
+# against the limit of 320 ps after the rebuild's ECO, 15% over), so slew and capacitance
+# are repaired to 20% below their limits. The hold margin of 15 ps now stands on
+# parasitics that match sign-off's. A buffer put in while the route is incremental is
+# legalized at once, for which the detailed placer must have run in the session.
 remove_fillers
+detailed_placement
 global_route -start_incremental
+if {[info exists eco_clock_slew]} {
+    puts "slow clock nets relieved: [relieve_slow_clock_nets $eco_clock_slew]"
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 15
@@ -49,7 +69,11 @@ detailed_placement
 # Nets of new, moved or resized cells lose their wires and are routed again, and so do
 # the nets of the cells beside them, since the router found no access point on an
 # untouched neighbour's pin (DRT-1231) in the first run of this stage, and the nets
-# that the route stage left with markers.
+# that the route stage left with markers. The global route is redone for the changed
+# nets alone: with the neighbours' nets in it too (33,575 nets in a trial with a wider
+# hold margin) it had not ended after 30 minutes. The neighbours' and the marked nets
+# lose their wires after it and are routed by the detailed router in their own guides,
+# which the database keeps from the route stage.
 set ::rerouted {}
 proc destroy_wire {net} {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $::rerouted [$net getName]]} {
@@ -68,6 +92,8 @@ foreach inst [$block getInsts] {
         destroy_wire [$pin getNet]
     }
 }
+set changed_nets [dict size $::rerouted]
+global_route -end_incremental
 # Cells beside them: every cell within 1 um of a changed one, found through 5 um bins
 set dbu [$block getDefUnits]
 set reach [expr {round(1.0 * $dbu)}]
@@ -125,8 +151,7 @@ foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
     }
 }
 close $report
-puts "ECO: [llength $changed] cells new, moved or resized, $neighbours cells beside them, $marked nets with route markers, [dict size $::rerouted] nets to route again"
-global_route -end_incremental
+puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets nets routed again globally), $neighbours cells beside them, $marked nets with route markers, [dict size $::rerouted] nets to route again"
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
@@ -162,6 +187,9 @@ write_def build/$level/final.def
 # Extracted timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/$level/final.spef
+foreach corner $corners {
+    read_spef -corner $corner build/$level/final.spef
+}
 report_clock_skew
 report_worst_slack -max
 report_tns -max

@@ -9,4 +9,7 @@ set partition_views {
 set level ccs_engine
 set signal_layers M2-M7
 set clock_layers M4-M7
+# Clock nets with a load over 280 ps of slew (limit 320 ps) are relieved first
+# (flow/engine/clock_slew.tcl), since repair_design leaves clock nets alone.
+set eco_clock_slew 280.0
 source flow/common/eco.tcl

@@ -40,8 +40,30 @@ foreach flop $flops {
         default { error "scan flop [lindex $flop 0] is on [lindex $flop 1]" }
     }
 }
+set chains [concat [order_chains $core_flops 7 $pairs] [order_chains $result_flops 1 $pairs]]
+
+# Every scan flop of the top stands in exactly one chain; a flop left out would keep an
+# undriven scan input, and one taken twice would be stitched twice.
+set placed {}
+foreach chain $chains {
+    foreach name $chain {
+        dict incr placed $name
+    }
+}
+set missing {}
+foreach flop $flops {
+    set name [lindex $flop 0]
+    if {![dict exists $placed $name] || [dict get $placed $name] != 1} {
+        lappend missing $name
+    }
+}
+if {[llength $missing] || [dict size $placed] != [llength $flops]} {
+    error "scan: [llength $missing] of [llength $flops] flops not in exactly one chain ([lrange $missing 0 9])"
+}
+puts "scan flops in chains: [dict size $placed] of [llength $flops]"
+
 set k 32
-foreach chain [concat [order_chains $core_flops 7 $pairs] [order_chains $result_flops 1 $pairs]] {
+foreach chain $chains {
     stitch_chain $chain scan_in\[$k\] scan_out\[$k\]
     puts "chain $k: [llength $chain] flops"
     incr k

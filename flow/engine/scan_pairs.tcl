@@ -7,7 +7,9 @@
 # it, and the chain order left it at the end of chain 39 (the crossings check then found
 # a first stage feeding scan_out[39]). Here a flop is a first stage when any startpoint of
 # its data is a flop of another clock or an asynchronous port, and it feeds a single flop
-# of its own clock; that flop then follows it in its chain.
+# of its own clock; that flop then follows it in its chain. A flop whose only load is
+# itself (a kept, unread bit that holds its value) is no first stage: taken for its own
+# second stage, it would follow itself and the chain order would leave it out.
 
 proc synchronizer_pairs {flops async_ports} {
     set clock_of {}
@@ -35,7 +37,7 @@ proc synchronizer_pairs {flops async_ports} {
             continue
         }
         set next [scan_follower $name]
-        if {[dict exists $clock_of $next] && [dict get $clock_of $next] eq $clock} {
+        if {$next ne $name && [dict exists $clock_of $next] && [dict get $clock_of $next] eq $clock} {
             dict set pairs $name $next
         }
     }
