@@ -103,7 +103,7 @@ $(eval $(call stage,engine,pdn,build/ccs_engine/floorplan.odb,))
 $(eval $(call stage,engine,scan,build/ccs_engine/pdn.odb,$(ENGINE_SDC) flow/common/scan.tcl flow/engine/scan_pairs.tcl))
 $(eval $(call stage,engine,place,build/ccs_engine/scan.odb,$(ENGINE_SDC)))
 $(eval $(call stage,engine,tree,build/ccs_engine/place.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/tree.tcl flow/common/clock.tcl))
-$(eval $(call stage,engine,cts,build/ccs_engine/tree.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/scan.tcl flow/engine/scan_pairs.tcl flow/engine/chain_ends.tcl flow/engine/clock_top.tcl flow/common/clock_balance.tcl flow/common/clock.tcl))
+$(eval $(call stage,engine,cts,build/ccs_engine/tree.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/scan.tcl flow/engine/scan_pairs.tcl flow/engine/chain_ends.tcl flow/engine/clock_top.tcl flow/engine/clock_slew.tcl flow/common/clock_balance.tcl flow/common/clock.tcl))
 $(eval $(call stage,engine,grt,build/ccs_engine/cts.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) build/ccs_aligner/early/ccs_aligner.lef $(ALIGNER_VIEWS) flow/common/grt.tcl flow/engine/clock_top.tcl flow/common/clock_balance.tcl))
 $(eval $(call stage,engine,route,build/ccs_engine/grt.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) build/ccs_aligner/early/ccs_aligner.lef $(ALIGNER_VIEWS) flow/common/route.tcl))
 # The top's global route and repair read the partition's routed views, so the two

@@ -9,7 +9,9 @@
 #   (flow/engine/clock_top.tcl): wide leaf nets are split by two-means clustering, away
 #   from the partitions' and memories' clock pins, and gated branches are moved towards
 #   the level's mean arrival, the late ones by removing the tree builder's delay buffers
-#   above their gate, the early ones by buffers ahead of it;
+#   above their gate, the early ones by buffers ahead of it; clock nets whose loads see
+#   over 150 ps of slew there are cut in two halves, each behind a buffer
+#   (flow/engine/clock_slew.tcl);
 # - hold repair keeps the flow's 10 ps.
 #
 # The second layout's edit selector leaf (30 flops, 80 um from its driver) was routed on
@@ -31,6 +33,10 @@ set top_layer M7
 set scan_chains 40
 set async_ports {core_rst_n res_rst_n}
 set clock_split_reach 35
+# Slew (ps, at any corner) over which a clock net's loads count as slow: flop clock pins
+# must stay within 60 ps at the typical corner, and a trunk over this feeds its leaf
+# buffers a slope that spreads their arrivals.
+set clock_net_slew 150.0
 # Gated branches whose registers arrive more than this (s) before or after the mean of the
 # level's registers are moved towards it.
 set clock_balance_early 30e-12
@@ -44,6 +50,7 @@ source flow/common/scan.tcl
 source flow/engine/scan_pairs.tcl
 source flow/common/clock.tcl
 source flow/engine/clock_top.tcl
+source flow/engine/clock_slew.tcl
 source flow/engine/chain_ends.tcl
 source flow/common/clock_balance.tcl
 read_db build/$level/tree.odb
@@ -65,8 +72,20 @@ estimate_parasitics -global_routing
 report_clock_pins
 puts "wide leaf nets split: [split_wide_leaves $clock_split_reach BUFx12f_ASAP7_75t_L]"
 clock_route_refresh
+# Trunks whose wire is long enough to slow their loads' slew (flow/engine/clock_slew.tcl)
+# are cut in two halves, each behind a buffer, until none is over the limit or three
+# rounds have run.
+for {set round 1} {$round <= 3} {incr round} {
+    set relieved [relieve_slow_clock_nets $clock_net_slew 1]
+    puts "round $round: clock nets over [format %.0f $clock_net_slew] ps relieved: $relieved"
+    if {!$relieved} {
+        break
+    }
+    clock_route_refresh
+}
 puts "gated-branch edits: [balance_gated_branches core_clk $clock_balance_early $clock_balance_late BUFx4_ASAP7_75t_L 8]"
 report_clock_pins
+puts "clock nets over [format %.0f $clock_net_slew] ps after the edits: [llength [slow_clock_nets $clock_net_slew]]"
 
 # Chains in clock order, their ends near the mean arrival
 # Chains that pass into a partition have no flop at this level and stay as they are.
