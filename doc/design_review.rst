@@ -123,10 +123,19 @@ Findings from the flow
      builder, reached its registers up to 134 ps after the mean.                   more than 30 ps early gains buffers ahead of it.
 34   A top scan chain began on a late score-combiner flop, 89 ps from    serious   Each top chain's first and last flop is moved to within 20  top clock-tree stage log; sign-off clocks check
      the mean arrival, and port skew failed at that register.                      ps of the mean arrival where the chain has such a flop.     (port skew)
-35   A top chain ended on the result FIFO's write-reset synchronizer:    serious   A first stage is any flop with a foreign startpoint whose   top clock-tree stage (stops on a chain that ends
-     its data have several startpoints (the test-mode reset bypass),               only load is a flop of its own clock; that flop follows it  on a first stage); sign-off crossings check
-     which the single-startpoint rule of the chain order missed.                   in its chain.
+35   A top chain ended on the result FIFO's write-reset synchronizer:    serious   A first stage is any flop with a foreign startpoint whose   top scan stage (stopped on the old rule: 23 of
+     its data have several startpoints (the test-mode reset bypass),               only load is another flop of its own clock; that flop       5,471 flops) and clock-tree stage (stops on a
+     which the single-startpoint rule of the chain order missed. The               follows it in its chain. The top's scan stage stops unless  chain that ends on a first stage); sign-off
+     wider rule then took 23 kept, unread flops whose only load is                 each scan flop is in exactly one chain.                     crossings and structure checks
+     themselves for their own second stage, and the chain order left
+     them out of every chain (structure check: 23 undriven SI pins).
 36   The upper score banks' lowest read-data pins stood 0.06 um above    minor     The lower pair stands 8 M4 pitches (0.384 um) lower.        top route stage (no marker after the change);
      the abutted lower banks' edge, and two M4 spacing markers remained                                                                        sign-off routing check of the top
      after every top route.
+37   The score combiner's gated-clock trunk drives 15 leaf buffers over  serious   The top's clock-tree stage cuts any clock net whose loads   top clock-tree stage log (runs/clock_tree.rst,
+     67 x 72 um through about 250 um of M4 and M5; its loads read 322              read over 150 ps on its global route into two halves, each  trunk relief); sign-off electrical, clocks and
+     to 340 ps of slew at sign-off (limit 320 ps), and 415 to 518 ps at            behind a buffer (up to three rounds); the ECO gives the     slack checks of the top
+     global route on a later layout, where the skew it made across the             far half of a clock net over 280 ps on the extracted route
+     combiner (235 ps at the fast corner) left 66 ps hold misses on                a buffer of its own. Nets with a block's clock pin are
+     scan paths.                                                                   listed and left alone.
 ===  ==================================================================  ========  ==========================================================  ==================================================

@@ -143,3 +143,46 @@ lower score banks now 0.384 um below the upper pair. Run C's two remaining
 pins sit on a leaf that also drives a dummy load of the tree builder
 (clkload15), which the split had taken for a trunk; the stage now leaves
 such loads on the original net like the memories' buffers.
+
+Top: a slow gated-clock trunk (ec9b5ff, de36a6c)
+================================================
+
+With the scan fix of ec9b5ff the top was built again from its scan stage.
+The tree stage passed its own checks (one CLK pin over 60 ps, setup +45.5
+ps, hold +9.9 ps on placement parasitics), but the global route read the
+score combiner's gated-clock trunk (clknet_1_1__leaf_u_score_combiner/
+gated_clk, a BUFx16f driving 15 leaf buffers through about 250 um of M4 and
+M5) at 415 to 518 ps of slew at ten leaf-buffer inputs::
+
+    clkbuf_leaf_8_u_score_combiner/gated_clk/A  320.00  518.48 -198.48 (VIOLATED)
+
+The slow slope spread the combiner's leaf arrivals: a scan path from
+bank_word[18] (clock at 431.5 ps, fast corner) to bank_word[94] (666.4 ps)
+missed hold by 65.7 ps behind seven hold buffers, repair_timing stopped
+with RSZ-0064, and setup read -45.4 ps. The same trunk was the one that
+sign-off's electrical check had found at 322 to 340 ps on the third
+rebuild. The route of that layout was stopped after 12 minutes.
+
+The tree stage now finds, on its global route, every clock net whose loads
+read over 150 ps at any corner and cuts its loads at the median of their
+box's longer side, each half behind a buffer of the driver's cell placed
+at the half's middle load (flow/engine/clock_slew.tcl), for up to three
+rounds with a fresh global route between them. Nets with a partition's or
+a memory's clock pin are listed and left alone. In de36a6c round 1 cut
+the trunk (412 ps) into 7 + 8 loads, round 2 cut one half again (168 ps)
+into 4 + 4, and round 3 cut the trunk's remaining net of two relief
+buffers (215 ps, its wire from the driver) into 1 + 1, which adds a buffer
+level without shortening any wire; a rule for nets of fewer than four
+loads is missing. The gated-branch balance then removed three of the tree
+builder's delay buffers above the combiner's gate.
+
+=====================  ===========  ===========  ================================
+Stage                  Setup ps     Hold ps      Clock nets over 150 ps (slow)
+=====================  ===========  ===========  ================================
+grt, ec9b5ff           -45.4        -65.7        trunk at 415 to 518 ps
+grt, de36a6c           +2.1         +5.0         none
+=====================  ===========  ===========  ================================
+
+Three trunks of core_clk with partition clock pins read 168 to 497 ps on
+the global route and are left alone; on the third rebuild's extracted route
+sign-off found no such pin over its limit.

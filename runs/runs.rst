@@ -142,6 +142,25 @@ eco trial, 22 ps (not   engine    ECO         -            -           -        
 kept)                                                                                                           33,575 nets to route again; incremental
                                                                                                                 global route not ended after 30 min,
                                                                                                                 stopped
+scan (ec9b5ff)          engine    scan        -            -           -          -         -      -            self-pairs skipped: 10 first stages (33
+                                                                                                                before, 23 of them a flop paired with
+                                                                                                                itself); all 5,471 scan flops in chains
+                                                                                                                (checked)
+grt (ec9b5ff, not       engine    global      -45.4        -49.2       -65.7      0         -      -            score combiner trunk: 415 to 518 ps at 10
+kept)                             route                                                                         leaf-buffer inputs, 235 ps of skew across
+                                                                                                                the combiner at the fast corner; hold
+                                                                                                                repair stopped (RSZ-0064) on scan paths;
+                                                                                                                route stopped after 12 min
+cts (de36a6c)           engine    clock tree  +52.8        0           +10.0      -         -      129,295      trunks over 150 ps on the global route cut
+                                                                                                   with blocks  in two halves behind buffers (3 rounds, 6
+                                                                                                                buffers); 8 leaves split, 6 branch edits;
+                                                                                                                1,112 hold buffers
+grt (de36a6c)           engine    global      +2.1         0           +5.0       0         -      129,398      1 CLK pin over 60 ps (63.9 ps); no clock
+                                  route                                                            with blocks  net over 150 ps; one signal D pin 345.5 ps
+                                                                                                                of slew
+recover trial (not      aligner   ECO         +20.2        0           +7.3       -         -      -11.6        repair_timing -recover_power 100 on the
+kept)                                                                                                           routed partition: 407 cells resized, 11.6
+                                                                                                                um2 less of the 22 um2 that 54% needs
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner
