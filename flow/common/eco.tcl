@@ -69,11 +69,10 @@ detailed_placement
 # Nets of new, moved or resized cells lose their wires and are routed again, and so do
 # the nets of the cells beside them, since the router found no access point on an
 # untouched neighbour's pin (DRT-1231) in the first run of this stage, and the nets
-# that the route stage left with markers. The global route is redone for the changed
-# nets alone: with the neighbours' nets in it too (33,575 nets in a trial with a wider
-# hold margin) it had not ended after 30 minutes. The neighbours' and the marked nets
-# lose their wires after it and are routed by the detailed router in their own guides,
-# which the database keeps from the route stage.
+# that the route stage left with markers. All of them lose their wires ahead of the
+# incremental global route. With the neighbours' wires destroyed after it instead, so
+# that the global route would take the changed nets alone, the detailed router found
+# pins that no guide reached and stopped on a segmentation fault (layout of de36a6c).
 set ::rerouted {}
 proc destroy_wire {net} {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $::rerouted [$net getName]]} {
@@ -93,7 +92,6 @@ foreach inst [$block getInsts] {
     }
 }
 set changed_nets [dict size $::rerouted]
-global_route -end_incremental
 # Cells beside them: every cell within 1 um of a changed one, found through 5 um bins
 set dbu [$block getDefUnits]
 set reach [expr {round(1.0 * $dbu)}]
@@ -151,7 +149,8 @@ foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
     }
 }
 close $report
-puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets nets routed again globally), $neighbours cells beside them, $marked nets with route markers, [dict size $::rerouted] nets to route again"
+puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets of their nets), $neighbours cells beside them, $marked nets with route markers, [dict size $::rerouted] nets to route again"
+global_route -end_incremental
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
