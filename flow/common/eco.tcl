@@ -21,14 +21,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Parasitics with the vias' resistance
 # The route stage's extraction gives the cut layers no resistance (see
 # flow/common/cut_resistance.tcl). After the ECO of 764aa9e, which kept 15 ps of hold on
-# such parasitics, sign-off read -6.6 ps at 13 endpoints; the same layout extracted here
-# with the platform's via resistances read the same -6.6 ps. Extraction in the session
-# annotates one corner only, so the SPEF is written and read back for each corner.
+# such parasitics, sign-off read -6.6 ps at 13 endpoints; the same layout extracted with
+# the platform's via resistances read the same -6.6 ps. That extraction runs in a session
+# of its own (flow/engine/extract.tcl), since it drops the router's patches from the
+# database, and its SPEF is read here for each corner. The cut layers get their
+# resistance here too, for the extraction at the end of this stage.
 puts "cut layers with a resistance: [set_cut_resistances $platform]"
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/eco_start.spef
 foreach corner $corners {
-    read_spef -corner $corner build/$level/eco_start.spef
+    read_spef -corner $corner build/$level/routed_vias.spef
 }
 
 # Timing before the ECO
