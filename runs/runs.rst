@@ -161,6 +161,19 @@ grt (de36a6c)           engine    global      +2.1         0           +5.0     
 recover trial (not      aligner   ECO         +20.2        0           +7.3       -         -      -11.6        repair_timing -recover_power 100 on the
 kept)                                                                                                           routed partition: 407 cells resized, 11.6
                                                                                                                 um2 less of the 22 um2 that 54% needs
+route (de36a6c)         engine    detailed    -            -           -          -         0      -            36 min at 14 threads, 0 violations
+                                  route
+eco (de36a6c, failed    engine    ECO         -5.3         -           +15.0      -         -      -            from -18.8 / -16.6 ps on the via-resistance
+twice)                                                                                                          extraction; setup repair stopped at link-
+                                                                                                                receiver capture registers (RSZ-0062); 876
+                                                                                                                hold buffers; the detailed route found
+                                                                                                                broken nets and pins without guides and
+                                                                                                                stopped on a segmentation fault, with the
+                                                                                                                neighbours' wires destroyed after the
+                                                                                                                global route and again before it: the
+                                                                                                                extraction in the same session had dropped
+                                                                                                                the router's patches; moved to a session of
+                                                                                                                its own (8499686)
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner
