@@ -30,6 +30,12 @@ puts "cut layers with a resistance: [set_cut_resistances $platform]"
 foreach corner $corners {
     read_spef -corner $corner build/$level/routed_vias.spef
 }
+# The port budgets count from the mean register arrival, which the SDC takes when it is
+# read: read before the parasitics, it counted from arrivals without wires, and the ECO
+# of de36a6c then read port paths up to 57 ps away from sign-off (setup -7.8 against
+# +49.2 ps at the link receiver's capture registers, hold -7.2 against -27.4 ps from
+# scan_in ports). It is read again here.
+read_sdc constraints/$level.func.sdc
 
 # Timing before the ECO
 report_worst_slack -max
