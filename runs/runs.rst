@@ -174,6 +174,16 @@ twice)                                                                          
                                                                                                                 extraction in the same session had dropped
                                                                                                                 the router's patches; moved to a session of
                                                                                                                 its own (8499686)
+eco (8499686)           engine    ECO         -7.8         -7.8        -7.2       -         0      -            via-resistance extraction in its own
+                                                                                                                session: 876 hold buffers, 18,897 nets
+                                                                                                                rerouted to 0 violations; the SDC was read
+                                                                                                                before the parasitics, so port paths read
+                                                                                                                far from sign-off
+quick sign-off          engine    sign-off,   +49.2        0           -27.4      -         -      -            electrical, structure, constrained, clocks,
+(8499686)                         6 checks                                                                      crossings pass; hold -27.4 ps (SS) at 4 to
+                                                                                                                6 endpoints from scan_in ports to chain-
+                                                                                                                first flops (length_last[120],
+                                                                                                                live_sums[144])
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

@@ -38,18 +38,22 @@ Both levels were built again from an empty build folder in this round.
   at 322 to 340 ps against 320 ps). Failed: structure and constrained, on 23
   scan flops that the scan stage left out of every chain (pending rows added
   after the run). Details in `runs/signoff_engine.rst`.
-- Top, fourth layout (stages of de36a6c, same synthesis), in progress: the
-  scan stage no longer takes an unread flop that holds its value for its own
-  synchronizer second stage (the cause of the 23 flops in no chain) and
+- Top, fourth layout (stages of de36a6c, same synthesis; ECO of 8499686):
+  the scan stage no longer takes an unread flop that holds its value for its
+  own synchronizer second stage (the cause of the 23 flops in no chain) and
   stops unless each scan flop is in exactly one chain; the tree stage cuts
   clock nets whose loads read over 150 ps on its global route (the score
-  combiner's trunk, which made the slew misses and, on this layout, 66 ps of
-  hold misses at global route); the ECO extracts with the platform's via
-  resistances (on the recorded layout it read the same -6.6 ps hold as
-  sign-off) and relieves clock nets over 280 ps. Global route: setup +2.1
-  ps, hold +5.0 ps, no overflow. Route, ECO and sign-off of this layout are
-  not recorded here yet; until they are, the top's figures below are those
-  of 764aa9e.
+  combiner's trunk); the ECO extracts with the platform's via resistances in
+  a session of its own. Global route: setup +2.1 ps, hold +5.0 ps, no
+  overflow; detailed route and ECO reroute: 0 violations. A sign-off run of
+  six checks (`signoff run signoff/ccs_engine.toml --only
+  slack,electrical,clocks,structure,constrained,crossings`, not recorded)
+  passes electrical, structure, constrained, clocks and crossings, and
+  leaves slack open: setup +49.2 ps, hold -27.4 ps at 4 to 6 endpoints, all
+  from scan_in ports to a chain's first flop, which the ECO did not see
+  because it read the SDC before the parasitics. The ECO of c97279b reads it
+  again after them; its run and a full sign-off of this layout are not
+  recorded here.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
   benches with coverage and mutants, and the partition through placement
   with its early sign-off and floorplan targets: passed in 21 min 14 s from a
@@ -79,6 +83,7 @@ on the layout of e90b78f; top figures from the recorded run on the layout of
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
 | Top after global route | WNS >= 0 | setup +8.7 ps, hold -13.3 ps on the routed partition views, no overflow, no CLK pin over 60 ps (slow) | grt stage (764aa9e) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
+| Top sign-off, fourth layout (6 checks) | pass | setup +49.2 ps, hold -27.4 ps at 4 to 6 endpoints (scan_in to chain-first flops; pending); electrical, structure, constrained, clocks, crossings pass | signoff --only run, not recorded (de36a6c, ECO of 8499686) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
 | Top setup / hold, sign-off | WNS >= 0 | setup +22.3 ps; hold -6.6 ps at 13 of 12,573 endpoints (pending) | signoff slack (764aa9e) |
 | Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass | signoff equiv, rtl, gatesim, lvs, drc (764aa9e) |
