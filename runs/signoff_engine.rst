@@ -245,3 +245,31 @@ partitions' flops from 577 ps at the slow corner.
 Next: the top's tree, clock-tree, global-route, route and ECO stages again with
 the fixed restitch, the stream of d0ffcd0, and a tree that puts the top's
 registers nearer the partitions' insertion.
+
+Fourth layout, six checks (de36a6c, ECO of 8499686)
+====================================================
+
+``signoff run signoff/ccs_engine.toml --only
+slack,electrical,clocks,structure,constrained,crossings -j 12`` (own output
+folder, not recorded) on the layout built with the scan fix, the tree
+stage's trunk cut and the ECO's via-resistance extraction in a session of
+its own: SIGNOFF PARTIAL, 5 passed, slack open. The tool's lines::
+
+    OPEN  slack        30 of 36 items passed, 101 s
+            fail hold/func/SS: -0.027435 ns (at least 0), scan_in[35] to
+            u_pass_scheduler/length_last[120]$_DFFE_PP_/SI; 5 of 12596 endpoints miss
+            fail hold/func/FF: -0.017564 ns (at least 0), scan_in[36] to
+            u_score_combiner/live_sums[144]$_DFFE_PP_/SI; 6 of 12596 endpoints miss
+    PASS  constrained  19 of 19 items passed, 236 s
+    PASS  clocks       16 of 16 items passed, 236 s
+    figures: period_ns=1.176 setup_slack_ns=0.049245 hold_slack_ns=-0.027435
+
+Electrical, structure and crossings passed too: no slew pin over its
+limit (the third rebuild had 4), no undriven scan input (23 before). The
+ECO's own closing report had read setup -7.8 ps and hold -7.2 ps, against
++49.2 and -27.4 ps here; every miss is on a port path. The ECO had read
+the SDC before the routed parasitics, and the port budgets count from the
+mean register arrival taken when the SDC is read, so its port paths were
+timed from another reference (the likely cause; the corrected ECO of
+c97279b reads the SDC again after the parasitics and had not finished at
+the time of this record).
