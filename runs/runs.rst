@@ -184,6 +184,16 @@ quick sign-off          engine    sign-off,   +49.2        0           -27.4    
                                                                                                                 6 endpoints from scan_in ports to chain-
                                                                                                                 first flops (length_last[120],
                                                                                                                 live_sums[144])
+eco (c97279b)           engine    ECO         -22.6        -37.5       +0.9       -         0      -            SDC read again after the via-resistance
+                                                                                                                parasitics: before repair -0.4 / -26.3 ps
+                                                                                                                (port paths now as sign-off reads them);
+                                                                                                                916 hold buffers; setup lost at two
+                                                                                                                lnk_data port paths
+quick sign-off          engine    sign-off,   -21.5        -35.4       +0.9       -         -      -            matches the ECO's own figures; hold,
+(c97279b)                         6 checks                                                                      electrical, structure, constrained, clocks,
+                                                                                                                crossings pass; setup -21.5 ps at 2
+                                                                                                                endpoints, lnk_data[3] to
+                                                                                                                u_link_receiver/capture_data[3]
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

@@ -52,8 +52,11 @@ Both levels were built again from an empty build folder in this round.
   leaves slack open: setup +49.2 ps, hold -27.4 ps at 4 to 6 endpoints, all
   from scan_in ports to a chain's first flop, which the ECO did not see
   because it read the SDC before the parasitics. The ECO of c97279b reads it
-  again after them; its run and a full sign-off of this layout are not
-  recorded here.
+  again after them, and the same six checks then read hold +0.9 ps and
+  setup -21.5 ps at 2 endpoints (lnk_data[3] to the link receiver's capture
+  register; pending), with the other five passing; the ECO's own report
+  now agrees with sign-off (-22.6 / +0.9 ps). A full recorded sign-off of
+  this layout has not been run.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
   benches with coverage and mutants, and the partition through placement
   with its early sign-off and floorplan targets: passed in 21 min 14 s from a
@@ -84,6 +87,7 @@ on the layout of e90b78f; top figures from the recorded run on the layout of
 | Top after global route | WNS >= 0 | setup +8.7 ps, hold -13.3 ps on the routed partition views, no overflow, no CLK pin over 60 ps (slow) | grt stage (764aa9e) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
 | Top sign-off, fourth layout (6 checks) | pass | setup +49.2 ps, hold -27.4 ps at 4 to 6 endpoints (scan_in to chain-first flops; pending); electrical, structure, constrained, clocks, crossings pass | signoff --only run, not recorded (de36a6c, ECO of 8499686) |
+| Top sign-off, fourth layout, corrected ECO (6 checks) | pass | setup -21.5 ps at 2 endpoints (lnk_data[3] to capture_data[3]; pending), hold +0.9 ps; electrical, structure, constrained, clocks, crossings pass | signoff --only run, not recorded (de36a6c, ECO of c97279b) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
 | Top setup / hold, sign-off | WNS >= 0 | setup +22.3 ps; hold -6.6 ps at 13 of 12,573 endpoints (pending) | signoff slack (764aa9e) |
 | Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass | signoff equiv, rtl, gatesim, lvs, drc (764aa9e) |
