@@ -36,6 +36,14 @@ foreach corner $corners {
 # +49.2 ps at the link receiver's capture registers, hold -7.2 against -27.4 ps from
 # scan_in ports). It is read again here.
 read_sdc constraints/$level.func.sdc
+# Nets that a repair makes or changes get no wire in the resizer's timing unless it is
+# given a source of estimates ("no estimated parasitics", EST-0027). The ECO of c97279b
+# inserted 916 hold buffers on that view, five of them on the long wire from lnk_data[3],
+# and the route afterwards read setup -22.6 ps there (sign-off -21.5 ps). Changed nets
+# now take placement estimates while the others keep the extracted parasitics. With the
+# global route as the source, repair_design stopped on a net whose incremental route
+# reached one of its three pins (RSZ-0074).
+est::set_parasitics_src placement
 
 # Timing before the ECO
 report_worst_slack -max
@@ -66,10 +74,14 @@ if {[info exists eco_clock_slew]} {
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 15
+# Setup once more, on the parasitics that the hold buffers' wires now have. Buffers are
+# not removed, since the ones to hand are the hold buffers just put in.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # repair_timing left 29 hold endpoints of the top at global route (RSZ-0064), most of
 # them with hundreds of picoseconds of setup slack; buffers go straight ahead of those.
 puts "hold endpoints mended (buffers, endpoints left): [mend_hold_endpoints BUFx2_ASAP7_75t_L]"
 report_worst_slack -min
+report_worst_slack -max
 detailed_placement
 
 # Nets of new, moved or resized cells lose their wires and are routed again, and so do
