@@ -194,6 +194,20 @@ quick sign-off          engine    sign-off,   -21.5        -35.4       +0.9     
                                                                                                                 crossings pass; setup -21.5 ps at 2
                                                                                                                 endpoints, lnk_data[3] to
                                                                                                                 u_link_receiver/capture_data[3]
+eco, stopped            engine    ECO         -            -           -          -         -      -            changed nets given the global route as
+(b88836b~)                                                                                                      parasitics source: repair_design stopped
+                                                                                                                (RSZ-0074) on a net whose incremental route
+                                                                                                                reached one of its three pins
+eco (b88836b)           engine    ECO         +30.8        0           +0.25      -         0      -            changed nets take placement estimates (they
+                                                                                                                had no wire, EST-0027), setup repaired
+                                                                                                                again after hold: 813 hold buffers, 18,712
+                                                                                                                nets rerouted to 0 violations
+quick sign-off          engine    sign-off,   +39.1        0           +0.26      -         -      -            slack, electrical, structure, constrained,
+(b88836b)                         6 checks                                                                      clocks, crossings pass
+sign-off, recorded      engine    sign-off    +39.1        0           +0.26      -         0      5,381        SIGNOFF FAIL, 28 passed; lvs: net7200
+(b88836b)                                                                                                       shorts to u_aligner2's metal, on a strip
+                                                                                                                that the early abstract left free and the
+                                                                                                                routed one obstructs
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

@@ -273,3 +273,55 @@ mean register arrival taken when the SDC is read, so its port paths were
 timed from another reference (the likely cause; the corrected ECO of
 c97279b reads the SDC again after the parasitics and had not finished at
 the time of this record).
+
+Fourth layout, corrected ECO (de36a6c, ECO of b88836b)
+======================================================
+
+The ECO of c97279b read the port paths as sign-off does, but its hold
+repair cost setup on two link inputs: six checks read setup -21.5 ps at
+lnk_data[3] to u_link_receiver/capture_data[3], hold +0.9 ps. That path
+had five hold buffers on one long wire, the last two BUFx2 cells each
+driving 12 to 14 fF at 85 to 95 ps of slew. The resizer had timed the nets
+that it made with no wire at all (EST-0027, "no estimated parasitics"), so
+the hold repair judged its own buffers free for setup. The ECO of b88836b
+names placement estimates as the source for changed nets while the others
+keep the extracted parasitics, and repairs setup once more after hold. A
+first try with the global route as the source stopped in repair_design
+(RSZ-0074, a net whose incremental route reached one of its three pins).
+
+============================  ===============  ===============
+ECO                           c97279b          b88836b
+============================  ===============  ===============
+hold buffers                  916              813
+nets routed again             18,903           18,712
+route violations after        0                0
+ECO's closing setup / hold    -22.6 / +0.9 ps  +30.8 / +0.25 ps
+sign-off setup / hold (SS)    -21.5 / +0.9 ps  +39.1 / +0.26 ps
+============================  ===============  ===============
+
+``signoff run signoff/ccs_engine.toml --record -j 10`` on this layout (33
+min) ended SIGNOFF FAIL with 28 checks passed and one failed::
+
+    PASS  slack        36 of 36 items passed, 117 s
+    FAIL  lvs          6 of 7 items passed, 808 s
+            fail shorts: 1 shorts: net7200 to the inside of u_aligner2
+    PASS  drc          3 of 3 items passed, 1961 s
+    figures: ... setup_slack_ns=0.039134 hold_slack_ns=0.000255 timed_endpoints=25437
+
+Slack, electrical, clocks, structure, constrained, crossings, routing, drc,
+ir, power, equiv, gatesim, rtl and the rest passed. net7200 (place7208 to
+place7207) runs on M2 for 132 um at y = 167.859 um, along the top edge of
+u_aligner2 (placed at y = 2.16 um, 166.32 um high). The top was routed on
+the partition's early abstract, whose obstructions end 165.263 um up the
+partition; the routed abstract's end 165.713 um up, on M1 to M6. The ECO
+lists the routed LEF among its views, but reading a LEF does not replace
+the master that the routed database already holds, so the ECO's router
+and sign-off's routing check both saw the early obstructions, and only the
+GDS with the partition's own metal showed the short.
+
+The ECO now adds what the routed abstract obstructs beyond the master's
+obstructions as routing obstructions of the top (flow/engine/partition_obstructions.tcl,
+24 rectangles, 0.45 um strips along the top edges of the four partitions),
+and routes again the nets with a wire or via on them (5 on the ECO'd
+layout, net7200 among them; given the early LEF, the same script finds
+nothing to add).
