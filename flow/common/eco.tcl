@@ -12,6 +12,14 @@ if {[info exists eco_clock_slew]} {
 }
 read_db build/$level/routed.odb
 source flow/common/design.tcl
+if {[info exists partition_views]} {
+    source flow/engine/partition_obstructions.tcl
+    set obstructions [add_partition_obstructions [dict get $partition_views lef]]
+    set obstructed_nets [nets_on_obstructions $obstructions]
+    puts "partition obstructions added: [llength $obstructions], nets on them: [llength $obstructed_nets]"
+} else {
+    set obstructed_nets {}
+}
 set ::flow_test_controls_free 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
@@ -167,7 +175,10 @@ foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
     }
 }
 close $report
-puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets of their nets), $neighbours cells beside them, $marked nets with route markers, [dict size $::rerouted] nets to route again"
+foreach net $obstructed_nets {
+    destroy_wire $net
+}
+puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets of their nets), $neighbours cells beside them, $marked nets with route markers, [llength $obstructed_nets] nets on partition obstructions, [dict size $::rerouted] nets to route again"
 global_route -end_incremental
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
