@@ -138,4 +138,13 @@ Findings from the flow
      global route on a later layout, where the skew it made across the             far half of a clock net over 280 ps on the extracted route
      combiner (235 ps at the fast corner) left 66 ps hold misses on                a buffer of its own. Nets with a block's clock pin are
      scan paths.                                                                   listed and left alone.
+38   The top ECO's hold repair put five buffers on the long wire from    serious   Changed nets take placement estimates while the rest keep   top ECO log (hold buffers 916 to 813, closing
+     lnk_data[3] and took setup there to -21.5 ps at sign-off: the                 the extracted parasitics, and setup is repaired once more   setup +30.8 ps); sign-off slack check of the top
+     resizer timed every net it made or changed with no wire (no                   after hold.                                                 (setup +39.1 ps, hold +0.26 ps)
+     parasitics source after the routed parasitics were read).
+39   The top was routed on the partition's early abstract; the routed    serious   The ECO turns what the routed abstract obstructs beyond     sign-off lvs check of the top (one short before
+     partition obstructs 0.45 um more along its top edge on M1 to M6,              the master into routing obstructions of the top and routes  the change); ECO log (obstructions and the nets on
+     and a top M2 wire there shorts to u_aligner2's metal. The database            the nets on them again. The route stage itself still runs   them)
+     keeps the early master even when the routed LEF is read, so                   on the early abstract.
+     neither the ECO's router nor the routing check saw it.
 ===  ==================================================================  ========  ==========================================================  ==================================================

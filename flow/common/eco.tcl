@@ -1,8 +1,10 @@
-# ECO on the routed database, for the level that the calling script names
+# ECO on the routed database, for the level and pass that the calling script names
 #
 # Timing is repaired on the level's extracted parasitics, and only the changed nets are
 # routed again. At the top the partition's routed views replace the early ones that
-# the top was built on.
+# the top was built on. The calling script sets the pass: eco_stage, eco_input and
+# eco_parasitics (database and SPEF read), eco_markers (the router's report before),
+# eco_output (names written), eco_setup_margin, eco_hold_margin and eco_obstructions.
 
 source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
@@ -10,9 +12,9 @@ source flow/common/cut_resistance.tcl
 if {[info exists eco_clock_slew]} {
     source flow/engine/clock_slew.tcl
 }
-read_db build/$level/routed.odb
+read_db build/$level/$eco_input.odb
 source flow/common/design.tcl
-if {[info exists partition_views]} {
+if {$eco_obstructions} {
     source flow/engine/partition_obstructions.tcl
     set obstructions [add_partition_obstructions [dict get $partition_views lef]]
     set obstructed_nets [nets_on_obstructions $obstructions]
@@ -36,7 +38,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # resistance here too, for the extraction at the end of this stage.
 puts "cut layers with a resistance: [set_cut_resistances $platform]"
 foreach corner $corners {
-    read_spef -corner $corner build/$level/routed_vias.spef
+    read_spef -corner $corner build/$level/$eco_parasitics
 }
 # The port budgets count from the mean register arrival, which the SDC takes when it is
 # read: read before the parasitics, it counted from arrivals without wires, and the ECO
@@ -70,8 +72,7 @@ foreach inst [$block getInsts] {
 # The fill comes out so that new buffers have room, and goes back after legalization.
 # Sign-off found slew misses on long nets that this stage had not repaired (up to 369 ps
 # against the limit of 320 ps after the rebuild's ECO, 15% over), so slew and capacitance
-# are repaired to 20% below their limits. The hold margin of 15 ps now stands on
-# parasitics that match sign-off's. A buffer put in while the route is incremental is
+# are repaired to 20% below their limits. A buffer put in while the route is incremental is
 # legalized at once, for which the detailed placer must have run in the session.
 remove_fillers
 detailed_placement
@@ -80,8 +81,8 @@ if {[info exists eco_clock_slew]} {
     puts "slow clock nets relieved: [relieve_slow_clock_nets $eco_clock_slew]"
 }
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 # Setup once more, on the parasitics that the hold buffers' wires now have. Buffers are
 # not removed, since the ones to hand are the hold buffers just put in.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
@@ -163,7 +164,7 @@ dict for {name other} $beside {
     }
 }
 set marked 0
-set report [open build/$level/route_drc.rpt]
+set report [open build/$level/$eco_markers]
 foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
     if {[string match net:* $name]} {
         continue
@@ -189,8 +190,8 @@ check_placement
 # Should the router still find a pin without an access point (DRT-1231), that pin's net
 # loses its wire too and the route runs once more. The pin's name comes from the stage's
 # log, which the Makefile writes.
-if {[catch {detailed_route -output_drc build/$level/eco_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-    set log [open build/$level/eco.log]
+if {[catch {detailed_route -output_drc build/$level/${eco_output}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+    set log [open build/$level/$eco_stage.log]
     set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
     close $log
     if {![string match *DRT-1231* $message] || ![llength $found]} {
@@ -204,19 +205,19 @@ if {[catch {detailed_route -output_drc build/$level/eco_drc.rpt -droute_end_iter
         puts "ECO: $pin_name had no access point; its net is routed again"
         destroy_wire [$pin getNet]
     }
-    detailed_route -output_drc build/$level/eco_drc.rpt -droute_end_iter 16 -verbose 1
+    detailed_route -output_drc build/$level/${eco_output}_drc.rpt -droute_end_iter 16 -verbose 1
 }
 
 # Hand-off files, ahead of extraction
-write_db build/$level/final.odb
-write_verilog build/$level/final.v
-write_def build/$level/final.def
+write_db build/$level/$eco_output.odb
+write_verilog build/$level/$eco_output.v
+write_def build/$level/$eco_output.def
 
 # Extracted timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/final.spef
+write_spef build/$level/$eco_output.spef
 foreach corner $corners {
-    read_spef -corner $corner build/$level/final.spef
+    read_spef -corner $corner build/$level/$eco_output.spef
 }
 report_clock_skew
 report_worst_slack -max
@@ -225,4 +226,4 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db build/$level/eco.odb
+write_db build/$level/$eco_stage.odb

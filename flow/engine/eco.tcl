@@ -1,4 +1,4 @@
-# ccs_engine ECO: the routed top closed against the partition's routed views
+# ccs_engine ECO, first pass: the routed top closed against the partition's routed views
 
 set partition_views {
     lef build/ccs_aligner/ccs_aligner.lef
@@ -12,4 +12,13 @@ set clock_layers M4-M7
 # Clock nets with a load over 280 ps of slew (limit 320 ps) are relieved first
 # (flow/engine/clock_slew.tcl), since repair_design leaves clock nets alone.
 set eco_clock_slew 280.0
+
+set eco_stage eco
+set eco_input routed
+set eco_parasitics routed_vias.spef
+set eco_markers route_drc.rpt
+set eco_output eco1
+set eco_setup_margin 30
+set eco_hold_margin 15
+set eco_obstructions 1
 source flow/common/eco.tcl
