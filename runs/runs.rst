@@ -208,6 +208,21 @@ sign-off, recorded      engine    sign-off    +39.1        0           +0.26    
 (b88836b)                                                                                                       shorts to u_aligner2's metal, on a strip
                                                                                                                 that the early abstract left free and the
                                                                                                                 routed one obstructs
+eco (dee9db0)           engine    ECO         +28.5        0           -0.14      -         0      -            routed abstract's extra obstructions as top
+                                                                                                                obstructions (24 strips of 0.45 um), 6 nets
+                                                                                                                on them routed again with the 18,715
+                                                                                                                others; hold -0.14 ps at one endpoint
+quick sign-off          engine    sign-off:   -            -           -0.14      -         -      -            lvs (0 shorts) and routing pass with the
+(dee9db0)                         slack,                                                                        obstructions; hold -0.14 ps (SS) at
+                                  lvs,                                                                          u_aligner2/scr_score[62] to
+                                  routing,                                                                      u_score_combiner/score[222], as the ECO
+                                  electrical                                                                    read it; led to a closing pass
+close pass, failed      engine    ECO,        +25.2        0           -1.42      -         2,298  -            on the first pass's extracted route: 12
+(b3792a1)                         second                                                                        slew buffers, 2 hold buffers, 1,054 nets
+                                  pass                                                                          rerouted; a pin without access point
+                                                                                                                (DRT-1231) stopped the route, and the route
+                                                                                                                run again in the session stayed at 2,298
+                                                                                                                end-of-line markers; the pass was dropped
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

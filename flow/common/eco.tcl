@@ -1,8 +1,8 @@
-# ECO on the routed database, for the level and pass that the calling script names
+# ECO on the routed database, for the level that the calling script names
 #
 # Timing is repaired on the level's extracted parasitics, and only the changed nets are
 # routed again. At the top the partition's routed views replace the early ones that
-# the top was built on. The calling script sets the pass: eco_stage, eco_input and
+# the top was built on. The calling script names eco_stage, eco_input and
 # eco_parasitics (database and SPEF read), eco_markers (the router's report before),
 # eco_output (names written), eco_setup_margin, eco_hold_margin and eco_obstructions.
 

@@ -1,4 +1,4 @@
-# ccs_engine ECO, first pass: the routed top closed against the partition's routed views
+# ccs_engine ECO: the routed top closed against the partition's routed views
 
 set partition_views {
     lef build/ccs_aligner/ccs_aligner.lef
@@ -17,8 +17,13 @@ set eco_stage eco
 set eco_input routed
 set eco_parasitics routed_vias.spef
 set eco_markers route_drc.rpt
-set eco_output eco1
+set eco_output final
 set eco_setup_margin 30
-set eco_hold_margin 15
+# The hold margin stands on placement estimates for the nets that the repair makes, and
+# the route took up to 15.1 ps from it (u_score_combiner/score[222]: +15.0 ps before the
+# route, -0.14 ps after it and at sign-off, ECO of dee9db0). A closing pass on the
+# extracted route hit a pin without an access point, and its second route stayed at
+# 2,298 violations (b3792a1).
+set eco_hold_margin 20
 set eco_obstructions 1
 source flow/common/eco.tcl
