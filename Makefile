@@ -45,6 +45,21 @@ endef
 $(eval $(call synthesis,aligner,ccs_aligner,designs/ccs_aligner.json))
 $(eval $(call synthesis,engine,ccs_engine,design.json))
 
+# Netlist for the top's early sign-off
+# The top's synthesis spends over half an hour on the template sequencer's rings (see
+# flow/engine/early_canonicalize.tcl). The early sign-off reads a netlist of the same RTL,
+# SDC and hierarchy, with the same register names, that takes about four minutes. Only
+# the combinational mapping may differ from build/ccs_engine/synth.v, which the layout reads.
+build/ccs_engine/early_synth.sha: FORCE
+	@$(STAMP) $@ design.json $(engine_RTL) flow/engine/config.mk flow/engine/synth_canonicalize.tcl flow/engine/early_canonicalize.tcl constraints/ccs_engine.func.sdc scripts/design_files.py
+
+build/ccs_engine/early_synth.v: build/ccs_engine/early_synth.sha
+	rm -rf build/flow_engine_early/results build/flow_engine_early/logs build/flow_engine_early/reports build/flow_engine_early/objects
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk WORK_HOME=$(CURDIR)/build/flow_engine_early \
+	    SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/engine/early_canonicalize.tcl \
+	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" do-yosys-canonicalize do-yosys
+	cp build/flow_engine_early/results/asap7/ccs_engine/base/1_2_yosys.v $@
+
 # Stages from floorplan on
 # Each stage reads the database of the one before and writes its own. It reruns when the
 # content of its script, the common scripts, its SDC or its input database changes.
@@ -194,8 +209,8 @@ model-test:
 early-aligner: build/ccs_aligner/place.odb
 	$(SIGNOFF) run signoff/ccs_aligner.toml --early build/ccs_aligner/place.odb
 
-early-engine: build/ccs_engine/synth.v
-	$(SIGNOFF) run signoff/ccs_engine.toml --early build/ccs_engine/synth.v
+early-engine: build/ccs_engine/early_synth.v
+	$(SIGNOFF) run signoff/ccs_engine.toml --early build/ccs_engine/early_synth.v
 
 # Full sign-off of both levels, then the project's own checks
 signoff-aligner: build/ccs_aligner/final.gds build/ccs_aligner/final.odb
@@ -216,12 +231,11 @@ handoff-%: build/%/final.gds build/%/abstract.done
 handoff: handoff-ccs_aligner handoff-ccs_engine
 
 # The test command: the model's tests, both benches with coverage and mutants, the
-# partition's flow through placement with its early sign-off and floorplan targets, side
-# by side. The top's early sign-off is left to make signoff, since the top's synthesis
-# now takes 25 to 35 minutes (its register arrays are mapped before synthesis).
+# partition's flow through placement with its early sign-off and floorplan targets, and
+# the top's early sign-off on its own netlist, side by side.
 ci:
 	$(MAKE) -j 3 BENCH_JOBS=6 ci-parts
-ci-parts: model-test bench-aligner bench-engine place-aligner early-aligner check-aligner
+ci-parts: model-test bench-aligner bench-engine place-aligner early-aligner check-aligner early-engine
 
 # The project's own checks
 include mk/checks.mk
