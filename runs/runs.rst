@@ -223,6 +223,16 @@ close pass, failed      engine    ECO,        +25.2        0           -1.42    
                                                                                                                 (DRT-1231) stopped the route, and the route
                                                                                                                 run again in the session stayed at 2,298
                                                                                                                 end-of-line markers; the pass was dropped
+eco (4eb8607)           engine    ECO         +24.6        0           -1.29      -         0      -            hold margin 20 ps: 3,470 hold buffers,
+                                                                                                                32,073 nets rerouted to 0 violations; hold
+                                                                                                                -1.29 ps at u_aligner2/scr_score[45] to
+                                                                                                                score[205], a path the ECO did not change:
+                                                                                                                its nets were rerouted as neighbours and
+                                                                                                                lost 19 ps of wire delay (hold7695's load
+                                                                                                                17.2 to 13.8 fF)
+sign-off, recorded      engine    sign-off    +39.9        0           -1.3       -         0      5,574        SIGNOFF OPEN, 28 passed; slack open at one
+(4eb8607)                                                                                                       untouched partition-output path rerouted as
+                                                                                                                a neighbour; lvs and drc pass
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

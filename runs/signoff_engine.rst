@@ -325,3 +325,44 @@ obstructions as routing obstructions of the top (flow/engine/partition_obstructi
 and routes again the nets with a wire or via on them (5 on the ECO'd
 layout, net7200 among them; given the early LEF, the same script finds
 nothing to add).
+
+Fourth layout, ECO of 4eb8607, recorded
+=======================================
+
+With the obstructions in place the ECO of dee9db0 routed the six nets on
+them again, and lvs passed (``--only slack,lvs,routing,electrical``, not
+recorded). Hold then read -0.14 ps at u_aligner2/scr_score[62] to
+u_score_combiner/score[222]. A closing pass that repaired the extracted
+route again (b3792a1) stopped on a pin without an access point, and its
+second route in the same session stayed at 2,298 end-of-line markers, so
+it was dropped. The ECO of 4eb8607 keeps one pass with a hold margin of 20
+ps (3,470 hold buffers against 813) and ends at setup +24.6 ps, hold -1.29
+ps. ``signoff run signoff/ccs_engine.toml --record -j 10`` (36 min)::
+
+    OPEN  slack        34 of 36 items passed, 269 s
+            fail hold/func/SS: -0.001292 ns (at least 0), u_aligner2/scr_score[45] to
+            u_score_combiner/score[205]$_DFF_P_/D; 1 of 12596 endpoints miss
+    PASS  lvs          7 of 7 items passed, 960 s
+    PASS  drc          3 of 3 items passed, 2161 s
+    SIGNOFF OPEN ccs_engine (not signed off): 28 passed; open: slack
+
+The failing path was not changed by the ECO. Timed on the routed database
+before the ECO and after it (OpenSTA, slow corner, same views):
+
+=======================================  ==========  =========
+                                         before ECO  after ECO
+=======================================  ==========  =========
+scr_score[45] load (fF)                  4.88        3.95
+hold8411 load (fF)                       7.65        5.19
+hold7695 load (fF)                       17.16       13.76
+data arrival at score[205] (ps)          800.4       781.2
+clock arrival at score[205] (ps)         777.5       781.6
+hold slack (ps)                          +22.0       -1.3
+=======================================  ==========  =========
+
+hold8411 moved 0.54 um in legalization, and its nets and those of the
+cells beside changed ones were routed again. During the repair they kept
+their old, longer routes, so the repair saw 22 ps of slack that the new
+route took away. The other items passed: electrical, clocks (slew 43.9 ps,
+port skew 32.2 ps), structure, constrained, crossings, routing, ir (1.83%),
+equiv, gatesim, rtl, mutants, coverage, power (266.4 mW).

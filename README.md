@@ -17,8 +17,9 @@ yellow, the channel kept free along the notch for the ECO's link pins.
 
 ## Status
 
-Not signed off as a whole: the partition is signed off, the top is not.
-Both levels were built again from an empty build folder in this round.
+Not signed off as a whole: the partition is signed off, and the top is open
+on one hold path of -1.3 ps. Each figure names the commit of the run that
+made it.
 
 - Partition `ccs_aligner`: **SIGNOFF PASS**, recorded (`signoff run
   signoff/ccs_aligner.toml --record`, 27 checks passed, the rest not
@@ -26,47 +27,41 @@ Both levels were built again from an empty build folder in this round.
   split of wide leaf nets now finds its pins, and the repairs keep 25 ps of
   hold), RTL of 3a8cb64. Its own utilization check now fails: 54.1% against
   54%, from the hold buffers (pending).
-- Top `ccs_engine`: third rebuild (stages of 764aa9e, synthesis hook of
-  dd8cd28, 37,368 cells) with a clock-tree stage that judges the clock on a
-  global route (wide leaves split, gated branches balanced by the tree's
-  delay buffers, chain ends near the mean arrival), a synchronizer rule that
-  keeps first stages off chain ends, and the lower score banks 0.384 um down.
-  `signoff run signoff/ccs_engine.toml --record` (43 min) ended SIGNOFF
-  FAIL: 25 checks passed. Now passing: clocks (slew 50.5 ps, port skew 15.7
-  ps), crossings, routing (0 markers), with ir, rtl, equiv, gatesim, lvs,
-  drc, power. Open: slack (hold -6.6 ps at 13 endpoints), electrical (4 pins
-  at 322 to 340 ps against 320 ps). Failed: structure and constrained, on 23
-  scan flops that the scan stage left out of every chain (pending rows added
-  after the run). Details in `runs/signoff_engine.rst`.
-- Top, fourth layout (stages of de36a6c, same synthesis; ECO of 8499686):
-  the scan stage no longer takes an unread flop that holds its value for its
-  own synchronizer second stage (the cause of the 23 flops in no chain) and
-  stops unless each scan flop is in exactly one chain; the tree stage cuts
-  clock nets whose loads read over 150 ps on its global route (the score
-  combiner's trunk); the ECO extracts with the platform's via resistances in
-  a session of its own. Global route: setup +2.1 ps, hold +5.0 ps, no
-  overflow; detailed route and ECO reroute: 0 violations. A sign-off run of
-  six checks (`signoff run signoff/ccs_engine.toml --only
-  slack,electrical,clocks,structure,constrained,crossings`, not recorded)
-  passes electrical, structure, constrained, clocks and crossings, and
-  leaves slack open: setup +49.2 ps, hold -27.4 ps at 4 to 6 endpoints, all
-  from scan_in ports to a chain's first flop, which the ECO did not see
-  because it read the SDC before the parasitics. The ECO of c97279b reads it
-  again after them, and the same six checks then read hold +0.9 ps and
-  setup -21.5 ps at 2 endpoints (lnk_data[3] to the link receiver's capture
-  register; pending), with the other five passing; the ECO's own report
-  now agrees with sign-off (-22.6 / +0.9 ps). A full recorded sign-off of
-  this layout has not been run.
+- Top `ccs_engine`, fourth layout (stages of de36a6c, synthesis hook of
+  dd8cd28, 37,368 cells; ECO of 4eb8607): `signoff run
+  signoff/ccs_engine.toml --record` ended SIGNOFF OPEN, 28 checks passed. The one
+  open item is hold: -1.3 ps at the slow corner at 1 of 12,596 endpoints
+  (u_aligner2/scr_score[45] to u_score_combiner/score[205]); setup is
+  +39.9 ps. The path was not changed by the ECO, but its nets were routed
+  again as neighbours of changed cells and came out shorter (hold7695's
+  load 17.2 fF before, 13.8 fF after), so it lost 19 ps of wire delay that
+  the repair could not see. Three attempts are recorded (margins of 15 and
+  20 ps, a closing pass whose route failed) in `runs/runs.rst` and
+  `signoff/pending`.
+- What this layout fixed, each in the run records: scan flops all in
+  chains (23 were in none on the third rebuild), the score combiner's slow
+  gated-clock trunk cut at the tree stage, extraction with via resistances
+  in a session of its own, the SDC read after the parasitics in the ECO
+  (port budgets count from the mean arrival), changed nets given placement
+  estimates in the repair (setup -21.5 ps at lnk_data[3] before), and the
+  routed partition abstract's extra obstructions (0.45 um along each
+  partition's top edge) added at the top, which removed an LVS short of
+  net7200 into u_aligner2 found by the recorded run of b88836b.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
-  benches with coverage and mutants, and the partition through placement
-  with its early sign-off and floorplan targets: passed in 21 min 14 s from a
-  fresh clone with an empty HOME (9908db3, run
-  beside a sign-off run). The top's early sign-off left CI, since its
-  synthesis now takes 25 to 35 minutes.
+  benches with coverage and mutants, the partition through placement with
+  its early sign-off and floorplan targets, and now the top's early
+  sign-off again, on a netlist synthesized for it alone (`make
+  early-engine`, 5 min 30 s beside a sign-off run). That netlist folds the
+  template sequencer's ring write enables before synthesis, which takes
+  the top's synthesis from 33 minutes to about 4; it keeps all 5,471
+  register names, and the early check reads the same 45 items and figures
+  on it as on the layout's netlist (5ff3e59). The layout's synthesis is
+  unchanged. CI last passed in 20 min 0 s at d56035a, without the top's
+  early check; it has not been timed with it.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
-on the layout of e90b78f; top figures from the recorded run on the layout of
-764aa9e unless a row names another run.
+on the layout of e90b78f; top figures from the recorded run on the fourth
+layout with the ECO of 4eb8607 unless a row names another run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -84,25 +79,22 @@ on the layout of e90b78f; top figures from the recorded run on the layout of
 | Partition power, workload | - | 54.8 mW (34.2 mW of it in the SRAMs) | signoff power (e90b78f) |
 | Partition DRC, LVS, routing | clean | clean (0 markers, 0 router violations) | signoff drc, lvs, routing (e90b78f) |
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
-| Top after global route | WNS >= 0 | setup +8.7 ps, hold -13.3 ps on the routed partition views, no overflow, no CLK pin over 60 ps (slow) | grt stage (764aa9e) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
-| Top sign-off, fourth layout (6 checks) | pass | setup +49.2 ps, hold -27.4 ps at 4 to 6 endpoints (scan_in to chain-first flops; pending); electrical, structure, constrained, clocks, crossings pass | signoff --only run, not recorded (de36a6c, ECO of 8499686) |
-| Top sign-off, fourth layout, corrected ECO (6 checks) | pass | setup -21.5 ps at 2 endpoints (lnk_data[3] to capture_data[3]; pending), hold +0.9 ps; electrical, structure, constrained, clocks, crossings pass | signoff --only run, not recorded (de36a6c, ECO of c97279b) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
-| Top setup / hold, sign-off | WNS >= 0 | setup +22.3 ps; hold -6.6 ps at 13 of 12,573 endpoints (pending) | signoff slack (764aa9e) |
-| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass | signoff equiv, rtl, gatesim, lvs, drc (764aa9e) |
-| Top structure, constrained | pass | 23 scan flops in no chain, SI undriven (fail; pending) | signoff structure, constrained (764aa9e) |
-| Top slew | 320 ps | 322 to 340 ps at 4 pins (pending) | signoff electrical (764aa9e) |
-| Top routing | clean | clean (0 markers) | signoff routing (764aa9e) |
-| Top IR drop | at most 2.2% | 1.64% VDD, 1.83% VSS | signoff ir (764aa9e) |
-| Top clock | slew 60 ps, port skew 58.8 ps | slew 50.5 ps, port skew 15.7 ps | signoff clocks (764aa9e) |
-| Top power, workload | - | 266.4 mW | signoff power (764aa9e) |
-| Top channels | at most 12 um | 11.83 um | own check (764aa9e) |
-| Flat timing, both levels | WNS >= 0 | setup +6.6 ps; hold -38.3 ps at 89 endpoints on the second rebuild; not run on the third (pending) | own check (bf186e3) |
-| Flat clock skew | at most 100 ps a domain | core_clk 384.3 ps, res_clk 6.0 ps on the second rebuild; not run on the third (pending) | own check (bf186e3) |
+| Top setup / hold, sign-off | WNS >= 0 | setup +39.9 ps (slow); hold -1.3 ps at 1 of 12,596 endpoints, slow corner (pending); fast corner +5.7 ps | signoff slack (4eb8607) |
+| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts) | signoff equiv, rtl, gatesim, lvs, drc (4eb8607) |
+| Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (4eb8607) |
+| Top slew | 320 ps | pass, no pin over the limit | signoff electrical (4eb8607) |
+| Top routing | clean | clean (0 markers, 0 router violations) | signoff routing (4eb8607) |
+| Top IR drop | at most 2.2% | 1.83% | signoff ir (4eb8607) |
+| Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 32.2 ps | signoff clocks (4eb8607) |
+| Top power, workload | - | 266.4 mW (254.6 mW of it in the macros) | signoff power (4eb8607) |
+| Top channels | at most 12 um | 11.83 um (same floorplan since) | own check (764aa9e) |
+| Flat timing, both levels | WNS >= 0 | setup +6.6 ps; hold -38.3 ps at 89 endpoints on the second rebuild; not run on the third or fourth (pending) | own check (bf186e3) |
+| Flat clock skew | at most 100 ps a domain | core_clk 384.3 ps, res_clk 6.0 ps on the second rebuild; not run on the third or fourth (pending) | own check (bf186e3) |
 | Top SLVT share | at most 25% | 0% | own check (764aa9e) |
 | Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, 764aa9e) |
-| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists (23 top flops are in no chain) | own checks (e90b78f, 764aa9e) |
+| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists (23 top flops were in no chain there); not run on the fourth layout | own checks (e90b78f, 764aa9e) |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`.
@@ -144,8 +136,8 @@ counts as signed off.
 
     make ci                 # the test command: the model's tests, benches with coverage and
                             # mutants, the partition through placement with its early sign-off
-                            # and floorplan targets (the top's early sign-off is not in it: its
-                            # synthesis takes 25 to 35 minutes)
+                            # and floorplan targets, and the top's early sign-off on a netlist
+                            # of its own
     make gds-aligner        # partition to GDS (synthesis, floorplan, grid, scan, placement, tree,
                             # chains in clock order and repair, global and detailed route)
     make gds-engine         # top to GDS, on the partition's early views, with the ECO stage that
