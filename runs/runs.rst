@@ -233,6 +233,10 @@ eco (4eb8607)           engine    ECO         +24.6        0           -1.29    
 sign-off, recorded      engine    sign-off    +39.9        0           -1.3       -         0      5,574        SIGNOFF OPEN, 28 passed; slack open at one
 (4eb8607)                                                                                                       untouched partition-output path rerouted as
                                                                                                                 a neighbour; lvs and drc pass
+own flat checks         both      flat STA    -2.6         -2.6        -28.4      -         -      -            flat_timing: hold -28.4 ps at 31 (func,
+(4eb8607)                                                                                                       fast), -10.2 ps at 23 (shift); flat_skew:
+                                                                                                                core_clk 308.7 ps (limit 100), res_clk 5.6
+                                                                                                                ps; 5 min each at 4 jobs
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

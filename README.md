@@ -90,8 +90,8 @@ layout with the ECO of 4eb8607 unless a row names another run.
 | Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 32.2 ps | signoff clocks (4eb8607) |
 | Top power, workload | - | 266.4 mW (254.6 mW of it in the macros) | signoff power (4eb8607) |
 | Top channels | at most 12 um | 11.83 um (same floorplan since) | own check (764aa9e) |
-| Flat timing, both levels | WNS >= 0 | setup +6.6 ps; hold -38.3 ps at 89 endpoints on the second rebuild; not run on the third or fourth (pending) | own check (bf186e3) |
-| Flat clock skew | at most 100 ps a domain | core_clk 384.3 ps, res_clk 6.0 ps on the second rebuild; not run on the third or fourth (pending) | own check (bf186e3) |
+| Flat timing, both levels | WNS >= 0 | hold -28.4 ps at 31 endpoints (func, fast; worst scan_in[35] against a flat mean arrival), setup -2.6 ps at 1 (pending) | own check (4eb8607) |
+| Flat clock skew | at most 100 ps a domain | core_clk 308.7 ps (slow), res_clk 5.6 ps (pending) | own check (4eb8607) |
 | Top SLVT share | at most 25% | 0% | own check (764aa9e) |
 | Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, 764aa9e) |
 | Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists (23 top flops were in no chain there); not run on the fourth layout | own checks (e90b78f, 764aa9e) |
