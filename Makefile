@@ -30,6 +30,8 @@ FORCE:
 # Synthesis
 # ORFS runs in its own work folder. A change of the RTL, the configuration or the SDC
 # clears that folder's synthesis results, since ORFS itself follows dates.
+# Its two steps run one after the other (-j 1): under make -j 3 in CI they started
+# together, and synthesis found no canonicalized design.
 define synthesis
 $(1)_RTL := $$(shell python3 scripts/design_files.py $(3))
 build/$(2)/synth.sha: FORCE
@@ -37,7 +39,7 @@ build/$(2)/synth.sha: FORCE
 
 build/$(2)/synth.v: build/$(2)/synth.sha
 	rm -rf build/flow_$(1)/results build/flow_$(1)/logs build/flow_$(1)/reports build/flow_$(1)/objects
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow_$(1) \
+	$(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow_$(1) \
 	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" do-yosys-canonicalize do-yosys
 	cp build/flow_$(1)/results/asap7/$(2)/base/1_2_yosys.v $$@
 	cp build/flow_$(1)/reports/asap7/$(2)/base/synth_stat.txt build/$(2)/synth_stat.txt
@@ -55,7 +57,7 @@ build/ccs_engine/early_synth.sha: FORCE
 
 build/ccs_engine/early_synth.v: build/ccs_engine/early_synth.sha
 	rm -rf build/flow_engine_early/results build/flow_engine_early/logs build/flow_engine_early/reports build/flow_engine_early/objects
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk WORK_HOME=$(CURDIR)/build/flow_engine_early \
+	$(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk WORK_HOME=$(CURDIR)/build/flow_engine_early \
 	    SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/engine/early_canonicalize.tcl \
 	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" do-yosys-canonicalize do-yosys
 	cp build/flow_engine_early/results/asap7/ccs_engine/base/1_2_yosys.v $@

@@ -57,7 +57,11 @@ made it.
   register names, and the early check reads the same 45 items and figures
   on it as on the layout's netlist (5ff3e59). The layout's synthesis is
   unchanged. CI last passed in 20 min 0 s at d56035a, without the top's
-  early check; it has not been timed with it.
+  early check. From a fresh clone of ca74749 with an empty HOME it failed
+  after 13 min 23 s: under `make -j 3` the two ORFS synthesis steps started
+  together. They now run in order; `make -j 3 early-engine` then passed in
+  4 min 43 s in that clone (86ec5d1 and later). The whole CI has not been
+  run again since.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
 on the layout of e90b78f; top figures from the recorded run on the fourth
