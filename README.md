@@ -60,7 +60,7 @@ made it.
   early check. From a fresh clone of ca74749 with an empty HOME it failed
   after 13 min 23 s: under `make -j 3` the two ORFS synthesis steps started
   together. They now run in order; `make -j 3 early-engine` then passed in
-  4 min 43 s in that clone (86ec5d1 and later). The whole CI has not been
+  4 min 43 s in that clone. The whole CI has not been
   run again since.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
