@@ -10,6 +10,7 @@ THREADS ?= 8
 # depend on the count, so it is fixed here as well.
 THREADS_engine_route := 14
 THREADS_engine_eco := 14
+THREADS_engine_close := 14
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 SIGNOFF ?= signoff
 STAMP := scripts/stamp.sh
@@ -21,7 +22,7 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_
 COMMON_TCL := flow/common/platform.tcl flow/common/design.tcl
 
 .PHONY: ci ci-parts bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner gds-aligner abstract-aligner \
-        synth-engine floorplan-engine pdn-engine scan-engine place-engine cts-engine grt-engine route-engine eco-engine gds-engine abstract-engine \
+        synth-engine floorplan-engine pdn-engine scan-engine place-engine cts-engine grt-engine route-engine eco-engine close-engine gds-engine abstract-engine \
         bench early-aligner early-engine check-aligner check-engine images ci FORCE
 all: place-aligner place-engine
 
@@ -126,12 +127,15 @@ $(eval $(call stage,engine,route,build/ccs_engine/grt.odb build/ccs_aligner/abst
 # The top's global route and repair read the partition's routed views, so the two
 # routers never run side by side.
 build/ccs_engine/route.odb: | build/ccs_aligner/route.odb
-$(eval $(call views,engine,ccs_engine,eco))
+$(eval $(call views,engine,ccs_engine,close))
 $(eval $(call stage,engine,eco,build/ccs_engine/route.odb build/ccs_engine/routed_vias.spef build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl flow/engine/clock_slew.tcl flow/engine/partition_obstructions.tcl))
 # The routed top extracted with via resistances, in a session of its own
 build/ccs_engine/routed_vias.spef: build/ccs_engine/route.odb flow/engine/extract.tcl flow/common/cut_resistance.tcl
 	set -o pipefail; $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee build/ccs_engine/extract.log
-build/ccs_engine/final.odb build/ccs_engine/final.def build/ccs_engine/final.v build/ccs_engine/final.spef: build/ccs_engine/eco.odb
+build/ccs_engine/eco1.odb build/ccs_engine/eco1.spef: build/ccs_engine/eco.odb
+# The closing ECO: hold endpoints that the ECO's route left near zero, on its extraction
+$(eval $(call stage,engine,close,build/ccs_engine/eco.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/eco1.odb build/ccs_engine/eco1.spef flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
+build/ccs_engine/final.odb build/ccs_engine/final.def build/ccs_engine/final.v build/ccs_engine/final.spef: build/ccs_engine/close.odb
 
 synth-aligner: build/ccs_aligner/synth.v
 floorplan-aligner: build/ccs_aligner/floorplan.odb
@@ -155,6 +159,7 @@ route-engine: build/ccs_engine/route.odb
 gds-engine: build/ccs_engine/final.gds
 abstract-engine: build/ccs_engine/abstract.done
 eco-engine: build/ccs_engine/eco.odb
+close-engine: build/ccs_engine/close.odb
 
 # GDS
 # KLayout streams the DEF with the kit's cells merged in (scripts/stream_gds.py). The
@@ -178,7 +183,7 @@ $(eval $(call stream,ccs_engine,build/ccs_aligner/final.gds,build/ccs_aligner/ea
 # The final DEF is written by the last stage, which make does not see as a recipe of
 # its own, so the stream also follows that stage's database.
 build/ccs_aligner/final.gds: build/ccs_aligner/route.odb
-build/ccs_engine/final.gds: build/ccs_engine/eco.odb
+build/ccs_engine/final.gds: build/ccs_engine/close.odb
 
 # Floorplan and scan targets on the placed databases
 check-aligner: build/ccs_aligner/place.odb

@@ -1,23 +1,25 @@
-# Hold repair of the last endpoints, for the ECO stage
+# Hold repair of the last endpoints, for the ECO stages
 
-# Hold endpoints that repair_timing left (it stops with RSZ-0064 on a few): buffers
-# straight ahead of the endpoint's pin, one per 9 ps of the miss and 5 ps more, where the
-# endpoint's setup slack leaves room for them (20 ps a buffer and 30 ps more). Each buffer
-# is made in the database beside the endpoint's cell, and detailed placement legalizes it.
-proc mend_hold_endpoints {cell} {
+# Hold endpoints below a margin (ps; repair_timing stops with RSZ-0064 on a few, and the
+# closing ECO mends what the route left near zero): buffers straight ahead of the
+# endpoint's pin, one per 9 ps of the shortfall and 5 ps more, where the endpoint's setup
+# slack leaves room for them (20 ps a buffer and 30 ps more). Each buffer is made in the
+# database beside the endpoint's cell, named from the prefix, and detailed placement
+# legalizes it. Returns the buffers made and the endpoints left.
+proc mend_hold_endpoints {cell {margin 0.0} {prefix eco_hold}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
         error "no cell $cell"
     }
     set ends {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint] [get_property $path slack]
     }
     set count 0
     set skipped 0
     foreach {pin slack} $ends {
-        set need [expr {int(ceil((-$slack + 5.0) / 9.0))}]
+        set need [expr {int(ceil(($margin - $slack + 5.0) / 9.0))}]
         set name [get_full_name $pin]
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} {
@@ -34,8 +36,8 @@ proc mend_hold_endpoints {cell} {
         for {set k 0} {$k < $need} {incr k} {
             incr count
             set net [$iterm getNet]
-            set buffer [odb::dbInst_create $block $master eco_hold_$count]
-            set buffered [odb::dbNet_create $block eco_hold_net_$count]
+            set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+            set buffered [odb::dbNet_create $block ${prefix}_net_$count]
             $iterm disconnect
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $buffered

@@ -17,7 +17,7 @@ set eco_stage eco
 set eco_input routed
 set eco_parasitics routed_vias.spef
 set eco_markers route_drc.rpt
-set eco_output final
+set eco_output eco1
 set eco_setup_margin 30
 # The hold margin stands on placement estimates for the nets that the repair makes, and
 # the route took up to 15.1 ps from it (u_score_combiner/score[222]: +15.0 ps before the
