@@ -147,10 +147,10 @@ Findings from the flow
      and a top M2 wire there shorts to u_aligner2's metal. The database            the nets on them again. The route stage itself still runs   them)
      keeps the early master even when the routed LEF is read, so                   on the early abstract.
      neither the ECO's router nor the routing check saw it.
-40   The top ECO routes again the nets of every cell within 1 um of a    serious   Not fixed. The next step is to give the neighbours' nets    sign-off slack check of the top (pending); no test
-     changed one (so that no pin loses its access point), but times                estimates before the hold repair, or to route them only     yet
-     those nets on their old routes. A path from u_aligner2 to the                 where a pin needs it.
-     score combiner, untouched by the repair, came out of the route 19
+40   The top ECO routes again the nets of every cell within 1 um of a    serious   A closing ECO stage times the ECO's extracted route and     closing ECO log (hold -1.29 to +10.17 ps);
+     changed one (so that no pin loses its access point), but times                puts delay cells straight ahead of each hold endpoint       recorded sign-off of the top (8b02c7a: slack
+     those nets on their old routes. A path from u_aligner2 to the                 below 10 ps, with every other cell locked and only those    passes, hold +10.2 ps, SIGNOFF PASS)
+     score combiner, untouched by the repair, came out of the route 19             endpoints' nets routed again (7 buffers on 4 endpoints).
      ps faster (hold7695's load 17.2 to 13.8 fF) and missed hold by 1.3
      ps.
 ===  ==================================================================  ========  ==========================================================  ==================================================

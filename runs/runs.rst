@@ -237,6 +237,30 @@ own flat checks         both      flat STA    -2.6         -2.6        -28.4    
 (4eb8607)                                                                                                       fast), -10.2 ps at 23 (shift); flat_skew:
                                                                                                                 core_clk 308.7 ps (limit 100), res_clk 5.6
                                                                                                                 ps; 5 min each at 4 jobs
+eco (8b02c7a)           engine    ECO         +24.6        0           -1.29      -         0      -            same stage writing eco1.* for the closing
+                                                                                                                stage: the same 3,470 hold buffers and
+                                                                                                                32,073 rerouted nets, DEF identical to the
+                                                                                                                ECO of 4eb8607
+close (8b02c7a)         engine    closing     +24.6        0           +10.17     -         0      -            delay buffers ahead of the 4 hold endpoints
+                                  ECO                                                                           below 10 ps on the ECO's extraction (7
+                                                                                                                BUFx2, every other cell locked, 4 nets
+                                                                                                                rerouted; the router mended 110 markers on
+                                                                                                                the way, 96 other nets moved a few tracks);
+                                                                                                                0 violations, 16 min
+quick sign-off          engine    sign-off,   +39.5        0           +10.2      -         0      -            slack, routing, electrical and clocks;
+(8b02c7a)                         4 checks                                                                      slack failed only on its pending row
+                                                                                                                (nothing failed under it), which was then
+                                                                                                                removed; 6 min
+sign-off, recorded      engine    sign-off    +39.5        0           +10.2      -         0      5,575        SIGNOFF PASS, 29 passed; hold +10.2 ps (SS)
+(8b02c7a)                                                                                                       at u_aligner2/scr_score[5] to score[165];
+                                                                                                                lvs, drc, routing clean; ir 1.83%; 266.4
+                                                                                                                mW; 33 min at -j 10
+own flat checks         both      flat STA    -2.8         -2.8        -20.5      -         -      -            flat_timing: hold -20.5 ps at 28 (func,
+(8b02c7a)                                                                                                       fast; worst scan_in[37] to
+                                                                                                                slot_distance[8]), -4.0 ps at 19 (shift);
+                                                                                                                flat_skew: core_clk 309.2 ps slow, 181.2 ps
+                                                                                                                fast (limit 100), res_clk 5.5 ps; scan
+                                                                                                                shift 40 of 40 top chains
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

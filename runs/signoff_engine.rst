@@ -366,3 +366,75 @@ their old, longer routes, so the repair saw 22 ps of slack that the new
 route took away. The other items passed: electrical, clocks (slew 43.9 ps,
 port skew 32.2 ps), structure, constrained, crossings, routing, ir (1.83%),
 equiv, gatesim, rtl, mutants, coverage, power (266.4 mW).
+
+Fourth layout, closing ECO of 8b02c7a, recorded
+===============================================
+
+The ECO now writes ``eco1.*``, and a closing stage (``flow/engine/close.tcl``)
+writes the hand-off files. Run again under the new name, the ECO wrote a DEF
+identical to that of 4eb8607 (hold -1.29 ps). The closing stage reads the
+ECO's database and its extraction, and puts BUFx2 delay cells straight ahead
+of each hold endpoint below 10 ps (one per 9 ps of the shortfall and 5 ps
+more). Every other cell is locked through legalization, and only the
+endpoints' four nets and the seven new ones lose their wires:
+
+=================================================  ==========  =======
+Endpoint (slow corner, ECO's extraction)           slack (ps)  buffers
+=================================================  ==========  =======
+u_score_combiner/score[205]/D                      -1.3        2
+u_score_combiner/score[215]/D                      +2.0        2
+u_score_combiner/score[212]/D                      +5.7        2
+u_pass_scheduler/length_last[120]/SI               +6.8        1
+=================================================  ==========  =======
+
+The detailed router still found 110 markers at its start and moved wires of
+96 other nets by a few tracks while mending them (most of them clock nets;
+DEF compared net by net), ending at 0 violations in 16 minutes. The stage's
+extraction read setup +24.6 ps and hold +10.17 ps. ``signoff run
+signoff/ccs_engine.toml --record -j 10`` (33 min)::
+
+    PASS  slack        36 of 36 items passed, 141 s
+    PASS  clocks       16 of 16 items passed, 439 s
+    PASS  routing      6 of 6 items passed, 636 s
+    PASS  ir           2 of 2 items passed, 684 s
+    PASS  lvs          7 of 7 items passed, 837 s
+    PASS  drc          3 of 3 items passed, 1942 s
+    SIGNOFF PASS ccs_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +39.5 ps (lnk_data[57] to the link receiver, slow); hold +10.2 ps
+(u_aligner2/scr_score[5] to score[165], slow), +12.3 ps at the fast corner;
+clock slew 43.9 ps, port skew 32.2 ps; IR drop 1.64% (VDD) and 1.83% (VSS);
+266.4 mW on the workload; 0 DRC markers, 0 LVS shorts and opens.
+
+Flat clock arrival
+------------------
+
+The own flat_skew check on this layout reads 309.2 ps for core_clk at the
+slow corner (181.2 ps fast; limit 100 ps). The arrivals of all 45,486 flops,
+written by one-off sta sessions with the check's own loading on the final
+files of 4eb8607 (same tree; 308.7 ps there), fall into these groups (slow
+corner, ps):
+
+=========================  ======  =====  ======  =====  =====
+Flops                      count   min    median  p95    max
+=========================  ======  =====  ======  =====  =====
+u_aligner0                 10,045  576.1  632.7   666.9  684.0
+u_aligner1                 10,045  579.1  635.7   669.9  687.0
+u_aligner2                 10,045  571.8  628.5   662.5  679.7
+u_aligner3                 10,045  630.4  687.1   721.2  738.3
+top, score combiner        1,062   701.8  778.5   840.4  880.5
+top, other units           4,244   754.0  774.1   795.0  833.8
+=========================  ======  =====  ======  =====  =====
+
+Three causes add up, and none is a matter of the ECO: each partition's own
+tree spreads its flops over about 108 ps (its views give 253 to 375 ps from
+the clock pin, slow), the top's 5,306 registers spread over 179 ps (the score
+combiner's alone from 702 to 881 ps), and the partitions' flops
+arrive about 140 ps before the top's median (774.6 ps), with u_aligner3 55 ps later than
+the other three. The budget of the plan (35 ps in a partition, 35 ps at the
+top, 15 ps between partition pins, 15 ps for corner tracking) needs both
+trees built again: the partition's from its clock-tree stage, and the top's
+with its partition pins delayed by the difference. The flat hold misses
+(-20.5 ps at 28 endpoints, fast) are scan_in port paths whose budget counts
+from the flat mean arrival of all flops, which the partitions pull about 100
+ps earlier than the top's own mean, so they follow from the same skew.

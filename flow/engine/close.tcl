@@ -7,7 +7,9 @@
 # nets the repair had timed on their old, longer routes (review row 40). This stage
 # times the ECO's extracted route and puts delay buffers straight ahead of each hold
 # endpoint below the margin. Every other cell stays where it is, and only the nets of
-# the new buffers are routed again, so that no other path changes.
+# the new buffers lose their wires. The router still mends any marker it finds at its
+# start: on the run of 8b02c7a it found 110 and moved wires of 96 other nets by a few
+# tracks (most of them clock nets), and the extraction at the end of the stage times them.
 
 set partition_views {
     lef build/ccs_aligner/ccs_aligner.lef

@@ -17,55 +17,56 @@ yellow, the channel kept free along the notch for the ECO's link pins.
 
 ## Status
 
-Not signed off as a whole: the partition is signed off, and the top is open
-on one hold path of -1.3 ps. Each figure names the commit of the run that
+Both levels are signed off: `signoff run --record` ends SIGNOFF PASS on the
+partition and on the top. Open are the project's own checks of flat timing
+and flat clock skew across the hierarchy, and the partition's utilization
+target (see `signoff/pending`). Each figure names the commit of the run that
 made it.
 
 - Partition `ccs_aligner`: **SIGNOFF PASS**, recorded (`signoff run
   signoff/ccs_aligner.toml --record`, 27 checks passed, the rest not
   applicable). Layout from the stages of e90b78f (the clock-tree stage's
   split of wide leaf nets now finds its pins, and the repairs keep 25 ps of
-  hold), RTL of 3a8cb64. Its own utilization check now fails: 54.1% against
-  54%, from the hold buffers (pending).
-- Top `ccs_engine`, fourth layout (stages of de36a6c, synthesis hook of
-  dd8cd28, 37,368 cells; ECO of 4eb8607): `signoff run
-  signoff/ccs_engine.toml --record` ended SIGNOFF OPEN, 28 checks passed. The one
-  open item is hold: -1.3 ps at the slow corner at 1 of 12,596 endpoints
-  (u_aligner2/scr_score[45] to u_score_combiner/score[205]); setup is
-  +39.9 ps. The path was not changed by the ECO, but its nets were routed
-  again as neighbours of changed cells and came out shorter (hold7695's
-  load 17.2 fF before, 13.8 fF after), so it lost 19 ps of wire delay that
-  the repair could not see. Three attempts are recorded (margins of 15 and
-  20 ps, a closing pass whose route failed) in `runs/runs.rst` and
-  `signoff/pending`.
-- What this layout fixed, each in the run records: scan flops all in
-  chains (23 were in none on the third rebuild), the score combiner's slow
-  gated-clock trunk cut at the tree stage, extraction with via resistances
-  in a session of its own, the SDC read after the parasitics in the ECO
-  (port budgets count from the mean arrival), changed nets given placement
-  estimates in the repair (setup -21.5 ps at lnk_data[3] before), and the
-  routed partition abstract's extra obstructions (0.45 um along each
-  partition's top edge) added at the top, which removed an LVS short of
-  net7200 into u_aligner2 found by the recorded run of b88836b.
+  hold), RTL of 3a8cb64. Its own utilization check fails: 54.1% against
+  54%, from the hold buffers (pending, three attempts recorded).
+- Top `ccs_engine`: **SIGNOFF PASS**, recorded (`signoff run
+  signoff/ccs_engine.toml --record -j 10`, 29 checks passed, the rest not
+  applicable) on the fourth layout (stages of de36a6c, synthesis hook of
+  dd8cd28, 37,368 cells) with the ECO and closing ECO of 8b02c7a. Setup
+  +39.5 ps, hold +10.2 ps; LVS, DRC and routing clean. The ECO's route had
+  left hold at -1.3 ps on a path that it had not changed but routed again
+  as a neighbour of changed cells (shorter wires, 19 ps faster); the
+  closing ECO (`flow/engine/close.tcl`) times the ECO's extraction and puts
+  7 delay buffers ahead of the 4 hold endpoints below 10 ps, routing only
+  their nets again.
+- Flat checks across the hierarchy (own, pending): hold -20.5 ps at 28
+  scan_in port endpoints and setup -2.8 ps at 1, and core_clk skew 309.2 ps
+  against 100 ps. The partitions' flops arrive about 140 ps before the
+  top's registers, each partition's tree spreads its flops over about 108
+  ps and the top's over 179 ps (breakdown in `runs/signoff_engine.rst`).
+  Building both trees again to the plan's split is the open step.
+- What the fourth layout fixed, each in the run records: scan flops all in
+  chains, the score combiner's slow gated-clock trunk cut at the tree
+  stage, extraction with via resistances in a session of its own, the SDC
+  read after the parasitics in the ECO (port budgets count from the mean
+  arrival), changed nets given placement estimates in the repair (setup
+  -21.5 ps at lnk_data[3] before), the routed partition abstract's extra
+  obstructions (0.45 um along each partition's top edge) added at the top
+  (an LVS short of net7200 into u_aligner2 before), and the closing ECO.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
   benches with coverage and mutants, the partition through placement with
-  its early sign-off and floorplan targets, and now the top's early
-  sign-off again, on a netlist synthesized for it alone (`make
-  early-engine`, 5 min 30 s beside a sign-off run). That netlist folds the
-  template sequencer's ring write enables before synthesis, which takes
-  the top's synthesis from 33 minutes to about 4; it keeps all 5,471
+  its early sign-off and floorplan targets, and the top's early sign-off on
+  a netlist synthesized for it alone (`make early-engine`). That netlist
+  folds the template sequencer's ring write enables before synthesis, which
+  takes the top's synthesis from 33 minutes to about 4; it keeps all 5,471
   register names, and the early check reads the same 45 items and figures
   on it as on the layout's netlist (5ff3e59). The layout's synthesis is
-  unchanged. CI last passed in 20 min 0 s at d56035a, without the top's
-  early check. From a fresh clone of ca74749 with an empty HOME it failed
-  after 13 min 23 s: under `make -j 3` the two ORFS synthesis steps started
-  together. They now run in order; `make -j 3 early-engine` then passed in
-  4 min 43 s in that clone. The whole CI has not been
-  run again since.
+  unchanged. CI passed in 20 min 41 s at abaf8d2, the first run with the
+  top's early check.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
 on the layout of e90b78f; top figures from the recorded run on the fourth
-layout with the ECO of 4eb8607 unless a row names another run.
+layout with the closing ECO of 8b02c7a unless a row names another run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -85,20 +86,20 @@ layout with the ECO of 4eb8607 unless a row names another run.
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
-| Top setup / hold, sign-off | WNS >= 0 | setup +39.9 ps (slow); hold -1.3 ps at 1 of 12,596 endpoints, slow corner (pending); fast corner +5.7 ps | signoff slack (4eb8607) |
-| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts) | signoff equiv, rtl, gatesim, lvs, drc (4eb8607) |
-| Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (4eb8607) |
-| Top slew | 320 ps | pass, no pin over the limit | signoff electrical (4eb8607) |
-| Top routing | clean | clean (0 markers, 0 router violations) | signoff routing (4eb8607) |
-| Top IR drop | at most 2.2% | 1.83% | signoff ir (4eb8607) |
-| Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 32.2 ps | signoff clocks (4eb8607) |
-| Top power, workload | - | 266.4 mW (254.6 mW of it in the macros) | signoff power (4eb8607) |
-| Top channels | at most 12 um | 11.83 um (same floorplan since) | own check (764aa9e) |
-| Flat timing, both levels | WNS >= 0 | hold -28.4 ps at 31 endpoints (func, fast; worst scan_in[35] against a flat mean arrival), setup -2.6 ps at 1 (pending) | own check (4eb8607) |
-| Flat clock skew | at most 100 ps a domain | core_clk 308.7 ps (slow), res_clk 5.6 ps (pending) | own check (4eb8607) |
-| Top SLVT share | at most 25% | 0% | own check (764aa9e) |
+| Top setup / hold, sign-off | WNS >= 0 | setup +39.5 ps (slow); hold +10.2 ps (slow), +12.3 ps (fast) | signoff slack (8b02c7a) |
+| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts or opens) | signoff equiv, rtl, gatesim, lvs, drc (8b02c7a) |
+| Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (8b02c7a) |
+| Top slew | 320 ps | pass, worst 301.3 ps (slow) | signoff electrical (8b02c7a) |
+| Top routing | clean | clean (0 markers, 0 router violations) | signoff routing (8b02c7a) |
+| Top IR drop | at most 2.2% | 1.83% (VSS), 1.64% (VDD) | signoff ir (8b02c7a) |
+| Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 32.2 ps | signoff clocks (8b02c7a) |
+| Top power, workload | - | 266.4 mW | signoff power (8b02c7a) |
+| Top channels | at most 12 um | 11.83 um | own check (8b02c7a) |
+| Flat timing, both levels | WNS >= 0 | hold -20.5 ps at 28 endpoints (func, fast; worst scan_in[37] against a flat mean arrival), setup -2.8 ps at 1 (pending) | own check (8b02c7a) |
+| Flat clock skew | at most 100 ps a domain | core_clk 309.2 ps (slow), 181.2 ps (fast); res_clk 5.5 ps (pending) | own check (8b02c7a) |
+| Top SLVT share | at most 25% | 0% | own check (8b02c7a) |
 | Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, 764aa9e) |
-| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains on the final netlists (23 top flops were in no chain there); not run on the fourth layout | own checks (e90b78f, 764aa9e) |
+| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains (165 to 1,256 flops, 256 bits each) on the final netlists | own checks (8b02c7a, both final layouts) |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`.
@@ -145,7 +146,8 @@ counts as signed off.
     make gds-aligner        # partition to GDS (synthesis, floorplan, grid, scan, placement, tree,
                             # chains in clock order and repair, global and detailed route)
     make gds-engine         # top to GDS, on the partition's early views, with the ECO stage that
-                            # closes it against the partition's routed views
+                            # closes it against the partition's routed views and a closing ECO
+                            # for the hold endpoints that the ECO's route leaves near zero
     make signoff            # both levels to GDS, signoff on both, then the own checks
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
     make own-checks         # the checks that signoff does not make (doc/checks.rst)
