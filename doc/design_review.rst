@@ -153,4 +153,11 @@ Findings from the flow
      score combiner, untouched by the repair, came out of the route 19             endpoints' nets routed again (7 buffers on 4 endpoints).
      ps faster (hold7695's load 17.2 to 13.8 fF) and missed hold by 1.3
      ps.
+41   The top's tree drives each partition clock pin from a level-one     serious   Not fixed. The next top clock tree puts a buffer beside     own flat_skew and flat_timing checks (pending); no
+     buffer through a long wire: 108 to 350 ps of slew at the pins                 each partition clock pin and delays the partition pins      test of the pin slew yet
+     (slow corner, final layout, the flow's extraction; u_aligner3's               until their flops meet the top's registers, which flat
+     wire alone 87 ps). The partition's views are written with an ideal            skew needs as well.
+     clock edge, and the partition's flops clock up to 36 ps later with
+     345 ps at its pin, so the top reads the partitions' insertion
+     early, and flat timing differs from the top's.
 ===  ==================================================================  ========  ==========================================================  ==================================================

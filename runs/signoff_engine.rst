@@ -438,3 +438,24 @@ with its partition pins delayed by the difference. The flat hold misses
 (-20.5 ps at 28 endpoints, fast) are scan_in port paths whose budget counts
 from the flat mean arrival of all flops, which the partitions pull about 100
 ps earlier than the top's own mean, so they follow from the same skew.
+
+The partition clock pins themselves are driven badly. Timed on the final
+database with the routed views and the flow's extraction (OpenSTA, slow
+corner), each pin hangs on a level-one tree buffer through a long wire
+(u_aligner3: 59.9 fF, 86.8 ps of wire delay):
+
+==========  ==============  =========
+Pin         arrival (ps)    slew (ps)
+==========  ==============  =========
+u_aligner0  254.8           342.7
+u_aligner1  257.3           349.6
+u_aligner2  269.1           108.4
+u_aligner3  314.7           267.3
+==========  ==============  =========
+
+The partition alone, timed with an input transition set on its clock port,
+clocks its flops from 276.9 to 393.5 ps with an ideal edge and from 312.6 to
+429.2 ps with 345 ps, and its views assume the ideal edge. Flat, u_aligner0's
+flops arrive 321 to 429 ps after its pin, as the second case predicts.
+Sign-off's electrical check lists no pin over its limit; these slews are
+the flow's own reading and were not run through sign-off separately.
