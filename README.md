@@ -43,7 +43,9 @@ made it.
   scan_in port endpoints and setup -2.8 ps at 1, and core_clk skew 309.2 ps
   against 100 ps. The partitions' flops arrive about 140 ps before the
   top's registers, each partition's tree spreads its flops over about 108
-  ps and the top's over 179 ps (breakdown in `runs/signoff_engine.rst`).
+  ps and the top's over 179 ps, and the top drives the partition clock
+  pins through long wires (108 to 350 ps of slew), which the partition's
+  ideal-edge views do not see (breakdown in `runs/signoff_engine.rst`).
   Building both trees again to the plan's split is the open step.
 - What the fourth layout fixed, each in the run records: scan flops all in
   chains, the score combiner's slow gated-clock trunk cut at the tree
