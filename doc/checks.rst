@@ -146,3 +146,45 @@ Target                       Bad input
 ``own-bad-flat-timing``      an extra SDC with a setup uncertainty of one core period
 ``own-bad-flat-skew``        a small top whose third partition is clocked through eight more buffers
 ===========================  =======================================================================
+
+Mutant survivors
+================
+
+Sign-off's mutation check draws its mutants from the RTL text, and every survivor is
+answered by a sharper test where the ports can show it. The ``passes24`` case carries one
+such test. Its 24-pass window takes an odd number of lines from line 0, so the first line
+of the window behind it goes into the macro that holds the second header line, in the
+cycle where the scheduler reads that line. A read that ignores the write to its macro then
+returns the old contents of the written address, and the lengths of passes 9 to 24 come
+out wrong.
+
+The mutants below are argued from the RTL, not proved, to change nothing at the ports
+under any legal input. For the ring mutant a simulation monitor also saw no cycle in which
+a ring turns up and down, in any of the twelve runs.
+
+=====================================  ==================================================
+Mutant                                 Reason
+=====================================  ==================================================
+Edit selector: ``walker_length`` bit   The walker reads its length only while it is
+3 set during reset                     active, and it becomes active only in a cycle
+                                       that loads the length.
+Score combiner: ``walk_valid`` held    The selector takes a bank word only with its own
+at 1                                   tag of the read, which implies ``walk_valid``.
+                                       Otherwise the flag only holds the combiner's clock
+                                       gate open.
+Template sequencer: one ring bit       A ring never turns up and down in one cycle. The
+keeps its down move when the ring      loader fills the ring the packer does not read, the
+turns up and down at once              selector's queue drains before the next forward
+                                       pass turns the ring, and a window's first
+                                       backward pass waits for the packer's bank reads.
+Pass control: one stage of the entry   The stage before it is cleared on the first reset
+delay keeps loading during reset       edge, so this one holds zero from the second. The
+                                       partition's reset lasts at least 16 cycles.
+Band pair 3: the store-only column     At column 0 cells 6 and 7 hold rows -7 and -6,
+writes the score and exit registers    which are out of range, so the floor is written
+                                       over the floor. Column 1 replaces both exit scores
+                                       before any read.
+Subread buffer: the last base of a     The word fetched is never used. The fetch delays a
+pass fetches the next word             band shift access by one cycle, which has at least
+                                       16 columns of slack.
+=====================================  ==================================================

@@ -329,11 +329,18 @@ def link_cases(width):
     case.window(0x0C01, 15, draft, reads, truth)
     cases.append(case)
 
+    # The 24-pass window takes an odd number of lines from line 0, so the first line of
+    # the window behind it goes into the same macro as its second header line, which the
+    # scheduler reads while that line is written.
     rng = random.Random(2001)
     case = LinkCase("passes24")
     case.config(tables)
     truth = random_template(rng, 64)
-    case.window(0x1801, 15, make_draft(rng, truth, 1, 1, 1), sequence_reads(rng, truth, 24), truth)
+    draft = make_draft(rng, truth, 1, 1, 1)
+    reads = sequence_reads(rng, truth, 24)
+    while model.window_lines(len(draft), [len(bases) for bases, _ in reads]) % 2 == 0:
+        reads[-1] = sequence_read(rng, truth)
+    case.window(0x1801, 15, draft, reads, truth)
     truth = random_template(rng, 48)
     case.window(0x1802, 15, make_draft(rng, truth, 1, 0, 1), sequence_reads(rng, truth, 10), truth)
     truth = random_template(rng, 16)

@@ -520,3 +520,13 @@ def test_link_case_matches_model(name):
     width = int(comment.split("--width ")[1].split(",")[0])
     tables = model.default_tables() if "tables of workload_a" in comment else None
     assert model.Engine(width, tables).run(flits) == beats
+
+
+def test_passes24_window_ends_on_an_odd_line_count():
+    _, flits = read_hex(os.path.join(CASES, "passes24.lnk.hex"))
+    first = 1 + (flits[0] & 0xFF)
+    header = flits[first]
+    lines = (header >> 44) & 0x1FF
+    assert header >> 60 == 2 and (header >> 36) & 0x1F > 8
+    assert lines % 2 == 1
+    assert flits[first + 2 * lines] >> 60 == 2
