@@ -128,7 +128,7 @@ $(eval $(call stage,engine,route,build/ccs_engine/grt.odb build/ccs_aligner/abst
 # routers never run side by side.
 build/ccs_engine/route.odb: | build/ccs_aligner/route.odb
 $(eval $(call views,engine,ccs_engine,close))
-$(eval $(call stage,engine,eco,build/ccs_engine/route.odb build/ccs_engine/routed_vias.spef build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl flow/engine/clock_slew.tcl flow/engine/partition_obstructions.tcl))
+$(eval $(call stage,engine,eco,build/ccs_engine/route.odb build/ccs_engine/routed_vias.spef build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl flow/engine/clock_slew.tcl flow/engine/clock_trunk.tcl flow/engine/partition_obstructions.tcl))
 # The routed top extracted with via resistances, in a session of its own
 build/ccs_engine/routed_vias.spef: build/ccs_engine/route.odb flow/engine/extract.tcl flow/common/cut_resistance.tcl
 	set -o pipefail; $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee build/ccs_engine/extract.log

@@ -4,13 +4,17 @@
 # routed again. At the top the partition's routed views replace the early ones that
 # the top was built on. The calling script names eco_stage, eco_input and
 # eco_parasitics (database and SPEF read), eco_markers (the router's report before),
-# eco_output (names written), eco_setup_margin, eco_hold_margin and eco_obstructions.
+# eco_output (names written), eco_setup_margin, eco_hold_margin and eco_obstructions, and
+# at the top eco_clock_slew, eco_trunk_shift and eco_trunk_pins.
 
 source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
 source flow/common/cut_resistance.tcl
 if {[info exists eco_clock_slew]} {
     source flow/engine/clock_slew.tcl
+}
+if {[info exists eco_trunk_shift]} {
+    source flow/engine/clock_trunk.tcl
 }
 read_db build/$level/$eco_input.odb
 source flow/common/design.tcl
@@ -77,6 +81,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 detailed_placement
 global_route -start_incremental
+set trunk_nets {}
+if {[info exists eco_trunk_shift]} {
+    set trunk_nets [shorten_clock_trunks $eco_trunk_pins $eco_trunk_shift]
+    # Port budgets follow the registers' new mean arrival
+    read_sdc constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max
+    report_worst_slack -min
+}
 if {[info exists eco_clock_slew]} {
     puts "slow clock nets relieved: [relieve_slow_clock_nets $eco_clock_slew]"
 }
@@ -179,7 +192,13 @@ close $report
 foreach net $obstructed_nets {
     destroy_wire $net
 }
-puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets of their nets), $neighbours cells beside them, $marked nets with route markers, [llength $obstructed_nets] nets on partition obstructions, [dict size $::rerouted] nets to route again"
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set ::rerouted $name 1
+    }
+}
+puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets of their nets), $neighbours cells beside them, $marked nets with route markers, [llength $obstructed_nets] nets on partition obstructions, [llength $trunk_nets] clock trunk nets, [dict size $::rerouted] nets to route again"
 global_route -end_incremental
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
