@@ -261,6 +261,40 @@ own flat checks         both      flat STA    -2.8         -2.8        -20.5    
                                                                                                                 flat_skew: core_clk 309.2 ps slow, 181.2 ps
                                                                                                                 fast (limit 100), res_clk 5.5 ps; scan
                                                                                                                 shift 40 of 40 top chains
+mutants (4ba8335)       both      RTL         -            -           -          -         -      -            passes24 ends its 24-pass window on an odd
+                                                                                                                line count: the window store's blocked-read
+                                                                                                                survivor is caught (top control 16 to 17 of
+                                                                                                                20, all 28 of 30; partition 30 of 30, 17 of
+                                                                                                                20); eight survivors argued unobservable
+                                                                                                                (doc/checks.rst); bench 29.1 s on RTL;
+                                                                                                                --only runs
+eco, trunks (ae201ce)   engine    ECO         +25.3        0           +13.08     -         0      -            7 + 7 delay buffers out of the clock trunks
+                                                                                                                above the free registers and the gated
+                                                                                                                branches (136.3 and 138.7 ps, slow); 3,025
+                                                                                                                hold buffers (3,470 before), 30,170 nets
+                                                                                                                rerouted, 0 violations
+close (ae201ce)         engine    closing     +25.3        0           +13.18     -         0      -            no hold endpoint under 10 ps, no buffer;
+                                  ECO                                                                           the router still mended 97 markers it found
+                                                                                                                at its start
+quick sign-off, trial   engine    sign-off,   +50.9        0           +13.5      -         0      -            slack, lvs, routing, electrical, clocks
+(ae201ce)                         5 checks                                                                      pass, in a separate work tree before the
+                                                                                                                results were taken over
+sign-off, recorded      engine    sign-off    +50.9        0           +13.5      -         0      5,538        SIGNOFF FAIL, 28 passed: levels found no
+(ae201ce), levels                                                                                               partition run on the partition GDS, which
+failed                                                                                                          the trial work tree had streamed again
+                                                                                                                (same layout, new time stamps)
+partition sign-off,     aligner   sign-off    +38.7        0           +7.3       -         0      11,801       SIGNOFF PASS, 27 passed, on the restreamed
+recorded again                                                                                                  GDS of the same layout; figures unchanged;
+(ae201ce)                                                                                                       15 min at -j 12
+sign-off, recorded      engine    sign-off    +50.9        0           +13.5      -         0      5,538        SIGNOFF PASS, 29 passed; hold +13.5 ps (FF,
+(ae201ce)                                                                                                       scan_in[35]), +33.5 ps (SS); port skew 33.2
+                                                                                                                ps, clock slew 44.1 ps; ir 1.83%; 266.2 mW;
+                                                                                                                mutants 28 of 30, 17 of 20; 26 min at -j 12
+own flat checks         both      flat STA    +38.3        0           -4.0       -         -      -            flat_timing: hold -4.0 ps at 8 (func, fast;
+(ae201ce)                                                                                                       inside u_aligner1), -3.9 ps at 8 (shift);
+                                                                                                                flat_skew: core_clk 177.1 ps slow, 151.0 ps
+                                                                                                                fast, res_clk 5.2 ps; scan shift 40 of 40
+                                                                                                                top chains
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

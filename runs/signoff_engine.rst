@@ -459,3 +459,62 @@ clocks its flops from 276.9 to 393.5 ps with an ideal edge and from 312.6 to
 flops arrive 321 to 429 ps after its pin, as the second case predicts.
 Sign-off's electrical check lists no pin over its limit; these slews are
 the flow's own reading and were not run through sign-off separately.
+
+Clock trunks shortened (ae201ce)
+================================
+
+The tree builder balanced the top's registers against the partitions' clock
+pins through two long chains of delay buffers: 25 (delaybuf_25 to 49) above
+the free registers and 15 (delaybuf_2 to 16) above the gated branches, about
+24 ps each at the slow corner. Flat timing put the partitions' flops about
+140 ps ahead of the top's registers, so the ECO now takes that much out of
+both chains before its repair (``flow/engine/clock_trunk.tcl``): the buffers
+nearest the registers, while the delay removed stays within half a buffer of
+140 ps. The resizer's ``remove_buffers`` stopped under the incremental global
+route (GRT-0703), so each buffer's loads move to its input net in the
+database. The SDC is read again afterwards, since the port budgets follow the
+registers' mean arrival.
+
+The ECO removed 7 + 7 buffers (136.3 and 138.7 ps), and the interface paths
+moved as expected: partition-to-top hold gained what top-to-partition hold
+lost, and the top-to-partition paths had at least 77 ps of hold to give.
+
+=====================================  ===============  ===============
+                                       8b02c7a          ae201ce
+=====================================  ===============  ===============
+Delay buffers, free / gated trunk      25 / 15          18 / 8
+ECO hold buffers                       3,470            3,025
+Closing ECO buffers                    7                0
+Sign-off setup / hold (slow)           +39.5 / +10.2    +50.9 / +13.5
+Flat core_clk skew, slow / fast        309.2 / 181.2    177.1 / 151.0
+Flat hold (fast), endpoints            -20.5 ps, 28     -4.0 ps, 8
+Flat setup (slow)                      -2.8 ps          +38.3 ps
+=====================================  ===============  ===============
+
+The port paths that failed flat timing pass now: their budgets count from the
+flat mean arrival, which the top's registers now meet. The eight flat hold
+misses left lie inside a partition (u_aligner1's candidate scorer to its
+scr_pos register), which signs off at +7.3 ps alone and is read worse flat
+with the slow clock edge at its pin. Flat skew is now set by the spread
+within each level: the score combiner's registers alone run from 561.7 to
+738.8 ps (slow).
+
+The trial ran in a separate work tree whose build folder linked the
+partition's. Its make streamed the partition's GDS again, because the stream
+rules follow file dates and the work tree's scripts were newer. The layout was
+the same, but the file's bytes changed (time stamps), so the top's levels
+check no longer found a partition run on that GDS and failed (28 passed, power
+47.2 mW without the partitions). The partition's sign-off was recorded again
+on the new file (SIGNOFF PASS, 27 passed, same figures), and then the top's.
+
+``signoff run signoff/ccs_engine.toml --record -j 12`` on ae201ce (26 min)::
+
+    PASS  slack        36 of 36 items passed, 161 s
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS ccs_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +50.9 ps (u_pass_scheduler, slow), hold +13.5 ps (scan_in[35] to
+length_last[120], fast) and +33.5 ps at the slow corner; port skew 33.2 ps,
+clock slew 44.1 ps; IR drop 1.83%; 266.2 mW on the workload.

@@ -30,22 +30,23 @@ made it.
   hold), RTL of 3a8cb64. Its own utilization check fails: 54.1% against
   54%, from the hold buffers (pending, three attempts recorded).
 - Top `ccs_engine`: **SIGNOFF PASS**, recorded (`signoff run
-  signoff/ccs_engine.toml --record -j 10`, 29 checks passed, the rest not
+  signoff/ccs_engine.toml --record -j 12`, 29 checks passed, the rest not
   applicable) on the fourth layout (stages of de36a6c, synthesis hook of
-  dd8cd28, 37,368 cells) with the ECO and closing ECO of 8b02c7a. Setup
-  +39.5 ps, hold +10.2 ps; LVS, DRC and routing clean. The ECO's route had
-  left hold at -1.3 ps on a path that it had not changed but routed again
-  as a neighbour of changed cells (shorter wires, 19 ps faster); the
-  closing ECO (`flow/engine/close.tcl`) times the ECO's extraction and puts
-  7 delay buffers ahead of the 4 hold endpoints below 10 ps, routing only
-  their nets again.
-- Flat checks across the hierarchy (own, pending): hold -20.5 ps at 28
-  scan_in port endpoints and setup -2.8 ps at 1, and core_clk skew 309.2 ps
-  against 100 ps. The partitions' flops arrive about 140 ps before the
-  top's registers, each partition's tree spreads its flops over about 108
-  ps and the top's over 179 ps, and the top drives the partition clock
-  pins through long wires (108 to 350 ps of slew), which the partition's
-  ideal-edge views do not see (breakdown in `runs/signoff_engine.rst`).
+  dd8cd28, 37,368 cells) with the ECO and closing ECO of ae201ce. Setup
+  +50.9 ps, hold +13.5 ps; LVS, DRC and routing clean. The ECO now takes
+  about 140 ps of delay buffers out of the top's clock trunks, so that the
+  top's registers meet the partitions' flops, and the closing ECO
+  (`flow/engine/close.tcl`) puts delay buffers ahead of any hold endpoint
+  that the ECO's route leaves under 10 ps (none on this layout; on 8b02c7a,
+  signed off before the trunks were shortened, 7 buffers took hold from
+  -1.3 to +10.2 ps).
+- Flat checks across the hierarchy (own, pending): core_clk skew 177.1 ps
+  against 100 ps (309.2 ps before the trunks were shortened) and hold
+  -4.0 ps at 8 endpoints inside u_aligner1 (setup +38.3 ps). What is left
+  is the spread inside each level: the score combiner's registers span
+  177 ps, each partition's flops about 108 ps, and the top drives the
+  partition clock pins through long wires (108 to 350 ps of slew), which
+  the partition's ideal-edge views do not see (`runs/signoff_engine.rst`).
   Building both trees again to the plan's split is the open step.
 - What the fourth layout fixed, each in the run records: scan flops all in
   chains, the score combiner's slow gated-clock trunk cut at the tree
@@ -54,7 +55,8 @@ made it.
   arrival), changed nets given placement estimates in the repair (setup
   -21.5 ps at lnk_data[3] before), the routed partition abstract's extra
   obstructions (0.45 um along each partition's top edge) added at the top
-  (an LVS short of net7200 into u_aligner2 before), and the closing ECO.
+  (an LVS short of net7200 into u_aligner2 before), the closing ECO and
+  the shortened clock trunks.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
   benches with coverage and mutants, the partition through placement with
   its early sign-off and floorplan targets, and the top's early sign-off on
@@ -67,14 +69,15 @@ made it.
   top's early check.
 
 Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
-on the layout of e90b78f; top figures from the recorded run on the fourth
-layout with the closing ECO of 8b02c7a unless a row names another run.
+on the layout of e90b78f (recorded again at ae201ce, same figures); top
+figures from the recorded run on the fourth layout with the ECO of ae201ce
+unless a row names another run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Round, 8 passes, T = 256 | at most 2,750 cycles | 2,319 cycles | bench `+test=workload` (3a8cb64) |
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench (3a8cb64) |
-| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 80% (top) | signoff mutants (partition e90b78f; top 14fa915) |
+| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 85% (top); the other survivors argued unobservable in `doc/checks.rst` | signoff mutants (partition ae201ce; top ae201ce) |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.4% (partition), 99.4% / 98.1% (top) | signoff coverage (rebuild, 14fa915) |
 | Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count), 92,532 placed | signoff size, placement (e90b78f) |
 | Top cells | 32,000 planned, synthesis at most 48,000 | 37,368 synthesized | signoff size (764aa9e) |
@@ -88,20 +91,20 @@ layout with the closing ECO of 8b02c7a unless a row names another run.
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
-| Top setup / hold, sign-off | WNS >= 0 | setup +39.5 ps (slow); hold +10.2 ps (slow), +12.3 ps (fast) | signoff slack (8b02c7a) |
-| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts or opens) | signoff equiv, rtl, gatesim, lvs, drc (8b02c7a) |
-| Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (8b02c7a) |
-| Top slew | 320 ps | pass, worst 301.3 ps (slow) | signoff electrical (8b02c7a) |
-| Top routing | clean | clean (0 markers, 0 router violations) | signoff routing (8b02c7a) |
-| Top IR drop | at most 2.2% | 1.83% (VSS), 1.64% (VDD) | signoff ir (8b02c7a) |
-| Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 32.2 ps | signoff clocks (8b02c7a) |
-| Top power, workload | - | 266.4 mW | signoff power (8b02c7a) |
-| Top channels | at most 12 um | 11.83 um | own check (8b02c7a) |
-| Flat timing, both levels | WNS >= 0 | hold -20.5 ps at 28 endpoints (func, fast; worst scan_in[37] against a flat mean arrival), setup -2.8 ps at 1 (pending) | own check (8b02c7a) |
-| Flat clock skew | at most 100 ps a domain | core_clk 309.2 ps (slow), 181.2 ps (fast); res_clk 5.5 ps (pending) | own check (8b02c7a) |
-| Top SLVT share | at most 25% | 0% | own check (8b02c7a) |
+| Top setup / hold, sign-off | WNS >= 0 | setup +50.9 ps (slow); hold +33.5 ps (slow), +13.5 ps (fast) | signoff slack (ae201ce) |
+| Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts or opens) | signoff equiv, rtl, gatesim, lvs, drc (ae201ce) |
+| Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (ae201ce) |
+| Top slew | 320 ps | pass, worst 286.8 ps (slow) | signoff electrical (ae201ce) |
+| Top routing | clean | clean (0 markers, 0 router violations) | signoff routing (ae201ce) |
+| Top IR drop | at most 2.2% | 1.83% (VSS), 1.64% (VDD) | signoff ir (ae201ce) |
+| Top clock | slew 60 ps, port skew 58.8 ps | slew 44.1 ps, port skew 33.2 ps | signoff clocks (ae201ce) |
+| Top power, workload | - | 266.2 mW | signoff power (ae201ce) |
+| Top channels | at most 12 um | 11.83 um | own check (ae201ce) |
+| Flat timing, both levels | WNS >= 0 | hold -4.0 ps at 8 endpoints (func, fast; inside u_aligner1), setup +38.3 ps (pending) | own check (ae201ce) |
+| Flat clock skew | at most 100 ps a domain | core_clk 177.1 ps (slow), 151.0 ps (fast); res_clk 5.2 ps (pending) | own check (ae201ce) |
+| Top SLVT share | at most 25% | 0% | own check (ae201ce) |
 | Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, 764aa9e) |
-| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains (165 to 1,256 flops, 256 bits each) on the final netlists | own checks (8b02c7a, both final layouts) |
+| Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains (165 to 1,256 flops, 256 bits each) on the final netlists | own checks (ae201ce, both final layouts) |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`.
