@@ -1,4 +1,5 @@
-# ccs_engine ECO: the routed top closed against the partition's routed views
+# ccs_engine post-route optimization: the routed top closed against the partition's routed
+# views
 
 set partition_views {
     lef build/ccs_aligner/ccs_aligner.lef
@@ -11,25 +12,25 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # Clock nets with a load over 280 ps of slew (limit 320 ps) are relieved first
 # (flow/engine/clock_slew.tcl), since repair_design leaves clock nets alone.
-set eco_clock_slew 280.0
+set postroute_clock_slew 280.0
 # Delay taken out of the clock trunks above the top's free registers and above its gated
 # branches (flow/engine/clock_trunk.tcl), so that the top's registers meet the
-# partitions' flops: flat timing of the ECO of 8b02c7a put the partitions' flops about
+# partitions' flops: flat timing of the post-route stage of 8b02c7a put the partitions' flops about
 # 140 ps (slow) ahead of the top's registers, and flat skew at 309 ps.
-set eco_trunk_shift 140.0
-set eco_trunk_pins [list {u_core_reset/stage1$_DFF_P_/CLK} u_score_combiner/u_clock_gate/u_cell/CLK]
+set postroute_trunk_shift 140.0
+set postroute_trunk_pins [list {u_core_reset/stage1$_DFF_P_/CLK} u_score_combiner/u_clock_gate/u_cell/CLK]
 
-set eco_stage eco
-set eco_input routed
-set eco_parasitics routed_vias.spef
-set eco_markers route_drc.rpt
-set eco_output eco1
-set eco_setup_margin 30
+set postroute_stage postroute
+set postroute_input routed
+set postroute_parasitics routed_vias.spef
+set postroute_markers route_drc.rpt
+set postroute_output optimized
+set postroute_setup_margin 30
 # The hold margin stands on placement estimates for the nets that the repair makes, and
 # the route took up to 15.1 ps from it (u_score_combiner/score[222]: +15.0 ps before the
-# route, -0.14 ps after it and at sign-off, ECO of dee9db0). A closing pass on the
+# route, -0.14 ps after it and at sign-off, post-route stage of dee9db0). A closing pass on the
 # extracted route hit a pin without an access point, and its second route stayed at
 # 2,298 violations (b3792a1).
-set eco_hold_margin 20
-set eco_obstructions 1
-source flow/common/eco.tcl
+set postroute_hold_margin 20
+set postroute_obstructions 1
+source flow/common/postroute.tcl

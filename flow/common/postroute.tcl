@@ -1,24 +1,24 @@
-# ECO on the routed database, for the level that the calling script names
+# Post-route optimization on the routed database, for the level that the calling script names
 #
 # Timing is repaired on the level's extracted parasitics, and only the changed nets are
 # routed again. At the top the partition's routed views replace the early ones that
-# the top was built on. The calling script names eco_stage, eco_input and
-# eco_parasitics (database and SPEF read), eco_markers (the router's report before),
-# eco_output (names written), eco_setup_margin, eco_hold_margin and eco_obstructions, and
-# at the top eco_clock_slew, eco_trunk_shift and eco_trunk_pins.
+# the top was built on. The calling script names postroute_stage, postroute_input and
+# postroute_parasitics (database and SPEF read), postroute_markers (the router's report before),
+# postroute_output (names written), postroute_setup_margin, postroute_hold_margin and postroute_obstructions, and
+# at the top postroute_clock_slew, postroute_trunk_shift and postroute_trunk_pins.
 
 source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
 source flow/common/cut_resistance.tcl
-if {[info exists eco_clock_slew]} {
+if {[info exists postroute_clock_slew]} {
     source flow/engine/clock_slew.tcl
 }
-if {[info exists eco_trunk_shift]} {
+if {[info exists postroute_trunk_shift]} {
     source flow/engine/clock_trunk.tcl
 }
-read_db build/$level/$eco_input.odb
+read_db build/$level/$postroute_input.odb
 source flow/common/design.tcl
-if {$eco_obstructions} {
+if {$postroute_obstructions} {
     source flow/engine/partition_obstructions.tcl
     set obstructions [add_partition_obstructions [dict get $partition_views lef]]
     set obstructed_nets [nets_on_obstructions $obstructions]
@@ -34,7 +34,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Parasitics with the vias' resistance
 # The route stage's extraction gives the cut layers no resistance (see
-# flow/common/cut_resistance.tcl). After the ECO of 764aa9e, which kept 15 ps of hold on
+# flow/common/cut_resistance.tcl). After the post-route stage of 764aa9e, which kept 15 ps of hold on
 # such parasitics, sign-off read -6.6 ps at 13 endpoints; the same layout extracted with
 # the platform's via resistances read the same -6.6 ps. That extraction runs in a session
 # of its own (flow/engine/extract.tcl), since it drops the router's patches from the
@@ -42,16 +42,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # resistance here too, for the extraction at the end of this stage.
 puts "cut layers with a resistance: [set_cut_resistances $platform]"
 foreach corner $corners {
-    read_spef -corner $corner build/$level/$eco_parasitics
+    read_spef -corner $corner build/$level/$postroute_parasitics
 }
 # The port budgets count from the mean register arrival, which the SDC takes when it is
-# read: read before the parasitics, it counted from arrivals without wires, and the ECO
+# read: read before the parasitics, it counted from arrivals without wires, and the post-route stage
 # of de36a6c then read port paths up to 57 ps away from sign-off (setup -7.8 against
 # +49.2 ps at the link receiver's capture registers, hold -7.2 against -27.4 ps from
 # scan_in ports). It is read again here.
 read_sdc constraints/$level.func.sdc
 # Nets that a repair makes or changes get no wire in the resizer's timing unless it is
-# given a source of estimates ("no estimated parasitics", EST-0027). The ECO of c97279b
+# given a source of estimates ("no estimated parasitics", EST-0027). The post-route stage of c97279b
 # inserted 916 hold buffers on that view, five of them on the long wire from lnk_data[3],
 # and the route afterwards read setup -22.6 ps there (sign-off -21.5 ps). Changed nets
 # now take placement estimates while the others keep the extracted parasitics. With the
@@ -59,7 +59,7 @@ read_sdc constraints/$level.func.sdc
 # reached one of its three pins (RSZ-0074).
 est::set_parasitics_src placement
 
-# Timing before the ECO
+# Timing before the repair
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -75,27 +75,27 @@ foreach inst [$block getInsts] {
 # Repair
 # The fill comes out so that new buffers have room, and goes back after legalization.
 # Sign-off found slew misses on long nets that this stage had not repaired (up to 369 ps
-# against the limit of 320 ps after the rebuild's ECO, 15% over), so slew and capacitance
+# against the limit of 320 ps after the rebuild's post-route stage, 15% over), so slew and capacitance
 # are repaired to 20% below their limits. A buffer put in while the route is incremental is
 # legalized at once, for which the detailed placer must have run in the session.
 remove_fillers
 detailed_placement
 global_route -start_incremental
 set trunk_nets {}
-if {[info exists eco_trunk_shift]} {
-    set trunk_nets [shorten_clock_trunks $eco_trunk_pins $eco_trunk_shift]
+if {[info exists postroute_trunk_shift]} {
+    set trunk_nets [shorten_clock_trunks $postroute_trunk_pins $postroute_trunk_shift]
     # Port budgets follow the registers' new mean arrival
     read_sdc constraints/$level.func.sdc
     set_propagated_clock [all_clocks]
     report_worst_slack -max
     report_worst_slack -min
 }
-if {[info exists eco_clock_slew]} {
-    puts "slow clock nets relieved: [relieve_slow_clock_nets $eco_clock_slew]"
+if {[info exists postroute_clock_slew]} {
+    puts "slow clock nets relieved: [relieve_slow_clock_nets $postroute_clock_slew]"
 }
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $postroute_setup_margin
+repair_timing -hold -hold_margin $postroute_hold_margin
 # Setup once more, on the parasitics that the hold buffers' wires now have. Buffers are
 # not removed, since the ones to hand are the hold buffers just put in.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
@@ -177,7 +177,7 @@ dict for {name other} $beside {
     }
 }
 set marked 0
-set report [open build/$level/$eco_markers]
+set report [open build/$level/$postroute_markers]
 foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
     if {[string match net:* $name]} {
         continue
@@ -198,7 +198,7 @@ foreach name $trunk_nets {
         dict set ::rerouted $name 1
     }
 }
-puts "ECO: [llength $changed] cells new, moved or resized ($changed_nets of their nets), $neighbours cells beside them, $marked nets with route markers, [llength $obstructed_nets] nets on partition obstructions, [llength $trunk_nets] clock trunk nets, [dict size $::rerouted] nets to route again"
+puts "post-route: [llength $changed] cells new, moved or resized ($changed_nets of their nets), $neighbours cells beside them, $marked nets with route markers, [llength $obstructed_nets] nets on partition obstructions, [llength $trunk_nets] clock trunk nets, [dict size $::rerouted] nets to route again"
 global_route -end_incremental
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -209,8 +209,8 @@ check_placement
 # Should the router still find a pin without an access point (DRT-1231), that pin's net
 # loses its wire too and the route runs once more. The pin's name comes from the stage's
 # log, which the Makefile writes.
-if {[catch {detailed_route -output_drc build/$level/${eco_output}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-    set log [open build/$level/$eco_stage.log]
+if {[catch {detailed_route -output_drc build/$level/${postroute_output}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+    set log [open build/$level/$postroute_stage.log]
     set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
     close $log
     if {![string match *DRT-1231* $message] || ![llength $found]} {
@@ -221,22 +221,22 @@ if {[catch {detailed_route -output_drc build/$level/${eco_output}_drc.rpt -drout
         if {$pin eq "NULL"} {
             error "DRT-1231 names $pin_name, which is not in the database"
         }
-        puts "ECO: $pin_name had no access point; its net is routed again"
+        puts "post-route: $pin_name had no access point; its net is routed again"
         destroy_wire [$pin getNet]
     }
-    detailed_route -output_drc build/$level/${eco_output}_drc.rpt -droute_end_iter 16 -verbose 1
+    detailed_route -output_drc build/$level/${postroute_output}_drc.rpt -droute_end_iter 16 -verbose 1
 }
 
 # Hand-off files, ahead of extraction
-write_db build/$level/$eco_output.odb
-write_verilog build/$level/$eco_output.v
-write_def build/$level/$eco_output.def
+write_db build/$level/$postroute_output.odb
+write_verilog build/$level/$postroute_output.v
+write_def build/$level/$postroute_output.def
 
 # Extracted timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/$eco_output.spef
+write_spef build/$level/$postroute_output.spef
 foreach corner $corners {
-    read_spef -corner $corner build/$level/$eco_output.spef
+    read_spef -corner $corner build/$level/$postroute_output.spef
 }
 report_clock_skew
 report_worst_slack -max
@@ -245,4 +245,4 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db build/$level/$eco_stage.odb
+write_db build/$level/$postroute_stage.odb

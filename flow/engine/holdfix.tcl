@@ -1,11 +1,11 @@
-# ccs_engine closing ECO: hold endpoints that the ECO's route left near zero
+# ccs_engine hold fix: hold endpoints that the post-route stage's route left near zero
 #
-# The ECO (flow/engine/eco.tcl) repairs on the parasitics of the route before it, and
+# The post-route stage (flow/engine/postroute.tcl) repairs on the parasitics of the route before it, and
 # routes again the nets of every changed cell and of the cells beside them. Nets that it
-# did not change can come out shorter: after the ECO of 4eb8607, hold read -1.3 ps at
+# did not change can come out shorter: after the post-route stage of 4eb8607, hold read -1.3 ps at
 # u_aligner2/scr_score[45] to u_score_combiner/score[205] (slow corner), a path whose
 # nets the repair had timed on their old, longer routes (review row 40). This stage
-# times the ECO's extracted route and puts delay buffers straight ahead of each hold
+# times that stage's extracted route and puts delay buffers straight ahead of each hold
 # endpoint below the margin. Every other cell stays where it is, and only the nets of
 # the new buffers lose their wires. The router still mends any marker it finds at its
 # start: on the run of 8b02c7a it found 110 and moved wires of 96 other nets by a few
@@ -22,12 +22,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # Hold margin (ps) on the extracted route. Only the new buffers' own nets are estimated,
 # and the route of the endpoint's old net changes only at its last pin.
-set close_hold_margin 10.0
+set holdfix_margin 10.0
 
 source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
 source flow/common/cut_resistance.tcl
-read_db build/$level/eco1.odb
+read_db build/$level/optimized.odb
 source flow/common/design.tcl
 set ::flow_test_controls_free 1
 set ::clock_tree_built 1
@@ -36,14 +36,14 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "cut layers with a resistance: [set_cut_resistances $platform]"
 foreach corner $corners {
-    read_spef -corner $corner build/$level/eco1.spef
+    read_spef -corner $corner build/$level/optimized.spef
 }
 # Read again once the parasitics are in, since the port budgets count from the mean
-# register arrival at the time the SDC is read (see flow/common/eco.tcl).
+# register arrival at the time the SDC is read (see flow/common/postroute.tcl).
 read_sdc constraints/$level.func.sdc
 est::set_parasitics_src placement
 
-puts "timing before the closing ECO"
+puts "timing before the hold fix"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -70,10 +70,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 global_route -start_incremental
-set mended [mend_hold_endpoints BUFx2_ASAP7_75t_L $close_hold_margin close_hold]
+set mended [mend_hold_endpoints BUFx2_ASAP7_75t_L $holdfix_margin holdfix]
 puts "hold endpoints mended (buffers, endpoints left): $mended"
 if {[lindex $mended 1] > 0} {
-    error "closing ECO: [lindex $mended 1] hold endpoints below $close_hold_margin ps have no setup slack for a buffer"
+    error "hold fix: [lindex $mended 1] hold endpoints below $holdfix_margin ps have no setup slack for a buffer"
 }
 detailed_placement
 foreach inst $locked {
@@ -101,9 +101,9 @@ foreach inst [$block getInsts] {
         destroy_wire [$pin getNet]
     }
 }
-puts "closing ECO: [llength $changed] cells new, moved or resized: $changed; [dict size $::rerouted] nets to route again"
+puts "hold fix: [llength $changed] cells new, moved or resized: $changed; [dict size $::rerouted] nets to route again"
 if {[llength $changed] != [lindex $mended 0]} {
-    error "closing ECO: [llength $changed] cells changed for [lindex $mended 0] buffers made"
+    error "hold fix: [llength $changed] cells changed for [lindex $mended 0] buffers made"
 }
 global_route -end_incremental
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
@@ -115,7 +115,7 @@ check_placement
 # new buffer, that pin's net loses its wire, gets a global route, and the route runs
 # once more. The pin's name comes from the stage's log, which the Makefile writes.
 if {[catch {detailed_route -output_drc build/$level/final_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-    set log [open build/$level/close.log]
+    set log [open build/$level/holdfix.log]
     set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
     close $log
     if {![string match *DRT-1231* $message] || ![llength $found]} {
@@ -127,7 +127,7 @@ if {[catch {detailed_route -output_drc build/$level/final_drc.rpt -droute_end_it
         if {$pin eq "NULL"} {
             error "DRT-1231 names $pin_name, which is not in the database"
         }
-        puts "closing ECO: $pin_name had no access point; its net is routed again"
+        puts "hold fix: $pin_name had no access point; its net is routed again"
         destroy_wire [$pin getNet]
     }
     global_route -end_incremental
@@ -145,7 +145,7 @@ write_spef build/$level/final.spef
 foreach corner $corners {
     read_spef -corner $corner build/$level/final.spef
 }
-puts "timing after the closing ECO"
+puts "timing after the hold fix"
 report_clock_skew
 report_worst_slack -max
 report_tns -max
@@ -153,4 +153,4 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db build/$level/close.odb
+write_db build/$level/holdfix.odb
