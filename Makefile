@@ -9,8 +9,10 @@ THREADS ?= 8
 # The top's detailed routes run alone on the machine, so they take more threads. Results
 # depend on the count, so it is fixed here as well.
 THREADS_engine_route := 14
-THREADS_engine_eco := 14
-THREADS_engine_close := 14
+THREADS_engine_postroute := 14
+THREADS_engine_holdfix := 14
+# The partition's detailed route (about 20 GB) runs beside smaller jobs.
+THREADS_aligner_route := 12
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 SIGNOFF ?= signoff
 STAMP := scripts/stamp.sh
@@ -22,7 +24,7 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_
 COMMON_TCL := flow/common/platform.tcl flow/common/design.tcl
 
 .PHONY: ci ci-parts bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner gds-aligner abstract-aligner \
-        synth-engine floorplan-engine pdn-engine scan-engine place-engine cts-engine grt-engine route-engine eco-engine close-engine gds-engine abstract-engine \
+        synth-engine floorplan-engine pdn-engine scan-engine place-engine cts-engine grt-engine route-engine postroute-engine holdfix-engine gds-engine abstract-engine \
         bench early-aligner early-engine check-aligner check-engine images ci FORCE
 all: place-aligner place-engine
 
@@ -80,7 +82,7 @@ $(eval $(call stage,aligner,floorplan,build/ccs_aligner/synth.v,$(ALIGNER_SDC)))
 $(eval $(call stage,aligner,pdn,build/ccs_aligner/floorplan.odb,))
 $(eval $(call stage,aligner,scan,build/ccs_aligner/pdn.odb,$(ALIGNER_SDC) flow/common/scan.tcl))
 $(eval $(call stage,aligner,place,build/ccs_aligner/scan.odb,$(ALIGNER_SDC)))
-$(eval $(call stage,aligner,tree,build/ccs_aligner/place.odb,$(ALIGNER_SDC) flow/common/tree.tcl flow/common/clock.tcl))
+$(eval $(call stage,aligner,tree,build/ccs_aligner/place.odb,$(ALIGNER_SDC) flow/common/tree.tcl flow/common/clock.tcl flow/common/clock_split.tcl flow/common/clock_latency.tcl))
 $(eval $(call stage,aligner,cts,build/ccs_aligner/tree.odb,$(ALIGNER_SDC) flow/common/cts.tcl flow/common/scan.tcl flow/common/clock_split.tcl flow/common/clock_balance.tcl flow/common/clock.tcl))
 $(eval $(call stage,aligner,grt,build/ccs_aligner/cts.odb,$(ALIGNER_SDC) flow/common/grt.tcl))
 $(eval $(call stage,aligner,route,build/ccs_aligner/grt.odb,$(ALIGNER_SDC) flow/common/route.tcl))
@@ -120,22 +122,23 @@ $(eval $(call stage,engine,floorplan,build/ccs_engine/synth.v build/ccs_aligner/
 $(eval $(call stage,engine,pdn,build/ccs_engine/floorplan.odb,))
 $(eval $(call stage,engine,scan,build/ccs_engine/pdn.odb,$(ENGINE_SDC) flow/common/scan.tcl flow/engine/scan_pairs.tcl))
 $(eval $(call stage,engine,place,build/ccs_engine/scan.odb,$(ENGINE_SDC)))
-$(eval $(call stage,engine,tree,build/ccs_engine/place.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/tree.tcl flow/common/clock.tcl))
+$(eval $(call stage,engine,tree,build/ccs_engine/place.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/tree.tcl flow/common/clock.tcl flow/common/clock_split.tcl flow/common/clock_latency.tcl))
 $(eval $(call stage,engine,cts,build/ccs_engine/tree.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/scan.tcl flow/engine/scan_pairs.tcl flow/engine/chain_ends.tcl flow/engine/clock_top.tcl flow/engine/clock_slew.tcl flow/common/clock_balance.tcl flow/common/clock.tcl))
 $(eval $(call stage,engine,grt,build/ccs_engine/cts.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) build/ccs_aligner/early/ccs_aligner.lef $(ALIGNER_VIEWS) flow/common/grt.tcl flow/engine/clock_top.tcl flow/common/clock_balance.tcl))
 $(eval $(call stage,engine,route,build/ccs_engine/grt.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) build/ccs_aligner/early/ccs_aligner.lef $(ALIGNER_VIEWS) flow/common/route.tcl))
 # The top's global route and repair read the partition's routed views, so the two
 # routers never run side by side.
 build/ccs_engine/route.odb: | build/ccs_aligner/route.odb
-$(eval $(call views,engine,ccs_engine,close))
-$(eval $(call stage,engine,eco,build/ccs_engine/route.odb build/ccs_engine/routed_vias.spef build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl flow/engine/clock_slew.tcl flow/engine/clock_trunk.tcl flow/engine/partition_obstructions.tcl))
+$(eval $(call views,engine,ccs_engine,holdfix))
+$(eval $(call stage,engine,postroute,build/ccs_engine/route.odb build/ccs_engine/routed_vias.spef build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) flow/common/postroute.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl flow/engine/clock_slew.tcl flow/engine/clock_trunk.tcl flow/engine/partition_obstructions.tcl))
 # The routed top extracted with via resistances, in a session of its own
 build/ccs_engine/routed_vias.spef: build/ccs_engine/route.odb flow/engine/extract.tcl flow/common/cut_resistance.tcl
 	set -o pipefail; $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee build/ccs_engine/extract.log
-build/ccs_engine/eco1.odb build/ccs_engine/eco1.spef: build/ccs_engine/eco.odb
-# The closing ECO: hold endpoints that the ECO's route left near zero, on its extraction
-$(eval $(call stage,engine,close,build/ccs_engine/eco.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/eco1.odb build/ccs_engine/eco1.spef flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
-build/ccs_engine/final.odb build/ccs_engine/final.def build/ccs_engine/final.v build/ccs_engine/final.spef: build/ccs_engine/close.odb
+build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef: build/ccs_engine/postroute.odb
+# The hold fix: hold endpoints that the post-route stage's route left near zero, on its
+# extraction
+$(eval $(call stage,engine,holdfix,build/ccs_engine/postroute.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
+build/ccs_engine/final.odb build/ccs_engine/final.def build/ccs_engine/final.v build/ccs_engine/final.spef: build/ccs_engine/holdfix.odb
 
 synth-aligner: build/ccs_aligner/synth.v
 floorplan-aligner: build/ccs_aligner/floorplan.odb
@@ -158,8 +161,8 @@ grt-engine: build/ccs_engine/grt.odb
 route-engine: build/ccs_engine/route.odb
 gds-engine: build/ccs_engine/final.gds
 abstract-engine: build/ccs_engine/abstract.done
-eco-engine: build/ccs_engine/eco.odb
-close-engine: build/ccs_engine/close.odb
+postroute-engine: build/ccs_engine/postroute.odb
+holdfix-engine: build/ccs_engine/holdfix.odb
 
 # GDS
 # KLayout streams the DEF with the kit's cells merged in (scripts/stream_gds.py). The
@@ -173,17 +176,21 @@ build/$(1)/klayout.lyt: $(3)
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(MEMORY_LEFS) $(3) --reference-dir $(CURDIR)/build/$(1)
 
-build/$(1)/final.gds: build/$(1)/final.def build/$(1)/klayout.lyt scripts/stream_gds.py $(2)
+# The stream reruns when the content of its inputs changes, not their dates: a GDS holds
+# the date of its writing, and a partition streamed again for nothing no longer matches
+# the one that the top's sign-off recorded.
+build/$(1)/gds.sha: FORCE | $(4)
+	@$$(STAMP) $$@ build/$(1)/final.def build/$(1)/klayout.lyt scripts/stream_gds.py $(2)
+
+build/$(1)/final.gds: build/$(1)/gds.sha
 	set -o pipefail; klayout -zz -rd design=$(1) -rd def_file=$(CURDIR)/build/$(1)/final.def \
 	    -rd tech=$(CURDIR)/build/$(1)/klayout.lyt -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(2)" \
 	    -rd out=$(CURDIR)/$$@ -rd allow_empty='fakeram.*' -r scripts/stream_gds.py 2>&1 | tee build/$(1)/gds.log
 endef
-$(eval $(call stream,ccs_aligner,,))
-$(eval $(call stream,ccs_engine,build/ccs_aligner/final.gds,build/ccs_aligner/early/ccs_aligner.lef))
 # The final DEF is written by the last stage, which make does not see as a recipe of
-# its own, so the stream also follows that stage's database.
-build/ccs_aligner/final.gds: build/ccs_aligner/route.odb
-build/ccs_engine/final.gds: build/ccs_engine/close.odb
+# its own, so the stream's stamp waits for that stage.
+$(eval $(call stream,ccs_aligner,,,build/ccs_aligner/route.odb build/ccs_aligner/klayout.lyt))
+$(eval $(call stream,ccs_engine,build/ccs_aligner/final.gds,build/ccs_aligner/early/ccs_aligner.lef,build/ccs_engine/holdfix.odb build/ccs_engine/klayout.lyt build/ccs_aligner/final.gds))
 
 # Floorplan and scan targets on the placed databases
 check-aligner: build/ccs_aligner/place.odb

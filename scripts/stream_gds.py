@@ -45,6 +45,9 @@ for cell in output.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"ERROR orphan cell {cell.name}")
         errors += 1
-output.write(out)
+# No write date in the file, so that the same DEF always streams to the same bytes.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+output.write(out, save)
 print(f"wrote {out}, {errors} errors")
 sys.exit(1 if errors else 0)

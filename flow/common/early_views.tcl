@@ -1,6 +1,6 @@
 # Early views of a partition from its clock-tree database, so that the top can be built
 # while the partition is routed. Placement parasitics stand in for the routed ones, and
-# the top is closed against the routed views by its ECO stage. VIEW_CORNER names the
+# the top is closed against the routed views by its post-route stage. VIEW_CORNER names the
 # corner, one a session.
 
 set view_corner $::env(VIEW_CORNER)

@@ -1,12 +1,12 @@
-# Hold repair of the last endpoints, for the ECO stages
+# Hold repair of the last endpoints, for the post-route stages
 
 # Hold endpoints below a margin (ps; repair_timing stops with RSZ-0064 on a few, and the
-# closing ECO mends what the route left near zero): buffers straight ahead of the
+# hold fix stage mends what the route left near zero): buffers straight ahead of the
 # endpoint's pin, one per 9 ps of the shortfall and 5 ps more, where the endpoint's setup
 # slack leaves room for them (20 ps a buffer and 30 ps more). Each buffer is made in the
 # database beside the endpoint's cell, named from the prefix, and detailed placement
 # legalizes it. Returns the buffers made and the endpoints left.
-proc mend_hold_endpoints {cell {margin 0.0} {prefix eco_hold}} {
+proc mend_hold_endpoints {cell {margin 0.0} {prefix hold_mend}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {

@@ -24,7 +24,7 @@ check_antennas -report_file build/$level/antennas.rpt
 
 # Hand-off files
 # They are written ahead of extraction, which drops the router's patches. A level with
-# an ECO stage names them routed, and the ECO writes the final ones.
+# a post-route stage names them routed, and that stage writes the final ones.
 if {![info exists routed]} {
     set routed final
 }

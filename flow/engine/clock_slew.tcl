@@ -6,7 +6,7 @@
 # M4 and M5. After the scan fix the same trunk read 415 to 518 ps at global route, and
 # the skew it made across the score combiner (235 ps at the fast corner) left hold
 # misses of 66 ps on scan paths that repair could not mend. The tree stage therefore
-# finds such nets on its global route and splits them; the ECO does the same for what
+# finds such nets on its global route and splits them; the post-route stage does the same for what
 # the extracted route still shows.
 
 # Loads of a clock net: its input pins, with the net's driver. A net with a block's clock
@@ -61,7 +61,7 @@ proc slow_clock_nets {limit} {
 }
 
 # Each slow net's loads are cut at the median along the longer side of their box. In the
-# ECO (both 0) the half away from the driver is driven by a new buffer of the driver's
+# post-route stage (both 0) the half away from the driver is driven by a new buffer of the driver's
 # own cell, beside that half's middle load. In the tree stage (both 1) each half gets
 # such a buffer, so that both halves keep the same depth; there a memory's own clock
 # buffer (memory_clkbuf_*) and a dummy load of the tree builder's (clkload*) stay on the

@@ -1,7 +1,8 @@
-# ccs_engine: the routed top extracted with the platform's via resistances, for the ECO
+# ccs_engine: the routed top extracted with the platform's via resistances, for the
+# post-route stage
 #
 # A session of its own: extract_parasitics drops the router's patches from the
-# database it runs on, and an ECO that extracted in its own session found broken nets
+# database it runs on, and a post-route stage that extracted in its own session found broken nets
 # in its detailed route and stopped on a segmentation fault (layout of de36a6c).
 
 set partition_views {

@@ -1,7 +1,7 @@
 # ccs_engine detailed route and hand-off files
 
 # The partition's routed timing views: the top's tree was balanced to the early views,
-# and read with the routed ones the rebuilt top missed hold by 41.9 ps, which its ECO
+# and read with the routed ones the rebuilt top missed hold by 41.9 ps, which its post-route stage
 # mended with 1,293 buffers in a new detailed route. Repaired here, they are placed
 # before the route. The early abstract stays, whose pins equal the routed one's.
 set partition_views {

@@ -150,15 +150,17 @@ counts as signed off.
                             # of its own
     make gds-aligner        # partition to GDS (synthesis, floorplan, grid, scan, placement, tree,
                             # chains in clock order and repair, global and detailed route)
-    make gds-engine         # top to GDS, on the partition's early views, with the ECO stage that
-                            # closes it against the partition's routed views and a closing ECO
-                            # for the hold endpoints that the ECO's route leaves near zero
+    make gds-engine         # top to GDS, on the partition's early views, with a post-route stage
+                            # that closes it against the partition's routed views and a hold fix
+                            # for the endpoints that the post-route stage's route leaves near zero
     make signoff            # both levels to GDS, signoff on both, then the own checks
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
     make own-checks         # the checks that signoff does not make (doc/checks.rst)
     make own-bad            # each own check on its bad input, where it must fail
 
 Every flow stage writes its own database under `build/` and reruns only when
-the content of its scripts, constraints or input database changes. The flow
-runs at a fixed eight threads (`THREADS`), since results depend on the
+the content of its scripts, constraints or input database changes; the GDS
+stream reruns when the content of its DEF changes and writes no date into
+the file. The flow runs at a fixed eight threads (`THREADS`; the detailed
+routes at the counts set in the Makefile), since results depend on the
 thread count. The test command is `make ci`.
