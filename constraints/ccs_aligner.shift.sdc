@@ -2,6 +2,10 @@
 
 # core_clk
 create_clock -name core_clk -period 10000 [get_ports core_clk]
+# The top drives this pin from a buffer beside it, with at most 60 ps of slew at the slow
+# corner (specification, Clock trees). The partition and its timing views are timed with
+# that edge, so that the views and flat timing agree.
+set_input_transition 60 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -20,9 +24,9 @@ set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # Drive and load
 # The partition's timing views are written without the driving cell, which
-# write_timing_model would count into every arc.
+# write_timing_model would count into every arc. The clock pin keeps its transition.
 if {![info exists ::timing_view]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 }
 set_load 10 [all_outputs]
 

@@ -905,24 +905,88 @@ west part.
 Clock trees
 -----------
 
-Each level has its own tree from its clock pin, built from LVT buffers
-(BUFx4 to BUFx16f) in clusters of up to 30 sinks within 60 um, with clock
-wire priced on M5. No clock gate is clocked by another gate, so the group
-gates stand level with the unit gates and every branch has at most one gate.
+Skew is 100 ps per domain across the hierarchy, counted over every register of
+the domain at the slow and at the fast corner on the routed extraction, flat
+through both levels. It is split 35 + 35 + 15 + 15 ps: 35 ps among the
+registers and clock-gate clock pins inside a partition, 35 ps among the top's
+own registers, 15 ps among the arrivals at the four partition clock pins, and
+15 ps for the partition's insertion delay tracking differently from the top's
+tree between the corners. The SRAM clock pins are outside the split: they are
+clocked early on purpose (below).
+
+Every tree is built from LVT buffers (BUFx4 to BUFx16f) in clusters of up to
+30 sinks within 60 um, with the clock wire priced on M5. No clock gate is
+clocked by another gate, so the group gates stand level with the unit gates
+and every register sits behind at most one gate. Leaf nets whose farthest sink
+lies more than 45 um from their driver (35 um at the top) are cut in two halves,
+each behind a buffer of its own at its middle.
+
+*Partition.* The tree builder balances the branches below the gates only
+coarsely: a gate with 3,975 registers has three levels of buffers below it and
+one with 16 registers none. On the layouts up to e90b78f the routed registers
+arrived 310 to 413 ps after the clock pin (slow corner), 78 ps of that between
+the means of the gates' branches and at most 39 ps inside one branch. The
+latencies are therefore matched in the clock-tree stage:
+
+- Each tree net that drives registers is a leaf group. Each group needs the
+  latest group's mean arrival less its own.
+- A tree pin takes the least need of the groups below it, and a chain of BUFx4
+  goes in ahead of it for what its groups still need after the chains above.
+  Delay thus sits as high in the tree as it serves every group below, and the
+  latest group sets the latency: no branch is made faster.
+- One BUFx4 adds 22 ps on average and up to 28 ps (slow corner, trial on the
+  tree of e90b78f). Three passes count whole 28 ps steps, which leaves every
+  group short of the target; a fourth rounds to the nearest 22 ps step; a last
+  pass takes out a chain buffer wherever every group below it lies past the
+  target by more than half a step.
+- Each pass is timed on a global route of the whole partition. Placement
+  estimates missed the routed extraction's leaf-group means by 15 ps (standard
+  deviation), a global route by 5 ps around a constant offset
+  (runs/clock_tree.rst).
+
+After matching, a group's mean lies within about half a step (11 ps) of the
+target, and its registers within 11 ps of each other, which gives the 35 ps
+share if the global route reads the routed extraction to within a few
+picoseconds. The record of each layout gives what the routed extraction read.
+The partition's clock pin is timed with a 60 ps transition, the edge that the
+top delivers, and the partition's timing views are written with it, so that
+the views and flat timing agree.
+
+*Top.* The top delivers the four partition clock pins at the same time and
+earlier than its own registers by the partition's insertion delay:
+
+- One BUFx16f beside each partition clock pin, in the channel, drives that pin
+  alone, so that the pin's slew stays within 60 ps at the slow corner whatever
+  the trunk's length. The four drivers are fed by a matched distribution from
+  the ``core_clk`` pin, whose arrivals at the four pins lie within 15 ps of
+  each other.
+- The top's own registers get the tree builder's tree and the same latency
+  matching, with each partition pin as a leaf group whose arrival is the pin's
+  arrival plus the partition's insertion delay from its timing view. The
+  top's registers thus arrive with the partitions' registers.
+- Clock trunks at the top run on M6 and M7 (the plan routes clocks from M4
+  up), and each tree is judged on a global route before it is routed.
+- ``res_clk`` reaches only the top's 165 result-side registers (register
+  slice, FIFO read side, acceptance toggle); its tree read 5.7 ps of skew on
+  the layout of ae201ce.
 
 The SRAM clock pins are taken off before the tree is built, since the tree
-builder would give them a tree of their own. Afterwards each SRAM gets a
+builder would give them a tree of their own. After matching, each SRAM gets a
 buffer of its own beside its clock pin, fed from the nearest tree net that
 arrives early enough for the SRAM to be clocked about 60 ps ahead of the mean
 register. The SRAM inputs have most of a period of setup slack, and the lead
 pays for their 55 ps of derated hold.
 
-At the top the tree builder takes each partition's insertion delay from its
-timing view and delivers the partition clock pins that much earlier than the
-top's own registers. Skew is 100 ps per domain across the hierarchy: 35 ps
-inside a partition, 35 ps across the top's registers, 15 ps for the spread of
-arrivals at the four partition pins and 15 ps for the two levels' trees
-tracking differently between corners.
+In scan shift both clocks run at 100 MHz through the same trees, and each
+chain is stitched in clock order, so a chain's hold sees the same skew as the
+functional paths.
+
+Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which no
+other repair may use. The partition's repairs keep 15 ps of hold margin: 10
+ps for the change from the global route to the routed extraction on data nets
+(the partition's routed hold read up to 10 ps below the flow's margin on the
+layout of f3bb99c) and 5 ps for flat timing against the partition's views,
+now that the views are written with the clock edge that the top delivers.
 
 Power grid and routing
 ----------------------

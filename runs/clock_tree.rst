@@ -186,3 +186,65 @@ grt, de36a6c           +2.1         +5.0         none
 Three trunks of core_clk with partition clock pins read 168 to 497 ps on
 the global route and are left alone; on the third rebuild's extracted route
 sign-off found no such pin over its limit.
+
+Partition: latencies matched in the clock-tree stage
+=====================================================
+
+Sign-off read 102.5 ps of register skew inside the routed partition of
+e90b78f, against its 35 ps share. Its routed extraction (the flow's SPEF,
+slow corner) put the 10,045 registers between 310.4 and 412.9 ps. The
+spread lies between branches, not inside them: the 847 leaf nets each span
+at most 8.4 ps (90% within 3.2 ps), while the means of the gates' branches
+run from 335 ps (band gate, 598 registers) to 413 ps (candidate-scorer lane
+fetch gates, 16 each). The tree builder gives a gate with 3,975 registers
+three buffer levels below it and one with 16 none.
+
+Which parasitics to match on
+----------------------------
+
+The same tree was timed three ways and each leaf net's mean arrival
+compared with the routed extraction's (slow corner, leaf nets of e90b78f):
+
+======================================  ==============  ============  =====================
+Timing of the tree                      Mean offset     Std. dev.     Range of the offset
+======================================  ==============  ============  =====================
+placement estimates, clock wire on M5   -44.6 ps        15.1 ps       -88.1 to -25.8 ps
+global route of the clock-tree stage    -44.7 ps        5.1 ps        -58.6 to -30.9 ps
+======================================  ==============  ============  =====================
+
+At the fast corner the global route's offset has a standard deviation of
+3.9 ps. Matching on placement estimates would leave up to 62 ps of spread
+after routing from the estimates alone, so the stage matches on a global
+route of the whole partition, which it runs again after each pass.
+
+Chain delay
+-----------
+
+On placement estimates, one BUFx4 ahead of a tree pin added 21.8 ps on
+average (6.5 to 53.7 ps; the largest behind one forward-store stage gate),
+two added 46.2 ps and three 72.0 ps. Passes that round to the nearest 16 ps
+step pushed the latest groups 48 ps past the target, which later passes can
+not take back, so the stage counts whole 28 ps steps first, rounds to 22 ps
+in its last pass, and then takes out chain buffers where every group below
+lies past the target by more than half a step (flow/common/clock_latency.tcl).
+
+Trial on the tree of e90b78f's placement
+----------------------------------------
+
+Global-route timing, register arrivals (ps) after each pass:
+
+=========================  ==================  ==================  ========
+Pass                       Slow, min to max    Fast, min to max    Buffers
+=========================  ==================  ==================  ========
+tree and leaf split        292.3 to 411.4      184.6 to 261.2      -
+1, 28 ps steps             367.3 to 422.0      232.3 to 279.2      +200
+2, 28 ps steps             377.3 to 425.4      233.8 to 282.3      +80
+3, 28 ps steps             377.0 to 422.6      234.3 to 280.0      +17
+4, nearest 22 ps step      391.6 to 435.9      245.3 to 283.0      +192
+trim                       390.4 to 429.1      244.8 to 280.2      -54
+=========================  ==================  ==================  ========
+
+The spread fell from 119.0 to 38.7 ps (slow) and from 76.6 to 35.4 ps
+(fast); the latest register now arrives 17 ps after the latest one before
+matching. What is left lies between groups: the global route changes from one pass to the next by
+about as much as a step.

@@ -6,10 +6,10 @@ set clock_layers M4-M6
 set top_layer M6
 set scan_chains 8
 set async_ports {}
-# Leaf clock nets that reach further than this (um) are split in two.
-set clock_split_reach 45
-# Hold margin (ps) of the repairs: the rebuilt layout's routed partition read hold
-# 10 ps below the flow's margin of 10, and flat timing at the top read it another
-# 14.5 ps lower inside the partitions, so the partition keeps 25.
-set hold_margin 25
+# Hold margin (ps) of the repairs: 10 ps for the routed extraction, since the layout of
+# f3bb99c read hold up to 10 ps below the flow's margin of 10, and 5 ps for flat timing
+# at the top. Flat timing read it 14.5 ps lower inside the partitions while the views
+# assumed an ideal clock edge; they are now written with the edge that the top delivers
+# (specification, Clock trees).
+set hold_margin 15
 source flow/common/cts.tcl

@@ -4,8 +4,6 @@ set level ccs_aligner
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_layer M6
-# Hold margin (ps) of the repairs: the rebuilt layout's routed partition read hold
-# 10 ps below the flow's margin of 10, and flat timing at the top read it another
-# 14.5 ps lower inside the partitions, so the partition keeps 25.
-set hold_margin 25
+# Hold margin (ps) of the repairs, as in the clock-tree stage (flow/aligner/cts.tcl)
+set hold_margin 15
 source flow/common/grt.tcl

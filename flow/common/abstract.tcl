@@ -14,6 +14,13 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 read_spef build/$level/final.spef
 report_clock_latency
+# The mean clock latency of the level's registers at this corner, in ps, for the tree
+# of the level above (flow/engine/clock_partition.tcl)
+file mkdir build/$level
+lassign [::clock_arrival::measure core_clk] name pins means
+set latency [open build/$level/${level}_$view_corner.latency w]
+puts $latency [format "%.2f" [expr {[dict get $means $view_corner] * 1e12}]]
+close $latency
 write_timing_model -library_name ${level}_$view_corner -cell_name $level build/$level/${level}_$view_corner.lib
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers build/$level/$level.lef

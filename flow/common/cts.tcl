@@ -26,7 +26,9 @@ puts "buffers left idle by the old order, removed: [remove_idle_buffers]"
 # Split before the constraints are read again, so that the mean register arrival that
 # the port budgets count from includes the new stage.
 estimate_parasitics -placement
-puts "wide clock nets split: [split_wide_clock_nets $clock_split_reach BUFx12f_ASAP7_75t_L]"
+if {[info exists clock_split_reach]} {
+    puts "wide clock nets split: [split_wide_clock_nets $clock_split_reach BUFx12f_ASAP7_75t_L]"
+}
 
 # Early gated branches, where the level asks for it
 if {[info exists clock_balance_early]} {
@@ -51,7 +53,12 @@ if {![info exists hold_margin]} {
 }
 repair_design
 repair_timing -setup -setup_margin 10
+# Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67, 0.058 to 0.102 um2),
+# which are barred everywhere else. On the partition's tree of e90b78f the hold repair
+# made 1,762 of them where it made 12,267 BUFx2 (0.073 um2) without them.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 

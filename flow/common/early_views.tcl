@@ -14,7 +14,13 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency
+# The mean clock latency of the level's registers at this corner, in ps, for the tree
+# of the level above (flow/engine/clock_partition.tcl)
 file mkdir build/$level/early
+lassign [::clock_arrival::measure core_clk] name pins means
+set latency [open build/$level/early/${level}_$view_corner.latency w]
+puts $latency [format "%.2f" [expr {[dict get $means $view_corner] * 1e12}]]
+close $latency
 write_timing_model -library_name ${level}_$view_corner -cell_name $level build/$level/early/${level}_$view_corner.lib
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers build/$level/early/$level.lef
