@@ -84,7 +84,7 @@ $(eval $(call stage,aligner,scan,build/ccs_aligner/pdn.odb,$(ALIGNER_SDC) flow/c
 $(eval $(call stage,aligner,place,build/ccs_aligner/scan.odb,$(ALIGNER_SDC)))
 $(eval $(call stage,aligner,tree,build/ccs_aligner/place.odb,$(ALIGNER_SDC) flow/common/tree.tcl flow/common/clock.tcl flow/common/clock_split.tcl flow/common/clock_latency.tcl))
 $(eval $(call stage,aligner,cts,build/ccs_aligner/tree.odb,$(ALIGNER_SDC) flow/common/cts.tcl flow/common/scan.tcl flow/common/clock_split.tcl flow/common/clock_balance.tcl flow/common/clock.tcl))
-$(eval $(call stage,aligner,grt,build/ccs_aligner/cts.odb,$(ALIGNER_SDC) flow/common/grt.tcl))
+$(eval $(call stage,aligner,grt,build/ccs_aligner/cts.odb,$(ALIGNER_SDC) flow/common/grt.tcl flow/common/clock.tcl flow/common/clock_latency.tcl))
 $(eval $(call stage,aligner,route,build/ccs_aligner/grt.odb,$(ALIGNER_SDC) flow/common/route.tcl))
 build/ccs_aligner/final.odb build/ccs_aligner/final.def build/ccs_aligner/final.v build/ccs_aligner/final.spef: build/ccs_aligner/route.odb
 
@@ -102,7 +102,9 @@ build/$(2)/abstract.done: build/$(2)/abstract.sha
 endef
 $(eval $(call views,aligner,ccs_aligner,route))
 ALIGNER_VIEWS := build/ccs_aligner/ccs_aligner.lef $(foreach corner,slow fast typical,build/ccs_aligner/ccs_aligner_$(corner).lib)
-$(ALIGNER_VIEWS): build/ccs_aligner/abstract.done
+# The partition's mean register latency at each corner, for the top's clock-tree stage
+ALIGNER_LATENCIES := $(foreach corner,slow fast typical,build/ccs_aligner/ccs_aligner_$(corner).latency)
+$(ALIGNER_VIEWS) $(ALIGNER_LATENCIES): build/ccs_aligner/abstract.done
 
 # Early views of the partition, from its clock-tree database, on which the top is built
 # while the partition is routed. Sign-off of the top reads the routed views above.
@@ -122,9 +124,10 @@ $(eval $(call stage,engine,floorplan,build/ccs_engine/synth.v build/ccs_aligner/
 $(eval $(call stage,engine,pdn,build/ccs_engine/floorplan.odb,))
 $(eval $(call stage,engine,scan,build/ccs_engine/pdn.odb,$(ENGINE_SDC) flow/common/scan.tcl flow/engine/scan_pairs.tcl))
 $(eval $(call stage,engine,place,build/ccs_engine/scan.odb,$(ENGINE_SDC)))
-$(eval $(call stage,engine,tree,build/ccs_engine/place.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/tree.tcl flow/common/clock.tcl flow/common/clock_split.tcl flow/common/clock_latency.tcl))
-$(eval $(call stage,engine,cts,build/ccs_engine/tree.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/scan.tcl flow/engine/scan_pairs.tcl flow/engine/chain_ends.tcl flow/engine/clock_top.tcl flow/engine/clock_slew.tcl flow/common/clock_balance.tcl flow/common/clock.tcl))
-$(eval $(call stage,engine,grt,build/ccs_engine/cts.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) build/ccs_aligner/early/ccs_aligner.lef $(ALIGNER_VIEWS) flow/common/grt.tcl flow/engine/clock_top.tcl flow/common/clock_balance.tcl))
+$(eval $(call stage,engine,tree,build/ccs_engine/place.odb,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) flow/common/tree.tcl flow/common/clock.tcl flow/common/clock_split.tcl flow/common/clock_latency.tcl flow/engine/clock_partition.tcl))
+# The top's latencies are matched against the partition's routed latency.
+$(eval $(call stage,engine,cts,build/ccs_engine/tree.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_EARLY_VIEWS) $(ALIGNER_LATENCIES) flow/common/scan.tcl flow/engine/scan_pairs.tcl flow/engine/chain_ends.tcl flow/engine/clock_top.tcl flow/engine/clock_slew.tcl flow/common/clock_latency.tcl flow/engine/clock_partition.tcl flow/common/clock.tcl))
+$(eval $(call stage,engine,grt,build/ccs_engine/cts.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) build/ccs_aligner/early/ccs_aligner.lef $(ALIGNER_VIEWS) $(ALIGNER_LATENCIES) flow/common/grt.tcl flow/common/clock.tcl flow/common/clock_latency.tcl flow/engine/clock_partition.tcl flow/engine/clock_top.tcl flow/common/clock_balance.tcl))
 $(eval $(call stage,engine,route,build/ccs_engine/grt.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) build/ccs_aligner/early/ccs_aligner.lef $(ALIGNER_VIEWS) flow/common/route.tcl))
 # The top's global route and repair read the partition's routed views, so the two
 # routers never run side by side.

@@ -2,10 +2,6 @@
 
 # core_clk
 create_clock -name core_clk -period 10000 [get_ports core_clk]
-# The top drives this pin from a buffer beside it, with at most 60 ps of slew at the slow
-# corner (specification, Clock trees). The partition and its timing views are timed with
-# that edge, so that the views and flat timing agree.
-set_input_transition 60 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -23,10 +19,16 @@ set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
 # Drive and load
-# The partition's timing views are written without the driving cell, which
-# write_timing_model would count into every arc. The clock pin keeps its transition.
+# The partition alone is closed with a BUFx2 on every input, its clock pin too, which is
+# weaker than the BUFx16f that drives the clock pin at the top (specification, Clock
+# trees). The timing views are written without the driving cell, which
+# write_timing_model would count into every arc; their clock pin gets the transition
+# that the top's BUFx16f gives the pin's 19 fF (about 21 fF with the stub) at the view's
+# corner (kit Liberty), so that the views and flat timing agree.
 if {![info exists ::timing_view]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+} else {
+    set_input_transition [dict get {slow 27 fast 16 typical 21} $::view_corner] [get_ports core_clk]
 }
 set_load 10 [all_outputs]
 

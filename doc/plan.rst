@@ -948,9 +948,11 @@ After matching, a group's mean lies within about half a step (11 ps) of the
 target, and its registers within 11 ps of each other, which gives the 35 ps
 share if the global route reads the routed extraction to within a few
 picoseconds. The record of each layout gives what the routed extraction read.
-The partition's clock pin is timed with a 60 ps transition, the edge that the
-top delivers, and the partition's timing views are written with it, so that
-the views and flat timing agree.
+The partition alone is closed with a BUFx2 driving its clock pin, as sign-off
+models every input, which gives a slower edge than the top's. Its timing views
+are written with the edge that the top's BUFx16f gives the pin (27 ps slow, 16
+ps fast, 21 ps typical, from the kit's Liberty at the pin's 19 fF and its
+stub), so that the views and flat timing agree.
 
 *Top.* The top delivers the four partition clock pins at the same time and
 earlier than its own registers by the partition's insertion delay:

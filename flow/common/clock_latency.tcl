@@ -102,6 +102,18 @@ proc block_arrivals {clock} {
     return $found
 }
 
+# Each partition's clock pin arrival and its registers' mean arrival, in ps
+proc report_block_arrivals {clock} {
+    dict for {name corners} [block_arrivals $clock] {
+        set line "$name:"
+        dict for {corner time} $corners {
+            set latency [dict get $::block_latencies $name $corner]
+            append line [format " %s pin %.1f, registers %.1f;" $corner [expr {($time - $latency) * 1e12}] [expr {$time * 1e12}]]
+        }
+        puts $line
+    }
+}
+
 # Spread of the registers' arrivals at each corner, in ps, partitions' registers counted
 # by their mean
 proc register_spread {clock} {
@@ -241,30 +253,36 @@ proc trim_clock_latency {clock root_net step target tag} {
 # ahead of a tree pin, depending on the pin's load and wire: all passes but the last count
 # whole high steps, which leaves every group short of the target, and the last rounds to
 # the nearest step. A trim then takes out what went past the target.
-proc balance_clock_latency {clock buffer_master step high_step passes refresh_parasitics} {
+proc balance_clock_latency {clock buffer_master step high_step passes refresh_parasitics {incremental 0}} {
     # The clock's port carries its name at both levels.
     set root_net [[[ord::get_db_block] findBTerm $clock] getNet]
     {*}$refresh_parasitics
     puts "registers before matching: [register_spread $clock]"
     set total 0
     set target ""
-    for {set pass 0} {$pass < $passes} {incr pass} {
-        if {$pass == $passes - 1} {
+    for {set pass 0} {$pass <= $passes} {incr pass} {
+        # With incremental, only the nets that a pass changes are routed again, so that
+        # the other groups keep the routes they were timed on.
+        if {$incremental} {
+            global_route -start_incremental
+        }
+        if {$pass == $passes} {
+            # Then what the passes pushed past the target comes out again.
+            set added [expr {-[trim_clock_latency $clock $root_net $step $target trim]}]
+        } elseif {$pass == $passes - 1} {
             lassign [match_clock_latency $clock $root_net $buffer_master $step $pass nearest $target] added target
         } else {
             lassign [match_clock_latency $clock $root_net $buffer_master $high_step $pass down $target] added target
         }
         incr total $added
         detailed_placement
-        {*}$refresh_parasitics
+        if {$incremental} {
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+        } else {
+            {*}$refresh_parasitics
+        }
         puts "registers after pass $pass: [register_spread $clock]"
     }
-    # Then what the passes pushed past the target comes out again.
-    set taken [trim_clock_latency $clock $root_net $step $target trim]
-    if {$taken} {
-        detailed_placement
-        {*}$refresh_parasitics
-        puts "registers after the trim: [register_spread $clock]"
-    }
-    return [expr {$total - $taken}]
+    return $total
 }

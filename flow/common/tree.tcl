@@ -50,7 +50,7 @@ if {[info exists latency_step]} {
         global_route -congestion_iterations 30
         estimate_parasitics -global_routing
     }
-    puts "latency buffers: [balance_clock_latency core_clk $latency_buffer $latency_step $latency_high_step $latency_passes global_route_parasitics]"
+    puts "latency buffers: [balance_clock_latency core_clk $latency_buffer $latency_step $latency_high_step $latency_passes global_route_parasitics [info exists latency_incremental_route]]"
     estimate_parasitics -placement
 }
 if {[info exists partition_clock_buffer]} {
@@ -58,7 +58,17 @@ if {[info exists partition_clock_buffer]} {
     puts "partition clock drivers: [llength [drive_partition_clocks $partition_clocks core_clk $partition_clock_buffer $partition_clock_reach]]"
     estimate_parasitics -placement
 }
-attach_memory_clocks_early $memory_clocks 60e-12 BUFx8_ASAP7_75t_L
+# The SRAMs are hung back one stage early once the last clock edit of the level is made:
+# here, or at the top, whose latencies are matched in the next stage, back on their own
+# nets until then.
+if {[info exists memory_clocks_later]} {
+    foreach entry $memory_clocks {
+        lassign $entry pin net
+        $pin connect $net
+    }
+} else {
+    attach_memory_clocks_early $memory_clocks 60e-12 BUFx8_ASAP7_75t_L
+}
 detailed_placement
 
 write_db build/$level/tree.odb

@@ -51,6 +51,15 @@ proc beside_block_pin {pin offset} {
     return [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
 }
 
+proc net_driver_inst {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
 proc inst_xy_um {inst} {
     set dbu [[ord::get_db_block] getDefUnits]
     lassign [$inst getLocation] x y
@@ -75,7 +84,9 @@ proc drive_partition_clocks {detached clock_port buffer_master reach} {
         set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
         insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin_name] -location [beside_block_pin $pin 1.5] \
             -buffer_name partition_clock_driver_$k -net_name partition_clock_$k
-        set driver [$block findInst partition_clock_driver_$k]
+        # insert_buffer makes the name unique with a number of its own, so the new
+        # buffer is found as the pin's driver.
+        set driver [net_driver_inst [$pin getNet]]
         lappend drivers $driver
         # Repeaters from the driver back towards the port, each reach um nearer along the
         # Manhattan path (first across, then up or down), until the port is within reach
@@ -94,7 +105,7 @@ proc drive_partition_clocks {detached clock_port buffer_master reach} {
             set ry [expr {$ly + ($py > $ly ? $along_y : -$along_y)}]
             insert_buffer -buffer_cell $buffer_master -load_pins [get_pins [$load getName]/A] -location [list $rx $ry] \
                 -buffer_name partition_clock_repeater_${k}_$n -net_name partition_clock_${k}_$n
-            set load [$block findInst partition_clock_repeater_${k}_$n]
+            set load [net_driver_inst [[$load findITerm A] getNet]]
             incr n
         }
         puts [format "%s: driver at %.1f %.1f um, %d repeaters" $pin_name {*}[inst_xy_um $driver] $n]

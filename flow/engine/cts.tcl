@@ -7,11 +7,11 @@
 #   within 20 ps of the mean arrival where the chain has one (flow/engine/chain_ends.tcl);
 # - the clock nets are judged on a global route's parasitics, not on placement estimates
 #   (flow/engine/clock_top.tcl): wide leaf nets are split by two-means clustering, away
-#   from the partitions' and memories' clock pins, and gated branches are moved towards
-#   the level's mean arrival, the late ones by removing the tree builder's delay buffers
-#   above their gate, the early ones by buffers ahead of it; clock nets whose loads see
-#   over 150 ps of slew there are cut in two halves, each behind a buffer
-#   (flow/engine/clock_slew.tcl);
+#   from the partitions' and memories' clock pins; clock nets whose loads see over 150 ps
+#   of slew there are cut in two halves, each behind a buffer
+#   (flow/engine/clock_slew.tcl); then the latencies of the top's registers and of the
+#   partitions' registers (pin arrival plus the partition's mean latency) are matched
+#   (flow/common/clock_latency.tcl), as the partition's tree stage does;
 # - hold repair keeps the flow's 10 ps.
 #
 # The second layout's edit selector leaf (30 flops, 80 um from its driver) was routed on
@@ -37,10 +37,14 @@ set clock_split_reach 35
 # must stay within 60 ps at the typical corner, and a trunk over this feeds its leaf
 # buffers a slope that spreads their arrivals.
 set clock_net_slew 150.0
-# Gated branches whose registers arrive more than this (s) before or after the mean of the
-# level's registers are moved towards it.
-set clock_balance_early 30e-12
-set clock_balance_late 25e-12
+# Registers' latencies are matched with BUFx4 chains ahead of tree branches
+# (flow/common/clock_latency.tcl), with each partition counted by its registers' mean
+# latency behind its clock pin, from the partition's routed views.
+set latency_buffer BUFx4_ASAP7_75t_L
+set latency_step 22e-12
+set latency_high_step 28e-12
+set latency_passes 4
+set ::block_latencies {}
 set hold_margin 10
 # Chain ends further than this (s) from the mean arrival give way to a flop nearer to it.
 set chain_end_tolerance 20e-12
@@ -52,7 +56,8 @@ source flow/common/clock.tcl
 source flow/engine/clock_top.tcl
 source flow/engine/clock_slew.tcl
 source flow/engine/chain_ends.tcl
-source flow/common/clock_balance.tcl
+source flow/common/clock_latency.tcl
+source flow/engine/clock_partition.tcl
 read_db build/$level/tree.odb
 source flow/common/design.tcl
 set ::flow_test_controls_free 1
@@ -83,7 +88,21 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     clock_route_refresh
 }
-puts "gated-branch edits: [balance_gated_branches core_clk $clock_balance_early $clock_balance_late BUFx4_ASAP7_75t_L 8]"
+# Latencies matched, the partitions' registers with the top's
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match *fakeram* [[$inst getMaster] getName]]} {
+        foreach corner {slow fast} {
+            dict set ::block_latencies [$inst getName] $corner \
+                [partition_latency build/ccs_aligner/ccs_aligner_$corner.latency]
+        }
+    }
+}
+puts "latency buffers: [balance_clock_latency core_clk $latency_buffer $latency_step $latency_high_step $latency_passes clock_route_refresh]"
+puts "core_clk registers with the partitions' means: [register_spread core_clk]"
+report_block_arrivals core_clk
+# The SRAMs one stage early, now that the latencies are matched (flow/common/clock.tcl)
+attach_memory_clocks_early [detach_memory_clocks] 60e-12 BUFx8_ASAP7_75t_L
+clock_route_refresh
 report_clock_pins
 puts "clock nets over [format %.0f $clock_net_slew] ps after the edits: [llength [slow_clock_nets $clock_net_slew]]"
 

@@ -13,13 +13,6 @@ set clock_layers M4-M7
 # Clock nets with a load over 280 ps of slew (limit 320 ps) are relieved first
 # (flow/engine/clock_slew.tcl), since repair_design leaves clock nets alone.
 set postroute_clock_slew 280.0
-# Delay taken out of the clock trunks above the top's free registers and above its gated
-# branches (flow/engine/clock_trunk.tcl), so that the top's registers meet the
-# partitions' flops: flat timing of the post-route stage of 8b02c7a put the partitions' flops about
-# 140 ps (slow) ahead of the top's registers, and flat skew at 309 ps.
-set postroute_trunk_shift 140.0
-set postroute_trunk_pins [list {u_core_reset/stage1$_DFF_P_/CLK} u_score_combiner/u_clock_gate/u_cell/CLK]
-
 set postroute_stage postroute
 set postroute_input routed
 set postroute_parasitics routed_vias.spef

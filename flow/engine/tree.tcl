@@ -10,4 +10,12 @@ set level ccs_engine
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
+# The partitions' clock pins are driven by a buffer beside each pin, fed through
+# repeaters no further apart than the reach (um) from a buffer at the clock port
+# (flow/engine/clock_partition.tcl).
+set partition_clock_buffer BUFx16f_ASAP7_75t_L
+set partition_clock_reach 100.0
+# The SRAMs' clock pins go back on their own nets here and are hung early by the
+# clock-tree stage, after the latencies are matched (flow/engine/cts.tcl).
+set memory_clocks_later 1
 source flow/common/tree.tcl
