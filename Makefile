@@ -238,11 +238,12 @@ handoff-%: build/%/final.gds build/%/abstract.done
 handoff: handoff-ccs_aligner handoff-ccs_engine
 
 # The test command: the model's tests, both benches with coverage and mutants, the
-# partition's flow through placement with its early sign-off and floorplan targets, and
-# the top's early sign-off on its own netlist, side by side.
+# bench with the RTL assertions bound in, the partition's flow through placement with its
+# early sign-off and floorplan targets, and the top's early sign-off on its own netlist,
+# side by side.
 ci:
 	$(MAKE) -j 3 BENCH_JOBS=6 ci-parts
-ci-parts: model-test bench-aligner bench-engine place-aligner early-aligner check-aligner early-engine
+ci-parts: model-test bench-aligner bench-engine own-assertions place-aligner early-aligner check-aligner early-engine
 
 # The project's own checks
 include mk/checks.mk

@@ -23,18 +23,18 @@ OWN_ALIGNER_SPEF ?= build/ccs_aligner/final.spef
 OWN_ENGINE_SPEF ?= build/ccs_engine/final.spef
 OWN_ENGINE_SDC ?= constraints/ccs_engine.MODE.sdc
 
-.PHONY: own-checks own-bad \
+.PHONY: own-checks own-bad own-assertions own-bad-assertions \
         own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl \
         own-scan-aligner own-scan-engine own-slvt-aligner own-slvt-engine own-utilization own-channels \
         own-flat-timing own-flat-skew own-flat-timing-place own-flat-skew-place \
         own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-scan own-bad-slvt own-bad-utilization \
         own-bad-channels own-bad-flat-timing own-bad-flat-skew
 
-own-checks: own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl \
+own-checks: own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl own-assertions \
             own-scan-aligner own-scan-engine own-slvt-aligner own-slvt-engine own-utilization own-channels \
             own-flat-timing own-flat-skew
 
-own-bad: own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-scan own-bad-slvt own-bad-utilization \
+own-bad: own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-assertions own-bad-scan own-bad-slvt own-bad-utilization \
          own-bad-channels own-bad-flat-timing own-bad-flat-skew
 
 # Cell models
@@ -75,6 +75,13 @@ own-reset-x-aligner-rtl:
 own-reset-x-engine-rtl:
 	$(OWN_RUN) --name reset_x_ccs_engine_rtl --limit 0 --timeout 600 -- $(OWN_RESET_X) --name reset_x_ccs_engine_rtl \
 	    --level engine --design $(OWN_ENGINE_JSON) --models $(wildcard sim/*.sv) --work $(OWN)/reset_x/ccs_engine_rtl
+
+# Assertions on internal signals of the RTL, in the bench's twelve runs
+OWN_ASSERTIONS := python3 scripts/own/rtl_assertions.py --models $(wildcard sim/*.sv) --jobs $(OWN_JOBS)
+
+own-assertions:
+	$(OWN_RUN) --name assertions_ccs_engine_rtl --limit 0 --timeout 900 -- $(OWN_ASSERTIONS) \
+	    --name assertions_ccs_engine_rtl --work $(OWN)/assertions/rtl
 
 # Scan shift through every chain
 OWN_SCAN := python3 scripts/own/scan_shift.py --jobs $(OWN_JOBS) --cells $(OWN)/cells/asap7_liberty.v \
@@ -149,6 +156,33 @@ own-bad-reset-x-aligner own-bad-reset-x-engine: own-bad-reset-x-%:
 	$(OWN_RUN) --expect-fail --name reset_x_ccs_$*_rtl --limit 0 --timeout 600 -- $(OWN_RESET_X) \
 	    --name reset_x_ccs_$*_rtl --level $* --design $(if $(filter aligner,$*),$(OWN_ALIGNER_JSON),$(OWN_ENGINE_JSON)) \
 	    --rtl-root $(OWN_CASES)/reset_x_$* --models $(wildcard sim/*.sv) --work $(OWN_CASES)/reset_x_$*/run
+
+# Each patch breaks the property of one assertion, which must be the one that fails
+OWN_BAD_ASSERTIONS := walker_length_loaded walk_tag_valid ring_one_direction entry_delay_clear reset_two_edges \
+                      store_only_floor store_only_exit srl_spacing shift_write_slack shift_read_slack shift_write_done
+BAD_TEXT_walker_length_loaded := walker active with a length not loaded
+BAD_TEXT_walk_tag_valid := selector holds a walk tag without walk_valid
+BAD_TEXT_ring_one_direction := turns up and down in one cycle
+BAD_TEXT_entry_delay_clear := entry delay stage
+BAD_TEXT_reset_two_edges := partition reset lasted
+BAD_TEXT_store_only_floor := store-only column meets
+BAD_TEXT_store_only_exit := keep the exit of a store-only column
+BAD_TEXT_srl_spacing := srl_ writes in two cycles in a row
+BAD_TEXT_shift_write_slack := before its half is reused
+BAD_TEXT_shift_read_slack := before its first column
+BAD_TEXT_shift_write_done := shift write still waiting at a pass start
+BAD_RUN_entry_delay_clear := +test=core_reset +seed=1
+
+own-bad-assertions: $(addprefix own-bad-assertion-,$(OWN_BAD_ASSERTIONS))
+
+.PHONY: $(addprefix own-bad-assertion-,$(OWN_BAD_ASSERTIONS))
+$(addprefix own-bad-assertion-,$(OWN_BAD_ASSERTIONS)): own-bad-assertion-%:
+	rm -rf $(OWN_CASES)/assertion_$* && mkdir -p $(OWN_CASES)/assertion_$*
+	cp -r rtl $(OWN_CASES)/assertion_$*/
+	patch -s -d $(OWN_CASES)/assertion_$* -p1 < tests/cases/own/assertion_$*.patch
+	$(OWN_RUN) --expect-fail --name assertions_ccs_engine_rtl --limit 0 --timeout 900 -- $(OWN_ASSERTIONS) \
+	    --name assertions_ccs_engine_rtl --rtl-root $(OWN_CASES)/assertion_$* \
+	    --runs "$(or $(BAD_RUN_$*),+test=workload)" --require "$(BAD_TEXT_$*)" --work $(OWN_CASES)/assertion_$*/run
 
 own-bad-scan: $(OWN)/cells/asap7_liberty.v
 	$(call own_netlist,$(OWN_ALIGNER_SCAN_ODB),$(OWN)/netlist/ccs_aligner_scan.v)
