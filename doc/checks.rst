@@ -4,9 +4,10 @@ Own checks
 
 Sign-off judges function, timing and layout level by level. A few targets of the
 specification fall outside what it measures: the state of the control outputs after
-reset in four-state simulation, the scan chains as shift registers, the Vt mix, the
-partition's utilization as the plan defines it, the width of the top's channels, and
-timing and clock skew across the hierarchy. The scripts in ``scripts/own`` measure these,
+reset in four-state simulation, properties of internal signals that sign-off's bench
+may not probe, the scan chains as shift registers, the Vt mix, the partition's utilization
+as the plan defines it, the width of the top's channels, and timing and clock skew across
+the hierarchy. The scripts in ``scripts/own`` measure these,
 and ``mk/checks.mk`` gives each its own make target.
 
 Every check prints one summary line and exits with a non-zero status when the figure
@@ -21,22 +22,23 @@ each command and holds it to a time limit and to exactly one summary line.
 Checks
 ======
 
-===========================  ===========================================  ======  ===========================
-Check                        Figure                                       Limit   Target
-===========================  ===========================================  ======  ===========================
-``reset_x_ccs_aligner``      samples of a control output that are X or Z  0       ``own-reset-x-aligner``
-``reset_x_ccs_engine``       the same at the top                          0       ``own-reset-x-engine``
-``reset_x_ccs_aligner_rtl``  the same on the partition's RTL              0       ``own-reset-x-aligner-rtl``
-``reset_x_ccs_engine_rtl``   the same on the RTL of the top               0       ``own-reset-x-engine-rtl``
-``scan_ccs_aligner``         chains whose output differs from the input   0       ``own-scan-aligner``
-``scan_ccs_engine``          the same over the top's 40 chains            0       ``own-scan-engine``
-``slvt_ccs_aligner``         SLVT share of the logic cells                25%     ``own-slvt-aligner``
-``slvt_ccs_engine``          the same at the top                          25%     ``own-slvt-engine``
-``utilization_ccs_aligner``  cell area over the core less the memories    54%     ``own-utilization``
-``channels_ccs_engine``      widest plain channel                         12 um   ``own-channels``
-``flat_timing``              worst setup and hold slack, flat             0 ps    ``own-flat-timing``
-``flat_skew``                widest spread of clock arrival in a domain   100 ps  ``own-flat-skew``
-===========================  ===========================================  ======  ===========================
+=============================  ===========================================  ======  ===========================
+Check                          Figure                                       Limit   Target
+=============================  ===========================================  ======  ===========================
+``reset_x_ccs_aligner``        samples of a control output that are X or Z  0       ``own-reset-x-aligner``
+``reset_x_ccs_engine``         the same at the top                          0       ``own-reset-x-engine``
+``reset_x_ccs_aligner_rtl``    the same on the partition's RTL              0       ``own-reset-x-aligner-rtl``
+``reset_x_ccs_engine_rtl``     the same on the RTL of the top               0       ``own-reset-x-engine-rtl``
+``assertions_ccs_engine_rtl``  bench runs failing with the RTL assertions   0       ``own-assertions``
+``scan_ccs_aligner``           chains whose output differs from the input   0       ``own-scan-aligner``
+``scan_ccs_engine``            the same over the top's 40 chains            0       ``own-scan-engine``
+``slvt_ccs_aligner``           SLVT share of the logic cells                25%     ``own-slvt-aligner``
+``slvt_ccs_engine``            the same at the top                          25%     ``own-slvt-engine``
+``utilization_ccs_aligner``    cell area over the core less the memories    54%     ``own-utilization``
+``channels_ccs_engine``        widest plain channel                         12 um   ``own-channels``
+``flat_timing``                worst setup and hold slack, flat             0 ps    ``own-flat-timing``
+``flat_skew``                  widest spread of clock arrival in a domain   100 ps  ``own-flat-skew``
+=============================  ===========================================  ======  ===========================
 
 ``make own-checks`` runs them all. Inputs come from make variables whose defaults lie
 under ``build/`` (``OWN_ALIGNER_FINAL_ODB``, ``OWN_ENGINE_FINAL_V``, ``OWN_ENGINE_SPEF``
@@ -61,6 +63,25 @@ The netlist run reads ``build/<level>/synth.v`` (at the top with the partition's
 removed and each delayed input tied to its pin. The RTL run reads the files of the
 design JSON and every model in ``sim/``. Any line of the simulation that is not the
 testbench's own, such as a failed assertion, fails the check.
+
+Assertions on internal signals
+------------------------------
+
+Sign-off's bench may not reach inside the design, so the properties that the mutant
+survivors' arguments rest on (see below) are asserted in a file of their own,
+``tb/ccs_engine_checks.sv``. It holds one checker module for each property group, bound
+by SystemVerilog ``bind`` to the RTL module that holds the signals. The file is not among
+the bench's files in ``design.json``, so sign-off never compiles it, and its gate-level
+runs of the same bench see none of it. A netlist has no module of these names for a bind
+to find in any case. ``scripts/own/rtl_assertions.py`` builds the RTL of ``design.json``,
+the bench and this file in Verilator with ``--assert`` and runs the bench's twelve runs,
+four at a time. A run fails on any ``BENCH FAIL``, error or failed assertion, or when its
+last line is not ``BENCH PASS``.
+
+Each checker counts the cycles in which its condition applied and prints the count at the
+end of a run. A property whose condition never applied in any run has checked nothing,
+and it fails the check as well. The check takes about 30 s (20 s to build, then 25 s of
+simulation over four runs at a time) and runs in CI beside the benches.
 
 Scan shift
 ----------
@@ -139,8 +160,9 @@ Target                       Bad input
 ===========================  =======================================================================
 ``own-bad-reset-x-aligner``  RTL patch: the partition's output registers lose their reset
 ``own-bad-reset-x-engine``   RTL patch: the register slice loses the reset of its beat count
+``own-bad-assertions``       eleven RTL patches, one for each assertion (table below)
 ``own-bad-scan``             the partition's netlist with one scan flop's SE tied low
-``own-bad-slvt``             the placed partition with every third logic cell in SLVT
+``own-bad-slvt``               the placed partition with every third logic cell in SLVT
 ``own-bad-utilization``      the placed partition with unconnected buffers up to 56%
 ``own-bad-channels``         the placed top with NC moved 3 um east
 ``own-bad-flat-timing``      an extra SDC with a setup uncertainty of one core period
@@ -158,33 +180,87 @@ cycle where the scheduler reads that line. A read that ignores the write to its 
 returns the old contents of the written address, and the lengths of passes 9 to 24 come
 out wrong.
 
-The mutants below are argued from the RTL, not proved, to change nothing at the ports
-under any legal input. For the ring mutant a simulation monitor also saw no cycle in which
-a ring turns up and down, in any of the twelve runs.
+Six survivors remain, from eight draws. The top catches 28 of 30 mutants and 17 of 20
+in control logic, and the partition 30 of 30 and 17 of 20, in ``signoff run
+signoff/ccs_engine.toml --only lock,design,bench,coverage,mutants`` and the same for
+``signoff/ccs_aligner.toml``. None of them changes a port under legal inputs, so no test
+can catch them. Each argument rests on a property of internal signals, and each property
+is now asserted in every run of ``make own-assertions``, which passes. The counts are the
+cycles or events in which a property's condition applied, summed over the twelve runs.
 
-=====================================  ==================================================
-Mutant                                 Reason
-=====================================  ==================================================
-Edit selector: ``walker_length`` bit   The walker reads its length only while it is
-3 set during reset                     active, and it becomes active only in a cycle
-                                       that loads the length.
-Score combiner: ``walk_valid`` held    The selector takes a bank word only with its own
-at 1                                   tag of the read, which implies ``walk_valid``.
-                                       Otherwise the flag only holds the combiner's clock
-                                       gate open.
-Template sequencer: one ring bit       A ring never turns up and down in one cycle. The
-keeps its down move when the ring      loader fills the ring the packer does not read, the
-turns up and down at once              selector's queue drains before the next forward
-                                       pass turns the ring, and a window's first
-                                       backward pass waits for the packer's bank reads.
-Pass control: one stage of the entry   The stage before it is cleared on the first reset
-delay keeps loading during reset       edge, so this one holds zero from the second. The
-                                       partition's reset lasts at least 16 cycles.
-Band pair 3: the store-only column     At column 0 cells 6 and 7 hold rows -7 and -6,
-writes the score and exit registers    which are out of range, so the floor is written
-                                       over the floor. Column 1 replaces both exit scores
-                                       before any read.
-Subread buffer: the last base of a     The word fetched is never used. The fetch delays a
-pass fetches the next word             band shift access by one cycle, which has at least
-                                       16 columns of slack.
-=====================================  ==================================================
+Edit selector, ``walker_length`` bit 3 set during reset
+    The walker reads its length only while it is active, and after a reset it becomes
+    active only through a quality start or a count start, the two steps that load the
+    length. The check asserts that the walker is never active without one of those
+    steps since the last reset (``walker_length_loaded``, 10,399 active cycles).
+
+Score combiner, ``walk_valid`` held at 1
+    The selector takes a bank word only when its own tag of the read is valid, so the flag
+    matters only if the tag is valid without it. The check asserts that outside live
+    mode the tag is never valid without ``walk_valid`` (``walk_tag_valid``, 8,233 tags).
+    Otherwise the flag only holds the combiner's clock gate open, and every register
+    behind that gate is either loaded again before it is read or reset.
+
+Template sequencer, one ring bit keeping its down move when the ring turns up and down at once (two draws, one per ring)
+    The mutant differs only in a cycle where a ring turns both ways. The check asserts
+    that no ring ever turns up and down in one cycle (``ring_one_direction``, 58,421
+    cycles with a ring move). Review row 42 notes that this rests on latency alone.
+
+Pass control, one stage of the entry delay loading during reset (stage 17 of ``u_aligner2`` at the top, stage 12 in the partition)
+    The stage before it is cleared on the first reset edge, so the mutant's stage holds
+    zero from the second. The check asserts that every stage holds zero from the second
+    edge of a reset (``entry_delay_clear``, 1,608 edges) and that the partition's reset
+    lasts at least two edges (``reset_two_edges``, 104 resets). Only a reset of one edge
+    would show the mutant, and the minimum reset length of the interface description
+    rules that out.
+
+Band pair 3, the store-only column writing the score and exit registers
+    At column 0 of a forward pass, cells 6 and 7 hold rows -7 and -6, so the column would
+    write the floor over the floor. The check asserts that the store-only column meets
+    rows out of range and scores at the floor in both cells (``store_only_floor``, 1,960
+    columns), and that the scorer's clock never runs while either cell keeps the exit
+    score of a store-only column (``store_only_exit``, 215,188 scorer cycles).
+
+Subread buffer, the last base of a pass fetching the next word
+    The fetch only reads, and no base is left to use the word it fetches. It holds the
+    buffer's port for one cycle, and since ``srl_`` writes never come in two cycles in a
+    row, a band shift access waits at most two cycles more. The check asserts that
+    ``srl_`` writes never come in consecutive cycles (``srl_spacing``, 8,150 writes),
+    that every shift word is written at least 3 cycles before the pass reuses its half of
+    the register (``shift_write_slack``, least 32 cycles over 3,192 words), that it comes
+    back from the buffer at least 3 cycles before its first backward column
+    (``shift_read_slack``, least 25 cycles over 5,016 words), and that no shift write is
+    left waiting when a pass starts (``shift_write_done``, 1,956 starts).
+
+Each assertion was seen to fail once. ``make own-bad-assertions`` copies ``rtl/`` under
+``build/own/cases``, applies one patch from ``tests/cases/own``, runs the bench with the
+assertions and passes only when a run fails on that assertion's own message. All eleven
+failed as they must.
+
+==========================  ==============================================================  ======================
+Assertion                   Patch (``tests/cases/own/assertion_*.patch``)                   Run
+==========================  ==============================================================  ======================
+``walker_length_loaded``    the reset sets the walker active instead of clearing it         ``workload``
+``walk_tag_valid``          ``walk_valid`` comes from the read request, one cycle early      ``workload``
+``ring_one_direction``      a push from the edit selector also turns its ring down          ``workload``
+``entry_delay_clear``       stages 16 and 17 of the entry delay keep loading during reset   ``core_reset`` seed 1
+``reset_two_edges``         the partition's reset register toggles while the pin is low     ``workload``
+``store_only_floor``        a forward pass starts cell 6 at score 0 instead of the floor    ``workload``
+``store_only_exit``         the scorer's clock also runs in the forward pass                ``workload``
+``srl_spacing``             the upper word of a line follows the lower one at once          ``workload``
+``shift_write_slack``       shift word 2 is never written to the buffer                     ``workload``
+``shift_read_slack``        a shift read waits 25 cycles for its grant                      ``workload``
+``shift_write_done``        shift word 0, the last of a forward pass, is never written      ``workload``
+==========================  ==============================================================  ======================
+
+Some steps of the arguments stay argued from the RTL and are not asserted:
+
+- the quality start and the count start are the only writes of ``walker_length``,
+- the registers behind the combiner's clock gate are loaded again before they are read,
+- the scorer is the only reader of the exit scores,
+- the subread buffer's extra fetch holds the port for exactly one cycle.
+
+No survivor is proved formally. A bounded comparison in SymbiYosys of the edit selector
+against a copy with the ``walker_length`` mutant, 12 cycles from a start of zeros, found
+no difference, and the unbounded proof (ABC's PDR) had not finished after 20 minutes.
+Neither is kept.

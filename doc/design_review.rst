@@ -160,8 +160,8 @@ Findings from the flow
      clock edge, and the partition's flops clock up to 36 ps later with
      345 ps at its pin, so the top reads the partitions' insertion
      early, and flat timing differs from the top's.
-42   Nothing interlocks the edit selector's template pushes against the  minor     Not changed (RTL frozen). Found while answering the         no assertion yet; bench runs (the monitor was not
-     next forward pass turning the same ring; it is safe by fixed                  mutation check's ring survivors.                            kept)
+42   Nothing interlocks the edit selector's template pushes against the  minor     Not changed (RTL frozen). Found while answering the         assertion ``ring_one_direction`` in every bench
+     next forward pass turning the same ring; it is safe by fixed                  mutation check's ring survivors.                            run (make own-assertions), which passes
      latency alone (at least 5 cycles apart in all twelve bench runs,
      by a simulation monitor). A later stage added to the selector, or
      an earlier pass start, could corrupt the template silently.

@@ -58,9 +58,11 @@ made it.
   (an LVS short of net7200 into u_aligner2 before), the closing ECO and
   the shortened clock trunks.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
-  benches with coverage and mutants, the partition through placement with
-  its early sign-off and floorplan targets, and the top's early sign-off on
-  a netlist synthesized for it alone (`make early-engine`). That netlist
+  benches with coverage and mutants, the bench with assertions on internal
+  signals bound into the RTL (`make own-assertions`), the partition through
+  placement with its early sign-off and floorplan targets, and the top's
+  early sign-off on a netlist synthesized for it alone (`make
+  early-engine`). That netlist
   folds the template sequencer's ring write enables before synthesis, which
   takes the top's synthesis from 33 minutes to about 4; it keeps all 5,471
   register names, and the early check reads the same 45 items and figures
@@ -77,7 +79,7 @@ unless a row names another run.
 |---|---|---|---|
 | Round, 8 passes, T = 256 | at most 2,750 cycles | 2,319 cycles | bench `+test=workload` (3a8cb64) |
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench (3a8cb64) |
-| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 85% (top); the other survivors argued unobservable in `doc/checks.rst` | signoff mutants (partition ae201ce; top ae201ce) |
+| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 85% (top); the six survivors change no port, and the properties their arguments rest on are asserted in every bench run (`make own-assertions`, `doc/checks.rst`) | signoff mutants (partition ae201ce; top ae201ce); own assertions (220aab7) |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.4% (partition), 99.4% / 98.1% (top) | signoff coverage (rebuild, 14fa915) |
 | Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count), 92,532 placed | signoff size, placement (e90b78f) |
 | Top cells | 32,000 planned, synthesis at most 48,000 | 37,368 synthesized | signoff size (764aa9e) |
@@ -145,7 +147,8 @@ project's sign-off and is needed to run the checks; only its SIGNOFF PASS
 counts as signed off.
 
     make ci                 # the test command: the model's tests, benches with coverage and
-                            # mutants, the partition through placement with its early sign-off
+                            # mutants, the bench with the RTL assertions (make own-assertions),
+                            # the partition through placement with its early sign-off
                             # and floorplan targets, and the top's early sign-off on a netlist
                             # of its own
     make gds-aligner        # partition to GDS (synthesis, floorplan, grid, scan, placement, tree,
