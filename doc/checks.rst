@@ -160,7 +160,7 @@ Target                       Bad input
 ===========================  =======================================================================
 ``own-bad-reset-x-aligner``  RTL patch: the partition's output registers lose their reset
 ``own-bad-reset-x-engine``   RTL patch: the register slice loses the reset of its beat count
-``own-bad-assertions``       eleven RTL patches, one for each assertion (table below)
+``own-bad-assertions``       twelve RTL patches, one for each assertion (table below)
 ``own-bad-scan``             the partition's netlist with one scan flop's SE tied low
 ``own-bad-slvt``               the placed partition with every third logic cell in SLVT
 ``own-bad-utilization``      the placed partition with unconnected buffers up to 56%
@@ -191,8 +191,10 @@ cycles or events in which a property's condition applied, summed over the twelve
 Edit selector, ``walker_length`` bit 3 set during reset
     The walker reads its length only while it is active, and after a reset it becomes
     active only through a quality start or a count start, the two steps that load the
-    length. The check asserts that the walker is never active without one of those
-    steps since the last reset (``walker_length_loaded``, 10,399 active cycles).
+    length. The check asserts that the length changes only in those two steps
+    (``walker_length_written``, 29 changes) and that the walker is never active without
+    one of those steps since the last reset (``walker_length_loaded``, 10,399 active
+    cycles). The mutant itself fails the first assertion at its first reset.
 
 Score combiner, ``walk_valid`` held at 1
     The selector takes a bank word only when its own tag of the read is valid, so the flag
@@ -234,12 +236,13 @@ Subread buffer, the last base of a pass fetching the next word
 
 Each assertion was seen to fail once. ``make own-bad-assertions`` copies ``rtl/`` under
 ``build/own/cases``, applies one patch from ``tests/cases/own``, runs the bench with the
-assertions and passes only when a run fails on that assertion's own message. All eleven
+assertions and passes only when a run fails on that assertion's own message. All twelve
 failed as they must.
 
 ==========================  ==============================================================  ======================
 Assertion                   Patch (``tests/cases/own/assertion_*.patch``)                   Run
 ==========================  ==============================================================  ======================
+``walker_length_written``   the mutant, bit 3 of the walker's length set during reset       ``core_reset`` seed 1
 ``walker_length_loaded``    the reset sets the walker active instead of clearing it         ``workload``
 ``walk_tag_valid``          ``walk_valid`` comes from the read request, one cycle early      ``workload``
 ``ring_one_direction``      a push from the edit selector also turns its ring down          ``workload``
@@ -255,7 +258,7 @@ Assertion                   Patch (``tests/cases/own/assertion_*.patch``)       
 
 Some steps of the arguments stay argued from the RTL and are not asserted:
 
-- the quality start and the count start are the only writes of ``walker_length``,
+- the walker's length is read only while the walker is active,
 - the registers behind the combiner's clock gate are loaded again before they are read,
 - the scorer is the only reader of the exit scores,
 - the subread buffer's extra fetch holds the port for exactly one cycle.

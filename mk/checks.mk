@@ -158,8 +158,9 @@ own-bad-reset-x-aligner own-bad-reset-x-engine: own-bad-reset-x-%:
 	    --rtl-root $(OWN_CASES)/reset_x_$* --models $(wildcard sim/*.sv) --work $(OWN_CASES)/reset_x_$*/run
 
 # Each patch breaks the property of one assertion, which must be the one that fails
-OWN_BAD_ASSERTIONS := walker_length_loaded walk_tag_valid ring_one_direction entry_delay_clear reset_two_edges \
+OWN_BAD_ASSERTIONS := walker_length_written walker_length_loaded walk_tag_valid ring_one_direction entry_delay_clear reset_two_edges \
                       store_only_floor store_only_exit srl_spacing shift_write_slack shift_read_slack shift_write_done
+BAD_TEXT_walker_length_written := walker length changed
 BAD_TEXT_walker_length_loaded := walker active with a length not loaded
 BAD_TEXT_walk_tag_valid := selector holds a walk tag without walk_valid
 BAD_TEXT_ring_one_direction := turns up and down in one cycle
@@ -171,6 +172,7 @@ BAD_TEXT_srl_spacing := srl_ writes in two cycles in a row
 BAD_TEXT_shift_write_slack := before its half is reused
 BAD_TEXT_shift_read_slack := before its first column
 BAD_TEXT_shift_write_done := shift write still waiting at a pass start
+BAD_RUN_walker_length_written := +test=core_reset +seed=1
 BAD_RUN_entry_delay_clear := +test=core_reset +seed=1
 
 own-bad-assertions: $(addprefix own-bad-assertion-,$(OWN_BAD_ASSERTIONS))

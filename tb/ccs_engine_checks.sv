@@ -6,11 +6,13 @@
 // never built against one.
 `timescale 1ns/1ps
 
-// Edit selector: the walker reads its length only after a load since the last reset
+// Edit selector: the walker's length changes only in its two load steps, and the walker
+// reads it only after one of them since the last reset
 module ccs_walker_checks (
   input logic       clk,
   input logic       rst_n,
   input logic       walker_active,
+  input logic [8:0] walker_length,
   input logic       length_load,
   input logic       live_mode,
   input logic       tag_valid,
@@ -29,6 +31,20 @@ module ccs_walker_checks (
     end
   end
 
+  logic [8:0] length_before;
+  logic       load_before = 1'b0;
+  int         length_changes = 0;
+
+  always_ff @(posedge clk) begin
+    length_before <= walker_length;
+    load_before <= rst_n && length_load;
+    if (armed && walker_length != length_before) begin
+      length_changes <= length_changes + 1;
+      assert (load_before)
+        else $error("CHECKS walker length changed from %0d to %0d outside its load steps", length_before, walker_length);
+    end
+  end
+
   int active_cycles = 0;
   int walk_tags = 0;
 
@@ -44,6 +60,7 @@ module ccs_walker_checks (
   end
 
   final begin
+    $display("ASSERTED walker_length_written %0d", length_changes);
     $display("ASSERTED walker_length_loaded %0d", active_cycles);
     $display("ASSERTED walk_tag_valid %0d", walk_tags);
   end
@@ -337,6 +354,7 @@ bind ccs_edit_selector ccs_walker_checks u_walker_checks (
   .clk           (clk),
   .rst_n         (rst_n),
   .walker_active (walker_active),
+  .walker_length (walker_length),
   .length_load   ((state == IDLE && quality_start) || state == COUNT_START),
   .live_mode     (mode == MODE_LIVE),
   .tag_valid     (tag_valid[1]),
