@@ -72,16 +72,18 @@ survivors' arguments rest on (see below) are asserted in a file of their own,
 ``tb/ccs_engine_checks.sv``. It holds one checker module for each property group, bound
 by SystemVerilog ``bind`` to the RTL module that holds the signals. The file is not among
 the bench's files in ``design.json``, so sign-off never compiles it, and its gate-level
-runs of the same bench see none of it. A netlist has no module of these names for a bind
-to find in any case. ``scripts/own/rtl_assertions.py`` builds the RTL of ``design.json``,
-the bench and this file in Verilator with ``--assert`` and runs the bench's twelve runs,
-four at a time. A run fails on any ``BENCH FAIL``, error or failed assertion, or when its
-last line is not ``BENCH PASS``.
+runs of the same bench see none of it. A netlist has no module of these names either,
+and Verilator quietly skips a bind that finds no module, so the file could not break a
+gate-level build even if it were added to one. ``scripts/own/rtl_assertions.py`` builds
+the RTL of ``design.json``, the bench and this file in Verilator with ``--assert`` and
+runs the bench's twelve runs, four at a time. A run fails on any ``BENCH FAIL``, error or
+failed assertion, or when its last line is not ``BENCH PASS``.
 
 Each checker counts the cycles in which its condition applied and prints the count at the
 end of a run. A property whose condition never applied in any run has checked nothing,
-and it fails the check as well. The check takes about 30 s (20 s to build, then 25 s of
-simulation over four runs at a time) and runs in CI beside the benches.
+and it fails the check as well, which also catches a bind that found no module. The check
+takes about 30 s (20 s to build, then 25 s of simulation over four runs at a time) and
+runs in CI beside the benches.
 
 Scan shift
 ----------

@@ -1,9 +1,9 @@
 // Assertions on internal signals of the RTL, bound to its modules by name
 //
 // Sign-off's bench may not reach inside the design, so this file is not one of the
-// bench's files. scripts/own/rtl_assertions.py compiles it with the RTL and the bench,
-// and runs the bench's twelve runs. A netlist has none of these modules, so the file is
-// never built against one.
+// bench's files, and gate-level runs never see it. scripts/own/rtl_assertions.py
+// compiles it with the RTL and the bench and runs the bench's twelve runs. A netlist has
+// none of these modules, and a bind that finds no module binds nothing.
 `timescale 1ns/1ps
 
 // Edit selector: the walker's length changes only in its two load steps, and the walker
