@@ -295,6 +295,13 @@ own flat checks         both      flat STA    +38.3        0           -4.0     
                                                                                                                 flat_skew: core_clk 177.1 ps slow, 151.0 ps
                                                                                                                 fast, res_clk 5.2 ps; scan shift 40 of 40
                                                                                                                 top chains
+own assertions          both      RTL         -            -           -          -         -      -            bench runs with the six mutant survivors'
+(e336dea)                                                                                                       properties asserted (make own-assertions):
+                                                                                                                pass, 12 properties met, least shift slack
+                                                                                                                32 / 25 cycles, 28 s; 12 bad inputs fail on
+                                                                                                                their own assertion; sign-off mutants
+                                                                                                                unchanged (28 of 30, 17 of 20 top; 30 of
+                                                                                                                30, 17 of 20 partition)
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner
