@@ -30,6 +30,8 @@ Check                          Figure                                       Limi
 ``reset_x_ccs_aligner_rtl``    the same on the partition's RTL              0       ``own-reset-x-aligner-rtl``
 ``reset_x_ccs_engine_rtl``     the same on the RTL of the top               0       ``own-reset-x-engine-rtl``
 ``assertions_ccs_engine_rtl``  bench runs failing with the RTL assertions   0       ``own-assertions``
+``entry_delay_proof_stage12``  outputs a stage loading in reset can change  0       ``own-entry-delay-proof``
+``entry_delay_proof_stage17``  the same, for stage 17                       0       ``own-entry-delay-proof``
 ``scan_ccs_aligner``           chains whose output differs from the input   0       ``own-scan-aligner``
 ``scan_ccs_engine``            the same over the top's 40 chains            0       ``own-scan-engine``
 ``slvt_ccs_aligner``           SLVT share of the logic cells                25%     ``own-slvt-aligner``
@@ -84,6 +86,17 @@ end of a run. A property whose condition never applied in any run has checked no
 and it fails the check as well, which also catches a bind that found no module. The check
 takes about 30 s (20 s to build, then 25 s of simulation over four runs at a time) and
 runs in CI beside the benches.
+
+Entry delay proof
+-----------------
+
+``scripts/own/entry_delay_proof.py`` writes a copy of ``ccs_pass_control`` in which one
+stage of the entry delay also loads the stage before it during reset, and a miter that
+drives the original and the copy from the same inputs and asserts that every output is
+equal. The miter assumes that a reset, once asserted, lasts at least two edges, and that
+``test_mode`` is 0. SymbiYosys proves it with ABC's PDR from a start of zeros, with the
+clock gates' latches modelled as they are. A stage takes 5 to 8 minutes on one core, so
+the check is not in CI.
 
 Scan shift
 ----------
@@ -157,19 +170,20 @@ Each check is run once on a bad input from ``tests/cases/own``. An ``own-bad-*``
 passes only when its check runs and fails on a measured figure, and ``make own-bad`` runs
 them all. For the skew, the same small top without the extra buffers must pass first.
 
-===========================  =======================================================================
-Target                       Bad input
-===========================  =======================================================================
-``own-bad-reset-x-aligner``  RTL patch: the partition's output registers lose their reset
-``own-bad-reset-x-engine``   RTL patch: the register slice loses the reset of its beat count
-``own-bad-assertions``       twelve RTL patches, one for each assertion (table below)
-``own-bad-scan``             the partition's netlist with one scan flop's SE tied low
+=============================  =======================================================================
+Target                         Bad input
+=============================  =======================================================================
+``own-bad-reset-x-aligner``    RTL patch: the partition's output registers lose their reset
+``own-bad-reset-x-engine``     RTL patch: the register slice loses the reset of its beat count
+``own-bad-assertions``         twelve RTL patches, one for each assertion (table below)
+``own-bad-entry-delay-proof``  the stage 17 proof without its assumption on the reset's length
+``own-bad-scan``               the partition's netlist with one scan flop's SE tied low
 ``own-bad-slvt``               the placed partition with every third logic cell in SLVT
-``own-bad-utilization``      the placed partition with unconnected buffers up to 56%
-``own-bad-channels``         the placed top with NC moved 3 um east
-``own-bad-flat-timing``      an extra SDC with a setup uncertainty of one core period
-``own-bad-flat-skew``        a small top whose third partition is clocked through eight more buffers
-===========================  =======================================================================
+``own-bad-utilization``        the placed partition with unconnected buffers up to 56%
+``own-bad-channels``           the placed top with NC moved 3 um east
+``own-bad-flat-timing``        an extra SDC with a setup uncertainty of one core period
+``own-bad-flat-skew``          a small top whose third partition is clocked through eight more buffers
+=============================  =======================================================================
 
 Mutant survivors
 ================
@@ -216,7 +230,10 @@ Pass control, one stage of the entry delay loading during reset (stage 17 of ``u
     edge of a reset (``entry_delay_clear``, 1,608 edges) and that the partition's reset
     lasts at least two edges (``reset_two_edges``, 104 resets). Only a reset of one edge
     would show the mutant, and the minimum reset length of the interface description
-    rules that out.
+    rules that out. ``make own-entry-delay-proof`` also proves, for both drawn stages,
+    that no output of ``ccs_pass_control`` changes under any input when a reset lasts
+    two edges, and without that assumption the proof finds a difference
+    (``make own-bad-entry-delay-proof``).
 
 Band pair 3, the store-only column writing the score and exit registers
     At column 0 of a forward pass, cells 6 and 7 hold rows -7 and -6, so the column would
@@ -265,7 +282,7 @@ Some steps of the arguments stay argued from the RTL and are not asserted:
 - the scorer is the only reader of the exit scores,
 - the subread buffer's extra fetch holds the port for exactly one cycle.
 
-No survivor is proved formally. A bounded comparison in SymbiYosys of the edit selector
-against a copy with the ``walker_length`` mutant, 12 cycles from a start of zeros, found
-no difference, and the unbounded proof (ABC's PDR) had not finished after 20 minutes.
-Neither is kept.
+Only the pass control's survivor is proved formally. The same kind of comparison of the
+edit selector against a copy with the ``walker_length`` mutant found no difference in 12
+cycles from a start of zeros (bounded, with Yices), and its unbounded proof (ABC's PDR)
+had not finished after 20 minutes. Neither is kept.

@@ -23,7 +23,7 @@ OWN_ALIGNER_SPEF ?= build/ccs_aligner/final.spef
 OWN_ENGINE_SPEF ?= build/ccs_engine/final.spef
 OWN_ENGINE_SDC ?= constraints/ccs_engine.MODE.sdc
 
-.PHONY: own-checks own-bad own-assertions own-bad-assertions \
+.PHONY: own-checks own-bad own-assertions own-bad-assertions own-entry-delay-proof own-bad-entry-delay-proof \
         own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl \
         own-scan-aligner own-scan-engine own-slvt-aligner own-slvt-engine own-utilization own-channels \
         own-flat-timing own-flat-skew own-flat-timing-place own-flat-skew-place \
@@ -31,10 +31,11 @@ OWN_ENGINE_SDC ?= constraints/ccs_engine.MODE.sdc
         own-bad-channels own-bad-flat-timing own-bad-flat-skew
 
 own-checks: own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl own-assertions \
+            own-entry-delay-proof \
             own-scan-aligner own-scan-engine own-slvt-aligner own-slvt-engine own-utilization own-channels \
             own-flat-timing own-flat-skew
 
-own-bad: own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-assertions own-bad-scan own-bad-slvt own-bad-utilization \
+own-bad: own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-assertions own-bad-entry-delay-proof own-bad-scan own-bad-slvt own-bad-utilization \
          own-bad-channels own-bad-flat-timing own-bad-flat-skew
 
 # Cell models
@@ -82,6 +83,17 @@ OWN_ASSERTIONS := python3 scripts/own/rtl_assertions.py --models $(wildcard sim/
 own-assertions:
 	$(OWN_RUN) --name assertions_ccs_engine_rtl --limit 0 --timeout 900 -- $(OWN_ASSERTIONS) \
 	    --name assertions_ccs_engine_rtl --work $(OWN)/assertions/rtl
+
+# Proof that a stage of the entry delay loading during reset changes no output of the
+# pass control, for the two stages that the mutation check drew (17 at the top, 12 in the
+# partition). Each proof takes 5 to 8 minutes on one core.
+OWN_PROOF := python3 scripts/own/entry_delay_proof.py
+
+own-entry-delay-proof:
+	$(OWN_RUN) --name entry_delay_proof_stage12 --limit 0 --timeout 1800 -- $(OWN_PROOF) \
+	    --name entry_delay_proof_stage12 --stage 12 --work $(OWN)/proof/stage12
+	$(OWN_RUN) --name entry_delay_proof_stage17 --limit 0 --timeout 1800 -- $(OWN_PROOF) \
+	    --name entry_delay_proof_stage17 --stage 17 --work $(OWN)/proof/stage17
 
 # Scan shift through every chain
 OWN_SCAN := python3 scripts/own/scan_shift.py --jobs $(OWN_JOBS) --cells $(OWN)/cells/asap7_liberty.v \
@@ -185,6 +197,11 @@ $(addprefix own-bad-assertion-,$(OWN_BAD_ASSERTIONS)): own-bad-assertion-%:
 	$(OWN_RUN) --expect-fail --name assertions_ccs_engine_rtl --limit 0 --timeout 900 -- $(OWN_ASSERTIONS) \
 	    --name assertions_ccs_engine_rtl --rtl-root $(OWN_CASES)/assertion_$* \
 	    --runs "$(or $(BAD_RUN_$*),+test=workload)" --require "$(BAD_TEXT_$*)" --work $(OWN_CASES)/assertion_$*/run
+
+# Without the reset's length the proof must find a difference
+own-bad-entry-delay-proof:
+	$(OWN_RUN) --expect-fail --name entry_delay_proof_stage17 --limit 0 --timeout 1800 -- $(OWN_PROOF) \
+	    --name entry_delay_proof_stage17 --stage 17 --no-reset-length --work $(OWN_CASES)/proof_stage17
 
 own-bad-scan: $(OWN)/cells/asap7_liberty.v
 	$(call own_netlist,$(OWN_ALIGNER_SCAN_ODB),$(OWN)/netlist/ccs_aligner_scan.v)

@@ -79,7 +79,7 @@ unless a row names another run.
 |---|---|---|---|
 | Round, 8 passes, T = 256 | at most 2,750 cycles | 2,319 cycles | bench `+test=workload` (3a8cb64) |
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench (3a8cb64) |
-| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 85% (top); the six survivors change no port, and the properties their arguments rest on are asserted in every bench run (`make own-assertions`, `doc/checks.rst`) | signoff mutants (partition ae201ce; top ae201ce); own assertions (e336dea) |
+| Mutants, all / control | 85% / 70% | 100% / 85% (partition), 93% / 85% (top); the six survivors change no port, and the properties their arguments rest on are asserted in every bench run (`make own-assertions`, `doc/checks.rst`); the pass control's is also proved (`make own-entry-delay-proof`) | signoff mutants (partition ae201ce; top ae201ce); own assertions (e336dea) |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.4% (partition), 99.4% / 98.1% (top) | signoff coverage (rebuild, 14fa915) |
 | Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count), 92,532 placed | signoff size, placement (e90b78f) |
 | Top cells | 32,000 planned, synthesis at most 48,000 | 37,368 synthesized | signoff size (764aa9e) |
