@@ -302,6 +302,11 @@ own assertions          both      RTL         -            -           -        
                                                                                                                 their own assertion; sign-off mutants
                                                                                                                 unchanged (28 of 30, 17 of 20 top; 30 of
                                                                                                                 30, 17 of 20 partition)
+entry delay proof       aligner   RTL         -            -           -          -         -      -            pass control survivor proved in SymbiYosys
+(e166927)                                                                                                       (make own-entry-delay-proof): no output of
+                                                                                                                ccs_pass_control changes for stages 12 and
+                                                                                                                17 when a reset lasts two edges (5 and 8
+                                                                                                                min); without that, a difference at step 49
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner
