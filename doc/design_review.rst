@@ -85,6 +85,10 @@ Second review
 Findings from the flow
 ======================
 
+Rows up to 40 name the top's post-route stage and its hold fix by their
+former names, ECO and closing ECO; in this block ECO now means the floorplan
+change alone.
+
 ===  ==================================================================  ========  ==========================================================  ==================================================
 #    Failing case                                                        Severity  Fix                                                         Covered by
 ===  ==================================================================  ========  ==========================================================  ==================================================
@@ -165,4 +169,66 @@ Findings from the flow
      latency alone (at least 5 cycles apart in all twelve bench runs,
      by a simulation monitor). A later stage added to the selector, or
      an earlier pass start, could corrupt the template silently.
+===  ==================================================================  ========  ==========================================================  ==================================================
+
+
+Review of the clock plan
+========================
+
+The clock plan (specification, Clock trees) was read by a reviewer who had
+no part in it, with the requirements, the floorplan and the flow's clock
+scripts, and who worked cases through it on the partition's rebuilt global
+route and the top's clock-tree stage.
+
+===  ==================================================================  ========  ==========================================================  ==================================================
+#    Failing case                                                        Severity  Fix                                                         Covered by
+===  ==================================================================  ========  ==========================================================  ==================================================
+43   Partition: the matching reaches 44.0 ps of register spread on the   serious   Not met. Next: match on one fixed global route, re-timing   partition grt log of this layout;
+     global route (36.6 ps fast) against the 35 ps share, since each               only the chain nets, with a finer step, and measure the     runs/clock_tree.rst; own check not written
+     fresh global route moves leaf groups by about a step (one pass of             share on the routed extraction with an own check at both
+     11 buffers widened the spread from 44.8 to 59.4 ps), and the route            corners.
+     to extraction offset ranges over 27.7 ps across leaf groups.
+44   Top: the four partition pins hang on trunks of different length     serious   Pin arrivals reported at both corners in the clock-tree     top clock-tree stage log (report_block_arrivals);
+     (three repeaters to u_aligner0/1, one to u_aligner2/3). Wire delay            and global-route stages. Next: equal stage counts and wire  not yet on a routed top
+     does not scale with the corner while buffer delay does, so pins               lengths for all four trunks, with a layer rule for the
+     matched with buffer chains at the slow corner part again at the               trunks.
+     fast corner; each pin is one group, rounded to a 22 ps step.
+45   SRAM lead: on the partition's global route the forward-store SRAMs  serious   Top: the SRAMs go back on their own nets in the tree stage  partition grt log (hold +12.7 ps); top clock-tree
+     lead the mean register by 24 to 31 ps (slow), not 60, since their             and are hung early after the matching                       stage log; lead not yet checked on a routed layout
+     source net is picked on placement estimates; at the top the SRAMs             (flow/engine/cts.tcl). Partition: hold at the SRAM inputs
+     were hung in the tree stage, before the latencies are matched, so             is met by the repair (delay cells); the lead stays short
+     the lead could grow or turn negative.                                         of the plan.
+46   5% OCV on the non-common clock path between a top register and a    serious   Not fixed. Next: share the trunk as far as the channel      not yet; flat timing own check on the next top
+     partition register (trunk, chains and the partition's latency,                crossing and derive a boundary hold margin.                 layout
+     about 580 ps slow) costs about 58 ps of setup and 39 ps of hold on
+     every boundary path; no budget names it.
+47   The plan timed the partition with a 60 ps clock edge while a        minor     The partition alone keeps the BUFx2 driver model on every   early sign-off of the partition (sdc FAIL on the
+     BUFx16f beside the pin gives 10 to 25 ps; the views then read the             input; each view is written with the BUFx16f's edge at its  transition, 1e3786b); views of the rebuilt
+     partition about 6 ps late (3 ps fast), and one input transition               own corner (27, 16 and 21 ps from the kit's Liberty).       partition
+     served every corner. Sign-off's sdc check also needs a driving
+     cell on every input, the clock too, and failed on the transition
+     alone.
+48   The top's matching mixes global-route arrivals at the top with the  serious   Not fixed. Next: time both sides on the same kind of        not yet
+     partition's latency from its routed extraction, which reads 44.7              parasitics, or correct by the top's own measured offset,
+     ps earlier than a global route of the same tree.                              and judge with flat skew after the top route.
+49   The plan counts clock-gate clock pins in the 35 ps share, but no    minor     The share is defined on registers; gating setup and hold    partition grt database (gating checks); sign-off
+     check counts them: gate pins arrive 180 to 361 ps against                     are timed by sign-off at both corners (+85.6 ps and +67.1   slack check
+     registers at 391 to 435 ps, and enable setup at a gate is checked             ps on the global route).
+     against that early clock (worst +85.6 ps).
+50   The 15 ps hold margin leaves out the clock's own change from        minor     Margin kept at 15 ps for this layout; the routed partition  partition sign-off slack check of this layout
+     global route to extraction (27.7 ps range across leaf groups), and            and its sign-off show the outcome.
+     its 5 ps for flat timing rests on no measurement.
+51   Chains are stitched by leaf net and distance, not by arrival:       minor     Hold repair covers the shift paths in both modes; the       sign-off slack check, shift mode
+     about 40 group changes per chain are plain wires across up to 36.6            plan's sentence is corrected when the order changes.
+     ps of fast-corner spread.
+52   The 833 ps bound on the FIFO's Gray pointer crossings allows two    serious   Not changed. Next: bound the crossings to well below one    crossings check of sign-off passes; not yet
+     bits of consecutive res_clk steps to arrive out of order at                   res_clk period, or add a skew bound between the pointer     bounded
+     core_clk, since res_clk's period with its 25 ps uncertainty is 808            bits.
+     ps.
+53   The port budgets' reference is defined three ways: mean register    minor     Not changed. Next: one definition in all three.             not yet
+     arrival (specification), mean arrival at the port registers
+     (integration notes), flat mean of all flops (flat check).
+54   The integration notes give the chip no insertion delay for either   minor     Not changed. Next: both clocks' insertion delay per corner  not yet
+     clock (about 580 ps slow and 385 ps fast at the top after                     in the integration notes, from the routed top.
+     matching, estimates).
 ===  ==================================================================  ========  ==========================================================  ==================================================

@@ -307,6 +307,24 @@ entry delay proof       aligner   RTL         -            -           -        
                                                                                                                 ccs_pass_control changes for stages 12 and
                                                                                                                 17 when a reset lasts two edges (5 and 8
                                                                                                                 min); without that, a difference at step 49
+tree, grt (1e3786b)     aligner   global      +3.3         0           +12.7      0         -      17,160 with  latencies matched in the tree stage:
+                                  route                                                            macros       register spread 119.0 to 44.0 ps slow, 76.1
+                                                                                                                to 36.6 ps fast (grt); hold by delay cells
+                                                                                                                at 15 ps: 3,161 hold buffers (15,080
+                                                                                                                before); 50.8% by the plan's definition;
+                                                                                                                clock pin at a 60 ps edge; route stopped
+                                                                                                                (memory), and the early sign-off failed sdc
+                                                                                                                on that edge
+grt (e85fc4e)           aligner   global      +6.0         0           +14.7      0         -      17,167 with  rebuilt from synthesis with the BUFx2
+                                  route                                                            macros       driver model on the clock pin: register
+                                                                                                                spread 44.5 ps slow, 43.9 ps fast (target
+                                                                                                                35 ps); 2,970 + 279 hold buffers; no
+                                                                                                                overflow
+cts trial (e85fc4e      engine    clock tree  +4.6         0           +10.2      -         -      129,235      partition pins on their own drivers; top
+tree, early latency)                                                                               with blocks  registers and partition means matched:
+                                                                                                                351.3 to 50.9 ps slow, 227.3 to 45.8 ps
+                                                                                                                fast (global route); 187 hold buffers; on
+                                                                                                                the early views' latency, not kept
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner
