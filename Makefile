@@ -241,10 +241,15 @@ signoff: signoff-aligner signoff-engine
 
 # Hand-off views of each level
 HANDOFF_FILES = final.gds final.v final.spef $(1).lef $(foreach corner,slow fast typical,$(1)_$(corner).lib)
+# The SDC of each mode is written by the timer from the routed level (scripts/handoff_sdc.tcl),
+# so that it stands alone: no sourced script and no branch for the flow.
 handoff-%: build/%/final.gds build/%/abstract.done
 	mkdir -p build/handoff/$*
 	cp $(addprefix build/$*/,$(call HANDOFF_FILES,$*)) build/handoff/$*/
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/handoff/$*/
+	set -o pipefail; for mode in func shift; do \
+	    HANDOFF_LEVEL=$* HANDOFF_MODE=$$mode HANDOFF_OUT=build/handoff/$*/$*.$$mode.sdc \
+	        $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee build/handoff/$*/sdc_$$mode.log || exit 1; \
+	done
 handoff: handoff-ccs_aligner handoff-ccs_engine
 
 # The test command: the model's tests, both benches with coverage and mutants, the
