@@ -248,3 +248,34 @@ The spread fell from 119.0 to 38.7 ps (slow) and from 76.6 to 35.4 ps
 (fast); the latest register now arrives 17 ps after the latest one before
 matching. What is left lies between groups: the global route changes from one pass to the next by
 about as much as a step.
+
+Rebuild with the BUFx2 driver model, and two more trials
+--------------------------------------------------------
+
+The early sign-off of 1e3786b failed its sdc check: the partition's clock
+pin had a 60 ps transition and no driving cell, and sign-off wants one on
+every input. With the BUFx2 model back on the clock pin (e85fc4e) the latency
+rose by about 55 ps (the BUFx2 drives the root BUFx16f), and the rebuilt
+partition read, after the tree stage's trim, 445.0 to 483.7 ps (38.7 ps)
+slow and 265.7 to 301.1 ps (35.4 ps) fast; its grt stage 44.5 ps slow and
+43.9 ps fast.
+
+Two attempts to close the rest of the 35 ps share were tried on the tree of
+this placement, neither carried into the layout:
+
+=========================================  ==================  ==================
+Trial                                      Slow spread         Fast spread
+=========================================  ==================  ==================
+passes on one global route, only the       41.2 ps             38.0 ps
+changed nets routed again (incremental)
+then each leaf driver one size up where    40.0, 41.7, 36.2    39.7, 41.3, 38.7
+its group is over 6 ps late, one down
+where over 6 ps early, two rounds
+=========================================  ==================  ==================
+
+Keeping the route fixed did not help, so the remainder is not the router's
+noise between passes but the step and the spread of the delay that one
+chain buffer adds (22 ps on average, 6.5 to 53.7 ps). Resizing 374 and then
+359 leaf drivers moved the slow spread by 4 ps at most and the fast spread
+not at all. The partition share stays open at 44.5 ps on the global route
+(signoff/pending).
