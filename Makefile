@@ -13,6 +13,7 @@ THREADS_engine_postroute := 14
 THREADS_engine_holdfix := 14
 # The partition's detailed route (about 20 GB) runs beside smaller jobs.
 THREADS_aligner_route := 12
+THREADS_aligner_holdfix := 12
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 SIGNOFF ?= signoff
 STAMP := scripts/stamp.sh
@@ -23,7 +24,7 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_
 
 COMMON_TCL := flow/common/platform.tcl flow/common/design.tcl
 
-.PHONY: ci ci-parts bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner gds-aligner abstract-aligner \
+.PHONY: ci ci-parts bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner holdfix-aligner gds-aligner abstract-aligner \
         synth-engine floorplan-engine pdn-engine scan-engine place-engine cts-engine grt-engine route-engine postroute-engine holdfix-engine gds-engine abstract-engine \
         bench early-aligner early-engine check-aligner check-engine images ci FORCE
 all: place-aligner place-engine
@@ -86,7 +87,14 @@ $(eval $(call stage,aligner,tree,build/ccs_aligner/place.odb,$(ALIGNER_SDC) flow
 $(eval $(call stage,aligner,cts,build/ccs_aligner/tree.odb,$(ALIGNER_SDC) flow/common/cts.tcl flow/common/scan.tcl flow/common/clock_split.tcl flow/common/clock_balance.tcl flow/common/clock.tcl))
 $(eval $(call stage,aligner,grt,build/ccs_aligner/cts.odb,$(ALIGNER_SDC) flow/common/grt.tcl flow/common/clock.tcl flow/common/clock_latency.tcl))
 $(eval $(call stage,aligner,route,build/ccs_aligner/grt.odb,$(ALIGNER_SDC) flow/common/route.tcl))
-build/ccs_aligner/final.odb build/ccs_aligner/final.def build/ccs_aligner/final.v build/ccs_aligner/final.spef: build/ccs_aligner/route.odb
+# The route stage's hand-off files, kept as they came out of it (routed.*), and the hold
+# fix on their extraction, which writes the final ones. The route stage writes final.*
+# before route.odb, so a newer route.odb means fresh files to keep.
+build/ccs_aligner/routed.odb: build/ccs_aligner/route.odb
+	for kind in spef v def odb; do cp build/ccs_aligner/final.$$kind build/ccs_aligner/routed.$$kind || exit 1; done
+build/ccs_aligner/routed.spef: build/ccs_aligner/routed.odb
+$(eval $(call stage,aligner,holdfix,build/ccs_aligner/routed.odb,$(ALIGNER_SDC) build/ccs_aligner/routed.spef flow/common/holdfix.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
+build/ccs_aligner/final.odb build/ccs_aligner/final.def build/ccs_aligner/final.v build/ccs_aligner/final.spef: build/ccs_aligner/holdfix.odb
 
 # Views for the level above
 # They come from the routed level, one corner a session.
@@ -100,7 +108,7 @@ build/$(2)/abstract.done: build/$(2)/abstract.sha
 	done
 	touch $$@
 endef
-$(eval $(call views,aligner,ccs_aligner,route))
+$(eval $(call views,aligner,ccs_aligner,holdfix))
 ALIGNER_VIEWS := build/ccs_aligner/ccs_aligner.lef $(foreach corner,slow fast typical,build/ccs_aligner/ccs_aligner_$(corner).lib)
 # The partition's mean register latency at each corner, for the top's clock-tree stage
 ALIGNER_LATENCIES := $(foreach corner,slow fast typical,build/ccs_aligner/ccs_aligner_$(corner).latency)
@@ -140,7 +148,7 @@ build/ccs_engine/routed_vias.spef: build/ccs_engine/route.odb flow/engine/extrac
 build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef: build/ccs_engine/postroute.odb
 # The hold fix: hold endpoints that the post-route stage's route left near zero, on its
 # extraction
-$(eval $(call stage,engine,holdfix,build/ccs_engine/postroute.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
+$(eval $(call stage,engine,holdfix,build/ccs_engine/postroute.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef flow/common/holdfix.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
 build/ccs_engine/final.odb build/ccs_engine/final.def build/ccs_engine/final.v build/ccs_engine/final.spef: build/ccs_engine/holdfix.odb
 
 synth-aligner: build/ccs_aligner/synth.v
@@ -151,6 +159,7 @@ place-aligner: build/ccs_aligner/place.odb
 cts-aligner: build/ccs_aligner/cts.odb
 grt-aligner: build/ccs_aligner/grt.odb
 route-aligner: build/ccs_aligner/route.odb
+holdfix-aligner: build/ccs_aligner/holdfix.odb
 gds-aligner: build/ccs_aligner/final.gds
 abstract-aligner: build/ccs_aligner/abstract.done
 
@@ -192,7 +201,7 @@ build/$(1)/final.gds: build/$(1)/gds.sha
 endef
 # The final DEF is written by the last stage, which make does not see as a recipe of
 # its own, so the stream's stamp waits for that stage.
-$(eval $(call stream,ccs_aligner,,,build/ccs_aligner/route.odb build/ccs_aligner/klayout.lyt))
+$(eval $(call stream,ccs_aligner,,,build/ccs_aligner/holdfix.odb build/ccs_aligner/klayout.lyt))
 $(eval $(call stream,ccs_engine,build/ccs_aligner/final.gds,build/ccs_aligner/early/ccs_aligner.lef,build/ccs_engine/holdfix.odb build/ccs_engine/klayout.lyt build/ccs_aligner/final.gds))
 
 # Floorplan and scan targets on the placed databases
