@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.035]
 [power]
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram7_128x64 = 2.0
+
+# Outline at the specification's 54% utilization (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 28800

@@ -52,3 +52,9 @@ macro_mw.fakeram7_64x256 = 4.0
 [[goal]]
 figure = "bench_round_cycles"
 max = 2750
+
+# L outline from the partitions at the specification's 54% utilization and
+# channels of at most 12 um (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 194500
