@@ -226,8 +226,8 @@ signoff-aligner: build/ccs_aligner/final.gds build/ccs_aligner/final.odb
 signoff-engine: build/ccs_engine/final.gds build/ccs_engine/final.odb build/ccs_aligner/abstract.done
 	$(SIGNOFF) run signoff/ccs_engine.toml -j $(THREADS)
 
-signoff: signoff-aligner signoff-engine
-	$(MAKE) -k own-checks
+signoff: signoff-aligner signoff-engine signoff-engine-eco
+	$(MAKE) -k own-checks own-checks-eco
 
 # Hand-off views of each level
 HANDOFF_FILES = final.gds final.v final.spef $(1).lef $(foreach corner,slow fast typical,$(1)_$(corner).lib)
@@ -246,3 +246,6 @@ ci-parts: model-test bench-aligner bench-engine place-aligner early-aligner chec
 
 # The project's own checks
 include mk/checks.mk
+
+# Floorplan ECO of the top
+include eco/eco.mk

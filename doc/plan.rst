@@ -963,3 +963,54 @@ clock uncertainty is 35 ps for setup (25 ps on ``res_clk``) and 8 ps for
 hold, with 5% derates early and late, and 10% on the SRAMs, whose views are
 typical only. Flops and the clock tree are LVT. SLVT may replace cells on at
 most 25% of the cells where timing needs it.
+
+Floorplan ECO
+-------------
+
+The chip's revised floorplan puts the read assembler into the notch, and the
+subread link moves from the west edge to the notch's vertical edge, facing it.
+Its budgets become 612 ps for the ``lnk_`` ports and 375 ps for the ``cns_``
+ports, which the base layout already meets. The ECO is a script on the
+signed-off top database (``eco/floorplan_eco.tcl``, then
+``eco/floorplan_eco_route.tcl`` for the detailed route), so the RTL, the
+constraints and the flow's stages stay as they are. No RTL or test changes,
+so ``eco/`` holds no patch.
+
+==========================  ====================================  ====================================
+Item                        Base layout                           ECO
+==========================  ====================================  ====================================
+``lnk_*`` pins (66)         west edge, y 169.1 to 178.7 um, in    notch's vertical edge (x 370.224 um),
+                            the horizontal channel, M4 and M6     y 176.0 to 195.5 um, M4 and M6
+Buffers on the link         261 (input, wire, placement and       two a port: one at the foot of the
+                            hold buffers along the west half of   reserved channel, one at the score
+                            the horizontal channel)               banks' northwest corner, and what
+                                                                  the repair adds
+==========================  ====================================  ====================================
+
+The pins keep the west edge's order (``lnk_credit``, ``lnk_data[0]`` to
+``[63]``, ``lnk_valid``, going up), 0.3 um apart from 1 um above the notch's
+floor, alternately on M4 and M6 and each on its layer's track. Their wires run
+down the 11 um channel that the floorplan keeps free beside NC. That channel
+has no rows or rails, so the first buffer of each port stands in the rows at
+its foot, just below the notch's floor. From there the link runs west along
+the horizontal channel to the northwest corner of the score banks, where the
+second buffer turns it south into SC towards the receiver's capture registers.
+For ``lnk_credit`` the order is the reverse. The repair then sizes these
+buffers and adds what the longer wires need, with every other cell and net
+held, and only the nets of new cells and the link's port nets are routed again.
+The link keeps its stages: a flit is still captured in the first register
+behind the pin and its credit leaves from the credit register.
+
+The ECO may add or move at most 2% of the top's instances. An instance here is
+a macro, a partition or a standard cell that carries logic or drives a net,
+clock and repair buffers and ties included. Fill, decap and taps are not
+counted: they carry no signal, and the flow places fill and decap again around
+every new cell, so their number follows the free area rather than the change.
+Removed and resized cells are reported but not counted, since they neither add
+nor move an instance. The base top has 42,972 instances (42,795 logic cells,
+167 ties, four partitions and six memories), so the ECO may add or move 859 of
+them. The project's own check counts them by name against the base database.
+
+The clock tree (its buffers, nets and leaf assignment), the ports, the logic
+and the outline stay as in the base layout, which sign-off's ``frozen`` check
+holds against the base database, and the partitions keep their views and GDS.

@@ -22,20 +22,22 @@ OWN_ENGINE_FINAL_V ?= build/ccs_engine/final.v
 OWN_ALIGNER_SPEF ?= build/ccs_aligner/final.spef
 OWN_ENGINE_SPEF ?= build/ccs_engine/final.spef
 OWN_ENGINE_SDC ?= constraints/ccs_engine.MODE.sdc
+OWN_ENGINE_BASE_ODB ?= build/ccs_engine/final.odb
+OWN_ENGINE_ECO_ODB ?= build/ccs_engine_eco/final.odb
 
 .PHONY: own-checks own-bad \
         own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl \
         own-scan-aligner own-scan-engine own-slvt-aligner own-slvt-engine own-utilization own-channels \
         own-flat-timing own-flat-skew own-flat-timing-place own-flat-skew-place \
         own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-scan own-bad-slvt own-bad-utilization \
-        own-bad-channels own-bad-flat-timing own-bad-flat-skew
+        own-bad-channels own-bad-flat-timing own-bad-flat-skew own-eco-share own-bad-eco-share
 
 own-checks: own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl \
             own-scan-aligner own-scan-engine own-slvt-aligner own-slvt-engine own-utilization own-channels \
             own-flat-timing own-flat-skew
 
 own-bad: own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-scan own-bad-slvt own-bad-utilization \
-         own-bad-channels own-bad-flat-timing own-bad-flat-skew
+         own-bad-channels own-bad-flat-timing own-bad-flat-skew own-bad-eco-share
 
 # Cell models
 # Four-state models from the kit's Verilog for Icarus, and models from Liberty for Verilator.
@@ -109,6 +111,11 @@ own-channels:
 	$(OWN_RUN) --name channels_ccs_engine --limit 12um --timeout 600 -- env OWN_NAME=channels_ccs_engine \
 	    OWN_ODB=$(OWN_ENGINE_FINAL_ODB) $(OWN_OPENROAD) scripts/own/channels.tcl
 
+# Instances that the floorplan ECO adds or moves, against the base top
+own-eco-share:
+	$(OWN_RUN) --name eco_share_ccs_engine --limit 2% --timeout 600 -- env OWN_NAME=eco_share_ccs_engine \
+	    OWN_BASE_ODB=$(OWN_ENGINE_BASE_ODB) OWN_ODB=$(OWN_ENGINE_ECO_ODB) $(OWN_OPENROAD) scripts/own/eco_share.tcl
+
 # Flat timing and skew across the hierarchy
 OWN_FLAT := python3 scripts/own/flat_timing.py --jobs $(OWN_JOBS) --sdc $(OWN_ENGINE_SDC)
 
@@ -176,6 +183,12 @@ own-bad-channels:
 	OWN_ODB=$(OWN_ENGINE_SCAN_ODB) OWN_OUT=$(OWN_CASES)/channels_wide.odb $(OWN_OPENROAD) tests/cases/own/channels_wide.tcl
 	$(OWN_RUN) --expect-fail --name channels_ccs_engine --limit 12um --timeout 600 -- env OWN_NAME=channels_ccs_engine \
 	    OWN_ODB=$(OWN_CASES)/channels_wide.odb $(OWN_OPENROAD) scripts/own/channels.tcl
+
+own-bad-eco-share:
+	mkdir -p $(OWN_CASES)
+	OWN_ODB=$(OWN_ENGINE_ECO_ODB) OWN_OUT=$(OWN_CASES)/eco_share_moved.odb $(OWN_OPENROAD) tests/cases/own/eco_share_moved.tcl
+	$(OWN_RUN) --expect-fail --name eco_share_ccs_engine --limit 2% --timeout 600 -- env OWN_NAME=eco_share_ccs_engine \
+	    OWN_BASE_ODB=$(OWN_ENGINE_BASE_ODB) OWN_ODB=$(OWN_CASES)/eco_share_moved.odb $(OWN_OPENROAD) scripts/own/eco_share.tcl
 
 # Setup only, where the placed netlists pass without the bad constraint
 own-bad-flat-timing:
