@@ -1,9 +1,10 @@
-# Engine top, floorplan ECO: the ECO revision's port budgets, then the locked limits
+# Engine top, floorplan ECO: the ECO revision's port budgets
 #
-# The first port entry that matches a port binds, so the ECO revision's budgets from the
-# specification (Timing budgets) stand here ahead of the base revision's, which the
-# locked file keeps. Every other limit is the locked file's.
-include = "signoff/ccs_engine.limits.toml"
+# The ECO revision's budgets from the specification (Timing budgets). The first port
+# entry that matches a port binds, and included files come in the order they are named,
+# so signoff/ccs_engine_eco.toml names this file ahead of the locked limits of the top,
+# signoff/ccs_engine.limits.toml, which keep the base revision's budgets and every
+# other limit.
 
 [[timing.port]]
 name = ["lnk_*"]
@@ -16,3 +17,11 @@ name = ["cns_*"]
 modes = ["func"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
+
+# The ECO adds or moves at most 2% of the base top's 42,972 instances (macros,
+# partitions and standard cells without fill, decap and taps, as the specification's
+# Floorplan ECO counts them, and as the frozen check's figures count them).
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 859
