@@ -295,6 +295,14 @@ own flat checks         both      flat STA    +38.3        0           -4.0     
                                                                                                                 flat_skew: core_clk 177.1 ps slow, 151.0 ps
                                                                                                                 fast, res_clk 5.2 ps; scan shift 40 of 40
                                                                                                                 top chains
+floorplan ECO,          engine    ECO         +26.5        0           +10.9      -         0      -            link pins to the notch's vertical edge;
+trial (d6d2caf)                                                                                                 261 buffers out, 144 in, none moved; 1,686
+                                                                                                                markers after the first pass, 0 after six
+                                                                                                                (43 min at 4 threads, 23.1 GB); link hold
+                                                                                                                +10.9, setup +192.2 ps; runs/eco.rst
+quick sign-off,         engine    sign-off,   +52.8        0           +11.2      -         -      -            lock, frozen (clock tree, ports, logic,
+ECO (d6d2caf)                     10 checks                                                                     outline: 0 changes), sdc, slack, clocks,
+                                                                                                                electrical pass; hold at lnk_data[53] (FF)
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

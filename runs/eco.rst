@@ -1,0 +1,156 @@
+========================
+Floorplan ECO of the top
+========================
+
+The chip's revised floorplan puts the read assembler into the notch, so the
+subread link leaves the west edge for the notch's vertical edge and its
+budgets become 612 ps (``lnk_``) and 375 ps (``cns_``). This is the first
+trial of the ECO scripts (``eco/floorplan_eco.tcl``, then
+``eco/floorplan_eco_route.tcl``) on the signed-off top of ae201ce, run by hand
+at four threads on copies of the base databases, with the partition's routed
+views and GDS as they are.
+
+Pins
+====
+
+==================  ===========================================  ===========================================
+Ports               Before (pin centres)                         After (pin centres)
+==================  ===========================================  ===========================================
+``lnk_credit``      west edge, x 0.042, y 169.068 um, M4         notch edge, x 370.182, y 175.980 um, M4
+``lnk_data[0:63]``  west edge, y 169.232 to 178.572 um, M6/M4    notch edge, y 176.272 to 195.180 um, M6/M4
+``lnk_valid``       west edge, y 178.704 um, M6                  notch edge, y 195.472 um, M6
+==================  ===========================================  ===========================================
+
+The 66 pins stand 0.3 um apart from 1 um above the notch's floor, each
+0.084 um deep on its layer's track, in the west edge's order. Their wires run
+down the reserved channel on M3 to its foot, where the first buffer of each
+port stands. The picture shows the notch's corner after the ECO: the pins on
+the edge at the right, the link's wires coming down the channel beside NC's
+M7 straps, and the 66 pin buffers (red) in the rows below the notch's floor.
+
+.. image:: eco_notch_edge.png
+
+What changed
+============
+
+=====================================  ==========  ==========
+Item                                   Count       Of allowed
+=====================================  ==========  ==========
+Buffers removed (old port wiring)      261         -
+Buffers added, two a port              132         -
+Buffers added by repair_design (slew)  10          -
+Hold buffers added                     2           -
+Cells added                            144         859 (2%)
+Cells moved                            0
+Cells resized                          0
+Nets routed again (sign-off's count)   553         -
+=====================================  ==========  ==========
+
+The base top has 42,972 instances as the specification counts them (logic
+cells, ties, partitions and memories, without fill, decap and taps), so 2% is
+859. The own check reads 144 added and 0 moved, 0.34%; sign-off's frozen
+check reads the same figures (``cells_added`` 144, ``cells_moved`` 0,
+``cells_removed`` 261). Of the 553 nets that sign-off finds routed again, 210
+lost their wires in the ECO; the rest are neighbours whose wires the router
+moved while it mended the markers of its first pass.
+
+The frozen check holds the clock tree, the ports, the logic and the outline
+against the base database::
+
+    PASS  frozen       4 of 4 items passed, 65 s
+      clock_tree  0 changes
+      ports       0 changes
+      logic       0 changes
+      outline     0 changes
+
+Timing
+======
+
+Slack of the link's worst port paths, from the ECO's own extraction at the
+slow corner (setup) and the fast corner (hold), against 612 ps:
+
+=======================  ===============  ===============
+Paths                    Before           After
+=======================  ===============  ===============
+``lnk_`` inputs, setup   +56.2 ps         +192.2 ps
+``lnk_`` inputs, hold    +20.4 ps         +10.9 ps
+``lnk_credit``, setup    +105.5 ps        +172.9 ps
+``lnk_credit``, hold     +212.2 ps        +172.3 ps
+Design setup / hold      +25.3 / +13.3    +26.5 / +10.9
+=======================  ===============  ===============
+
+The link now runs about 250 um from the notch's edge to the receiver's capture
+registers, against about 280 um with a chain of input, wire, placement and
+hold buffers from the west edge before. Setup gains from the shorter path and
+the larger buffers. The worst hold path is lnk_data[53] into its capture
+register, which lies close to the corner buffers.
+
+Sign-off (``--only lock,frozen,sdc,corners,parasitics,slack,clocks,electrical,
+constrained,exceptions``) passed all ten checks: setup +52.8 ps at the slow
+corner (u_pass_scheduler, as on the base layout), hold +11.2 ps at the fast
+corner from ``lnk_data[53]``, port skew 30.8 ps (limit 58.8), clock-pin slew
+44.0 ps. The link paths are the worst setup paths at the typical and fast
+corners (+266 ps at ``lnk_data[2]``, +308 ps at ``lnk_data[15]``).
+
+=============  ==================================  ==================================
+Figure         Base (recorded, ae201ce)            ECO
+=============  ==================================  ==================================
+Setup          +50.9 ps                            +52.8 ps
+Hold           +13.5 ps (scan_in[35])              +11.2 ps (lnk_data[53])
+Port skew      33.2 ps                             30.8 ps
+Clock slew     44.1 ps                             44.0 ps
+Cells          42,972 (without fill and taps)      42,855
+=============  ==================================  ==================================
+
+That the ECO's budgets bind was shown on the sign-off configuration itself: a
+copy of the functional SDC with the base revision's 470 and 292 ps, run with
+``--only sdc``, fails::
+
+    fail input_delay/func: cns_tready: [0, 0.292] ns against the mean clock
+    arrival at SS (min at most 0, max at least 0.375); lnk_data[0], lnk_data[10],
+    lnk_data[11] and 62 more: [0, 0.47] ns against the mean clock arrival at SS
+    (min at most 0, max at least 0.612)
+
+What failed on the way
+======================
+
+- The first repair held every cell but the new buffers, and the resizer
+  stopped on a load pin of a held cell instead of passing over it::
+
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_lnk_data_35_logic
+
+  The cells at the ends of the link's nets are now free, and the script stops
+  if one of them is moved or resized.
+
+- With the old buffers destroyed after the first detailed placement, the fill
+  placement at the end of the step had not finished after 20 minutes; it
+  stood in ``dbInst::create`` on ``FILLER_0_5589``, where it takes seconds on
+  the base database. The buffers now come out ahead of that placement, and
+  the step takes about five minutes.
+
+- The repair first left the link's inputs at +12.5 ps of hold on placement
+  estimates. They are now repaired to 20 ps (+21.7 ps, two hold buffers); the
+  route took 10.8 ps of it, to +10.9 ps.
+
+- The ECO's port budgets first stood in a file that included the locked
+  limits. Included entries come first, so the locked 470 and 292 ps bound,
+  and the SDC at those budgets passed ``sdc``. The configuration now names
+  the ECO's limits file ahead of the locked one.
+
+- The detailed route found 1,686 markers after its first pass (the closing
+  ECO of the base found 97) and ended with none after six passes, in 43
+  minutes at four threads with a peak of 23.1 GB.
+
+Commands
+========
+
+::
+
+    openroad -exit -no_splash -threads 4 eco/floorplan_eco.tcl | tee build/ccs_engine_eco/placed.log
+    openroad -exit -no_splash -threads 4 eco/floorplan_eco_route.tcl | tee build/ccs_engine_eco/route.log
+    klayout -zz ... -r scripts/stream_gds.py        # as the rule in eco/eco.mk
+    signoff run signoff/ccs_engine_eco.toml --only lock,frozen,sdc,corners,parasitics,slack,clocks,\
+        electrical,constrained,exceptions -j 4 --out build/signoff/eco_timing
+    signoff run signoff/ccs_engine_eco.toml --record -j 4 --out build/signoff/eco_full
+    make own-eco-share own-bad-eco-share
+    make OWN_ENGINE_FINAL_ODB=build/ccs_engine_eco/final.odb own-channels own-slvt-engine
