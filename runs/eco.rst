@@ -111,6 +111,39 @@ copy of the functional SDC with the base revision's 470 and 292 ps, run with
     lnk_data[11] and 62 more: [0, 0.47] ns against the mean clock arrival at SS
     (min at most 0, max at least 0.612)
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/ccs_engine_eco.toml --record -j 4`` was started at
+07:37 and stopped at 08:04, while it ran drc and mutants, because the machine
+had run short of memory. By then 26 checks had passed and two had nothing to
+judge (rebuilt, antenna):
+
+=============================  ==================================================
+Checks                         Result
+=============================  ==================================================
+lock, design, size, structure  pass
+frozen                         pass, 0 changes in clock tree, ports, logic, outline
+equiv, rtl                     pass (rtl: 7 of 18,323 points on 20,000 random
+                               cycles, the packet decoder's line counts)
+crossings                      pass
+bench, coverage, gatesim       pass (gatesim 24 of 24 on the synthesized and
+                               final netlists)
+placement, macros, grid        pass
+routing, lvs                   pass (0 markers, no short or open)
+power, ir                      pass
+parasitics, corners, slack,    pass (setup +52.8 ps, hold +11.2 ps)
+clocks, electrical, sdc,
+constrained, exceptions
+=============================  ==================================================
+
+A later run of ``--only frozen,bench,placement,goals`` passed the goals:
+``eco_cells_added_moved`` 144 (at most 859), ``bench_round_cycles`` 2,319
+(at most 2,750) and ``die_area_um2`` 193,650 (at most 194,500). drc, mutants,
+levels and record were not run to their end. The RTL is that of the base,
+whose mutants the base run judged; levels needs the partition's run in this
+build's sign-off folder, which ``make signoff`` writes ahead of the top's.
+
 What failed on the way
 ======================
 
@@ -151,6 +184,7 @@ Commands
     klayout -zz ... -r scripts/stream_gds.py        # as the rule in eco/eco.mk
     signoff run signoff/ccs_engine_eco.toml --only lock,frozen,sdc,corners,parasitics,slack,clocks,\
         electrical,constrained,exceptions -j 4 --out build/signoff/eco_timing
-    signoff run signoff/ccs_engine_eco.toml --record -j 4 --out build/signoff/eco_full
+    signoff run signoff/ccs_engine_eco.toml --record -j 4 --out build/signoff/eco_full    # stopped
+    signoff run signoff/ccs_engine_eco.toml --only frozen,bench,placement,goals -j 2 --out build/signoff/eco_goals
     make own-eco-share own-bad-eco-share
     make OWN_ENGINE_FINAL_ODB=build/ccs_engine_eco/final.odb own-channels own-slvt-engine

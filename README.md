@@ -48,6 +48,14 @@ made it.
   partition clock pins through long wires (108 to 350 ps of slew), which
   the partition's ideal-edge views do not see (`runs/signoff_engine.rst`).
   Building both trees again to the plan's split is the open step.
+- Floorplan ECO (`eco/`, `runs/eco.rst`): the subread link's 66 pins move to
+  the notch's vertical edge, 261 old link buffers come out and 144 go in, no
+  cell moves (0.34% of the 42,972 instances, limit 2%). Not signed off yet:
+  a trial run of `signoff/ccs_engine_eco.toml` at d6d2caf passed 26 checks
+  (frozen clock tree, ports, logic and outline; equiv, rtl, gatesim, lvs,
+  routing, slack with setup +52.8 ps and hold +11.2 ps at the ECO's budgets
+  of 612 and 375 ps), and drc, mutants, levels and record were not run to
+  their end.
 - What the fourth layout fixed, each in the run records: scan flops all in
   chains, the score combiner's slow gated-clock trunk cut at the tree
   stage, extraction with via resistances in a session of its own, the SDC
@@ -103,6 +111,8 @@ unless a row names another run.
 | Flat timing, both levels | WNS >= 0 | hold -4.0 ps at 8 endpoints (func, fast; inside u_aligner1), setup +38.3 ps (pending) | own check (ae201ce) |
 | Flat clock skew | at most 100 ps a domain | core_clk 177.1 ps (slow), 151.0 ps (fast); res_clk 5.2 ps (pending) | own check (ae201ce) |
 | Top SLVT share | at most 25% | 0% | own check (ae201ce) |
+| ECO: instances added or moved | at most 2% | 144 added, 0 moved (0.34%) | own check, signoff frozen (d6d2caf) |
+| ECO: link and stream ports | 612 ps and 375 ps | worst setup +52.8 ps, hold +11.2 ps (lnk_data[53], fast); link setup +192.2 ps at the ECO's extraction | signoff slack, sdc (d6d2caf, trial) |
 | Four-state reset, both levels | no control output unknown | 0 unknown samples on RTL and synthesized netlists | own checks (e90b78f, 764aa9e) |
 | Scan shift, both levels | every chain shifts | 8 of 8 partition chains, 40 of 40 top chains (165 to 1,256 flops, 256 bits each) on the final netlists | own checks (ae201ce, both final layouts) |
 
@@ -153,7 +163,9 @@ counts as signed off.
     make gds-engine         # top to GDS, on the partition's early views, with the ECO stage that
                             # closes it against the partition's routed views and a closing ECO
                             # for the hold endpoints that the ECO's route leaves near zero
-    make signoff            # both levels to GDS, signoff on both, then the own checks
+    make eco-engine-floorplan  # floorplan ECO on the signed-off top: link pins on the notch's
+                            # edge, GDS in build/ccs_engine_eco
+    make signoff            # both levels and the ECO to GDS, signoff on all three, then the own checks
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
     make own-checks         # the checks that signoff does not make (doc/checks.rst)
     make own-bad            # each own check on its bad input, where it must fail
