@@ -36,6 +36,8 @@ Check                        Figure                                       Limit 
 ``channels_ccs_engine``      widest plain channel                         12 um   ``own-channels``
 ``flat_timing``              worst setup and hold slack, flat             0 ps    ``own-flat-timing``
 ``flat_skew``                widest spread of clock arrival in a domain   100 ps  ``own-flat-skew``
+``eco_share_ccs_engine``     instances that the floorplan ECO adds or     2%      ``own-eco-share``
+                             moves, of the base top's
 ===========================  ===========================================  ======  ===========================
 
 ``make own-checks`` runs them all. Inputs come from make variables whose defaults lie
@@ -103,6 +105,17 @@ west edge, the notch's vertical edge and the top of the south row. The check mea
 every gap between a partition, SC, the die edge and the notch, the ECO channel beside NC
 included, and fails when one is wider than 12 um or negative.
 
+Floorplan ECO share
+-------------------
+
+The check reads the base top and the ECO's database and matches their instances by
+name: macros, partitions and standard cells, without fill, decap and taps (the
+specification's count). An instance is added when the base lacks its name and moved
+when its place or orientation differs. Added and moved together are held to 2% of the
+base's count. Resized and removed instances are printed, not counted. ``make
+own-checks-eco`` runs it together with the checks that apply to the ECO's layout:
+channels, SLVT share, scan shift and flat timing and skew.
+
 Flat timing and skew
 --------------------
 
@@ -145,6 +158,7 @@ Target                       Bad input
 ``own-bad-channels``         the placed top with NC moved 3 um east
 ``own-bad-flat-timing``      an extra SDC with a setup uncertainty of one core period
 ``own-bad-flat-skew``        a small top whose third partition is clocked through eight more buffers
+``own-bad-eco-share``        the ECO's database with every 40th logic cell one site east
 ===========================  =======================================================================
 
 Mutant survivors
