@@ -139,10 +139,36 @@ constrained, exceptions
 
 A later run of ``--only frozen,bench,placement,goals`` passed the goals:
 ``eco_cells_added_moved`` 144 (at most 859), ``bench_round_cycles`` 2,319
-(at most 2,750) and ``die_area_um2`` 193,650 (at most 194,500). drc, mutants,
-levels and record were not run to their end. The RTL is that of the base,
-whose mutants the base run judged; levels needs the partition's run in this
-build's sign-off folder, which ``make signoff`` writes ahead of the top's.
+(at most 2,750) and ``die_area_um2`` 193,650 (at most 194,500). ``--only drc``
+at four jobs then passed in 41 minutes: the GDS holds every wire, via, pin
+and cell of the database, and the deck's 258 rules, on 392 of the die's 1,960
+windows as sign-off draws them, found nothing beyond the classes that stock
+blocks break too. mutants, levels and record were not run. The RTL is that
+of the base, whose mutants the base run judged; levels needs the partition's
+run in this build's sign-off folder, which ``make signoff`` writes ahead of
+the top's, and record needs the whole run.
+
+Own checks
+----------
+
+===========================  =====================================  =============================
+Check                        ECO layout                             Base layout (ae201ce)
+===========================  =====================================  =============================
+``eco_share_ccs_engine``     pass, 0.34% (144 added, 0 moved)       -
+``own-bad-eco-share``        fails as it must, 2.81% (1,063 moved)  -
+``channels_ccs_engine``      pass, 11.826 um                        11.83 um
+``slvt_ccs_engine``          pass, 0%                               0%
+``flat_timing``              fail, hold -4.0 ps at 8 endpoints      the same (pending)
+                             (func, fast), setup +38.3 ps
+``flat_skew``                fail, core_clk 177.0 ps (slow)         177.1 ps (pending)
+===========================  =====================================  =============================
+
+The flat misses are those of the base layout, inside u_aligner1 and in the
+score combiner's clock spread, which the ECO does not touch; the pending rows
+of the base stand for them. Scan shift was not run on the ECO's netlist; the
+ECO leaves every chain's connection as it was (frozen logic, 0 changes).
+Four-state reset works on the RTL and the synthesized netlists, which the ECO
+does not change.
 
 What failed on the way
 ======================
@@ -186,5 +212,8 @@ Commands
         electrical,constrained,exceptions -j 4 --out build/signoff/eco_timing
     signoff run signoff/ccs_engine_eco.toml --record -j 4 --out build/signoff/eco_full    # stopped
     signoff run signoff/ccs_engine_eco.toml --only frozen,bench,placement,goals -j 2 --out build/signoff/eco_goals
+    signoff run signoff/ccs_engine_eco.toml --only drc -j 4 --out build/signoff/eco_drc
     make own-eco-share own-bad-eco-share
     make OWN_ENGINE_FINAL_ODB=build/ccs_engine_eco/final.odb own-channels own-slvt-engine
+    make OWN_ENGINE_FINAL_V=build/ccs_engine_eco/final.v OWN_ENGINE_SPEF=build/ccs_engine_eco/final.spef \
+        own-flat-timing own-flat-skew

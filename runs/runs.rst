@@ -303,6 +303,14 @@ trial (d6d2caf)                                                                 
 quick sign-off,         engine    sign-off,   +52.8        0           +11.2      -         -      -            lock, frozen (clock tree, ports, logic,
 ECO (d6d2caf)                     10 checks                                                                     outline: 0 changes), sdc, slack, clocks,
                                                                                                                 electrical pass; hold at lnk_data[53] (FF)
+sign-off, ECO           engine    sign-off    +52.8        0           +11.2      -         0      5,517        stopped at 27 min (memory) with 26 passed,
+(d6d2caf)                                                                                                       none failed; goals (144 of 859 added or
+                                                                                                                moved) and drc (41 min at -j 4) passed in
+                                                                                                                runs of their own; mutants, levels, record
+                                                                                                                not run
+own flat checks,        both      flat STA    +38.3        0           -4.0       -         -      -            as on the base: hold -4.0 ps at 8 inside
+ECO (d6d2caf)                                                                                                   u_aligner1, core_clk skew 177.0 ps; eco
+                                                                                                                share 0.34%, channels 11.826 um, SLVT 0%
 ======================  ========  ==========  ===========  ==========  =========  ========  =====  ===========  ===========================================
 
 Slack after the tree is with propagated clocks, and hold is at the fast corner

@@ -54,8 +54,8 @@ made it.
   a trial run of `signoff/ccs_engine_eco.toml` at d6d2caf passed 26 checks
   (frozen clock tree, ports, logic and outline; equiv, rtl, gatesim, lvs,
   routing, slack with setup +52.8 ps and hold +11.2 ps at the ECO's budgets
-  of 612 and 375 ps), and drc, mutants, levels and record were not run to
-  their end.
+  of 612 and 375 ps), then goals and drc passed in runs of their own;
+  mutants, levels and record were not run.
 - What the fourth layout fixed, each in the run records: scan flops all in
   chains, the score combiner's slow gated-clock trunk cut at the tree
   stage, extraction with via resistances in a session of its own, the SDC
