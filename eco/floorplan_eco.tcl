@@ -33,7 +33,7 @@ foreach corner $corners {
     read_spef -corner $corner build/$level/final.spef
 }
 # Read again once the parasitics are in, since the port budgets count from the mean
-# register arrival (see flow/common/eco.tcl). Nets that this step makes or changes take
+# register arrival (see flow/common/postroute.tcl). Nets that this step makes or changes take
 # placement estimates, the others keep the base layout's extraction.
 read_sdc constraints/$level.func.sdc
 est::set_parasitics_src placement
@@ -295,7 +295,7 @@ foreach net [$block getNets] {
 puts "held for the repair: $held_insts cells, $held_nets nets; [dict size $free] cells and [dict size $link_nets] link nets free"
 
 # The route took up to 15 ps from a hold margin set on placement estimates in the flow's
-# ECO (flow/engine/eco.tcl), so the link's inputs are repaired to 20 ps: in this session
+# post-route stage (flow/engine/postroute.tcl), so the link's inputs are repaired to 20 ps: in this session
 # they arrive 10 ps early, and the committed constraints are read again afterwards.
 set_input_delay {*}[at_mean_arrival core_clk] -min -10 [get_ports {lnk_valid lnk_data[*]}]
 repair_design -slew_margin 20 -cap_margin 20

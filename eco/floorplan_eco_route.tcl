@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 
 # Detailed route
 # The router takes the nets without wires and mends any marker that it finds at its
-# start (97 on the base layout's closing ECO, see flow/engine/close.tcl), so a few
+# start (97 on the base layout's hold fix, see flow/engine/holdfix.tcl), so a few
 # neighbours' wires can move. It stops after 16 iterations, as the flow's ECO does.
 # Should it find a pin without an access point (DRT-1231), that pin's net loses its
 # wire, gets a global route, and the route runs once more. The pin's name comes from
