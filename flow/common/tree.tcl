@@ -58,43 +58,7 @@ if {[info exists partition_clock_buffer]} {
     puts "partition clock drivers: [llength [drive_partition_clocks $partition_clocks core_clk $partition_clock_buffer $partition_clock_reach]]"
     estimate_parasitics -placement
 }
-# The SRAMs are hung back one stage early once the last clock edit of the level is made:
-# here, or at the top, whose latencies are matched in the next stage, back on their own
-# nets until then.
-if {[info exists memory_clocks_later]} {
-    # An SRAM whose clock came straight from the port goes on the net of the tree
-    # builder's root buffer instead: beside the port's buffer, which also drives the four
-    # partition trunks, the two window-store SRAMs' wires left 706 ps of slew there
-    # (clock-tree stage of e85fc4e).
-    set block [ord::get_db_block]
-    set port_net [[$block findBTerm core_clk] getNet]
-    set root_net ""
-    set buffer_net ""
-    foreach pin [$port_net getITerms] {
-        if {![$pin isInputSignal]} {
-            continue
-        }
-        set buffer_net [[output_pin [$pin getInst]] getNet]
-        foreach load [$buffer_net getITerms] {
-            set name [[$load getInst] getName]
-            if {[$load isInputSignal] && ![string match partition_clock_* $name]} {
-                set root_net [[output_pin [$load getInst]] getNet]
-            }
-        }
-    }
-    if {$root_net eq ""} {
-        error "no tree root behind the port's buffer"
-    }
-    foreach entry $memory_clocks {
-        lassign $entry pin net
-        if {[$net getName] in [list [$port_net getName] [$buffer_net getName]]} {
-            set net $root_net
-        }
-        $pin connect $net
-    }
-} else {
-    attach_memory_clocks_early $memory_clocks 60e-12 BUFx8_ASAP7_75t_L
-}
+attach_memory_clocks_early $memory_clocks 60e-12 BUFx8_ASAP7_75t_L
 detailed_placement
 
 write_db build/$level/tree.odb

@@ -100,9 +100,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "latency buffers: [balance_clock_latency core_clk $latency_buffer $latency_step $latency_high_step $latency_passes clock_route_refresh]"
 puts "core_clk registers with the partitions' means: [register_spread core_clk]"
 report_block_arrivals core_clk
-# The SRAMs one stage early, now that the latencies are matched (flow/common/clock.tcl)
-attach_memory_clocks_early [detach_memory_clocks] 60e-12 BUFx8_ASAP7_75t_L
-clock_route_refresh
 report_clock_pins
 puts "clock nets over [format %.0f $clock_net_slew] ps after the edits: [llength [slow_clock_nets $clock_net_slew]]"
 

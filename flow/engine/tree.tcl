@@ -15,7 +15,4 @@ set top_layer M7
 # (flow/engine/clock_partition.tcl).
 set partition_clock_buffer BUFx16f_ASAP7_75t_L
 set partition_clock_reach 100.0
-# The SRAMs' clock pins go back on their own nets here and are hung early by the
-# clock-tree stage, after the latencies are matched (flow/engine/cts.tcl).
-set memory_clocks_later 1
 source flow/common/tree.tcl
