@@ -183,8 +183,8 @@ route and the top's clock-tree stage.
 ===  ==================================================================  ========  ==========================================================  ==================================================
 #    Failing case                                                        Severity  Fix                                                         Covered by
 ===  ==================================================================  ========  ==========================================================  ==================================================
-43   Partition: the matching reaches 44.0 ps of register spread on the   serious   Not met. Next: match on one fixed global route, re-timing   partition grt log of this layout;
-     global route (36.6 ps fast) against the 35 ps share, since each               only the chain nets, with a finer step, and measure the     runs/clock_tree.rst; own check not written
+43   Partition: the matching reaches 44.0 ps of register spread on the   serious   Not met. Next: match on one fixed global route, re-timing   partition grt log; runs/clock_tree.rst; sign-off's
+     global route (36.6 ps fast) against the 35 ps share, since each               only the chain nets, with a finer step, and measure the     clock_skew figure of the partition
      fresh global route moves leaf groups by about a step (one pass of             share on the routed extraction with an own check at both
      11 buffers widened the spread from 44.8 to 59.4 ps), and the route            corners.
      to extraction offset ranges over 27.7 ps across leaf groups.
@@ -193,11 +193,13 @@ route and the top's clock-tree stage.
      does not scale with the corner while buffer delay does, so pins               lengths for all four trunks, with a layer rule for the
      matched with buffer chains at the slow corner part again at the               trunks.
      fast corner; each pin is one group, rounded to a 22 ps step.
-45   SRAM lead: on the partition's global route the forward-store SRAMs  serious   Top: the SRAMs go back on their own nets in the tree stage  partition grt log (hold +12.7 ps); top clock-tree
-     lead the mean register by 24 to 31 ps (slow), not 60, since their             and are hung early after the matching                       stage log; lead not yet checked on a routed layout
-     source net is picked on placement estimates; at the top the SRAMs             (flow/engine/cts.tcl). Partition: hold at the SRAM inputs
-     were hung in the tree stage, before the latencies are matched, so             is met by the repair (delay cells); the lead stays short
-     the lead could grow or turn negative.                                         of the plan.
+45   SRAM lead: on the partition's global route the forward-store SRAMs  serious   Not fixed. At the top, hanging the SRAMs after the          partition grt log (hold +12.7 ps); top clock-tree
+     lead the mean register by 24 to 31 ps (slow), not 60, since their             matching was tried: back on their own nets until then,      trials in runs/runs.rst; lead not yet checked on a
+     source net is picked on placement estimates; at the top the SRAMs             their wires put 1,672 ps of slew on the score combiner's    routed layout
+     were hung in the tree stage, before the latencies are matched, so             gated net, so they are hung in the tree stage again. Next:
+     the lead could grow or turn negative.                                         move each SRAM's own buffer to a new tap after the
+                                                                                   matching. Partition: hold at the SRAM inputs is met by the
+                                                                                   repair (delay cells); the lead stays short of the plan.
 46   5% OCV on the non-common clock path between a top register and a    serious   Not fixed. Next: share the trunk as far as the channel      not yet; flat timing own check on the next top
      partition register (trunk, chains and the partition's latency,                crossing and derive a boundary hold margin.                 layout
      about 580 ps slow) costs about 58 ps of setup and 39 ps of hold on
