@@ -17,18 +17,19 @@ set top_layer M7
 # Sign-off read slew on long top nets 15% above the flow's reading (369 ps against
 # 320 ps), so repair here keeps 20% in hand.
 set slew_margin 20
-# The register report counts each partition's registers by their mean latency behind
-# its clock pin (flow/common/clock_latency.tcl).
-source flow/engine/clock_partition.tcl
-foreach corner {slow fast} {
-    foreach name {u_aligner0 u_aligner1 u_aligner2 u_aligner3} {
-        dict set ::block_latencies $name $corner [partition_latency build/ccs_aligner/ccs_aligner_$corner.latency]
-    }
-}
 source flow/common/grt.tcl
 
 # Clock pins on the global route's parasitics (report_clock_pins in clock_top.tcl)
 source flow/common/clock_balance.tcl
 source flow/engine/clock_top.tcl
 report_clock_pins
+# core_clk again, each partition's registers counted by their mean latency behind its
+# clock pin (flow/common/clock_latency.tcl); res_clk reaches no partition.
+source flow/engine/clock_partition.tcl
+foreach corner {slow fast} {
+    foreach name {u_aligner0 u_aligner1 u_aligner2 u_aligner3} {
+        dict set ::block_latencies $name $corner [partition_latency build/ccs_aligner/ccs_aligner_$corner.latency]
+    }
+}
+puts "core_clk registers with the partitions' means: [register_spread core_clk]"
 report_block_arrivals core_clk
