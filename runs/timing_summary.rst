@@ -1,0 +1,48 @@
+================
+Timing summaries
+================
+
+Each section is written by scripts/timing_summary.py from one sign-off run's report
+(build/signoff/NAME/report.json) and names the commit whose layout the run judged.
+
+ccs_aligner, sign-off of e85fc4e
+--------------------------------
+
+Written by scripts/timing_summary.py from the run's report. Verdict FAIL (signoff 1.6d). Slack in ps, the worst path of each mode and corner.
+
+=====  ======  =======  =====
+Mode   Corner  Setup    Hold
+=====  ======  =======  =====
+func   SS      +28.1    +26.3
+func   TT      +200.8   +10.9
+func   FF      +250.6   -3.1
+shift  SS      +8852.1  +26.3
+shift  TT      +9024.8  +10.9
+shift  FF      +9074.6  -3.1
+=====  ======  =======  =====
+
+========  ===============  =====  =====
+Clock     Mean arrival SS  TT     FF
+========  ===============  =====  =====
+core_clk  418.4            312.0  252.6
+========  ===============  =====  =====
+
+Register clock skew 52.8 ps, port skew 23.5 ps, clock slew 70.4 ps (worst of the clocks check).
+
+- port_skew/func/SS/core_clk: pass, 0.023482 ns (at most 0.0588), u_candidate_scorer/g_lane[0].u_lane/maxima[26]$_DFF_P_/CLK at 0.3949, mean 0.4184; 0 of 221 port registers over
+- slew/func/TT: fail, 70.361 ps (at most 60), u_forward_store/g_macro[0].g_field[5].g_staged.write_stage[0]$_DFF_P_/CLK; 1 of 10045 pins over
+- port_skew/func/TT/core_clk: pass, 0.017523 ns (at most 0.0588), rst$_DFF_P_/CLK at 0.3296, mean 0.312; 0 of 221 port registers over
+- port_skew/func/FF/core_clk: pass, 0.014682 ns (at most 0.0588), rst$_DFF_P_/CLK at 0.2673, mean 0.2526; 0 of 221 port registers over
+
+- output_setup/func/SS: pass, 0.11471 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/SS: pass, 0.090486 ns (at least 0), scr_score[56]$_DFF_P_/QN to scr_score[56]
+- output_setup/func/TT: pass, 0.20346 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/TT: pass, 0.061168 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]
+- output_setup/func/FF: pass, 0.25063 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/FF: pass, 0.043102 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]
+- output_setup/shift/SS: pass, 8.9387 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/SS: pass, 0.090486 ns (at least 0), scr_score[56]$_DFF_P_/QN to scr_score[56]
+- output_setup/shift/TT: pass, 9.0275 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/TT: pass, 0.061168 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]
+- output_setup/shift/FF: pass, 9.0746 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/FF: pass, 0.043102 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]

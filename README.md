@@ -17,71 +17,79 @@ yellow, the channel kept free along the notch for the ECO's link pins.
 
 ## Status
 
-Both levels are signed off: `signoff run --record` ends SIGNOFF PASS on the
-partition and on the top. Open are the project's own checks of flat timing
-and flat clock skew across the hierarchy, and the partition's utilization
-target (see `signoff/pending`). Each figure names the commit of the run that
-made it.
+The block is not signed off on the current scripts. Both clock trees were
+designed again from their clock-tree stages (specification, Clock trees),
+which means both levels are rebuilt, and only the partition has been taken
+through to sign-off on them so far. The SIGNOFF PASS records of both levels
+(partition layout of e90b78f, recorded again at ae201ce; top at ae201ce)
+stand for the layouts built by the scripts of those commits, not for the
+present scripts. Each figure names the
+commit of the run that made it; `signoff/pending` lists what is open.
 
-- Partition `ccs_aligner`: **SIGNOFF PASS**, recorded (`signoff run
-  signoff/ccs_aligner.toml --record`, 27 checks passed, the rest not
-  applicable). Layout from the stages of e90b78f (the clock-tree stage's
-  split of wide leaf nets now finds its pins, and the repairs keep 25 ps of
-  hold), RTL of 3a8cb64. Its own utilization check fails: 54.1% against
-  54%, from the hold buffers (pending, three attempts recorded).
-- Top `ccs_engine`: **SIGNOFF PASS**, recorded (`signoff run
-  signoff/ccs_engine.toml --record -j 12`, 29 checks passed, the rest not
-  applicable) on the fourth layout (stages of de36a6c, synthesis hook of
-  dd8cd28, 37,368 cells) with the ECO and closing ECO of ae201ce. Setup
-  +50.9 ps, hold +13.5 ps; LVS, DRC and routing clean. The ECO now takes
-  about 140 ps of delay buffers out of the top's clock trunks, so that the
-  top's registers meet the partitions' flops, and the closing ECO
-  (`flow/engine/close.tcl`) puts delay buffers ahead of any hold endpoint
-  that the ECO's route leaves under 10 ps (none on this layout; on 8b02c7a,
-  signed off before the trunks were shortened, 7 buffers took hold from
-  -1.3 to +10.2 ps).
-- Flat checks across the hierarchy (own, pending): core_clk skew 177.1 ps
-  against 100 ps (309.2 ps before the trunks were shortened) and hold
-  -4.0 ps at 8 endpoints inside u_aligner1 (setup +38.3 ps). What is left
-  is the spread inside each level: the score combiner's registers span
-  177 ps, each partition's flops about 108 ps, and the top drives the
-  partition clock pins through long wires (108 to 350 ps of slew), which
-  the partition's ideal-edge views do not see (`runs/signoff_engine.rst`).
-  Building both trees again to the plan's split is the open step.
-- Floorplan ECO (`eco/`, `runs/eco.rst`): the subread link's 66 pins move to
-  the notch's vertical edge, 261 old link buffers come out and 144 go in, no
-  cell moves (0.34% of the 42,972 instances, limit 2%). Not signed off yet:
-  a trial run of `signoff/ccs_engine_eco.toml` at d6d2caf passed 26 checks
-  (frozen clock tree, ports, logic and outline; equiv, rtl, gatesim, lvs,
-  routing, slack with setup +52.8 ps and hold +11.2 ps at the ECO's budgets
-  of 612 and 375 ps), then goals and drc passed in runs of their own;
-  mutants, levels and record were not run.
-- What the fourth layout fixed, each in the run records: scan flops all in
-  chains, the score combiner's slow gated-clock trunk cut at the tree
-  stage, extraction with via resistances in a session of its own, the SDC
-  read after the parasitics in the ECO (port budgets count from the mean
-  arrival), changed nets given placement estimates in the repair (setup
-  -21.5 ps at lnk_data[3] before), the routed partition abstract's extra
-  obstructions (0.45 um along each partition's top edge) added at the top
-  (an LVS short of net7200 into u_aligner2 before), the closing ECO and
-  the shortened clock trunks.
+- Partition `ccs_aligner`, rebuilt on the scripts of e85fc4e (the hold fix of
+  de83665 not kept):
+  a full sign-off run (`signoff run signoff/ccs_aligner.toml -j 12`, not
+  recorded) on the routed layout ends **SIGNOFF FAIL**: hold -3.1 ps at one
+  endpoint (fast corner), one data pin at 326 ps of slew against 320 ps and
+  one clock pin at 70.4 ps against 60 ps (typical corner); the other 25
+  checks pass (DRC, LVS, routing, IR 0.64%, equivalence, gate-level runs).
+  Register skew 52.8 ps (102.5 ps before), setup +28.1 ps
+  (`runs/timing_summary.rst`).
+  Own checks pass: utilization 50.8% against 54% (54.1% before), scan
+  shift 8 of 8 chains, SLVT 0%, four-state reset.
+  Register latencies are matched in the tree stage on a global route
+  (`flow/common/clock_latency.tcl`): the spread between the gates' branches
+  fell from 119.0 to 38.7 ps (slow) in that stage, and the global route of
+  the rebuilt partition reads 44.5 ps slow and 43.9 ps fast against the
+  specification's 35 ps share (pending; three attempts in
+  `runs/clock_tree.rst`). Hold is repaired with the kit's delay cells at a
+  15 ps margin: 3,249 hold buffers where the previous layout had 15,080.
+  A hold-fix stage on the routed extraction (`flow/aligner/holdfix.tcl`)
+  put 18 delay buffers ahead of the endpoints under 8 ps, but its detailed
+  route rerouted the whole partition and ended with 863 markers (729
+  spacing, 120 shorts), so its layout was not kept; sign-off judged the
+  route stage's layout.
+- Top `ccs_engine`: **SIGNOFF PASS** recorded at ae201ce (29 checks; setup
+  +50.9 ps, hold +13.5 ps) on the old partition and old clock tree. On the
+  present scripts the top is built through its global route only (not
+  routed, not signed off): each partition clock pin has a BUFx16f beside it,
+  fed through repeaters from a buffer at the clock port
+  (`flow/engine/clock_partition.tcl`), and the clock-tree stage matches the
+  top's registers with the partitions' registers. On the global route the
+  four partition pins arrive within 4.5 ps (slow) and 16.6 ps (fast) of each
+  other, and the top's registers together with the partitions' register
+  means span 85.9 ps (slow) and 61.8 ps (fast); setup and hold there are +10.8 ps and +10.0 ps
+  (`runs/runs.rst`).
+- Floorplan ECO (`eco/`, `runs/eco.rst`), tried on the top of ae201ce: the
+  subread link's 66 pins move to the notch's vertical edge with 144 cells
+  added and none moved (0.34% against 2%); a sign-off run of
+  `signoff/ccs_engine_eco.toml` passed 26 checks with setup +52.8 ps and hold
+  +11.2 ps at the ECO's budgets (612 and 375 ps, shown binding) before it
+  was stopped for lack of memory; drc passed in a run of its own; mutants,
+  levels, record and faults did not run. Its final run belongs on the closed
+  base.
+- Mutant survivors: the six survivors change no port; the property each
+  argument rests on is asserted in every bench run (`make own-assertions`,
+  in CI), each assertion was seen to fail on its bad input, and the pass
+  control's survivor is proved in SymbiYosys (`make own-entry-delay-proof`,
+  not in CI). Four steps stay argued from the RTL (`doc/checks.rst`).
+- The base flow's post-route stages are now `postroute` and `holdfix`, so
+  that ECO names only the floorplan change; the GDS stream reruns on the
+  content of its DEF and writes no date into the file.
+- Hand-off: `make handoff` copies GDS, LEF, Liberty, netlist and SPEF and
+  writes each mode's SDC from the timer (`scripts/handoff_sdc.tcl`), which
+  sources nothing. Not yet run on the present layouts.
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
-  benches with coverage and mutants, the bench with assertions on internal
-  signals bound into the RTL (`make own-assertions`), the partition through
-  placement with its early sign-off and floorplan targets, and the top's
-  early sign-off on a netlist synthesized for it alone (`make
-  early-engine`). That netlist
-  folds the template sequencer's ring write enables before synthesis, which
-  takes the top's synthesis from 33 minutes to about 4; it keeps all 5,471
-  register names, and the early check reads the same 45 items and figures
-  on it as on the layout's netlist (5ff3e59). The layout's synthesis is
-  unchanged. CI passed in 20 min 41 s at abaf8d2, the first run with the
-  top's early check.
+  benches with coverage and mutants, `make own-assertions`, the partition
+  through placement with its early sign-off and floorplan targets, and the
+  top's early sign-off on its own netlist. CI passed in 1,160 s (19 min
+  20 s) on c4eb297; the assertion run was added since.
 
-Partition figures come from `signoff run signoff/ccs_aligner.toml --record`
-on the layout of e90b78f (recorded again at ae201ce, same figures); top
-figures from the recorded run on the fourth layout with the ECO of ae201ce
-unless a row names another run.
+Partition rows name their run: the recorded sign-off of e90b78f (the
+layout before the clock trees were built again), or the unrecorded sign-off
+run of e85fc4e on the rebuilt partition. Top figures come from the recorded
+run on the fourth layout with the post-route stages of ae201ce, unless a row
+names another run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -94,13 +102,18 @@ unless a row names another run.
 | Partition setup, slow corner | WNS >= 0 | +38.7 ps | signoff slack (e90b78f) |
 | Partition hold, fast corner | WNS >= 0 | +7.3 ps | signoff slack (e90b78f) |
 | Partition clock | built tree, slew 60 ps | latency 368 ps, skew 102.5 ps, port skew 36.6 ps, slew 51.7 ps | signoff clocks (e90b78f) |
-| Partition utilization | at most 54% (plan's definition) | 54.1% (63.9% by sign-off's definition; pending) | own check, signoff placement (e90b78f) |
+| Partition utilization | at most 54% (plan's definition) | 54.1% (63.9% by sign-off's definition) | own check, signoff placement (e90b78f) |
 | Partition IR drop | at most 0.8% | 0.69% | signoff ir (e90b78f) |
 | Partition power, workload | - | 54.8 mW (34.2 mW of it in the SRAMs) | signoff power (e90b78f) |
 | Partition DRC, LVS, routing | clean | clean (0 markers, 0 router violations) | signoff drc, lvs, routing (e90b78f) |
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
+| Partition setup / hold, rebuilt | WNS >= 0 | setup +28.1 ps (slow), hold -3.1 ps at 1 endpoint (fast) | signoff slack (e85fc4e, not recorded) |
+| Partition clock, rebuilt | skew share 35 ps, slew 60 ps | latency 418 ps, register skew 52.8 ps, port skew 23.5 ps, slew 70.4 ps at 1 pin (typical) | signoff clocks (e85fc4e, not recorded) |
+| Partition utilization, rebuilt | at most 54% (plan's definition) | 50.8% | own check (e85fc4e) |
+| Partition DRC, LVS, IR, power, rebuilt | clean, 0.8% | clean, clean, 0.64%, 54.7 mW | signoff (e85fc4e, not recorded) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
+| Top after global route, present scripts | WNS >= 0 | setup +10.8 ps, hold +10.0 ps, no overflow; partition pins within 4.5 ps (slow) and 16.4 ps (fast); top registers with the partitions' means 85.9 ps (slow), 61.8 ps (fast); not routed | grt stage (d385c6d) |
 | Top setup / hold, sign-off | WNS >= 0 | setup +50.9 ps (slow); hold +33.5 ps (slow), +13.5 ps (fast) | signoff slack (ae201ce) |
 | Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts or opens) | signoff equiv, rtl, gatesim, lvs, drc (ae201ce) |
 | Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (ae201ce) |
