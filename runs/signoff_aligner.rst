@@ -127,3 +127,41 @@ BUFx16f driving 11 flops that lie far apart. The tree's cluster diameter of
 after it again, and a split of the net needs an ECO with an incremental
 detailed route, which swept the whole partition at four threads and was
 stopped (over 20 minutes for its first pass).
+
+Rebuild with matched clock latencies (layout of e85fc4e)
+========================================================
+
+The partition was rebuilt from synthesis on the scripts of e85fc4e (clock
+tree with matched latencies, hold repaired by delay cells at 15 ps, BUFx2
+driver model on every input) and judged by ``signoff run
+signoff/ccs_aligner.toml -j 12 --out build/signoff/aligner_e85fc4e``, not
+recorded, on the route stage's layout::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.003069 ns (at least 0), u_forward_store/fetch_score[65]$_DFF_P_/QN
+            to u_candidate_scorer/g_lane[21].u_lane/fetched[1]$_DFF_P_/D; 1 of 20881 endpoints miss
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 70.361 ps (at most 60), u_forward_store/g_macro[0].g_field[5].g_staged.write_stage[0]$_DFF_P_/CLK
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_forward_store/g_macro[0].g_field[1].g_staged.write_stage[13]$_DFF_P_/D 0.3261 ns
+    FAIL  record       13 of 15 items passed
+            fail cell_area_um2: 11077, recorded as 11801 (within 236)
+    SIGNOFF FAIL ccs_aligner (not signed off): 25 passed
+
+The record check fails because the layout differs from the recorded one, as
+it must; the other three are this layout's own misses. The register skew
+fell from 102.5 to 52.8 ps (latency 418 ps, port skew 23.5 ps), cell area
+from 11,801 to 11,077 um2 and the partition's own utilization from 54.1% to
+50.8%; setup is +28.1 ps (+38.7 ps before), IR 0.64%, power 54.7 mW, and
+DRC, LVS and routing are clean. The hold miss lies between a forward-store
+register clocked at 214 ps and a candidate-scorer lane register at 274 ps
+(fast corner): the routed clocks of those two leaf groups lie 59 ps apart,
+where the global route that the repair timed put the whole partition within
+44 ps. The hold-fix stage of de83665 put 18 delay buffers ahead of the
+endpoints under 8 ps (the flow's reading went from -3.07 to +8.24 ps), but
+its detailed route rerouted every net of the partition and stopped at its
+16th iteration with 863 markers (729 spacing, 120 shorts), so its layout was
+not kept. Why the router treated every net as unrouted was not found this session
+(routed.odb is the route stage's database written before its extraction).
+Next: a hold fix whose detailed route keeps the other nets' wires, and the
+two slew misses on forward-store stage registers.
