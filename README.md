@@ -23,8 +23,8 @@ which means both levels are rebuilt, and only the partition has been taken
 through to sign-off on them so far. The SIGNOFF PASS records of both levels
 (partition layout of e90b78f, recorded again at ae201ce; top at ae201ce)
 stand for the layouts built by the scripts of those commits, not for the
-present scripts. Each figure names the
-commit of the run that made it; `signoff/pending` lists what is open.
+present scripts. Each figure names the commit of the run that made it;
+`signoff/pending` lists what is open.
 
 - Partition `ccs_aligner`, rebuilt on the scripts of e85fc4e (the hold fix of
   de83665 not kept):
@@ -56,10 +56,10 @@ commit of the run that made it; `signoff/pending` lists what is open.
   fed through repeaters from a buffer at the clock port
   (`flow/engine/clock_partition.tcl`), and the clock-tree stage matches the
   top's registers with the partitions' registers. On the global route the
-  four partition pins arrive within 4.5 ps (slow) and 16.6 ps (fast) of each
+  four partition pins arrive within 4.5 ps (slow) and 16.4 ps (fast) of each
   other, and the top's registers together with the partitions' register
-  means span 85.9 ps (slow) and 61.8 ps (fast); setup and hold there are +10.8 ps and +10.0 ps
-  (`runs/runs.rst`).
+  means span 85.9 ps (slow) and 61.8 ps (fast); setup and hold there are
+  +10.8 ps and +10.0 ps (`runs/runs.rst`).
 - Floorplan ECO (`eco/`, `runs/eco.rst`), tried on the top of ae201ce: the
   subread link's 66 pins move to the notch's vertical edge with 144 cells
   added and none moved (0.34% against 2%); a sign-off run of
