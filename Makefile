@@ -93,14 +93,23 @@ $(eval $(call stage,aligner,route,build/ccs_aligner/grt.odb,$(ALIGNER_SDC) flow/
 build/ccs_aligner/routed.odb: build/ccs_aligner/route.odb
 	for kind in spef v def odb; do cp build/ccs_aligner/final.$$kind build/ccs_aligner/routed.$$kind || exit 1; done
 build/ccs_aligner/routed.spef: build/ccs_aligner/routed.odb
-$(eval $(call stage,aligner,holdfix,build/ccs_aligner/routed.odb,$(ALIGNER_SDC) build/ccs_aligner/routed.spef flow/common/holdfix.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
+# The hold-fix stage runs in up to five OpenROAD sessions (scripts/holdfix.sh).
+HOLDFIX_FILES := flow/common/holdfix.tcl flow/common/hold_mend.tcl flow/common/vt_swap.tcl flow/common/slew_mend.tcl flow/common/cut_resistance.tcl scripts/holdfix.sh
+define holdfix_stage
+build/ccs_$(1)/holdfix.sha: FORCE | $(2)
+	@$$(STAMP) $$@ flow/$(1)/holdfix.tcl $(COMMON_TCL) $(HOLDFIX_FILES) $(2) $(3)
+
+build/ccs_$(1)/holdfix.odb: build/ccs_$(1)/holdfix.sha
+	scripts/holdfix.sh $(1) ccs_$(1) $(or $(THREADS_$(1)_holdfix),$(THREADS))
+endef
+$(eval $(call holdfix_stage,aligner,build/ccs_aligner/routed.odb,$(ALIGNER_SDC) build/ccs_aligner/routed.spef))
 build/ccs_aligner/final.odb build/ccs_aligner/final.def build/ccs_aligner/final.v build/ccs_aligner/final.spef: build/ccs_aligner/holdfix.odb
 
 # Views for the level above
 # They come from the routed level, one corner a session.
 define views
 build/$(2)/abstract.sha: FORCE | build/$(2)/$(3).odb
-	@$$(STAMP) $$@ flow/$(1)/abstract.tcl flow/common/abstract.tcl $$(COMMON_TCL) build/$(2)/$(3).odb build/$(2)/final.spef constraints/$(2).func.sdc
+	@$$(STAMP) $$@ flow/$(1)/abstract.tcl flow/common/abstract.tcl flow/common/vt_swap.tcl $$(COMMON_TCL) build/$(2)/$(3).odb build/$(2)/final.spef constraints/$(2).func.sdc
 
 build/$(2)/abstract.done: build/$(2)/abstract.sha
 	set -o pipefail; for corner in slow fast typical; do \
@@ -148,7 +157,7 @@ build/ccs_engine/routed_vias.spef: build/ccs_engine/route.odb flow/engine/extrac
 build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef: build/ccs_engine/postroute.odb
 # The hold fix: hold endpoints that the post-route stage's route left near zero, on its
 # extraction
-$(eval $(call stage,engine,holdfix,build/ccs_engine/postroute.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef flow/common/holdfix.tcl flow/common/hold_mend.tcl flow/common/cut_resistance.tcl))
+$(eval $(call holdfix_stage,engine,build/ccs_engine/postroute.odb build/ccs_aligner/abstract.done,$(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/optimized.odb build/ccs_engine/optimized.spef))
 build/ccs_engine/final.odb build/ccs_engine/final.def build/ccs_engine/final.v build/ccs_engine/final.spef: build/ccs_engine/holdfix.odb
 
 synth-aligner: build/ccs_aligner/synth.v
@@ -185,7 +194,7 @@ MEMORY_LEFS := $(foreach memory,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,
 define stream
 build/$(1)/klayout.lyt: $(3)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
-	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    $(MEMORY_LEFS) $(3) --reference-dir $(CURDIR)/build/$(1)
 
 # The stream reruns when the content of its inputs changes, not their dates: a GDS holds
@@ -196,7 +205,7 @@ build/$(1)/gds.sha: FORCE | $(4)
 
 build/$(1)/final.gds: build/$(1)/gds.sha
 	set -o pipefail; klayout -zz -rd design=$(1) -rd def_file=$(CURDIR)/build/$(1)/final.def \
-	    -rd tech=$(CURDIR)/build/$(1)/klayout.lyt -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(2)" \
+	    -rd tech=$(CURDIR)/build/$(1)/klayout.lyt -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(2)" \
 	    -rd out=$(CURDIR)/$$@ -rd allow_empty='fakeram.*' -r scripts/stream_gds.py 2>&1 | tee build/$(1)/gds.log
 endef
 # The final DEF is written by the last stage, which make does not see as a recipe of

@@ -990,6 +990,18 @@ ps for the change from the global route to the routed extraction on data nets
 layout of f3bb99c) and 5 ps for flat timing against the partition's views,
 now that the views are written with the clock edge that the top delivers.
 
+Each level ends with a hold-fix stage on its routed extraction
+(``flow/common/holdfix.tcl``). A pin whose slew is over the limit there
+(300 ps on data pins and 58 ps on clock pins at the slow corner, which keep
+the kit's 320 ps and sign-off's 60 ps at the typical corner in hand) gets a
+buffer of its own halfway along its wire. A hold endpoint under the stage's
+margin (8 ps in the partition, 10 ps at the top) gets its data-path cells
+swapped to their RVT twins, from the endpoint back, while each keeps 25 ps
+of setup slack: the twin has the same layout, so no wire changes. A delay
+buffer goes ahead of the endpoint only where the swaps fall short. Only the
+new buffers' nets are routed again, and the stage swaps once more on the
+final extraction. RVT is used for nothing else.
+
 Power grid and routing
 ----------------------
 
@@ -1028,7 +1040,8 @@ budgets (612 ps and 375 ps), counted from the mean register arrival. The
 clock uncertainty is 35 ps for setup (25 ps on ``res_clk``) and 8 ps for
 hold, with 5% derates early and late, and 10% on the SRAMs, whose views are
 typical only. Flops and the clock tree are LVT. SLVT may replace cells on at
-most 25% of the cells where timing needs it.
+most 25% of the cells where timing needs it, and the hold-fix stage swaps
+data-path cells of hold endpoints to RVT (Clock trees).
 
 Floorplan ECO
 -------------

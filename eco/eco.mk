@@ -10,7 +10,7 @@ THREADS_engine_floorplan_eco ?= $(THREADS)
 .PHONY: eco-engine-floorplan signoff-engine-eco own-checks-eco
 
 $(ECO_ENGINE)/placed.sha: FORCE | build/ccs_engine/final.odb build/ccs_engine/final.spef build/ccs_aligner/abstract.done
-	@$(STAMP) $@ eco/floorplan_eco.tcl eco/link_timing.tcl $(COMMON_TCL) flow/common/cut_resistance.tcl \
+	@$(STAMP) $@ eco/floorplan_eco.tcl eco/link_timing.tcl $(COMMON_TCL) flow/common/cut_resistance.tcl flow/common/vt_swap.tcl \
 	    $(ENGINE_SDC) $(ALIGNER_VIEWS) build/ccs_engine/final.odb build/ccs_engine/final.spef
 
 $(ECO_ENGINE)/placed.odb: $(ECO_ENGINE)/placed.sha
@@ -35,11 +35,11 @@ $(ECO_ENGINE)/gds.sha: FORCE | $(ECO_ENGINE)/final.def build/ccs_aligner/final.g
 $(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(ECO_ENGINE)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MEMORY_LEFS) build/ccs_aligner/early/ccs_aligner.lef \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MEMORY_LEFS) build/ccs_aligner/early/ccs_aligner.lef \
 	    --reference-dir $(CURDIR)/$(ECO_ENGINE)
 	set -o pipefail; klayout -zz -rd design=ccs_engine -rd def_file=$(CURDIR)/$(ECO_ENGINE)/final.def \
 	    -rd tech=$(CURDIR)/$(ECO_ENGINE)/klayout.lyt \
-	    -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds build/ccs_aligner/final.gds" \
+	    -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds build/ccs_aligner/final.gds" \
 	    -rd out=$(CURDIR)/$@ -rd allow_empty='fakeram.*' -r scripts/stream_gds.py 2>&1 | tee $(ECO_ENGINE)/gds.log
 
 eco-engine-floorplan: $(ECO_ENGINE)/final.gds

@@ -21,7 +21,10 @@ file mkdir $out
 source flow/common/platform.tcl
 source flow/common/cut_resistance.tcl
 source eco/link_timing.tcl
+source flow/common/vt_swap.tcl
 read_db build/$level/final.odb
+# The hold fix swaps some cells to RVT.
+load_rvt_views
 source flow/common/design.tcl
 set ::flow_test_controls_free 1
 set ::clock_tree_built 1

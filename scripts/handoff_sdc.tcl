@@ -16,7 +16,10 @@ if {$level eq "ccs_engine"} {
     }
 }
 source flow/common/platform.tcl
+source flow/common/vt_swap.tcl
 read_db build/$level/final.odb
+# The hold fix swaps some cells to RVT.
+load_rvt_views
 source flow/common/design.tcl
 set ::clock_tree_built 1
 read_spef build/$level/final.spef

@@ -14,4 +14,11 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set holdfix_margin 8.0
 set holdfix_input routed
+# The partition is routed again in full after the edits. An incremental route (the new
+# buffers' nets and those of the 196 cells beside them, 300 nets, every other wire kept)
+# took as long as a full one, since the router still works through every tile in each
+# pass, started from 2,898 markers, and stopped twice on untouched scan pins that lost
+# their access points (DRT-1231, g_lane[10] and g_lane[14] of the candidate scorer).
+# The full route of the route stage converged in five passes with no such stop.
+set holdfix_route_all 1
 source flow/common/holdfix.tcl

@@ -6,7 +6,10 @@
 
 set view_corner $::env(VIEW_CORNER)
 source flow/common/platform.tcl
+source flow/common/vt_swap.tcl
 read_db build/$level/final.odb
+# The hold fix swaps some cells to RVT.
+load_rvt_views
 source flow/common/design.tcl
 set ::timing_view 1
 set ::clock_tree_built 1

@@ -1,138 +1,331 @@
 # Hold fix on a routed level, for the level that the calling script names
 #
-# The level's extracted route is timed (holdfix_input names the database and the SPEF
-# beside it), and a delay buffer goes straight ahead of each hold endpoint below the
-# margin (holdfix_margin, ps; flow/common/hold_mend.tcl). Every other cell stays where it
-# is, and only the nets of the new buffers lose their wires and are routed again. The
-# router still mends any marker it finds at its start. Writes final.* and holdfix.odb.
+# Runs as three sessions (scripts/holdfix.sh), chosen by HOLDFIX_STEP:
+#
+# edit    The level's extracted route (holdfix_input names the database and the SPEF
+#         beside it) is timed. A pin over the slew limit gets a buffer of its own
+#         (flow/common/slew_mend.tcl); each hold endpoint below the margin (holdfix_margin,
+#         ps) gets its data-path cells swapped to RVT, which changes no wire
+#         (flow/common/vt_swap.tcl), and a delay buffer straight ahead of it only where
+#         the swaps fall short (flow/common/hold_mend.tcl). Every other cell is locked;
+#         the new cells' nets lose their wires and get a global route. Writes
+#         holdfix_edit.odb and holdfix_edit.nets (the number of nets to route).
+# route   Detailed route of holdfix_edit.odb, which keeps every other net's wires (or, for
+#         a level that sets holdfix_route_all, a full detailed route). The
+#         router stops (DRT-1231) on a pin beside a new cell whose wire lost its access
+#         point; the driver then starts this step again in a new session with that pin's
+#         net in HOLDFIX_PINS, whose wire is taken off first. A second route in the
+#         session that stopped rerouted the whole partition and left 863 markers.
+#         Writes holdfix_routed.odb.
+# finish  Extraction of the routed database, a second round of RVT swaps on it (no
+#         routing), and the hand-off files: final.*, holdfix.odb.
 
 source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
+source flow/common/vt_swap.tcl
+source flow/common/slew_mend.tcl
 source flow/common/cut_resistance.tcl
-read_db build/$level/$holdfix_input.odb
-source flow/common/design.tcl
-set ::flow_test_controls_free 1
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-puts "cut layers with a resistance: [set_cut_resistances $platform]"
-foreach corner $corners {
-    read_spef -corner $corner build/$level/$holdfix_input.spef
-}
-# Read again once the parasitics are in, since the port budgets count from the mean
-# register arrival at the time the SDC is read.
-read_sdc constraints/$level.func.sdc
-est::set_parasitics_src placement
 
-puts "timing before the hold fix"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+set step $::env(HOLDFIX_STEP)
+# Setup slack that a swapped cell must keep (ps), and the slew limits (ps, slow corner)
+set swap_setup_guard 25.0
+set data_slew_limit 300.0
+set clock_slew_limit 58.0
 
-# Where every cell stands now
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc holdfix_timing {level spef} {
+    global corners
+    set ::flow_test_controls_free 1
+    set ::clock_tree_built 1
+    read_sdc constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    # Read again once the parasitics are in, since the port budgets count from the mean
+    # register arrival at the time the SDC is read.
+    read_sdc constraints/$level.func.sdc
+    est::set_parasitics_src placement
 }
 
-# Buffers; the fill comes out so that they find room. Every placed cell is locked first,
-# so that legalization moves only the new buffers. A buffer put in while the route is
-# incremental is legalized at once, for which the detailed placer must have run in the
-# session.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+proc holdfix_report {title} {
+    puts "timing $title"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
 }
-detailed_placement
-global_route -start_incremental
-set mended [mend_hold_endpoints BUFx2_ASAP7_75t_L $holdfix_margin holdfix]
-puts "hold endpoints mended (buffers, endpoints left): $mended"
-if {[lindex $mended 1] > 0} {
-    error "hold fix: [lindex $mended 1] hold endpoints below $holdfix_margin ps have no setup slack for a buffer"
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-report_worst_slack -min
-report_worst_slack -max
 
-# Nets of new, moved or resized cells lose their wires and are routed again.
-set ::rerouted {}
-proc destroy_wire {net} {
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $::rerouted [$net getName]]} {
-        dict set ::rerouted [$net getName] 1
-        odb::dbWire_destroy [$net getWire]
-    }
+proc holdfix_write_count {file count} {
+    set out [open $file w]
+    puts $out $count
+    close $out
 }
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    lappend changed $name
-    foreach pin [$inst getITerms] {
-        destroy_wire [$pin getNet]
-    }
-}
-puts "hold fix: [llength $changed] cells new, moved or resized: $changed; [dict size $::rerouted] nets to route again"
-if {[llength $changed] != [lindex $mended 0]} {
-    error "hold fix: [llength $changed] cells changed for [lindex $mended 0] buffers made"
-}
-global_route -end_incremental
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement
 
-# Should the router find a pin without an access point (DRT-1231) on a cell beside a
-# new buffer, that pin's net loses its wire, gets a global route, and the route runs
-# once more. The pin's name comes from the stage's log, which the Makefile writes.
-if {[catch {detailed_route -output_drc build/$level/final_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-    set log [open build/$level/holdfix.log]
-    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {![string match *DRT-1231* $message] || ![llength $found]} {
-        error $message
+switch $step {
+edit {
+    read_db build/$level/$holdfix_input.odb
+    puts "RVT views read: [load_rvt_views] Liberty files"
+    source flow/common/design.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    puts "cut layers with a resistance: [set_cut_resistances $platform]"
+    holdfix_timing $level build/$level/$holdfix_input.spef
+    holdfix_report "before the hold fix"
+
+    # Where every cell stands now
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
+
+    # The fill comes out so that new buffers find room, and goes back where it was
+    # wherever no new buffer stands: the route was made around it, and fill placed
+    # afresh lands under wires (a run that placed all fill again stopped with over 2,000
+    # markers that the router did not clear). Every placed cell is locked first, so that
+    # legalization moves only the new buffers. A buffer put in while the route is
+    # incremental is legalized at once, for which the detailed placer must have run in
+    # the session.
+    set fill {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
+        }
+    }
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
     global_route -start_incremental
-    foreach {line pin_name} $found {
+    set slew_buffers [mend_slew_pins BUFx4_ASAP7_75t_L $data_slew_limit $clock_slew_limit holdfix_slew]
+    lassign [swap_hold_vt $holdfix_margin $swap_setup_guard $data_slew_limit] swapped swap_left
+    puts "hold fix: [llength $swapped] cells swapped to RVT, $swap_left endpoints still below $holdfix_margin ps"
+    set mended [mend_hold_endpoints BUFx2_ASAP7_75t_L $holdfix_margin holdfix]
+    puts "hold endpoints mended (buffers, endpoints left): $mended"
+    if {[lindex $mended 1] > 0} {
+        error "hold fix: [lindex $mended 1] hold endpoints below $holdfix_margin ps have no setup slack for a buffer"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    holdfix_report "after the edits, new nets unrouted"
+    report_checks -path_delay max -fields {slew cap input_pins}
+
+    # Nets of new or moved cells lose their wires and are routed again. A swap to the
+    # RVT twin keeps the layout, so its wires stay.
+    set ::rerouted {}
+    proc destroy_wire {net} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $::rerouted [$net getName]]} {
+            dict set ::rerouted [$net getName] 1
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] location old_master
+            if {$location eq [$inst getLocation] && ($old_master eq $master_name || [lsearch -exact $swapped $name] >= 0)} {
+                continue
+            }
+        }
+        lappend changed $name
+        foreach pin [$inst getITerms] {
+            destroy_wire [$pin getNet]
+        }
+    }
+    set made [expr {$slew_buffers + [lindex $mended 0]}]
+    set changed_nets [dict size $::rerouted]
+    if {[llength $changed] != $made} {
+        error "hold fix: [llength $changed] cells changed for $made buffers made"
+    }
+    # The nets of the cells within 1 um of a new buffer lose their wires too, ahead of
+    # the incremental global route: the router keeps the other nets' wires as they are,
+    # and a run that routed the new nets alone stopped 775 markers short around them
+    # (wires and vias of the neighbours' pins where the buffers now stand), as the
+    # post-route stage had found at the top (flow/common/postroute.tcl).
+    set reach [expr {round(1.0 * [$block getDefUnits])}]
+    set beside {}
+    foreach name $changed {
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        foreach other [$block getInsts] {
+            set master [$other getMaster]
+            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [lsearch -exact $changed [$other getName]] >= 0} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                continue
+            }
+            dict set beside [$other getName] 1
+            foreach pin [$other getITerms] {
+                destroy_wire [$pin getNet]
+            }
+        }
+    }
+    puts "hold fix: [llength $changed] cells new or moved: $changed ($changed_nets nets); [dict size $beside] cells beside them: [dict keys $beside]; [dict size $::rerouted] nets to route again"
+    global_route -end_incremental
+    set boxes {}
+    foreach name $changed {
+        set box [[$block findInst $name] getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set restored 0
+    set dropped {}
+    foreach cell $fill {
+        lassign $cell name master_name location orient
+        set master [[ord::get_db] findMaster $master_name]
+        lassign $location x y
+        set x2 [expr {$x + [$master getWidth]}]
+        set y2 [expr {$y + [$master getHeight]}]
+        set free 1
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x < $bx2 && $x2 > $bx1 && $y < $by2 && $y2 > $by1} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            lappend dropped [list $x $x2 $y $y2 $orient]
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    # What the new buffers leave of a removed fill cell takes filler cells (the placer's
+    # filler_placement would place all fill afresh).
+    set filler [[ord::get_db] findMaster FILLER_ASAP7_75t_L]
+    set half [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_L]
+    set added 0
+    foreach cell $dropped {
+        lassign $cell x x2 y y2 orient
+        set cuts {}
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x < $bx2 && $x2 > $bx1 && $y < $by2 && $y2 > $by1} {
+                lappend cuts [list $bx1 $bx2]
+            }
+        }
+        set free [list [list $x $x2]]
+        foreach cut $cuts {
+            lassign $cut c1 c2
+            set next {}
+            foreach span $free {
+                lassign $span a b
+                if {$c1 > $a} {
+                    lappend next [list $a [expr {min($b, $c1)}]]
+                }
+                if {$c2 < $b} {
+                    lappend next [list [expr {max($a, $c2)}] $b]
+                }
+            }
+            set free $next
+        }
+        foreach span $free {
+            lassign $span a b
+            while {$b - $a >= [$half getWidth]} {
+                set master [expr {$b - $a >= [$filler getWidth] ? $filler : $half}]
+                incr added
+                set inst [odb::dbInst_create $block $master holdfix_fill_$added]
+                $inst setOrient $orient
+                $inst setLocation $a $y
+                $inst setPlacementStatus PLACED
+                set a [expr {$a + [$master getWidth]}]
+            }
+            if {$a != $b} {
+                error "hold fix: a gap of [expr {$b - $a}] dbu beside a new buffer at ($a, $y) is off the site grid"
+            }
+        }
+    }
+    puts "hold fix: $restored fill cells back in place, [llength $dropped] under new buffers, $added filler cells in the gaps"
+    global_connect
+    check_placement
+    write_db build/$level/holdfix_edit.odb
+    holdfix_write_count build/$level/holdfix_edit.nets [dict size $::rerouted]
+}
+route {
+    read_db build/$level/holdfix_edit.odb
+    source flow/common/design.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+    foreach pin_name [split [string trim $::env(HOLDFIX_PINS)]] {
+        if {$pin_name eq ""} {
+            continue
+        }
         set pin [$block findITerm $pin_name]
         if {$pin eq "NULL"} {
-            error "DRT-1231 names $pin_name, which is not in the database"
+            error "hold fix: $pin_name, named by DRT-1231, is not in the database"
         }
-        puts "hold fix: $pin_name had no access point; its net is routed again"
-        destroy_wire [$pin getNet]
+        set net [$pin getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "hold fix: $pin_name had no access point; net [$net getName] is routed again"
     }
-    global_route -end_incremental
-    detailed_route -output_drc build/$level/final_drc.rpt -droute_end_iter 16 -verbose 1
+    # A level that sets holdfix_route_all has every signal wire taken off here and is
+    # routed again in full on its global route, kept in the database (see the level's
+    # script for why); the others keep every wire that the edit step left.
+    if {[info exists holdfix_route_all] && $holdfix_route_all} {
+        set taken 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+        puts "hold fix: every signal wire taken off ($taken nets) for a full detailed route"
+        detailed_route -output_drc build/$level/final_drc.rpt -droute_end_iter 64 -verbose 1
+    } else {
+        detailed_route -output_drc build/$level/final_drc.rpt -droute_end_iter 16 -verbose 1
+    }
+    write_db build/$level/holdfix_routed.odb
 }
+finish {
+    read_db build/$level/$::env(HOLDFIX_ROUTED).odb
+    puts "RVT views read: [load_rvt_views] Liberty files"
+    source flow/common/design.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    puts "cut layers with a resistance: [set_cut_resistances $platform]"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The swaps below change no wire, so this extraction stands for the final layout.
+    write_spef build/$level/final.spef
+    holdfix_timing $level build/$level/final.spef
+    holdfix_report "on the extracted route"
+    lassign [swap_hold_vt $holdfix_margin $swap_setup_guard $data_slew_limit] swapped swap_left
+    puts "hold fix, extracted route: [llength $swapped] cells swapped to RVT, $swap_left endpoints still below $holdfix_margin ps"
 
-# Hand-off files, ahead of extraction
-write_db build/$level/final.odb
-write_verilog build/$level/final.v
-write_def build/$level/final.def
+    write_db build/$level/final.odb
+    write_verilog build/$level/final.v
+    write_def build/$level/final.def
 
-# Extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/final.spef
-foreach corner $corners {
-    read_spef -corner $corner build/$level/final.spef
+    holdfix_report "after the hold fix"
+    report_clock_skew
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set rvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+            incr rvt
+        }
+    }
+    puts "hold fix: $rvt RVT cells in the layout"
+    write_db build/$level/holdfix.odb
 }
-puts "timing after the hold fix"
-report_clock_skew
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db build/$level/holdfix.odb
+default {
+    error "hold fix: HOLDFIX_STEP is $step, not edit, route or finish"
+}
+}
