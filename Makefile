@@ -93,7 +93,7 @@ $(eval $(call stage,aligner,route,build/ccs_aligner/grt.odb,$(ALIGNER_SDC) flow/
 build/ccs_aligner/routed.odb: build/ccs_aligner/route.odb
 	for kind in spef v def odb; do cp build/ccs_aligner/final.$$kind build/ccs_aligner/routed.$$kind || exit 1; done
 build/ccs_aligner/routed.spef: build/ccs_aligner/routed.odb
-# The hold-fix stage runs in up to five OpenROAD sessions (scripts/holdfix.sh).
+# The hold-fix stage runs in up to six OpenROAD sessions (scripts/holdfix.sh).
 HOLDFIX_FILES := flow/common/holdfix.tcl flow/common/hold_mend.tcl flow/common/vt_swap.tcl flow/common/slew_mend.tcl flow/common/cut_resistance.tcl scripts/holdfix.sh
 define holdfix_stage
 build/ccs_$(1)/holdfix.sha: FORCE | $(2)
@@ -192,7 +192,9 @@ holdfix-engine: build/ccs_engine/holdfix.odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MEMORY_LEFS := $(foreach memory,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(memory).lef)
 define stream
-build/$(1)/klayout.lyt: $(3)
+# The technology file names the LEF files listed here, so it is written again when this
+# file changes; the stream follows its content.
+build/$(1)/klayout.lyt: $(3) Makefile
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    $(MEMORY_LEFS) $(3) --reference-dir $(CURDIR)/build/$(1)

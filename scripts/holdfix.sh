@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Hold-fix stage of a routed level in three OpenROAD sessions (flow/common/holdfix.tcl):
-# edit, then detailed route when the edit left nets to route, then finish.
+# Hold-fix stage of a routed level in four OpenROAD sessions or more (flow/common/holdfix.tcl):
+# edit, then detailed route when the edit left nets to route, then extraction and finish.
 #
 #   scripts/holdfix.sh FLOW LEVEL THREADS     e.g. scripts/holdfix.sh aligner ccs_aligner 12
 #
@@ -43,4 +43,5 @@ if [[ $nets -gt 0 ]]; then
 else
     echo "hold fix: no net to route"
 fi
+HOLDFIX_STEP=extract HOLDFIX_ROUTED=$routed run 2>&1 | tee "build/$level/holdfix_extract.log"
 HOLDFIX_STEP=finish HOLDFIX_ROUTED=$routed run 2>&1 | tee "build/$level/holdfix_finish.log"

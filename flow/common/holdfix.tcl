@@ -1,6 +1,6 @@
 # Hold fix on a routed level, for the level that the calling script names
 #
-# Runs as three sessions (scripts/holdfix.sh), chosen by HOLDFIX_STEP:
+# Runs as four sessions (scripts/holdfix.sh), chosen by HOLDFIX_STEP:
 #
 # edit    The level's extracted route (holdfix_input names the database and the SPEF
 #         beside it) is timed. A pin over the slew limit gets a buffer of its own
@@ -17,8 +17,9 @@
 #         net in HOLDFIX_PINS, whose wire is taken off first. A second route in the
 #         session that stopped rerouted the whole partition and left 863 markers.
 #         Writes holdfix_routed.odb.
-# finish  Extraction of the routed database, a second round of RVT swaps on it (no
-#         routing), and the hand-off files: final.*, holdfix.odb.
+# extract Extraction of the routed database: final.spef.
+# finish  A second round of RVT swaps on that extraction (no routing), and the hand-off
+#         files: final.*, holdfix.odb.
 
 source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
@@ -295,15 +296,22 @@ route {
     }
     write_db build/$level/holdfix_routed.odb
 }
+extract {
+    read_db build/$level/$::env(HOLDFIX_ROUTED).odb
+    source flow/common/design.tcl
+    puts "cut layers with a resistance: [set_cut_resistances $platform]"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef build/$level/final.spef
+}
 finish {
+    # The routed database is read again rather than kept from the extraction's session,
+    # since extraction drops the router's patches from the database (a layout written
+    # after it failed sign-off's routing and drc checks on 22,199 M2 minimum areas).
+    # The swaps below change no wire, so the extraction stands for the final layout.
     read_db build/$level/$::env(HOLDFIX_ROUTED).odb
     puts "RVT views read: [load_rvt_views] Liberty files"
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    puts "cut layers with a resistance: [set_cut_resistances $platform]"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    # The swaps below change no wire, so this extraction stands for the final layout.
-    write_spef build/$level/final.spef
     holdfix_timing $level build/$level/final.spef
     holdfix_report "on the extracted route"
     lassign [swap_hold_vt $holdfix_margin $swap_setup_guard $data_slew_limit] swapped swap_left
@@ -326,6 +334,6 @@ finish {
     write_db build/$level/holdfix.odb
 }
 default {
-    error "hold fix: HOLDFIX_STEP is $step, not edit, route or finish"
+    error "hold fix: HOLDFIX_STEP is $step, not edit, route, extract or finish"
 }
 }
