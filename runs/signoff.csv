@@ -1,17 +1,17 @@
 name,figure,value
 ccs_aligner,bench_round_cycles,2319
-ccs_aligner,cell_area_um2,11800.9
+ccs_aligner,cell_area_um2,11077.5
 ccs_aligner,core_area_um2,27985.7
 ccs_aligner,die_area_um2,28713.2
 ccs_aligner,excepted_endpoints,0
 ccs_aligner,exceptions,2
-ccs_aligner,hold_slack_ns,0.007336
+ccs_aligner,hold_slack_ns,0.008193
 ccs_aligner,period_ns,1.176
-ccs_aligner,power_mw,54.7565
-ccs_aligner,setup_slack_ns,0.038653
+ccs_aligner,power_mw,54.7283
+ccs_aligner,setup_slack_ns,0.027799
 ccs_aligner,synth_cells,78099
 ccs_aligner,timed_endpoints,41960
-ccs_aligner,wire_length_um,475547
+ccs_aligner,wire_length_um,462221
 ccs_engine,bench_round_cycles,2319
 ccs_engine,cell_area_um2,5537.48
 ccs_engine,core_area_um2,191700

@@ -165,3 +165,52 @@ not kept. Why the router treated every net as unrouted was not found this sessio
 (routed.odb is the route stage's database written before its extraction).
 Next: a hold fix whose detailed route keeps the other nets' wires, and the
 two slew misses on forward-store stage registers.
+
+Hold-fix stage and recorded sign-off (layout of 9816fbb)
+========================================================
+
+The route stage's layout of e85fc4e went through the hold-fix stage of
+9816fbb (``scripts/holdfix.sh``, ``flow/common/holdfix.tcl``). On that
+layout's extraction it put a BUFx4 halfway along each of four wires over the
+slew limit (the forward-store clock pin at 74.3 ps slow, 68 um from its leaf
+driver; the forward-store data pin at 326 ps, 126 um from its driver; two
+candidate-scorer pins at 312 ps), swapped 16 data-path cells of hold
+endpoints under 8 ps to their RVT twins (the worst, -3.1 ps, went to +0.4 ps
+with one inverter swapped), and put 4 delay buffers ahead of the three
+endpoints that the swaps left under 8 ps.
+
+The new nets could not be routed incrementally on this partition. With all
+fill placed afresh the router started from 2,091 markers and cleared few
+(fill under existing wires); with the fill put back and only the six new
+nets routed, 775 markers stood around the new buffers; with the nets of the
+196 cells within 1 um added (300 nets) it began at 2,898 markers, and twice
+stopped on untouched scan pins of the candidate scorer that had lost their
+access points (DRT-1231), each pass taking as long as in a full route. The
+stage now routes the edited partition again in full on its kept global
+route: 0 markers after 7 passes, about 70 minutes at 12 threads. Its final
+files were first written after extraction, which drops the router's
+patches, and sign-off then failed routing (22,199 M2 minimum areas) and drc
+(18,134 V1 enclosures); 9816fbb writes them from the routed database read
+again, and the views came out identical.
+
+``signoff run signoff/ccs_aligner.toml -j 8 --record`` on that layout::
+
+    SIGNOFF PASS ccs_aligner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ===========================================
+Figure                      Value
+==========================  ===========================================
+Setup slack, func           +27.8 ps slow, +198.9 ps typical, +252.6 ps fast
+Hold slack, func            +26.8 ps slow, +18.0 ps typical, +8.2 ps fast
+Clock latency, slow         419 ps (253 ps fast)
+Clock skew, port skew       69.1 ps, 23.6 ps (limit 58.8)
+Clock-pin slew, typical     53.8 ps (limit 60)
+Cell area, utilization      11,077 um2; 61.3% by sign-off's definition
+IR drop, power              0.63%; 54.7 mW (34.2 mW in the SRAMs)
+DRC, LVS, routing           0 markers, clean, 0 router violations
+==========================  ===========================================
+
+The full route moved every wire, and the register skew that sign-off reads
+rose from 52.8 ps (route stage, e85fc4e) to 69.1 ps against the
+specification's 35 ps share; the top's flat skew budget of 100 ps carries
+it. The timing summary of the run is in ``runs/timing_summary.rst``.

@@ -5,6 +5,48 @@ Timing summaries
 Each section is written by scripts/timing_summary.py from one sign-off run's report
 (build/signoff/NAME/report.json) and names the commit whose layout the run judged.
 
+ccs_aligner, sign-off of 9816fbb
+--------------------------------
+
+Written by scripts/timing_summary.py from the run's report. Verdict PASS (signoff 1.6d). Slack in ps, the worst path of each mode and corner.
+
+=====  ======  =======  =====
+Mode   Corner  Setup    Hold
+=====  ======  =======  =====
+func   SS      +27.8    +26.8
+func   TT      +198.9   +18.0
+func   FF      +252.6   +8.2
+shift  SS      +8851.8  +26.8
+shift  TT      +9022.9  +18.0
+shift  FF      +9076.6  +8.2
+=====  ======  =======  =====
+
+========  ===============  =====  =====
+Clock     Mean arrival SS  TT     FF
+========  ===============  =====  =====
+core_clk  418.7            312.2  252.7
+========  ===============  =====  =====
+
+Register clock skew 69.1 ps, port skew 23.6 ps, clock slew 53.8 ps (worst of the clocks check).
+
+- port_skew/func/SS/core_clk: pass, 0.023562 ns (at most 0.0588), u_candidate_scorer/g_lane[0].u_lane/maxima[26]$_DFF_P_/CLK at 0.3951, mean 0.4187; 0 of 221 port registers over
+- slew/func/TT: pass, 53.849 ps (at most 60), u_band_array.g_pair[1].u_pair/compute_match[12]$_SDFF_PP0_/CLK; 0 of 10045 pins over
+- port_skew/func/TT/core_clk: pass, 0.017489 ns (at most 0.0588), rst$_DFF_P_/CLK at 0.3297, mean 0.3122; 0 of 221 port registers over
+- port_skew/func/FF/core_clk: pass, 0.014661 ns (at most 0.0588), rst$_DFF_P_/CLK at 0.2673, mean 0.2527; 0 of 221 port registers over
+
+- output_setup/func/SS: pass, 0.11607 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/SS: pass, 0.090965 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/func/TT: pass, 0.20475 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/TT: pass, 0.061773 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/func/FF: pass, 0.25255 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/FF: pass, 0.044323 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]
+- output_setup/shift/SS: pass, 8.9401 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/SS: pass, 0.090965 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/shift/TT: pass, 9.0288 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/TT: pass, 0.061773 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/shift/FF: pass, 9.0766 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/FF: pass, 0.044323 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]
+
 ccs_aligner, sign-off of e85fc4e
 --------------------------------
 

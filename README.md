@@ -19,36 +19,35 @@ yellow, the channel kept free along the notch for the ECO's link pins.
 
 The block is not signed off on the current scripts. Both clock trees were
 designed again from their clock-tree stages (specification, Clock trees),
-which means both levels are rebuilt, and only the partition has been taken
-through to sign-off on them so far. The SIGNOFF PASS records of both levels
-(partition layout of e90b78f, recorded again at ae201ce; top at ae201ce)
-stand for the layouts built by the scripts of those commits, not for the
-present scripts. Each figure names the commit of the run that made it;
+which means both levels are rebuilt. The partition is signed off on the
+present scripts (SIGNOFF PASS recorded on the layout of 9816fbb); the top
+is not yet: its recorded SIGNOFF PASS (ae201ce) stands for the old
+partition and the old clock trees. Each figure names the commit of the run that made it;
 `signoff/pending` lists what is open.
 
-- Partition `ccs_aligner`, rebuilt on the scripts of e85fc4e (the hold fix of
-  de83665 not kept):
-  a full sign-off run (`signoff run signoff/ccs_aligner.toml -j 12`, not
-  recorded) on the routed layout ends **SIGNOFF FAIL**: hold -3.1 ps at one
-  endpoint (fast corner), one data pin at 326 ps of slew against 320 ps and
-  one clock pin at 70.4 ps against 60 ps (typical corner); the other 25
-  checks pass (DRC, LVS, routing, IR 0.64%, equivalence, gate-level runs).
-  Register skew 52.8 ps (102.5 ps before), setup +28.1 ps
-  (`runs/timing_summary.rst`).
-  Own checks pass: utilization 50.8% against 54% (54.1% before), scan
-  shift 8 of 8 chains, SLVT 0%, four-state reset.
+- Partition `ccs_aligner`, rebuilt on the scripts of e85fc4e and taken
+  through the hold-fix stage of 9816fbb: **SIGNOFF PASS**, recorded
+  (`signoff run signoff/ccs_aligner.toml -j 8 --record`, 28 checks): setup
+  +27.8 ps (slow), hold +8.2 ps (fast), clock-pin slew 53.8 ps, port skew
+  23.6 ps, register skew 69.1 ps, IR 0.63%, 54.7 mW, DRC, LVS and routing
+  clean (`runs/signoff_aligner.rst`, `runs/timing_summary.rst`). Own checks
+  on that layout: utilization 50.8% against 54%, SLVT 0%, scan shift 8 of
+  8 chains.
   Register latencies are matched in the tree stage on a global route
   (`flow/common/clock_latency.tcl`): the spread between the gates' branches
   fell from 119.0 to 38.7 ps (slow) in that stage, and the global route of
   the rebuilt partition reads 44.5 ps slow and 43.9 ps fast against the
   specification's 35 ps share (pending; three attempts in
-  `runs/clock_tree.rst`). Hold is repaired with the kit's delay cells at a
-  15 ps margin: 3,249 hold buffers where the previous layout had 15,080.
-  A hold-fix stage on the routed extraction (`flow/aligner/holdfix.tcl`)
-  put 18 delay buffers ahead of the endpoints under 8 ps, but its detailed
-  route rerouted the whole partition and ended with 863 markers (729
-  spacing, 120 shorts), so its layout was not kept; sign-off judged the
-  route stage's layout.
+  `runs/clock_tree.rst`); sign-off reads 69.1 ps on the final route, which
+  the hold-fix stage routed again in full. Hold is repaired with the kit's
+  delay cells at a 15 ps margin (3,249 hold buffers where the previous
+  layout had 15,080), and the hold-fix stage on the routed extraction
+  (`scripts/holdfix.sh`) swaps data-path cells of the last hold endpoints to
+  their RVT twins, which changes no wire, and puts a buffer halfway along
+  any wire over the slew limit: 16 RVT cells and 8 buffers here. Its
+  incremental route of the new nets did not converge on this partition
+  (markers around the new buffers, stops on untouched scan pins), so the
+  partition's stage routes the edited layout again in full.
 - Top `ccs_engine`: **SIGNOFF PASS** recorded at ae201ce (29 checks; setup
   +50.9 ps, hold +13.5 ps) on the old partition and old clock tree. On the
   present scripts the top is built through its global route only (not
@@ -86,8 +85,8 @@ present scripts. Each figure names the commit of the run that made it;
   20 s) on c4eb297; the assertion run was added since.
 
 Partition rows name their run: the recorded sign-off of e90b78f (the
-layout before the clock trees were built again), or the unrecorded sign-off
-run of e85fc4e on the rebuilt partition. Top figures come from the recorded
+layout before the clock trees were built again), or the recorded sign-off
+of 9816fbb on the rebuilt partition. Top figures come from the recorded
 run on the fourth layout with the post-route stages of ae201ce, unless a row
 names another run.
 
@@ -107,10 +106,11 @@ names another run.
 | Partition power, workload | - | 54.8 mW (34.2 mW of it in the SRAMs) | signoff power (e90b78f) |
 | Partition DRC, LVS, routing | clean | clean (0 markers, 0 router violations) | signoff drc, lvs, routing (e90b78f) |
 | Partition SLVT share | at most 25% | 0% | own check (e90b78f) |
-| Partition setup / hold, rebuilt | WNS >= 0 | setup +28.1 ps (slow), hold -3.1 ps at 1 endpoint (fast) | signoff slack (e85fc4e, not recorded) |
-| Partition clock, rebuilt | skew share 35 ps, slew 60 ps | latency 418 ps, register skew 52.8 ps, port skew 23.5 ps, slew 70.4 ps at 1 pin (typical) | signoff clocks (e85fc4e, not recorded) |
-| Partition utilization, rebuilt | at most 54% (plan's definition) | 50.8% | own check (e85fc4e) |
-| Partition DRC, LVS, IR, power, rebuilt | clean, 0.8% | clean, clean, 0.64%, 54.7 mW | signoff (e85fc4e, not recorded) |
+| Partition setup / hold, rebuilt | WNS >= 0 | setup +27.8 ps (slow), hold +8.2 ps (fast) | signoff slack (9816fbb, recorded) |
+| Partition clock, rebuilt | skew share 35 ps, slew 60 ps, port skew 58.8 ps | latency 419 ps, register skew 69.1 ps (pending against the 35 ps share), port skew 23.6 ps, slew 53.8 ps | signoff clocks (9816fbb, recorded) |
+| Partition utilization, rebuilt | at most 54% (plan's definition) | 50.8% | own check (9816fbb) |
+| Partition DRC, LVS, IR, power, rebuilt | clean, 0.8% | clean, clean, 0.63%, 54.7 mW | signoff (9816fbb, recorded) |
+| Partition SLVT / RVT, rebuilt | SLVT at most 25% | SLVT 0%; 16 RVT cells from the hold fix | own check, hold-fix log (9816fbb) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
 | Top after global route, present scripts | WNS >= 0 | setup +10.8 ps, hold +10.0 ps, no overflow; partition pins within 4.5 ps (slow) and 16.4 ps (fast); top registers with the partitions' means 85.9 ps (slow), 61.8 ps (fast); not routed | grt stage (d385c6d) |
