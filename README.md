@@ -50,15 +50,21 @@ partition and the old clock trees. Each figure names the commit of the run that 
   partition's stage routes the edited layout again in full.
 - Top `ccs_engine`: **SIGNOFF PASS** recorded at ae201ce (29 checks; setup
   +50.9 ps, hold +13.5 ps) on the old partition and old clock tree. On the
-  present scripts the top is built through its global route only (not
-  routed, not signed off): each partition clock pin has a BUFx16f beside it,
-  fed through repeaters from a buffer at the clock port
-  (`flow/engine/clock_partition.tcl`), and the clock-tree stage matches the
-  top's registers with the partitions' registers. On the global route the
-  four partition pins arrive within 4.5 ps (slow) and 16.4 ps (fast) of each
-  other, and the top's registers together with the partitions' register
-  means span 85.9 ps (slow) and 61.8 ps (fast); setup and hold there are
-  +10.8 ps and +10.0 ps (`runs/runs.rst`).
+  present scripts and the signed-off partition of 9816fbb the top is built
+  through its post-route stage (938facd, not signed off): each partition
+  clock pin has a BUFx16f beside it, fed through repeaters from a buffer at
+  the clock port (`flow/engine/clock_partition.tcl`), and the clock-tree
+  stage matches the top's registers with the partitions' registers. On the
+  global route the partition pins arrive within 4.6 ps (slow) and 16.4 ps
+  (fast) of each other, and the top's registers together with the
+  partitions' register means span 42.3 ps (slow) and 43.0 ps (fast). After
+  the post-route stage setup is +27.9 ps and hold +16.5 ps on the flow's
+  extraction, with 0 router markers. Its hold-fix stage found no hold
+  endpoint under its margin but 98 pins over its slew limits (six
+  score-combiner clock pins at 58.0 to 60.7 ps slow; partition input pins
+  up to 514.2 ps, 100 to 200 um from their drivers) and was stopped in its
+  route at the end of the session; the top's sign-off, the flat checks and
+  the ECO's final run follow it (`runs/runs.rst`).
 - Floorplan ECO (`eco/`, `runs/eco.rst`), tried on the top of ae201ce: the
   subread link's 66 pins move to the notch's vertical edge with 144 cells
   added and none moved (0.34% against 2%); a sign-off run of
@@ -113,7 +119,8 @@ names another run.
 | Partition SLVT / RVT, rebuilt | SLVT at most 25% | SLVT 0%; 16 RVT cells from the hold fix | own check, hold-fix log (9816fbb) |
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
-| Top after global route, present scripts | WNS >= 0 | setup +10.8 ps, hold +10.0 ps, no overflow; partition pins within 4.5 ps (slow) and 16.4 ps (fast); top registers with the partitions' means 85.9 ps (slow), 61.8 ps (fast); not routed | grt stage (d385c6d) |
+| Top after global route, present scripts | WNS >= 0 | setup +18.3 ps, hold +10.0 ps, no overflow; partition pins within 4.6 ps (slow) and 16.4 ps (fast); top registers with the partitions' means 42.3 ps (slow), 43.0 ps (fast) | grt stage (938facd) |
+| Top after post-route stage, present scripts | WNS >= 0 | setup +27.9 ps, hold +16.5 ps, 0 router markers; 98 pins over the hold-fix stage's slew limits; not signed off | postroute stage (938facd) |
 | Top setup / hold, sign-off | WNS >= 0 | setup +50.9 ps (slow); hold +33.5 ps (slow), +13.5 ps (fast) | signoff slack (ae201ce) |
 | Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts or opens) | signoff equiv, rtl, gatesim, lvs, drc (ae201ce) |
 | Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (ae201ce) |
