@@ -51,7 +51,7 @@ partition and the old clock trees. Each figure names the commit of the run that 
 - Top `ccs_engine`: **SIGNOFF PASS** recorded at ae201ce (29 checks; setup
   +50.9 ps, hold +13.5 ps) on the old partition and old clock tree. On the
   present scripts and the signed-off partition of 9816fbb the top is built
-  through its post-route stage (938facd, not signed off): each partition
+  through its hold-fix stage (938facd, not signed off): each partition
   clock pin has a BUFx16f beside it, fed through repeaters from a buffer at
   the clock port (`flow/engine/clock_partition.tcl`), and the clock-tree
   stage matches the top's registers with the partitions' registers. On the
@@ -62,9 +62,11 @@ partition and the old clock trees. Each figure names the commit of the run that 
   extraction, with 0 router markers. Its hold-fix stage found no hold
   endpoint under its margin but 98 pins over its slew limits (six
   score-combiner clock pins at 58.0 to 60.7 ps slow; partition input pins
-  up to 514.2 ps, 100 to 200 um from their drivers) and was stopped in its
-  route at the end of the session; the top's sign-off, the flat checks and
-  the ECO's final run follow it (`runs/runs.rst`).
+  up to 514.2 ps, 100 to 200 um from their drivers), buffered them and
+  routed 1,385 nets incrementally to 0 markers: setup +29.6 ps, hold
+  +14.3 ps, no slew violator on the flow's extraction. The top's views,
+  GDS and sign-off on these scripts have not been run; the flat checks and
+  the ECO's final run follow them (`runs/runs.rst`).
 - Floorplan ECO (`eco/`, `runs/eco.rst`), tried on the top of ae201ce: the
   subread link's 66 pins move to the notch's vertical edge with 144 cells
   added and none moved (0.34% against 2%); a sign-off run of
@@ -120,7 +122,8 @@ names another run.
 | Top after global route, fourth layout | WNS >= 0 | setup +2.1 ps, hold +5.0 ps, no overflow, 1 CLK pin at 63.9 ps (slow), no clock net over 150 ps | grt stage (de36a6c) |
 | Top registers' clock arrival | one spread | gated branches -28 to +5 ps from the mean after balancing; latest register 931 ps against a mean of 803 ps (slow, global route) | runs/clock_tree.rst (764aa9e) |
 | Top after global route, present scripts | WNS >= 0 | setup +18.3 ps, hold +10.0 ps, no overflow; partition pins within 4.6 ps (slow) and 16.4 ps (fast); top registers with the partitions' means 42.3 ps (slow), 43.0 ps (fast) | grt stage (938facd) |
-| Top after post-route stage, present scripts | WNS >= 0 | setup +27.9 ps, hold +16.5 ps, 0 router markers; 98 pins over the hold-fix stage's slew limits; not signed off | postroute stage (938facd) |
+| Top after post-route stage, present scripts | WNS >= 0 | setup +27.9 ps, hold +16.5 ps, 0 router markers; 98 pins over the hold-fix stage's slew limits | postroute stage (938facd) |
+| Top after hold-fix stage, present scripts | WNS >= 0 | setup +29.6 ps, hold +14.3 ps, 0 router markers, no slew violator (flow's extraction); not signed off | holdfix stage (938facd) |
 | Top setup / hold, sign-off | WNS >= 0 | setup +50.9 ps (slow); hold +33.5 ps (slow), +13.5 ps (fast) | signoff slack (ae201ce) |
 | Top equivalence, rtl, gate-level runs, LVS, DRC | pass | pass (0 DRC markers, 0 LVS shorts or opens) | signoff equiv, rtl, gatesim, lvs, drc (ae201ce) |
 | Top structure, constrained, crossings | pass | pass (every scan flop in a chain) | signoff structure, constrained, crossings (ae201ce) |
