@@ -259,18 +259,33 @@ signoff-engine: build/ccs_engine/final.gds build/ccs_engine/final.odb build/ccs_
 signoff: signoff-aligner signoff-engine signoff-engine-eco
 	$(MAKE) -k own-checks own-checks-eco
 
-# Hand-off views of each level
-HANDOFF_FILES = final.gds final.v final.spef $(1).lef $(foreach corner,slow fast typical,$(1)_$(corner).lib)
-# The SDC of each mode is written by the timer from the routed level (scripts/handoff_sdc.tcl),
-# so that it stands alone: no sourced script and no branch for the flow.
-handoff-%: build/%/final.gds build/%/abstract.done
-	mkdir -p build/handoff/$*
-	cp $(addprefix build/$*/,$(call HANDOFF_FILES,$*)) build/handoff/$*/
+# Hand-off views of both revisions
+# Each revision has its folder, build/handoff/base and build/handoff/eco, with one folder
+# for each level: GDS, abstract LEF, Liberty at the slow, fast and typical corners,
+# netlist, extraction and the SDC of each mode. The kit has one set of extraction rules,
+# so one SPEF serves every corner. The partition is the same in both revisions. The SDC of
+# each mode is written by the timer from the routed level (scripts/handoff_sdc.tcl), so
+# that it stands alone: no sourced script and no branch for the flow.
+HANDOFF := build/handoff
+# $(1) revision, $(2) level, $(3) folder of the level's final files, $(4) prerequisites
+define handoff_level
+handoff-$(1)-$(2): $(4)
+	rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(3)/final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef
+	cp $(3)/$(2).lef $(foreach corner,slow fast typical,$(3)/$(2)_$(corner).lib) $(HANDOFF)/$(1)/$(2)/
 	set -o pipefail; for mode in func shift; do \
-	    HANDOFF_LEVEL=$* HANDOFF_MODE=$$mode HANDOFF_OUT=build/handoff/$*/$*.$$mode.sdc \
-	        $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee build/handoff/$*/sdc_$$mode.log || exit 1; \
+	    HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$$$mode HANDOFF_DIR=$(3) HANDOFF_OUT=$(HANDOFF)/$(1)/$(2)/$(2).$$$$mode.sdc \
+	        $$(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/$(1)/sdc_$(2)_$$$$mode.log || exit 1; \
 	done
-handoff: handoff-ccs_aligner handoff-ccs_engine
+endef
+$(eval $(call handoff_level,base,ccs_aligner,build/ccs_aligner,build/ccs_aligner/final.gds build/ccs_aligner/abstract.done))
+$(eval $(call handoff_level,base,ccs_engine,build/ccs_engine,build/ccs_engine/final.gds build/ccs_engine/abstract.done))
+$(eval $(call handoff_level,eco,ccs_aligner,build/ccs_aligner,build/ccs_aligner/final.gds build/ccs_aligner/abstract.done))
+$(eval $(call handoff_level,eco,ccs_engine,build/ccs_engine_eco,build/ccs_engine_eco/final.gds build/ccs_engine_eco/abstract.done))
+.PHONY: handoff-base-ccs_aligner handoff-base-ccs_engine handoff-eco-ccs_aligner handoff-eco-ccs_engine
+handoff: handoff-base-ccs_aligner handoff-base-ccs_engine handoff-eco-ccs_aligner handoff-eco-ccs_engine
 
 # The test command: the model's tests, both benches with coverage and mutants, the
 # bench with the RTL assertions bound in, the partition's flow through placement with its

@@ -7,7 +7,7 @@
 ECO_ENGINE := build/ccs_engine_eco
 THREADS_engine_floorplan_eco ?= $(THREADS)
 
-.PHONY: eco-engine-floorplan signoff-engine-eco own-checks-eco
+.PHONY: eco-engine-floorplan abstract-engine-eco signoff-engine-eco own-checks-eco
 
 $(ECO_ENGINE)/placed.sha: FORCE | build/ccs_engine/final.odb build/ccs_engine/final.spef build/ccs_aligner/abstract.done
 	@$(STAMP) $@ eco/floorplan_eco.tcl eco/link_timing.tcl $(COMMON_TCL) flow/common/cut_resistance.tcl flow/common/vt_swap.tcl \
@@ -42,7 +42,19 @@ $(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/gds.sha
 	    -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds build/ccs_aligner/final.gds" \
 	    -rd out=$(CURDIR)/$@ -rd allow_empty='fakeram.*' -r scripts/stream_gds.py 2>&1 | tee $(ECO_ENGINE)/gds.log
 
+# Views of the ECO's revision for the chip, one corner a session, as the base's
+$(ECO_ENGINE)/abstract.sha: FORCE | $(ECO_ENGINE)/final.odb
+	@$(STAMP) $@ eco/abstract.tcl flow/common/abstract.tcl flow/common/vt_swap.tcl $(COMMON_TCL) $(ALIGNER_VIEWS) \
+	    $(ECO_ENGINE)/final.odb $(ECO_ENGINE)/final.spef constraints/ccs_engine.func.sdc
+
+$(ECO_ENGINE)/abstract.done: $(ECO_ENGINE)/abstract.sha
+	set -o pipefail; for corner in slow fast typical; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) eco/abstract.tcl 2>&1 | tee $(ECO_ENGINE)/abstract_$$corner.log || exit 1; \
+	done
+	touch $@
+
 eco-engine-floorplan: $(ECO_ENGINE)/final.gds
+abstract-engine-eco: $(ECO_ENGINE)/abstract.done
 
 signoff-engine-eco: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.odb build/ccs_aligner/abstract.done
 	$(SIGNOFF) run signoff/ccs_engine_eco.toml -j $(THREADS)

@@ -23,9 +23,11 @@ source flow/common/cut_resistance.tcl
 source eco/link_timing.tcl
 source flow/common/vt_swap.tcl
 read_db build/$level/final.odb
-# The hold fix swaps some cells to RVT.
+# The hold fix swaps some cells to RVT, so their views are read; the repair below maps
+# in LVT alone, as the flow does (with RVT views loaded, the resizer took RVT buffers).
 load_rvt_views
 source flow/common/design.tcl
+set_dont_use [get_lib_cells *_ASAP7_75t_R]
 set ::flow_test_controls_free 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
@@ -367,8 +369,13 @@ foreach name [concat $moved $resized] {
 puts "ECO: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, $removed removed;\
     [dict size $::rerouted] nets to route again; $logic cells without fill and taps"
 global_route -end_incremental
+# The detailed placer fills beside each threshold voltage with fill of its own, and
+# stops (DPL-0050) if a voltage that the layout holds has none; the hold fix can leave
+# RVT cells.
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement
 report_link "link after global route"
