@@ -233,4 +233,11 @@ route and the top's clock-tree stage.
 54   The integration notes give the chip no insertion delay for either   minor     Not changed. Next: both clocks' insertion delay per corner  not yet
      clock (about 580 ps slow and 385 ps fast at the top after                     in the integration notes, from the routed top.
      matching, estimates).
+55   The partition's fast timing view runs late for hold: its arc from   serious   The top's hold-fix stage derates the partitions' delays     own check flat_timing on the top's final layout;
+     core_clk to scr_score[29] is 298 ps at 3 fF, which the top derates            early by 0.86 in place of 0.95 (26.8 ps off a 298 ps arc),  the hold-fix stage's log (partition derate)
+     by 0.95 to 283.0 ps, where flat timing of both netlists reads                 so that it repairs these paths to its 10 ps margin as flat
+     260.2 ps for the same path. On the layout of 938facd flat hold                timing sees them; the views and the SDC stay as they are.
+     read -3.2 ps at u_aligner1/scr_score[29] to
+     u_score_combiner/score[109] where sign-off read +19.3 ps, and 19.1
+     to 23.5 ps more on each of the 186 partition outputs under 30 ps.
 ===  ==================================================================  ========  ==========================================================  ==================================================

@@ -32,6 +32,8 @@ set step $::env(HOLDFIX_STEP)
 set swap_setup_guard 25.0
 set data_slew_limit 300.0
 set clock_slew_limit 58.0
+# Nets of cells beside a new buffer with more pins than this keep their wires (edit step)
+set holdfix_beside_pins 16
 
 proc holdfix_timing {level spef} {
     global corners
@@ -45,6 +47,16 @@ proc holdfix_timing {level spef} {
     # Read again once the parasitics are in, since the port budgets count from the mean
     # register arrival at the time the SDC is read.
     read_sdc constraints/$level.func.sdc
+    # A level that holds partitions may derate their timing views' delays further for
+    # hold (holdfix_partition_derate, early), where the views run late against flat timing.
+    if {[info exists ::holdfix_partition_derate]} {
+        set partitions [get_cells -filter "ref_name == $::holdfix_partition_master" *]
+        if {![llength $partitions]} {
+            error "hold fix: no instance of $::holdfix_partition_master to derate"
+        }
+        set_timing_derate -cell_delay -early $::holdfix_partition_derate $partitions
+        puts "hold fix: early delay derate $::holdfix_partition_derate on [llength $partitions] partitions"
+    }
     est::set_parasitics_src placement
 }
 
@@ -151,7 +163,11 @@ edit {
     # the incremental global route: the router keeps the other nets' wires as they are,
     # and a run that routed the new nets alone stopped 775 markers short around them
     # (wires and vias of the neighbours' pins where the buffers now stand), as the
-    # post-route stage had found at the top (flow/common/postroute.tcl).
+    # post-route stage had found at the top (flow/common/postroute.tcl). Clock nets and
+    # nets of more than holdfix_beside_pins pins keep their wires, which the detailed
+    # router mends where they meet the new cells: routed again whole, the top's
+    # u_template_sequencer/net5033 (135 pins, BUFx10) came out at 343 ps of slew against
+    # the kit's 320 (layout of 5adacc7's stage), and clock wires moved under a frozen tree.
     set reach [expr {round(1.0 * [$block getDefUnits])}]
     set beside {}
     foreach name $changed {
@@ -171,7 +187,11 @@ edit {
             }
             dict set beside [$other getName] 1
             foreach pin [$other getITerms] {
-                destroy_wire [$pin getNet]
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $::holdfix_beside_pins} {
+                    continue
+                }
+                destroy_wire $net
             }
         }
     }

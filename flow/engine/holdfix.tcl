@@ -23,5 +23,17 @@ set clock_layers M4-M7
 # Hold margin (ps) on the extracted route. Only the new buffers' own nets are estimated,
 # and the route of the endpoint's old net changes only at its last pin.
 set holdfix_margin 10.0
+# The partitions' timing views run late for hold (review row 55). The fast view's arc
+# from core_clk to scr_score[29] is 298 ps at 3 fF, which the top derates by the SDC's
+# 0.95 to 283.0 ps, where flat timing of both levels' netlists and extractions reads
+# 260.2 ps for the same path. On the
+# layout of 938facd, flat hold (scripts/own/flat_timing.tcl) read -3.2 ps at
+# u_score_combiner/score[109] where sign-off read +19.3 ps, and over the 186 partition
+# outputs whose flat hold slack is under 30 ps sign-off read 19.1 to 23.5 ps more. An
+# early derate of 0.86 in place of 0.95 takes 26.8 ps off a 298 ps arc, which covers
+# them. It acts in this stage only: the views and the SDC stay as they are, and flat
+# timing is the check (own check flat_timing).
+set holdfix_partition_master ccs_aligner
+set holdfix_partition_derate 0.86
 set holdfix_input optimized
 source flow/common/holdfix.tcl
