@@ -115,7 +115,14 @@ edit {
     }
     detailed_placement
     global_route -start_incremental
-    set slew_buffers [mend_slew_pins BUFx4_ASAP7_75t_L $data_slew_limit $clock_slew_limit holdfix_slew]
+    # A level may ask for crowded nets to be split first (holdfix_split_limit, _pins,
+    # _size and _guard; flow/common/slew_mend.tcl).
+    set split_buffers 0
+    if {[info exists ::holdfix_split_limit]} {
+        set split_buffers [mend_slew_nets BUFx6f_ASAP7_75t_L $::holdfix_split_limit $::holdfix_split_pins \
+            $::holdfix_split_size $::holdfix_split_guard holdfix_split]
+    }
+    set slew_buffers [expr {$split_buffers + [mend_slew_pins BUFx4_ASAP7_75t_L $data_slew_limit $clock_slew_limit holdfix_slew]}]
     lassign [swap_hold_vt $holdfix_margin $swap_setup_guard $data_slew_limit] swapped swap_left
     puts "hold fix: [llength $swapped] cells swapped to RVT, $swap_left endpoints still below $holdfix_margin ps"
     set mended [mend_hold_endpoints BUFx2_ASAP7_75t_L $holdfix_margin holdfix]

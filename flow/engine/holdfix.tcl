@@ -34,6 +34,16 @@ set holdfix_margin 10.0
 # them. It acts in this stage only: the views and the SDC stay as they are, and flat
 # timing is the check (own check flat_timing).
 set holdfix_partition_master ccs_aligner
+# Crowded nets are split ahead of the per-pin slew mend. The post-route stage of 938facd
+# left three nets of 130 to 140 pins within about 15 um with 64 to 72 pins over 250 ps
+# (u_template_sequencer/net5033 up to 315 ps, u_score_combiner/net6041 306 ps and net6044
+# 292 ps, slow corner), whose far pins went from 296 to 343 and 360 ps in two hold-fix
+# routes as the router moved their wires. Each such net gets a BUFx6f for about every 40
+# of its loads, unless its driver has less than 40 ps of setup slack.
+set holdfix_split_limit 250.0
+set holdfix_split_pins 16
+set holdfix_split_size 40
+set holdfix_split_guard 40.0
 set holdfix_partition_derate 0.86
 set holdfix_input optimized
 source flow/common/holdfix.tcl
