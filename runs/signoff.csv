@@ -13,16 +13,16 @@ ccs_aligner,synth_cells,78099
 ccs_aligner,timed_endpoints,41960
 ccs_aligner,wire_length_um,462221
 ccs_engine,bench_round_cycles,2319
-ccs_engine,cell_area_um2,5424.14
+ccs_engine,cell_area_um2,5429.52
 ccs_engine,core_area_um2,191700
 ccs_engine,die_area_um2,193649
 ccs_engine,excepted_endpoints,622
 ccs_engine,exceptions,13
-ccs_engine,hold_slack_ns,0.014277
+ccs_engine,hold_slack_ns,0.014221
 ccs_engine,max_delays_ns,0.833
 ccs_engine,period_ns,1.176
-ccs_engine,power_mw,265.995
-ccs_engine,setup_slack_ns,0.029585
+ccs_engine,power_mw,265.99
+ccs_engine,setup_slack_ns,0.02501
 ccs_engine,synth_cells,37368
 ccs_engine,timed_endpoints,25437
-ccs_engine,wire_length_um,421591
+ccs_engine,wire_length_um,421203

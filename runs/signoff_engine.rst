@@ -2,6 +2,58 @@
 Top sign-off run
 =================
 
+Present scripts (hold-fix stage of cf05781)
+============================================
+
+The top on the partition signed off at 9816fbb, built through the present
+stages (clock-tree stage to post-route stage of 938facd) and the hold-fix
+stage of cf05781. ``signoff run signoff/ccs_engine.toml -j 10 --record``:
+**SIGNOFF PASS**, 29 checks passed; not applicable: frozen, antenna,
+rebuilt, faults, record.
+
+==============  ==============================================================
+Check           Result
+==============  ==============================================================
+slack           setup +25.0 ps (func, slow), hold +14.2 ps (func, fast)
+clocks          clock-pin slew 48.5 ps (typical), port skew 17.4 ps (core_clk,
+                slow), register skew 57.5 ps, mean core_clk arrival 579.4 ps
+                (slow), 435.9 ps (typical), 352.8 ps (fast)
+ir, power       1.83% static drop, 266.0 mW (workload, typical)
+drc, lvs        drc 0 violations; lvs passes its seven items (wires, cells,
+                wells, devices, ports, shorts, opens)
+routing         0 markers
+goals           die area 193,649 um2 against 194,500; round 2,319 cycles
+mutants, rtl,   pass
+equiv, gatesim
+==============  ==============================================================
+
+Own checks on this layout (``make own-flat-timing own-flat-skew own-channels
+own-slvt-engine``): flat timing setup +25.0 ps and hold +8.2 ps (the worst
+hold is inside the partitions, as in the partition's own run), flat core_clk
+skew 88.1 ps (slow) and 79.8 ps (fast) against 100 ps, res_clk 7.2 ps,
+channels 11.826 um, SLVT 0%.
+
+The way there
+-------------
+
+- The same stages with the hold-fix stage of 938facd (run at 5adacc7) were
+  recorded SIGNOFF PASS too (setup +29.6 ps, hold +14.3 ps), but flat
+  timing failed: hold -3.2 ps at 4 endpoints, each a partition output
+  (``scr_score``) into the score combiner, which sign-off read 19.1 to
+  23.5 ps better. The partition's fast view times the clock-to-output arc
+  about 23 ps late against flat timing (review row 55). The hold-fix stage
+  now derates the partitions' delays early by 0.86 in its own sessions, and
+  puts 128 delay buffers ahead of the score combiner's registers.
+- With the derate, the first hold-fix route left 61 pins of
+  ``u_template_sequencer/net5033`` (135 pins, BUFx10 driver) at up to 343
+  ps of slew against 320; the net had been routed again whole because a
+  cell beside a new buffer sat on it. With clock nets and nets of more than
+  16 pins keeping their wires, the router still moved parts of it and the
+  far pins read 360 ps. The net was marginal from the post-route stage on
+  (67 of 134 loads over 250 ps, up to 315 ps): the stage now splits such
+  nets ahead of the per-pin mend, here three nets with 10 BUFx6f, and ends
+  with no slew violator.
+
 Third rebuild (stages of 764aa9e, synthesis hook of dd8cd28)
 =============================================================
 
