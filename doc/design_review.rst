@@ -157,10 +157,10 @@ change alone.
      score combiner, untouched by the repair, came out of the route 19             endpoints' nets routed again (7 buffers on 4 endpoints).
      ps faster (hold7695's load 17.2 to 13.8 fF) and missed hold by 1.3
      ps.
-41   The top's tree drives each partition clock pin from a level-one     serious   Not fixed. The next top clock tree puts a buffer beside     own flat_skew and flat_timing checks (pending); no
-     buffer through a long wire: 108 to 350 ps of slew at the pins                 each partition clock pin and delays the partition pins      test of the pin slew yet
-     (slow corner, final layout, the flow's extraction; u_aligner3's               until their flops meet the top's registers, which flat
-     wire alone 87 ps). The partition's views are written with an ideal            skew needs as well.
+41   The top's tree drives each partition clock pin from a level-one     serious   Fixed in the present top clock tree: a BUFx16f beside each  sign-off clocks of cf05781 (clock-pin slew 48.5
+     buffer through a long wire: 108 to 350 ps of slew at the pins                 partition clock pin, fed through repeaters from a buffer    ps); own flat_skew (88.1 ps slow) and flat_timing
+     (slow corner, final layout, the flow's extraction; u_aligner3's               at the clock port (flow/engine/clock_partition.tcl), and    (hold +8.2 ps) on cf05781
+     wire alone 87 ps). The partition's views are written with an ideal            the partition's views are written with that buffer's edge.
      clock edge, and the partition's flops clock up to 36 ps later with
      345 ps at its pin, so the top reads the partitions' insertion
      early, and flat timing differs from the top's.
@@ -189,9 +189,9 @@ route and the top's clock-tree stage.
      11 buffers widened the spread from 44.8 to 59.4 ps), and the route            corners.
      to extraction offset ranges over 27.7 ps across leaf groups.
 44   Top: the four partition pins hang on trunks of different length     serious   Pin arrivals reported at both corners in the clock-tree     top clock-tree stage log (report_block_arrivals);
-     (three repeaters to u_aligner0/1, one to u_aligner2/3). Wire delay            and global-route stages. Next: equal stage counts and wire  not yet on a routed top
-     does not scale with the corner while buffer delay does, so pins               lengths for all four trunks, with a layer rule for the
-     matched with buffer chains at the slow corner part again at the               trunks.
+     (three repeaters to u_aligner0/1, one to u_aligner2/3). Wire delay            and global-route stages. Next: equal stage counts and wire  on the routed top, sign-off's port skew 17.4 ps
+     does not scale with the corner while buffer delay does, so pins               lengths for all four trunks, with a layer rule for the      and flat core_clk skew 88.1 ps (slow), 79.8 ps
+     matched with buffer chains at the slow corner part again at the               trunks.                                                     (fast) of cf05781
      fast corner; each pin is one group, rounded to a 22 ps step.
 45   SRAM lead: on the partition's global route the forward-store SRAMs  serious   Not fixed. At the top, hanging the SRAMs after the          partition grt log (hold +12.7 ps); top clock-tree
      lead the mean register by 24 to 31 ps (slow), not 60, since their             matching was tried: back on their own nets until then,      trials in runs/runs.rst; lead not yet checked on a
@@ -200,10 +200,10 @@ route and the top's clock-tree stage.
      the lead could grow or turn negative.                                         move each SRAM's own buffer to a new tap after the
                                                                                    matching. Partition: hold at the SRAM inputs is met by the
                                                                                    repair (delay cells); the lead stays short of the plan.
-46   5% OCV on the non-common clock path between a top register and a    serious   Not fixed. Next: share the trunk as far as the channel      not yet; flat timing own check on the next top
-     partition register (trunk, chains and the partition's latency,                crossing and derive a boundary hold margin.                 layout
-     about 580 ps slow) costs about 58 ps of setup and 39 ps of hold on
-     every boundary path; no budget names it.
+46   5% OCV on the non-common clock path between a top register and a    serious   The trunk is not shared further. The cost is carried by     own flat_timing on the top of cf05781, with the 5%
+     partition register (trunk, chains and the partition's latency,                margin: the top is closed with these derates, its hold-fix  derates over whole paths across the boundary:
+     about 580 ps slow) costs about 58 ps of setup and 39 ps of hold on            stage repairs the boundary paths as flat timing sees them   setup +25.0 ps, hold +8.2 ps
+     every boundary path; no budget names it.                                      (row 55), and flat timing of both levels is an own check.
 47   The plan timed the partition with a 60 ps clock edge while a        minor     The partition alone keeps the BUFx2 driver model on every   early sign-off of the partition (sdc FAIL on the
      BUFx16f beside the pin gives 10 to 25 ps; the views then read the             input; each view is written with the BUFx16f's edge at its  transition, 1e3786b); views of the rebuilt
      partition about 6 ps late (3 ps fast), and one input transition               own corner (27, 16 and 21 ps from the kit's Liberty).       partition
@@ -230,9 +230,9 @@ route and the top's clock-tree stage.
 53   The port budgets' reference is defined three ways: mean register    minor     Not changed. Next: one definition in all three.             not yet
      arrival (specification), mean arrival at the port registers
      (integration notes), flat mean of all flops (flat check).
-54   The integration notes give the chip no insertion delay for either   minor     Not changed. Next: both clocks' insertion delay per corner  not yet
-     clock (about 580 ps slow and 385 ps fast at the top after                     in the integration notes, from the routed top.
-     matching, estimates).
+54   The integration notes give the chip no insertion delay for either   minor     Both clocks' insertion delay at each corner is in the       sign-off clocks of cf05781 (mean arrival core_clk
+     clock (about 580 ps slow and 385 ps fast at the top after                     integration notes (Clocks and resets), from the sign-off    579.4 / 435.9 / 352.8 ps, res_clk 97.0 / 71.7 /
+     matching, estimates).                                                         of the routed top.                                          57.4 ps)
 55   The partition's fast timing view runs late for hold: its arc from   serious   The top's hold-fix stage derates the partitions' delays     own check flat_timing on the top's final layout;
      core_clk to scr_score[29] is 298 ps at 3 fF, which the top derates            early by 0.86 in place of 0.95 (26.8 ps off a 298 ps arc),  the hold-fix stage's log (partition derate)
      by 0.95 to 283.0 ps, where flat timing of both netlists reads                 so that it repairs these paths to its 10 ps margin as flat

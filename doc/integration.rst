@@ -27,6 +27,98 @@ clocks, resets              south edge                       south edge
 A channel of about 11 um runs along the notch's vertical edge inside the
 block and is kept free of cells in the base revision for the ECO's pins.
 
+Pin positions
+-------------
+
+The tables are written by ``scripts/pin_table.tcl`` from each revision's
+routed database (``PIN_ODB=build/ccs_engine/final.odb`` for the base,
+``build/ccs_engine_eco/final.odb`` for the ECO). A bus is one row; the span is
+that of its pin centres along the edge, in um from the die's origin at its
+southwest corner. The bounding box is 556.848 by 347.760 um, and the notch's
+vertical edge stands at x = 370.224 um.
+
+Base revision:
+
+==============  ====  =====  ======  ==================
+Port            Pins  Edge   Layers  Span (um)
+==============  ====  =====  ======  ==================
+``cns_tdata``   64    south  M5/M7   290.604 to 323.856
+``cns_tkeep``   8     south  M5/M7   324.348 to 328.016
+``cns_tlast``   1     south  M5      328.572
+``cns_tready``  1     south  M7      329.104
+``cns_tvalid``  1     south  M5      329.628
+``core_clk``    1     south  M5      275.820
+``core_rst_n``  1     south  M5      270.828
+``lnk_credit``  1     west   M4      169.068
+``lnk_data``    64    west   M4/M6   169.232 to 178.572
+``lnk_valid``   1     west   M6      178.704
+``res_clk``     1     south  M5      280.860
+``res_rst_n``   1     south  M5      285.852
+``scan_en``     1     south  M5      189.708
+``scan_in``     40    south  M5/M7   191.568 to 263.580
+``scan_out``    40    south  M5/M7   332.316 to 367.440
+``test_mode``   1     south  M7      265.424
+==============  ====  =====  ======  ==================
+
+ECO revision (only the link's rows differ):
+
+==============  ====  ===========================  ======  ==================
+Port            Pins  Edge                         Layers  Span (um)
+==============  ====  ===========================  ======  ==================
+``cns_tdata``   64    south                        M5/M7   290.604 to 323.856
+``cns_tkeep``   8     south                        M5/M7   324.348 to 328.016
+``cns_tlast``   1     south                        M5      328.572
+``cns_tready``  1     south                        M7      329.104
+``cns_tvalid``  1     south                        M5      329.628
+``core_clk``    1     south                        M5      275.820
+``core_rst_n``  1     south                        M5      270.828
+``lnk_credit``  1     notch, vertical (x 370.224)  M4      175.980
+``lnk_data``    64    notch, vertical (x 370.224)  M4/M6   176.272 to 195.180
+``lnk_valid``   1     notch, vertical (x 370.224)  M6      195.472
+``res_clk``     1     south                        M5      280.860
+``res_rst_n``   1     south                        M5      285.852
+``scan_en``     1     south                        M5      189.708
+``scan_in``     40    south                        M5/M7   191.568 to 263.580
+``scan_out``    40    south                        M5/M7   332.316 to 367.440
+``test_mode``   1     south                        M7      265.424
+==============  ====  ===========================  ======  ==================
+
+Views
+=====
+
+``make handoff`` writes both revisions' views, each level in a folder of its
+own, from the routed databases of the same build:
+
+==================================  =====================================  =====================================
+View                                Base revision                          ECO revision
+==================================  =====================================  =====================================
+Folder                              ``build/handoff/base/ccs_engine``      ``build/handoff/eco/ccs_engine``
+Layout                              ``ccs_engine.gds``                     ``ccs_engine.gds``
+Abstract                            ``ccs_engine.lef``                     ``ccs_engine.lef``
+Timing (slow, fast, typical)        ``ccs_engine_slow.lib`` and so on       the same names
+Netlist                             ``ccs_engine.v``                       ``ccs_engine.v``
+Parasitics                          ``ccs_engine.spef``                    ``ccs_engine.spef``
+Constraints, mission and scan       ``ccs_engine.func.sdc``,               the same names
+shift                               ``ccs_engine.shift.sdc``
+Partition (both revisions)          ``build/handoff/base/ccs_aligner``     ``build/handoff/eco/ccs_aligner``
+==================================  =====================================  =====================================
+
+The chip takes the top's views of the revision it builds; the two revisions'
+abstracts differ only in the link's pins, and their Liberty views in the
+link's arcs. The partition's views serve flat analysis of the block, which
+reads the top's netlist and SPEF with four copies of the partition's. The
+kit has one set of extraction rules, so one SPEF serves the slow, fast and
+typical corners. Each SDC is written by the timer from the routed level and
+stands alone: it sources no script and carries no flow branch.
+
+The timing views give each clock-to-output arc the block's own path at the
+view's corner. Against flat timing they run late for hold by about 20 ps
+on paths that leave a partition (design review, row 55). The top's views are
+written the same way, and the same error is to be expected on the engine's
+outputs; it was not measured there. A chip that closes hold on the engine's
+outputs with less than 25 ps of margin should check those paths on the
+block's netlist and SPEF.
+
 Timing budgets
 ==============
 
@@ -60,6 +152,20 @@ low and must be held for at least 19.2 ns (16 ``core_clk`` and 23 ``res_clk`` cy
 must be asserted together. In scan shift both clocks run at 100 MHz,
 ``scan_en`` and ``test_mode`` are 1, and the resets are held inactive.
 
+Each clock reaches the block's registers after its insertion delay, the mean
+register arrival from the pin, which sign-off measured on the routed top of
+cf05781 (base revision; the ECO leaves the tree as it is):
+
+==========  =======  =======  =======
+Clock       Slow     Typical  Fast
+==========  =======  =======  =======
+core_clk    579 ps   436 ps   353 ps
+res_clk     97 ps    72 ps    57 ps
+==========  =======  =======  =======
+
+The port budgets count from these means, and the block's port registers
+stand within 17.4 ps (``core_clk``) and 3.9 ps (``res_clk``) of them.
+
 Power
 =====
 
@@ -68,3 +174,19 @@ a bump array that gives each rail a 16 um pad every 50 um, and the static
 drop is computed with feed points on the M9 straps under those pads. The 3%
 drop limit a rail is shared as 0.8% inside a partition and 2.2% at the top,
 because the two levels' drops add.
+
+Rebuilding
+==========
+
+From a checkout with an empty ``build`` folder, each command rebuilds what it
+needs and nothing that is already up to date by content::
+
+    make gds-aligner abstract-aligner   # the partition to GDS and its views
+    make gds-engine abstract-engine     # the base revision's top
+    make eco-engine-floorplan abstract-engine-eco   # the ECO revision, from the base
+    make handoff                        # both revisions' views in build/handoff
+    make signoff                        # sign-off of all three and the own checks
+
+The ECO revision is a script on the base revision's routed database, so the
+base must be built first; the partition is the same in both.
+

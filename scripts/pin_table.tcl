@@ -37,16 +37,34 @@ foreach bterm [$block getBTerms] {
             } elseif {[$box yMax] >= $y1} {
                 set edge north; set along $x
             } else {
-                # On the notch: its vertical edge if the pin is taller than wide
-                if {[$box getDY] >= [$box getDX]} {
-                    set edge "notch, vertical (x [format %.3f [expr {double($x) / $dbu}]])"; set along $y
-                } else {
-                    set edge "notch, horizontal (y [format %.3f [expr {double($y) / $dbu}]])"; set along $x
-                }
+                # On the notch: which of its two edges is decided for the whole group below
+                set edge notch; set along [list [$box xMax] [$box yMax] $x $y]
             }
             dict lappend groups $group [list $edge $layer $along]
         }
     }
+}
+# A group on the notch stands on its vertical edge if its pins share their east side,
+# and on its horizontal edge if they share their north side.
+foreach group [dict keys $groups] {
+    set pins [dict get $groups $group]
+    if {[lindex $pins 0 0] ne "notch"} {
+        continue
+    }
+    set xs [lsort -unique [lmap pin $pins {lindex $pin 2 0}]]
+    set ys [lsort -unique [lmap pin $pins {lindex $pin 2 1}]]
+    set fixed {}
+    foreach pin $pins {
+        lassign [lindex $pin 2] xmax ymax x y
+        if {[llength $xs] == 1} {
+            lappend fixed [list "notch, vertical (x [format %.3f [expr {double($xmax) / $dbu}]])" [lindex $pin 1] $y]
+        } elseif {[llength $ys] == 1} {
+            lappend fixed [list "notch, horizontal (y [format %.3f [expr {double($ymax) / $dbu}]])" [lindex $pin 1] $x]
+        } else {
+            error "pin table: group $group on the notch shares neither its east nor its north side"
+        }
+    }
+    dict set groups $group $fixed
 }
 set rows {}
 foreach group [lsort -dictionary [dict keys $groups]] {
