@@ -173,7 +173,9 @@ The block's supply pins are the M9 straps of its mesh. The analysis assumes
 a bump array that gives each rail a 16 um pad every 50 um, and the static
 drop is computed with feed points on the M9 straps under those pads. The 3%
 drop limit a rail is shared as 0.8% inside a partition and 2.2% at the top,
-because the two levels' drops add.
+because the two levels' drops add. Sign-off's static analysis with those
+feed points read 0.63% inside the partition (sign-off of 9816fbb) and 1.83%
+at the top in both revisions (sign-offs of cf05781 and 3172038).
 
 Rebuilding
 ==========

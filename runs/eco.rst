@@ -4,11 +4,74 @@ Floorplan ECO of the top
 
 The chip's revised floorplan puts the read assembler into the notch, so the
 subread link leaves the west edge for the notch's vertical edge and its
-budgets become 612 ps (``lnk_``) and 375 ps (``cns_``). This is the first
-trial of the ECO scripts (``eco/floorplan_eco.tcl``, then
-``eco/floorplan_eco_route.tcl``) on the signed-off top of ae201ce, run by hand
-at four threads on copies of the base databases, with the partition's routed
-views and GDS as they are.
+budgets become 612 ps (``lnk_``) and 375 ps (``cns_``). The ECO is
+``eco/floorplan_eco.tcl`` and then ``eco/floorplan_eco_route.tcl`` on the
+base's routed top. This record holds its final run on the closed base and,
+below it, the first trial on the top of ae201ce.
+
+Final run on the closed base (3172038)
+======================================
+
+The ECO's scripts as of 3172038 (``make eco-engine-floorplan
+abstract-engine-eco``, eight threads) on the top signed off at cf05781,
+with the partition's views and GDS as signed off at 9816fbb.
+``signoff run signoff/ccs_engine_eco.toml -j 10 --record``: **SIGNOFF
+PASS**, 30 checks passed; not applicable: antenna, rebuilt, faults, record.
+
+=============================  ==========================  ==========================
+Figure                         Base (cf05781, recorded)    ECO (3172038, recorded)
+=============================  ==========================  ==========================
+Setup (func, slow)             +25.0 ps                    +24.5 ps
+Hold (func, fast)              +14.2 ps                    +14.3 ps
+Clock-pin slew (typical)       48.5 ps                     48.9 ps
+Port skew, core_clk (slow)     17.4 ps                     17.5 ps
+Register skew                  57.5 ps                     56.0 ps
+Mean core_clk arrival (slow)   579.4 ps                    580.6 ps
+IR drop                        1.83%                       1.83%
+Power (workload, typical)      266.0 mW                    265.8 mW
+Wire length                    421,203 um                  416,140 um
+Flat setup / hold (own)        +25.0 / +8.2 ps             +24.5 / +8.2 ps
+Flat core_clk skew (own)       88.1 / 79.8 ps              85.5 / 78.6 ps
+=============================  ==========================  ==========================
+
+- Instances: 41,462 in the base as the specification counts them, 2% is
+  829. The ECO adds 136 (132 link buffers, two a port, and 4 from the
+  slew repair) and moves or resizes none: 0.33% (own check
+  ``eco_share_ccs_engine``; sign-off's goal ``eco_cells_added_moved`` 136).
+  It removes the 257 buffers of the old west-edge wiring.
+- Frozen: clock tree, ports, logic and outline 0 changes against the base
+  database.
+- Budgets: the run's constraints as read set 612 ps on every ``lnk_`` port
+  (``set_input_delay 0.612 ... lnk_data[0]``, ``set_output_delay 0.612 ...
+  lnk_credit``) and 375 ps on the ``cns_`` ports (``cns_tready``,
+  ``cns_tdata``), from ``signoff/ccs_engine_eco.limits.toml``, which the
+  configuration names ahead of the locked limits.
+- Link slack on the ECO's own extraction, at those budgets: inputs setup
+  +175.0 ps and hold +19.0 ps (+80.8 and +41.1 ps on the base layout),
+  ``lnk_credit`` setup +217.6 ps and hold +146.4 ps.
+- Route: 202 nets without wires, 1,899 markers after the first pass, 0
+  after the fifth, 21 minutes at eight threads (peak 22.6 GB); no pin
+  without an access point.
+- Own checks on the ECO layout (``make own-checks-eco``): ECO share,
+  channels 11.826 um, SLVT 0%, scan shift 40 of 40 chains, flat timing,
+  flat skew; all pass. Flat skew moved by 2.6 ps although the clock tree is
+  frozen: the router moved clock wires beside the new buffers.
+- What failed on the way: the first attempt of this run stopped in fill
+  placement with DPL-0050 (no filler for RVT), because the repair, with the
+  RVT views read, had taken RVT buffers. The ECO now maps in LVT alone and
+  fills beside either threshold voltage.
+
+.. image:: eco_notch_edge.png
+
+The picture is the notch's corner of the final run, drawn as in the trial
+below.
+
+First trial (ae201ce)
+=====================
+
+The sections below are the first trial, run by hand at four threads on
+copies of the base databases of ae201ce, with the partition's routed views
+and GDS as they were.
 
 Pins
 ====

@@ -5,6 +5,52 @@ Timing summaries
 Each section is written by scripts/timing_summary.py from one sign-off run's report
 (build/signoff/NAME/report.json) and names the commit whose layout the run judged.
 
+ccs_engine_eco, sign-off of 3172038
+-----------------------------------
+
+Written by scripts/timing_summary.py from the run's report. Verdict PASS (signoff 1.6d). Slack in ps, the worst path of each mode and corner.
+
+=====  ======  ======  =====
+Mode   Corner  Setup   Hold
+=====  ======  ======  =====
+func   SS      +24.5   +27.1
+func   TT      +190.3  +23.1
+func   FF      +243.0  +14.3
+shift  SS      +625.8  +27.1
+shift  TT      +689.1  +23.1
+shift  FF      +723.8  +14.3
+=====  ======  ======  =====
+
+========  ===============  =====  =====
+Clock     Mean arrival SS  TT     FF
+========  ===============  =====  =====
+core_clk  580.6            436.9  353.6
+res_clk   97.0             71.7   57.4
+========  ===============  =====  =====
+
+Register clock skew 56.0 ps, port skew 17.5 ps, clock slew 48.9 ps (worst of the clocks check).
+
+- port_skew/func/SS/core_clk: pass, 0.017497 ns (at most 0.0588), u_link_receiver/capture_data[3]$_DFF_P_/CLK at 0.5631, mean 0.5806; 0 of 79 port registers over
+- port_skew/func/SS/res_clk: pass, 0.0035438 ns (at most 0.04165), u_register_slice/entry[0][2]$_DFFE_PP_/CLK at 0.09349, mean 0.09703; 0 of 152 port registers over
+- slew/func/TT: pass, 48.908 ps (at most 60), u_template_sequencer/ring[0][380]$_DFFE_PP_/CLK; 0 of 5471 pins over
+- port_skew/func/TT/core_clk: pass, 0.013949 ns (at most 0.0588), u_link_receiver/capture_data[23]$_DFF_P_/CLK at 0.4508, mean 0.4369; 0 of 79 port registers over
+- port_skew/func/TT/res_clk: pass, 0.0037112 ns (at most 0.04165), u_register_slice/entry[0][2]$_DFFE_PP_/CLK at 0.06795, mean 0.07166; 0 of 152 port registers over
+- port_skew/func/FF/core_clk: pass, 0.013312 ns (at most 0.0588), u_link_receiver/capture_data[23]$_DFF_P_/CLK at 0.367, mean 0.3536; 0 of 79 port registers over
+- port_skew/func/FF/res_clk: pass, 0.0038591 ns (at most 0.04165), u_register_slice/entry[0][2]$_DFFE_PP_/CLK at 0.05354, mean 0.0574; 0 of 152 port registers over
+
+- output_setup/func/SS: pass, 0.07795 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/func/SS: pass, 0.11922 ns (at least 0), u_score_combiner/score[271]$_DFF_P_/QN to scan_out[33]
+- output_setup/func/TT: pass, 0.1903 ns (at least 0), u_register_slice/read_index$_SDFFE_PN0P_/QN to cns_tdata[58]
+- output_hold/func/TT: pass, 0.08684 ns (at least 0), u_score_combiner/score[271]$_DFF_P_/QN to scan_out[33]
+- output_setup/func/FF: pass, 0.24298 ns (at least 0), u_register_slice/read_index$_SDFFE_PN0P_/QN to cns_tdata[36]
+- output_hold/func/FF: pass, 0.068389 ns (at least 0), u_score_combiner/score[271]$_DFF_P_/QN to scan_out[33]
+- output_setup/shift/SS: pass, 5.372 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/shift/SS: pass, 0.11922 ns (at least 0), u_score_combiner/score[271]$_DFF_P_/QN to scan_out[33]
+- output_setup/shift/TT: pass, 5.4935 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/shift/TT: pass, 0.08684 ns (at least 0), u_score_combiner/score[271]$_DFF_P_/QN to scan_out[33]
+- output_setup/shift/FF: pass, 5.5574 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/shift/FF: pass, 0.068389 ns (at least 0), u_score_combiner/score[271]$_DFF_P_/QN to scan_out[33]
+
 ccs_engine, sign-off of cf05781
 -------------------------------
 
