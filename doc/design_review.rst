@@ -240,4 +240,10 @@ route and the top's clock-tree stage.
      read -3.2 ps at u_aligner1/scr_score[29] to
      u_score_combiner/score[109] where sign-off read +19.3 ps, and 19.1
      to 23.5 ps more on each of the 186 partition outputs under 30 ps.
+56   The top's post-route stage leaves crowded nets near the slew        minor     The hold-fix stage splits such nets before its per-pin      hold-fix log of cf05781 (no slew violator); sign-
+     limit: u_template_sequencer/net5033 (134 loads within about 15 um,            slew mend (16 or more pins over 250 ps: a BUFx6f for about  off electrical of cf05781 and 3172038
+     BUFx10) had 67 loads over 250 ps and its far pins at 315 ps, and              every 40 loads; three nets, 10 buffers). Not yet fixed at
+     two score-combiner nets 306 and 292 ps. A hold-fix route that                 its cause in the post-route stage's repair.
+     moved their wires, even kept whole, put the far pins at 343 and
+     360 ps against the kit's 320 ps.
 ===  ==================================================================  ========  ==========================================================  ==================================================

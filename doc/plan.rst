@@ -999,8 +999,18 @@ margin (8 ps in the partition, 10 ps at the top) gets its data-path cells
 swapped to their RVT twins, from the endpoint back, while each keeps 25 ps
 of setup slack: the twin has the same layout, so no wire changes. A delay
 buffer goes ahead of the endpoint only where the swaps fall short. Only the
-new buffers' nets are routed again, and the stage swaps once more on the
-final extraction. RVT is used for nothing else.
+new buffers' nets and the small nets of cells beside them are routed again
+at the top (the partition's stage routes it again in full), and the stage
+swaps once more on the final extraction. RVT is used for nothing else.
+
+At the top the stage does two things more. A net with 16 or more pins over
+250 ps is split first, with a BUFx6f for about every 40 of its loads placed
+at their centre, since the far pins of such a net moved past 320 ps each
+time the router touched it. And the partitions' delays are derated early by
+0.86 in place of 0.95, since the partition's fast view times its
+clock-to-output arcs 19 to 23 ps later than flat timing of both levels does
+(design review, row 55); the stage then repairs the paths that leave a
+partition to its margin as flat timing sees them.
 
 Power grid and routing
 ----------------------
