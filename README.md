@@ -23,7 +23,9 @@ Every configuration ends **SIGNOFF PASS** on its present layout, recorded
 items stay open (`signoff/pending`): the partition's register skew against
 its 35 ps share of the clock budget, and the release run, one `make signoff`
 from a fresh clone, which has not been run. Release 1.0 is therefore not
-tagged. The figures below name the commit of the run that made them; the
+tagged. `signoff run --release` on the present layouts, not from a fresh
+clone, passes all three configurations (ba7cc91; `runs/runs.rst`). The
+figures below name the commit of the run that made them; the
 README's text is that of the commit that carries it.
 
 - Partition `ccs_aligner` (layout of 9816fbb): SIGNOFF PASS, 28 checks
