@@ -249,15 +249,33 @@ early-aligner: build/ccs_aligner/place.odb
 early-engine: build/ccs_engine/early_synth.v
 	$(SIGNOFF) run signoff/ccs_engine.toml --early build/ccs_engine/early_synth.v
 
-# Full sign-off of both levels, then the project's own checks
+# Full sign-off of every configuration, and the project's own checks
+# SIGNOFF_FLAGS passes flags to every sign-off run, e.g. "--release --record" for a
+# release run, which applies the release bars and records the figures.
+SIGNOFF_FLAGS ?=
 signoff-aligner: build/ccs_aligner/final.gds build/ccs_aligner/final.odb
-	$(SIGNOFF) run signoff/ccs_aligner.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ccs_aligner.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-engine: build/ccs_engine/final.gds build/ccs_engine/final.odb build/ccs_aligner/abstract.done
-	$(SIGNOFF) run signoff/ccs_engine.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ccs_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-aligner signoff-engine signoff-engine-eco
-	$(MAKE) -k own-checks own-checks-eco
+# Under make -j, each group of own checks starts once its inputs exist: those on the RTL
+# and the synthesized netlists while the levels are laid out, those on the base layouts
+# after the top's sign-off, and those on the ECO's layout after the base's checks (they
+# share work folders) and the ECO's sign-off. Each group runs its checks one at a time,
+# so that no two large timers or simulations share the memory with a router.
+OWN_CHECKS_EARLY := own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl \
+    own-assertions own-entry-delay-proof
+OWN_CHECKS_LAYOUT = $(filter-out $(OWN_CHECKS_EARLY),$(OWN_CHECKS))
+.PHONY: own-checks-early own-checks-layout own-checks-eco-layout
+own-checks-early: build/ccs_aligner/synth.v build/ccs_engine/synth.v
+	$(MAKE) -j 1 -k $(OWN_CHECKS_EARLY)
+own-checks-layout: build/ccs_aligner/final.odb build/ccs_aligner/final.spef build/ccs_engine/final.odb build/ccs_engine/final.spef | signoff-engine
+	$(MAKE) -j 1 -k $(OWN_CHECKS_LAYOUT)
+own-checks-eco-layout: build/ccs_engine_eco/final.odb build/ccs_engine_eco/final.spef | own-checks-layout signoff-engine-eco
+	$(MAKE) -j 1 -k own-checks-eco
+
+signoff: signoff-aligner signoff-engine signoff-engine-eco own-checks-early own-checks-layout own-checks-eco-layout
 
 # Hand-off views of both revisions
 # Each revision has its folder, build/handoff/base and build/handoff/eco, with one folder

@@ -57,7 +57,7 @@ eco-engine-floorplan: $(ECO_ENGINE)/final.gds
 abstract-engine-eco: $(ECO_ENGINE)/abstract.done
 
 signoff-engine-eco: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.odb build/ccs_aligner/abstract.done
-	$(SIGNOFF) run signoff/ccs_engine_eco.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ccs_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The project's own checks that apply to the ECO's layout. Four-state reset works on
 # the RTL and the synthesized netlists, which the ECO leaves as they are.

@@ -32,10 +32,11 @@ OWN_ENGINE_ECO_ODB ?= build/ccs_engine_eco/final.odb
         own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-scan own-bad-slvt own-bad-utilization \
         own-bad-channels own-bad-flat-timing own-bad-flat-skew own-eco-share own-bad-eco-share
 
-own-checks: own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl own-assertions \
+OWN_CHECKS := own-reset-x-aligner own-reset-x-engine own-reset-x-aligner-rtl own-reset-x-engine-rtl own-assertions \
             own-entry-delay-proof \
             own-scan-aligner own-scan-engine own-slvt-aligner own-slvt-engine own-utilization own-channels \
             own-flat-timing own-flat-skew
+own-checks: $(OWN_CHECKS)
 
 own-bad: own-bad-reset-x-aligner own-bad-reset-x-engine own-bad-assertions own-bad-entry-delay-proof own-bad-scan own-bad-slvt own-bad-utilization \
          own-bad-channels own-bad-flat-timing own-bad-flat-skew own-bad-eco-share
