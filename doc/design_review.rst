@@ -234,12 +234,20 @@ route and the top's clock-tree stage.
      clock (about 580 ps slow and 385 ps fast at the top after                     integration notes (Clocks and resets), from the sign-off    579.4 / 435.9 / 352.8 ps, res_clk 97.0 / 71.7 /
      matching, estimates).                                                         of the routed top.                                          57.4 ps)
 55   The partition's fast timing view runs late for hold: its arc from   serious   The top's hold-fix stage derates the partitions' delays     own check flat_timing on the top's final layout;
-     core_clk to scr_score[29] is 298 ps at 3 fF, which the top derates            early by 0.86 in place of 0.95 (26.8 ps off a 298 ps arc),  the hold-fix stage's log (partition derate)
-     by 0.95 to 283.0 ps, where flat timing of both netlists reads                 so that it repairs these paths to its 10 ps margin as flat
+     core_clk to scr_score[29] is 298 ps at 3 fF, which the top derates            early by 0.86 in place of 0.95 (26.8 ps off a 298 ps arc),  the hold-fix stage's log (partition derate); probe
+     by 0.95 to 283.0 ps, where flat timing of both netlists reads                 so that it repairs these paths to its 10 ps margin as flat  run of the views in the runs table
      260.2 ps for the same path. On the layout of 938facd flat hold                timing sees them; the views and the SDC stay as they are.
-     read -3.2 ps at u_aligner1/scr_score[29] to
-     u_score_combiner/score[109] where sign-off read +19.3 ps, and 19.1
-     to 23.5 ps more on each of the 186 partition outputs under 30 ps.
+     read -3.2 ps at u_aligner1/scr_score[29] to                                   Cause (scripts/probe_view_arcs.tcl on the partition of
+     u_score_combiner/score[109] where sign-off read +19.3 ps, and 19.1            9816fbb, fast corner, one corner loaded):
+     to 23.5 ps more on each of the 186 partition outputs under 30 ps.             write_timing_model writes one arc a pin, above even the
+                                                                                   late path. At the view's 10 fF the arc to scr_score[29]
+                                                                                   reads about 307 ps, the partition's own late path 294.8 ps
+                                                                                   and its early path 285.1 ps (no derate, 16 ps clock edge).
+                                                                                   The SDC's derates leave the view unchanged (the same file
+                                                                                   with and without them), and the clock edge moves it 8 ps
+                                                                                   from 0 to 60 ps. A Liberty view with one arc carries no
+                                                                                   early figure, so hold at the top reads about 22 ps late at
+                                                                                   the fast corner. Not fixed in the views.
 56   The top's post-route stage leaves crowded nets near the slew        minor     The hold-fix stage splits such nets before its per-pin      hold-fix log of cf05781 (no slew violator); sign-
      limit: u_template_sequencer/net5033 (134 loads within about 15 um,            slew mend (16 or more pins over 250 ps: a BUFx6f for about  off electrical of cf05781 and 3172038
      BUFx10) had 67 loads over 250 ps and its far pins at 315 ps, and              every 40 loads; three nets, 10 buffers). Not yet fixed at
