@@ -250,8 +250,9 @@ early-engine: build/ccs_engine/early_synth.v
 	$(SIGNOFF) run signoff/ccs_engine.toml --early build/ccs_engine/early_synth.v
 
 # Full sign-off of every configuration, and the project's own checks
-# SIGNOFF_FLAGS passes flags to every sign-off run, e.g. "--release --record" for a
-# release run, which applies the release bars and records the figures.
+# SIGNOFF_FLAGS passes flags to every sign-off run, e.g. --release for a release run,
+# which applies the release bars. Sign-off takes no --record with --release: a run that
+# records the figures is a run of its own.
 SIGNOFF_FLAGS ?=
 signoff-aligner: build/ccs_aligner/final.gds build/ccs_aligner/final.odb
 	$(SIGNOFF) run signoff/ccs_aligner.toml -j $(THREADS) $(SIGNOFF_FLAGS)
