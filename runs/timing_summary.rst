@@ -5,6 +5,142 @@ Timing summaries
 Each section is written by scripts/timing_summary.py from one sign-off run's report
 (build/signoff/NAME/report.json) and names the commit whose layout the run judged.
 
+The release run of 1798ba0 (runs/release.rst) comes first, then the earlier runs.
+
+ccs_aligner, sign-off of 1798ba0 (release run)
+----------------------------------------------
+
+Written by scripts/timing_summary.py from the run's report. Verdict PASS (signoff 1.6d). Slack in ps, the worst path of each mode and corner.
+
+=====  ======  =======  =====
+Mode   Corner  Setup    Hold
+=====  ======  =======  =====
+func   SS      +27.8    +26.8
+func   TT      +198.9   +18.0
+func   FF      +252.6   +8.2
+shift  SS      +8851.8  +26.8
+shift  TT      +9022.9  +18.0
+shift  FF      +9076.6  +8.2
+=====  ======  =======  =====
+
+========  ===============  =====  =====
+Clock     Mean arrival SS  TT     FF
+========  ===============  =====  =====
+core_clk  418.7            312.2  252.7
+========  ===============  =====  =====
+
+Register clock skew 69.1 ps, port skew 23.6 ps, clock slew 53.8 ps (worst of the clocks check).
+
+- port_skew/func/SS/core_clk: pass, 0.023562 ns (at most 0.0588), u_candidate_scorer/g_lane[0].u_lane/maxima[26]$_DFF_P_/CLK at 0.3951, mean 0.4187; 0 of 221 port registers over
+- slew/func/TT: pass, 53.849 ps (at most 60), u_band_array.g_pair[1].u_pair/compute_match[12]$_SDFF_PP0_/CLK; 0 of 10045 pins over
+- port_skew/func/TT/core_clk: pass, 0.017489 ns (at most 0.0588), rst$_DFF_P_/CLK at 0.3297, mean 0.3122; 0 of 221 port registers over
+- port_skew/func/FF/core_clk: pass, 0.014661 ns (at most 0.0588), rst$_DFF_P_/CLK at 0.2673, mean 0.2527; 0 of 221 port registers over
+
+- output_setup/func/SS: pass, 0.11607 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/SS: pass, 0.090965 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/func/TT: pass, 0.20475 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/TT: pass, 0.061773 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/func/FF: pass, 0.25255 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/func/FF: pass, 0.044323 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]
+- output_setup/shift/SS: pass, 8.9401 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/SS: pass, 0.090965 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/shift/TT: pass, 9.0288 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/TT: pass, 0.061773 ns (at least 0), scr_score[55]$_DFF_P_/QN to scr_score[55]
+- output_setup/shift/FF: pass, 9.0766 ns (at least 0), u_band_array.g_pair[8].u_pair/compute_cell$_DFF_P_/QN to scan_out[6]
+- output_hold/shift/FF: pass, 0.044323 ns (at least 0), scr_score[33]$_DFF_P_/QN to scr_score[33]
+
+ccs_engine, sign-off of 1798ba0 (release run)
+---------------------------------------------
+
+Written by scripts/timing_summary.py from the run's report. Verdict PASS (signoff 1.6d). Slack in ps, the worst path of each mode and corner.
+
+=====  ======  ======  =====
+Mode   Corner  Setup   Hold
+=====  ======  ======  =====
+func   SS      +40.1   +31.6
+func   TT      +176.9  +24.4
+func   FF      +227.1  +15.9
+shift  SS      +633.8  +31.6
+shift  TT      +695.2  +24.4
+shift  FF      +728.8  +15.9
+=====  ======  ======  =====
+
+========  ===============  =====  =====
+Clock     Mean arrival SS  TT     FF
+========  ===============  =====  =====
+core_clk  577.9            435.1  352.7
+res_clk   95.4             70.3   56.2
+========  ===============  =====  =====
+
+Register clock skew 68.5 ps, port skew 31.2 ps, clock slew 40.7 ps (worst of the clocks check).
+
+- port_skew/func/SS/core_clk: pass, 0.031172 ns (at most 0.0588), u_score_combiner/bank_word[151]$_DFFE_PP_/CLK at 0.5467, mean 0.5779; 0 of 78 port registers over
+- port_skew/func/SS/res_clk: pass, 0.0030492 ns (at most 0.04165), u_register_slice/entry[0][9]$_DFFE_PP_/CLK at 0.09237, mean 0.09542; 0 of 151 port registers over
+- slew/func/TT: pass, 40.686 ps (at most 60), u_link_receiver/capture_data[14]$_DFF_P_/CLK; 0 of 5471 pins over
+- port_skew/func/TT/core_clk: pass, 0.01938 ns (at most 0.0588), u_link_receiver/capture_data[14]$_DFF_P_/CLK at 0.4545, mean 0.4351; 0 of 78 port registers over
+- port_skew/func/TT/res_clk: pass, 0.0032365 ns (at most 0.04165), u_register_slice/entry[0][9]$_DFFE_PP_/CLK at 0.06703, mean 0.07026; 0 of 151 port registers over
+- port_skew/func/FF/core_clk: pass, 0.019536 ns (at most 0.0588), u_link_receiver/capture_data[14]$_DFF_P_/CLK at 0.3723, mean 0.3527; 0 of 78 port registers over
+- port_skew/func/FF/res_clk: pass, 0.0033808 ns (at most 0.04165), u_register_slice/entry[0][9]$_DFFE_PP_/CLK at 0.05278, mean 0.05616; 0 of 151 port registers over
+
+- output_setup/func/SS: pass, 0.082386 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/func/SS: pass, 0.12796 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/func/TT: pass, 0.17686 ns (at least 0), u_register_slice/read_index$_SDFFE_PN0P_/QN to cns_tdata[44]
+- output_hold/func/TT: pass, 0.092638 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/func/FF: pass, 0.22706 ns (at least 0), u_register_slice/read_index$_SDFFE_PN0P_/QN to cns_tdata[44]
+- output_hold/func/FF: pass, 0.071832 ns (at least 0), u_register_slice/entry[0][2]$_DFFE_PP_/QN to cns_tdata[2]
+- output_setup/shift/SS: pass, 5.3764 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/shift/SS: pass, 0.12796 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/shift/TT: pass, 5.5029 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/shift/TT: pass, 0.092638 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/shift/FF: pass, 5.5604 ns (at least 0), u_aligner0/scan_out[7] to scan_out[7]
+- output_hold/shift/FF: pass, 0.071832 ns (at least 0), u_register_slice/entry[0][2]$_DFFE_PP_/QN to cns_tdata[2]
+
+ccs_engine_eco, sign-off of 1798ba0 (release run)
+-------------------------------------------------
+
+Written by scripts/timing_summary.py from the run's report. Verdict PASS (signoff 1.6d). Slack in ps, the worst path of each mode and corner.
+
+=====  ======  ======  =====
+Mode   Corner  Setup   Hold
+=====  ======  ======  =====
+func   SS      +37.8   +33.0
+func   TT      +176.9  +24.0
+func   FF      +227.1  +15.8
+shift  SS      +633.8  +33.0
+shift  TT      +695.2  +24.0
+shift  FF      +728.8  +15.8
+=====  ======  ======  =====
+
+========  ===============  =====  =====
+Clock     Mean arrival SS  TT     FF
+========  ===============  =====  =====
+core_clk  578.8            435.8  353.3
+res_clk   95.4             70.3   56.2
+========  ===============  =====  =====
+
+Register clock skew 68.0 ps, port skew 30.6 ps, clock slew 40.7 ps (worst of the clocks check).
+
+- port_skew/func/SS/core_clk: pass, 0.030555 ns (at most 0.0588), u_score_combiner/bank_word[151]$_DFFE_PP_/CLK at 0.5482, mean 0.5788; 0 of 78 port registers over
+- port_skew/func/SS/res_clk: pass, 0.0030641 ns (at most 0.04165), u_register_slice/entry[0][9]$_DFFE_PP_/CLK at 0.09236, mean 0.09543; 0 of 151 port registers over
+- slew/func/TT: pass, 40.653 ps (at most 60), u_link_receiver/capture_data[14]$_DFF_P_/CLK; 0 of 5471 pins over
+- port_skew/func/TT/core_clk: pass, 0.01957 ns (at most 0.0588), u_link_receiver/capture_data[14]$_DFF_P_/CLK at 0.4553, mean 0.4358; 0 of 78 port registers over
+- port_skew/func/TT/res_clk: pass, 0.0032527 ns (at most 0.04165), u_register_slice/entry[0][9]$_DFFE_PP_/CLK at 0.06701, mean 0.07027; 0 of 151 port registers over
+- port_skew/func/FF/core_clk: pass, 0.019723 ns (at most 0.0588), u_link_receiver/capture_data[14]$_DFF_P_/CLK at 0.373, mean 0.3533; 0 of 78 port registers over
+- port_skew/func/FF/res_clk: pass, 0.0033987 ns (at most 0.04165), u_register_slice/entry[0][9]$_DFFE_PP_/CLK at 0.05277, mean 0.05617; 0 of 151 port registers over
+
+- output_setup/func/SS: pass, 0.08309 ns (at least 0), u_register_slice/read_index$_SDFFE_PN0P_/QN to cns_tdata[44]
+- output_hold/func/SS: pass, 0.12909 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/func/TT: pass, 0.17686 ns (at least 0), u_register_slice/read_index$_SDFFE_PN0P_/QN to cns_tdata[44]
+- output_hold/func/TT: pass, 0.093217 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/func/FF: pass, 0.22706 ns (at least 0), u_register_slice/read_index$_SDFFE_PN0P_/QN to cns_tdata[44]
+- output_hold/func/FF: pass, 0.071856 ns (at least 0), u_register_slice/entry[0][2]$_DFFE_PP_/QN to cns_tdata[2]
+- output_setup/shift/SS: pass, 5.3805 ns (at least 0), u_aligner0/scan_out[6] to scan_out[6]
+- output_hold/shift/SS: pass, 0.12909 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/shift/TT: pass, 5.5057 ns (at least 0), u_aligner0/scan_out[7] to scan_out[7]
+- output_hold/shift/TT: pass, 0.093217 ns (at least 0), u_score_combiner/score[259]$_DFF_P_/QN to scan_out[33]
+- output_setup/shift/FF: pass, 5.5618 ns (at least 0), u_aligner0/scan_out[7] to scan_out[7]
+- output_hold/shift/FF: pass, 0.071856 ns (at least 0), u_register_slice/entry[0][2]$_DFFE_PP_/QN to cns_tdata[2]
+
 ccs_engine_eco, sign-off of 3172038
 -----------------------------------
 
