@@ -254,4 +254,9 @@ route and the top's clock-tree stage.
      two score-combiner nets 306 and 292 ps. A hold-fix route that                 its cause in the post-route stage's repair.
      moved their wires, even kept whole, put the far pins at 343 and
      360 ps against the kit's 320 ps.
+57   A rebuild of the top does not repeat its layout. In the release     minor     Not fixed. The release run's top closed on its own (setup   release run record (runs/release.rst); sign-off
+     run of 1798ba0 the top's global placement, on identical input                 +40.1, hold +15.9 ps; flat core_clk skew 98.7 ps against    and own checks of the release run
+     files and the same thread count, first differed at iteration 230              100, where cf05781 had 88.1), so a rebuild gives a layout
+     (HPWL 455,085.0 against 455,084.6 um), and every later stage of               of the same quality with less margin on flat skew. The
+     the top made a new layout; the partition repeated bit for bit.                figures of release 1.0 are that run's.
 ===  ==================================================================  ========  ==========================================================  ==================================================
