@@ -111,9 +111,11 @@ kit has one set of extraction rules, so one SPEF serves the slow, fast and
 typical corners. Each SDC is written by the timer from the routed level and
 stands alone: it sources no script and carries no flow branch.
 
-The timing views give each clock-to-output arc the block's own path at the
-view's corner. Against flat timing they run late for hold by about 20 ps
-on paths that leave a partition (design review, row 55). The top's views are
+The timing views give each clock-to-output arc one table a pin, written by
+the timer at the view's corner, and that table lies above even the block's
+own late path (about 307 ps against 294.8 ps late and 285.1 ps early on one
+partition output at the fast corner). Against flat timing they run late for
+hold by about 20 ps on paths that leave a partition (design review, row 55). The top's views are
 written the same way, and the same error is to be expected on the engine's
 outputs; it was not measured there. A chip that closes hold on the engine's
 outputs with less than 25 ps of margin should check those paths on the
