@@ -34,7 +34,8 @@ The tables are written by ``scripts/pin_table.tcl`` from each revision's
 routed database (``PIN_ODB=build/ccs_engine/final.odb`` for the base,
 ``build/ccs_engine_eco/final.odb`` for the ECO). A bus is one row; the span is
 that of its pin centres along the edge, in um from the die's origin at its
-southwest corner. The bounding box is 556.848 by 347.760 um, and the notch's
+southwest corner. The release run's layouts give the same tables. The
+bounding box is 556.848 by 347.760 um, and the notch's
 vertical edge stands at x = 370.224 um.
 
 Base revision:
@@ -156,17 +157,18 @@ must be asserted together. In scan shift both clocks run at 100 MHz,
 
 Each clock reaches the block's registers after its insertion delay, the mean
 register arrival from the pin, which sign-off measured on the routed top of
-cf05781 (base revision; the ECO leaves the tree as it is):
+release 1.0 (the release run of 1798ba0, base revision; the ECO leaves the
+tree as it is):
 
 ==========  =======  =======  =======
 Clock       Slow     Typical  Fast
 ==========  =======  =======  =======
-core_clk    579 ps   436 ps   353 ps
-res_clk     97 ps    72 ps    57 ps
+core_clk    578 ps   435 ps   353 ps
+res_clk     95 ps    70 ps    56 ps
 ==========  =======  =======  =======
 
 The port budgets count from these means, and the block's port registers
-stand within 17.4 ps (``core_clk``) and 3.9 ps (``res_clk``) of them.
+stand within 31.2 ps (``core_clk``) and 3.4 ps (``res_clk``) of them.
 
 Power
 =====
@@ -176,8 +178,8 @@ a bump array that gives each rail a 16 um pad every 50 um, and the static
 drop is computed with feed points on the M9 straps under those pads. The 3%
 drop limit a rail is shared as 0.8% inside a partition and 2.2% at the top,
 because the two levels' drops add. Sign-off's static analysis with those
-feed points read 0.63% inside the partition (sign-off of 9816fbb) and 1.83%
-at the top in both revisions (sign-offs of cf05781 and 3172038).
+feed points read 0.63% inside the partition and 1.83% at the top in both
+revisions (the release run of 1798ba0).
 
 Rebuilding
 ==========
