@@ -140,3 +140,27 @@ none moved, against 2% of 41,462), channels 11.826 um, SLVT 0%, scan shift
 through all 40 chains, flat timing (setup +27.8 ps, hold +8.2 ps) and flat
 skew (core_clk 96.1 ps slow, 82.7 ps fast; res_clk 6.9 ps). Make ended with
 status 0 at 03:46, 5 h 46 min after the start.
+
+Hand-off
+========
+
+After the run, ``make -j 1 handoff`` in the same clone wrote both
+revisions' views from release 1.0's layouts, 04:20 to 04:28 UTC, beside the
+recording run of the ECO: for each revision and level the GDS, abstract
+LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and the
+SDC of both modes, 36 files in all. The top's abstract and timing views of
+both revisions were written here for the first time in this clone; the
+partition's are those of the run.
+
+Recording
+=========
+
+Sign-off refuses to record under the release bars, so the figures were
+recorded in runs of their own on the same layouts (``signoff run ...
+--record``). The base top's passed (28 checks, record not applicable while
+recording) and moved ``runs/signoff.csv`` to the release run's figures. The
+first recording of the ECO ran beside it and was stopped by the kernel for
+want of memory (two sign-offs of the top do not fit in 47 GB side by side);
+it ran again alone: SIGNOFF PASS, 29 checks, record not applicable while
+recording, which moved the ECO's rows of ``runs/signoff.csv`` to the release
+run's figures as well. The partition's recorded figures did not change.

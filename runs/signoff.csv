@@ -13,31 +13,31 @@ ccs_aligner,synth_cells,78099
 ccs_aligner,timed_endpoints,41960
 ccs_aligner,wire_length_um,462221
 ccs_engine,bench_round_cycles,2319
-ccs_engine,cell_area_um2,5429.52
+ccs_engine,cell_area_um2,5464.22
 ccs_engine,core_area_um2,191700
 ccs_engine,die_area_um2,193649
 ccs_engine,excepted_endpoints,622
 ccs_engine,exceptions,13
-ccs_engine,hold_slack_ns,0.014221
+ccs_engine,hold_slack_ns,0.015853
 ccs_engine,max_delays_ns,0.833
 ccs_engine,period_ns,1.176
-ccs_engine,power_mw,265.99
-ccs_engine,setup_slack_ns,0.02501
+ccs_engine,power_mw,266.195
+ccs_engine,setup_slack_ns,0.040111
 ccs_engine,synth_cells,37368
 ccs_engine,timed_endpoints,25437
-ccs_engine,wire_length_um,421203
+ccs_engine,wire_length_um,424009
 ccs_engine_eco,bench_round_cycles,2319
-ccs_engine_eco,cell_area_um2,5409.89
+ccs_engine_eco,cell_area_um2,5444.57
 ccs_engine_eco,core_area_um2,191700
 ccs_engine_eco,die_area_um2,193649
 ccs_engine_eco,eco_cells_added_moved,136
 ccs_engine_eco,excepted_endpoints,622
 ccs_engine_eco,exceptions,13
-ccs_engine_eco,hold_slack_ns,0.014274
+ccs_engine_eco,hold_slack_ns,0.015841
 ccs_engine_eco,max_delays_ns,0.833
 ccs_engine_eco,period_ns,1.176
-ccs_engine_eco,power_mw,265.809
-ccs_engine_eco,setup_slack_ns,0.024522
+ccs_engine_eco,power_mw,266.019
+ccs_engine_eco,setup_slack_ns,0.037758
 ccs_engine_eco,synth_cells,37368
 ccs_engine_eco,timed_endpoints,25437
-ccs_engine_eco,wire_length_um,416143
+ccs_engine_eco,wire_length_um,419018

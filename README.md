@@ -51,7 +51,7 @@ comment and a probe script, nothing that a stage reads.
   folder under `build/handoff/base` and `build/handoff/eco`: GDS, abstract
   LEF, Liberty at the slow, fast and typical corners, netlist, SPEF (one set
   of extraction rules serves every corner) and the SDC of each mode written
-  by the timer, which sources nothing. The hand-off under `build/` was last written from the layouts of cf05781 and 3172038; the release run's layouts have not been handed off by `make handoff` yet. Which view serves which
+  by the timer, which sources nothing. `make handoff` ran in the release run's clone after it, on release 1.0's layouts, and wrote all 36 views of the two revisions (`runs/release.rst`). Which view serves which
   revision is in `doc/integration.rst`.
 - Open, with cause (`signoff/pending`): partition register skew 69.1 ps on
   its final route against the 35 ps share (three attempts in
