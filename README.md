@@ -26,8 +26,8 @@ to GDS, and ran sign-off under the release bars and every own check, in
 check passed on both revisions. Make was started once more in the same
 clone after sign-off refused `--record` beside `--release`; the stages
 built before were up to date by content and did not run again (the record
-says what did). The repository's later commits change documents, a Makefile
-comment and a probe script, nothing that a stage reads.
+says what did). The repository's later commits change documents, records, a
+Makefile comment and a probe script, nothing that a stage reads.
 
 - Partition `ccs_aligner`: SIGNOFF PASS, 28 checks. The release run
   rebuilt it bit for bit as signed off at 9816fbb (`runs/signoff_aligner.rst`),
