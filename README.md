@@ -23,7 +23,9 @@ the floorplan ECO's link pins.
 empty build folder rebuilt the partition, the base top and the floorplan ECO
 to GDS, and ran sign-off under the release bars and every own check, in
 5 h 46 min. All three configurations ended **SIGNOFF PASS** and every own
-check passed on both revisions. Make was started once more in the same
+check passed on both revisions. One target of the specification stays open, the
+partition's 35 ps share of the clock-skew budget (below), so the block is
+not signed off against every target of its specification. Make was started once more in the same
 clone after sign-off refused `--record` beside `--release`; the stages
 built before were up to date by content and did not run again (the record
 says what did). The repository's later commits change documents, records, a
