@@ -24,7 +24,7 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_
 
 COMMON_TCL := flow/common/platform.tcl flow/common/design.tcl
 
-.PHONY: ci ci-parts bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner holdfix-aligner gds-aligner abstract-aligner \
+.PHONY: ci ci-parts unit-aligner bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner holdfix-aligner gds-aligner abstract-aligner \
         synth-engine floorplan-engine pdn-engine scan-engine place-engine cts-engine grt-engine route-engine postroute-engine holdfix-engine gds-engine abstract-engine \
         bench early-aligner early-engine check-aligner check-engine images ci FORCE
 all: place-aligner place-engine
@@ -243,6 +243,21 @@ bench-engine:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
+# Partition unit bench: one forward and one backward pass of each pass case, with srl_
+# writes in every other cycle and, for the longest fills, in two cycles of every three
+UNIT_FILES := sim/fakeram_256x128.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_L.sv \
+    $(shell python3 scripts/design_files.py designs/ccs_aligner.json) tb/aligner_tb.sv
+unit-aligner:
+	rm -rf build/unit_aligner
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module aligner_tb \
+	    -Mdir build/unit_aligner $(UNIT_FILES) > build/unit_aligner.log 2>&1 || (tail -20 build/unit_aligner.log; exit 1)
+	set -e; for run in $(addprefix +case=,$(wildcard tests/cases/pass_*.hex)) \
+	        "+case=tests/cases/pass_steep.hex +noise=2" "+case=tests/cases/pass_full.hex +noise=2"; do \
+	    build/unit_aligner/Valigner_tb $$run > build/unit_aligner/run.log 2>&1 || true; \
+	    grep -E "^(FIGURE|BENCH)" build/unit_aligner/run.log; \
+	    grep -q "^BENCH PASS" build/unit_aligner/run.log || { tail -20 build/unit_aligner/run.log; exit 1; }; \
+	done
+
 early-aligner: build/ccs_aligner/place.odb
 	$(SIGNOFF) run signoff/ccs_aligner.toml --early build/ccs_aligner/place.odb
 
@@ -312,7 +327,7 @@ handoff: handoff-base-ccs_aligner handoff-base-ccs_engine handoff-eco-ccs_aligne
 # side by side.
 ci:
 	$(MAKE) -j 3 BENCH_JOBS=6 ci-parts
-ci-parts: model-test bench-aligner bench-engine own-assertions place-aligner early-aligner check-aligner early-engine
+ci-parts: model-test unit-aligner bench-aligner bench-engine own-assertions place-aligner early-aligner check-aligner early-engine
 
 # The project's own checks
 include mk/checks.mk

@@ -325,13 +325,15 @@ def align(template, bases, quals, tables, span, width=DEFAULT_WIDTH):
 
 
 def pass_stream(template, bases, quals, tables, span, width=DEFAULT_WIDTH):
-    """The partition's scr_ sequence: (group, position j - 1, scores) for j = T down to 1."""
+    """The partition's scr_ sequence: (group, position j - 1, scores) for j = T down to 1.
+
+    Group 1 carries the pass score F(L, T) after the four insertions."""
     result = align(template, bases, quals, tables, span, width)
     stream = []
     for j in range(result.T, 0, -1):
         scores = result.candidates(j)
         stream.append((0, j - 1, scores[0:5]))
-        stream.append((1, j - 1, scores[5:9]))
+        stream.append((1, j - 1, scores[5:9] + [result.score()]))
     return stream
 
 

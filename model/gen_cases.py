@@ -149,7 +149,21 @@ def pass_cases(rng, width):
     full = random_template(rng, 256)
     cases["pass_full"] = (full, *read_of_length(rng, full, 247), tables, 9)
     cases["pass_saturate"] = saturating_pass()
+    cases["pass_steep"] = steep_pass(rng, width)
     return {name: pass_words(*case, width) for name, case in cases.items()}
+
+
+def steep_pass(rng, width):
+    """A subread of 2T + W/2 - 1 bases, the template with every base doubled and a few
+    tripled: legal once deletions have shortened a template, and the longest whose (L, T)
+    the band still reaches, so the backward pass starts with every row of the band to load."""
+    template = random_template(rng, 61)
+    bases = []
+    for position, base in enumerate(template):
+        bases += [base] * (3 if position < width // 2 - 1 else 2)
+    quals = [good_quality(rng) for _ in bases]
+    assert len(bases) == 2 * len(template) + width // 2 - 1
+    return template, bases, quals, model.default_tables(), len(bases) - len(template)
 
 
 def saturating_pass():
@@ -360,6 +374,21 @@ def link_cases(width):
     truth = homopolymer_truth(rng, 64, 0, 4, 30)
     draft = truth[:30] + [0] + truth[30:]
     case.window(0x5102, 15, draft, sequence_reads(rng, truth, 8), truth)
+
+    # A pass that is legal against the draft but more than 2T + 1 long once the first
+    # round's deletions have shortened the template
+    rng = random.Random(3100)
+    draft = random_template(rng, 82)
+    doubled = [base for base in draft for _ in range(2)]
+    reads = [(doubled, [good_quality(rng) for _ in doubled])]
+    for _ in range(7):
+        start = rng.randrange(66)
+        piece = draft[start:start + 16]
+        reads.append((piece, [good_quality(rng) for _ in piece]))
+    case.window(0x5103, 3, draft, reads)
+    window = model.polish(draft, reads, tables, 3, width)
+    check(any(2 * len(round_.new_template) + 1 < len(doubled) for round_ in window.history[:-1]),
+          "slope: no later round aligns the long pass steeper than 2T + 1")
     cases.append(case)
 
     rng = random.Random(4001)
@@ -456,7 +485,7 @@ def expect(name, reports):
     if name == "workload_c":
         check(not windows[0].limit_reached and not windows[0].capped, "workload_c must converge uncapped")
     if name == "slope":
-        check(all(w.pending == 0 and not w.limit_reached for w in windows), "slope must converge")
+        check(all(w.pending == 0 and not w.limit_reached for w in windows[:2]), "slope must converge")
     if name == "growth":
         check(windows[0].capped and len(windows[0].template) == 256, "growth must be capped at 256")
     if name == "limit":

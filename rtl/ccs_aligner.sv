@@ -125,6 +125,7 @@ module ccs_aligner
   logic [W-1:0]          init_zero;
   logic signed [9:0]     first_row;
   logic [5:0]            fill_count;
+  logic signed [10:0]    final_cell;
   logic                  column_load;
   column_t               column;
   logic                  pass_done;
@@ -170,6 +171,7 @@ module ccs_aligner
     .init_zero           (init_zero),
     .first_row           (first_row),
     .fill_count          (fill_count),
+    .final_cell          (final_cell),
     .load                (column_load),
     .column              (column),
     .done                (pass_done),
@@ -302,6 +304,26 @@ module ccs_aligner
     end
   end
 
+  // Pass score F(L, T), from the cell of row L once the forward pass has ended
+  logic               pass_score_clk;
+  logic signed [15:0] pass_score;
+
+  ccs_clock_gate u_pass_score_gate (
+    .clk       (core_clk),
+    .enable    (pass_done & ~backward),
+    .test_mode (test_mode),
+    .gated_clk (pass_score_clk)
+  );
+
+  always_ff @(posedge pass_score_clk) begin
+    pass_score <= FLOOR;
+    for (int k = 0; k < W; k++) begin
+      if (final_cell == 11'(k)) begin
+        pass_score <= score[k];
+      end
+    end
+  end
+
   // Forward store
   logic signed [15:0] fetch_score [W];
 
@@ -345,6 +367,7 @@ module ccs_aligner
     .scorer_delta      (scorer_delta),
     .top_compute_delta (top_compute_delta),
     .top_column        (top_column),
+    .pass_score        (pass_score),
     .score_valid       (score_valid),
     .score_group       (score_group),
     .score_position    (score_position),

@@ -25,6 +25,7 @@ module ccs_candidate_scorer
   input  logic signed [1:0]     scorer_delta [BAND_WIDTH/2],
   input  logic signed [1:0]     top_compute_delta,
   input  column_t               top_column,
+  input  logic signed [15:0]    pass_score,
   output logic                  score_valid,
   output logic                  score_group,
   output logic [7:0]            score_position,
@@ -205,7 +206,7 @@ module ccs_candidate_scorer
   always_ff @(posedge clk) begin
     final_group <= out_group1;
     final_position <= out_group1 ? column[7:0] : 8'(column - 9'd1);
-    delete_score <= out_group1 ? 16'sd0 : signed'(chain[W][4]);
+    delete_score <= out_group1 ? pass_score : signed'(chain[W][4]);
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_score

@@ -2,12 +2,14 @@
 // columns and ends the pass. The forward pass decides each band shift from
 // its slope accumulator and keeps the shifts in the subread buffer, and the
 // backward pass reads them back in reverse order. Flits wait ENTRY_DELAY
-// cycles so that the band holds its first rows before the first column.
+// cycles (BACKWARD_ENTRY_DELAY in a backward pass) so that the band holds its
+// first rows before the first column.
 module ccs_pass_control
   import ccs_pkg::*;
 #(
   parameter int BAND_WIDTH = 26,
-  parameter int ENTRY_DELAY = BAND_WIDTH / 2 + 11
+  parameter int ENTRY_DELAY = BAND_WIDTH / 2 + 11,
+  parameter int BACKWARD_ENTRY_DELAY = BAND_WIDTH + 13
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -36,6 +38,7 @@ module ccs_pass_control
   output logic [BAND_WIDTH-1:0] init_zero,
   output logic signed [9:0]     first_row,
   output logic [5:0]            fill_count,
+  output logic signed [10:0]    final_cell,
   output logic                  load,
   output column_t               column,
   output logic                  done,
@@ -110,20 +113,25 @@ module ccs_pass_control
     end
   end
 
+  // Cell of row L at column T once the forward pass has ended
+  assign final_cell = 11'(signed'({2'b0, read_length}) - signed'({2'b0, template_length}) - offset + 11'(H));
+
   // Entry delay
+  // A backward pass of a subread longer than about 2T can start with every row of the
+  // band to load, so its flits take the longer tap.
   logic [7:0] arriving;
-  logic [7:0] delayed [ENTRY_DELAY];
+  logic [7:0] delayed [BACKWARD_ENTRY_DELAY];
 
   assign arriving = {tpl_valid | (ctl_start & ~ctl_dir), ctl_start, tpl_base, tpl_next, tpl_shift, tpl_last};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < ENTRY_DELAY; i++) begin
+      for (int i = 0; i < BACKWARD_ENTRY_DELAY; i++) begin
         delayed[i] <= '0;
       end
     end else begin
       delayed[0] <= arriving;
-      for (int i = 1; i < ENTRY_DELAY; i++) begin
+      for (int i = 1; i < BACKWARD_ENTRY_DELAY; i++) begin
         delayed[i] <= delayed[i-1];
       end
     end
@@ -137,7 +145,8 @@ module ccs_pass_control
   logic       flit_last;
   logic       flit_column;
 
-  assign {flit_valid, flit_store_only, flit_base, flit_next, flit_shift, flit_last} = delayed[ENTRY_DELAY-1];
+  assign {flit_valid, flit_store_only, flit_base, flit_next, flit_shift, flit_last} =
+    backward ? delayed[BACKWARD_ENTRY_DELAY-1] : delayed[ENTRY_DELAY-1];
   assign flit_column = flit_valid & ~flit_store_only;
 
   // Slope accumulator

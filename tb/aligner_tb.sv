@@ -117,7 +117,7 @@ module aligner_tb;
       int expected_position;
       int count;
       expected_group = (beats % 2 == 0) ? 0 : 1;
-      count = (expected_group == 0) ? 5 : 4;
+      count = 5;
       expected_position = int'(words[expect_index]);
       if (beats >= 2 * template_length) begin
         errors++;
@@ -247,8 +247,8 @@ module aligner_tb;
     read_base = template_base + template_length;
     expect_base = read_base + read_length;
     expect_index = expect_base;
-    if (expect_base + 11 * template_length != int'(words[0]) + 1) begin
-      $display("BENCH FAIL %s holds %0d words, expected %0d", case_file, words[0], expect_base + 11 * template_length - 1);
+    if (expect_base + 12 * template_length != int'(words[0]) + 1) begin
+      $display("BENCH FAIL %s holds %0d words, expected %0d", case_file, words[0], expect_base + 12 * template_length - 1);
       $finish;
     end
     if (corrupt != 0) begin

@@ -206,9 +206,10 @@ def test_pass_stream_order():
     stream = model.pass_stream(template, bases, quals, model.default_tables(), 2, 28)
     assert [(group, position) for group, position, _ in stream] == \
         [(g, j - 1) for j in range(20, 0, -1) for g in (0, 1)]
-    assert [len(scores) for _, _, scores in stream] == [5, 4] * 20
+    assert [len(scores) for _, _, scores in stream] == [5, 5] * 20
     result = model.align(template, bases, quals, model.default_tables(), 2, 28)
-    assert stream[0][2] + stream[1][2] == result.candidates(20)
+    assert stream[0][2] + stream[1][2][:4] == result.candidates(20)
+    assert all(scores[4] == result.score() for group, _, scores in stream if group == 1)
 
 
 # Rounds
@@ -225,7 +226,7 @@ def test_round_sums_use_slot_spans():
     for n, (bases, quals) in enumerate(reads):
         span = [4, 2, 1][n // 4]
         for group, position, scores in model.pass_stream(truth, bases, quals, model.default_tables(), span, 28):
-            for index, score in enumerate(scores):
+            for index, score in enumerate(scores[:9 - 5 * group]):
                 expected[position][5 * group + index] += score
     assert sums == expected
 
