@@ -139,12 +139,14 @@ figures, which are the tighter ones, so the chip may use either.
 Subread link
 ============
 
-The read assembler returns a flit's credit at most four core cycles after
-the flit reaches the pin, and the engine returns it in three. The engine owns
-the credit count. While ``core_rst_n`` is asserted the read assembler must
-clear its count and stop sending, and after release it must start with a
-packet header, dropping the rest of any packet that the reset interrupted.
-The engine then grants eight credits, one a cycle.
+The read assembler needs a flit's credit within four core cycles of the flit
+at the pin. The engine returns it in three when the flit finds the input
+buffer empty and not held, and otherwise one cycle after the flit leaves the
+buffer. The interface description (Credits) lists when the buffer holds
+flits. The engine owns the credit count. While ``core_rst_n`` is asserted the
+read assembler must clear its count and stop sending, and after release it
+must start with a packet header, dropping the rest of any packet that the
+reset interrupted. The engine then grants eight credits, one a cycle.
 
 Clocks and resets
 =================

@@ -49,9 +49,13 @@ count while ``core_rst_n`` is asserted. ``lnk_credit`` comes straight from
 a register. It is low from the third ``core_clk`` edge after ``core_rst_n``
 falls until the core leaves reset, and flits sent while the pin is low are lost.
 
-A flit captured on edge 1 leaves the input buffer no earlier than edge 2 and
-its credit is driven from a register clocked on the edge after it leaves, so
-the credit is seen three edges after the flit when the buffer is not held.
+A flit captured on edge 1 can leave the input buffer on edge 2. Its credit
+is registered on the edge where it leaves, so ``lnk_credit`` is high at edge
+3, the third edge after the one that launched the flit, unless the buffer
+holds the flit. The buffer holds flits while a configuration packet waits for
+the windows ahead of it or is written (four cycles a write flit), while the
+window store is full, and for one cycle after the last of the four header
+flits of each window.
 
 Packets
 -------
@@ -125,12 +129,15 @@ Bits    Field
 24:16   output length T' (0 to 256)
 28:25   rounds run
 35:32   status: 0 polished, 1 rejected, 2 aborted, 3 malformed
-36      capped: an insertion was dropped to keep T' at or below 256
-37      round limit reached
+36      capped: in a round, the last included, the new length was over 256
+        and an insertion was dropped from the selection
+37      round limit reached: the rounds run equal the round limit, whether
+        or not that round chose an edit
 ======  ==========================================================
 
 Other bits are 0. A rejected, malformed or aborted report is a header beat
-alone, with T' = 0 and ``cns_tlast``. Beats follow the AXI4-Stream rules:
+alone, with T' = 0 and ``cns_tlast``. A malformed report carries bits 15:0
+of the dropped flit as its identifier. Beats follow the AXI4-Stream rules:
 ``cns_tdata``, ``cns_tkeep`` and ``cns_tlast`` hold while ``cns_tvalid`` is 1
 and ``cns_tready`` is 0, and a beat moves on each ``res_clk`` edge where both
 are 1.
@@ -159,7 +166,9 @@ Reset           Effect
                 dropping beats in flight. The packer abandons the window it
                 is writing, and each window whose last beat had not been
                 accepted at the pins is reported as aborted once the reset
-                ends.
+                ends. A rejected or malformed report whose beat was not
+                accepted is replaced by an aborted report with the same
+                identifier.
 ==============  ==========================================================
 
 When the two resets overlap, the engine starts afresh as at power-up. The
@@ -167,8 +176,10 @@ state that remembers an unfinished window lives in the domain of the other
 reset, so nothing is left to report and no aborted report is sent.
 
 While the core is in reset no flit is taken, and ``lnk_credit`` is 0 from
-the first edge after the domain enters reset. While the result side is in
-reset ``cns_tvalid`` is 0. Both pins must be asserted together at power-up.
+the first edge after the domain enters reset. ``cns_tvalid`` is 0 from the
+second ``res_clk`` edge after ``res_rst_n`` falls to the second edge after it
+rises, so a beat can be taken on the first and second edges after the fall
+and counts as accepted. Both pins must be asserted together at power-up.
 
 Minimum reset length: 19.2 ns for either pin, which is at least 16 cycles of
 ``core_clk`` and 23 cycles of ``res_clk``. This covers the two-stage synchronisers of

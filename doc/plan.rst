@@ -601,6 +601,7 @@ With the first flit two cycles after ``ctl_start``, a pass takes the cycles
 below from ``ctl_start`` to ``ctl_done`` at the pins, where s is the number of
 shift opportunities. The forward ``ctl_done`` comes when the top cell has
 computed column T, after column T-1 is in the store.
+A later first flit delays ``ctl_done`` by the same number of cycles.
 
 =====================  ======================  =======================================
 Pass                   Cycles                  T = 256, s = 8 (W = 24, 28, 32)
