@@ -193,9 +193,10 @@ pass that lacks a base has to pay a mismatch and a deletion against the
 unedited template and only a deletion against the edit, and a correct base is
 removed when three of eight passes lack it.
 
-The scores of a position leave the partition in two cycles, five and four:
-sub(A), sub(C), sub(G), sub(T), del in the first, ins(A) to ins(T) in the
-second.
+The scores of a position leave the partition in two cycles of five:
+sub(A), sub(C), sub(G), sub(T), del in the first, ins(A) to ins(T) and the
+pass score F(L, T) in the second. The partition takes F(L, T) from the cell of
+row L when the forward pass ends (floor if row L is outside the band).
 
 Sums, selection and rounds
 --------------------------
@@ -470,8 +471,9 @@ after the one before it, or three after a shift opportunity.
 Stage                          Work
 =============================  ======================================================
 Pin registers                  every port, and the core reset
-Entry delay                    W/2 + 11 cycles, so that the band holds its first rows
-                               before the first column (see Rows)
+Entry delay                    W/2 + 11 cycles forward and W + 13 backward, so that
+                               the band holds its first rows before the first column
+                               (see Rows)
 Column entry                   slope accumulator and band shift, transition lookup
                                of the column's contexts, one column register
 Pair column register           loaded two cycles after the pair below
@@ -532,9 +534,15 @@ band, into cell k from cell k+1+delta, and enter at the top from a queue of
 four rows that the row producer fills from the subread buffer, one a cycle,
 with the emission lookup. At the start of a pass every row is cleared to out
 of range and the rows of the first column are shifted in from the top, one
-a cycle, up to W/2 + 2 of them. The entry delay is set so that this fill
-ends before the first column enters the array, even when ``srl_`` writes hold
-the buffer's port.
+a cycle. A forward pass loads W/2 of them. A backward pass loads the rows
+from L down to the band's bottom cell, W/2 + 2 at most while the band tracks
+a path with L <= 2T, and up to all W for a subread longer than about 2T + 1,
+which is legal once deletions have shortened the template. The entry delay
+is set so that this fill ends before the first column enters the array, even
+when ``srl_`` writes hold the buffer's port: W/2 + 11 cycles in a forward
+pass and W + 13 in a backward pass. On the unit bench the steepest passes,
+with all W rows to load, passed with a backward delay of W + 10 and failed
+with W + 8.
 
 Forward store
 -------------
@@ -598,17 +606,18 @@ Timing of a pass
 ----------------
 
 With the first flit two cycles after ``ctl_start``, a pass takes the cycles
-below from ``ctl_start`` to ``ctl_done`` at the pins, where s is the number of
-shift opportunities. The forward ``ctl_done`` comes when the top cell has
-computed column T, after column T-1 is in the store.
-A later first flit delays ``ctl_done`` by the same number of cycles.
+below, counted from the edge that samples ``ctl_start`` to the edge that
+samples ``ctl_done`` at the pins. Here s is the number of shift opportunities
+(one at column 1 of a forward pass adds no cycle). The forward ``ctl_done``
+comes when the top cell has computed column T, after column T-1 is in the
+store. A later first flit delays ``ctl_done`` by the same number of cycles.
 
-=====================  ======================  =======================================
-Pass                   Cycles                  T = 256, s = 8 (W = 24, 28, 32)
-=====================  ======================  =======================================
-Forward                2T + s + 3W/2 + 15      571, 577, 583
-Backward               2T + s + 3W/2 + 21      577, 583, 589
-=====================  ======================  =======================================
+=====================  ======================  ========================
+Pass                   Cycles                  T = 256, s = 8, W = 26
+=====================  ======================  ========================
+Forward                2T + s + 3W/2 + 16      575
+Backward               2T + s + 2W + 24        596
+=====================  ======================  ========================
 
 Subread buffer
 --------------
