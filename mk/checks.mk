@@ -253,7 +253,8 @@ own-bad-flat-timing:
 	    --partition-netlist $(OWN)/netlist/ccs_aligner_scan.v --no-spef --ideal-clocks --corners slow \
 	    --extra-sdc tests/cases/own/flat_setup_margin.sdc --work $(OWN_CASES)/flat_timing
 
-# A small top and partition: the reference passes, the late partition clock fails.
+# A small top and partition: the reference passes, the late partition clock fails, and so
+# does the early SRAM while the registers alone stay within the limit.
 own-bad-flat-skew:
 	$(OWN_RUN) --name flat_skew --limit 100ps --timeout 600 -- $(OWN_FLAT) --check skew --name flat_skew \
 	    --top-netlist tests/cases/own/flat_skew_top.v --partition-netlist tests/cases/own/flat_skew_partition.v \
@@ -261,3 +262,10 @@ own-bad-flat-skew:
 	$(OWN_RUN) --expect-fail --name flat_skew --limit 100ps --timeout 600 -- $(OWN_FLAT) --check skew --name flat_skew \
 	    --top-netlist tests/cases/own/flat_skew_top_late.v --partition-netlist tests/cases/own/flat_skew_partition.v \
 	    --no-spef --work $(OWN_CASES)/flat_skew_late
+	mkdir -p $(OWN_CASES)/flat_skew_memory_early
+	set -o pipefail; $(OWN_RUN) --expect-fail --name flat_skew --limit 100ps --timeout 600 -- $(OWN_FLAT) --check skew \
+	    --name flat_skew --top-netlist tests/cases/own/flat_skew_top_memory_early.v \
+	    --partition-netlist tests/cases/own/flat_skew_partition.v --no-spef --work $(OWN_CASES)/flat_skew_memory_early \
+	    | tee $(OWN_CASES)/flat_skew_memory_early/check.log
+	awk '/registers alone/ { found = 1; over = $$8 > 100 } \
+	    END { if (over) print "the registers alone miss the limit"; exit over || !found }' $(OWN_CASES)/flat_skew_memory_early/check.log
