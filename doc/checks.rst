@@ -39,7 +39,8 @@ Check                          Figure                                       Limi
 ``utilization_ccs_aligner``    cell area over the core less the memories    54%     ``own-utilization``
 ``channels_ccs_engine``        widest plain channel                         12 um   ``own-channels``
 ``flat_timing``                worst setup and hold slack, flat             0 ps    ``own-flat-timing``
-``flat_skew``                  widest spread of clock arrival in a domain   100 ps  ``own-flat-skew``
+``flat_skew``                  widest spread of clock arrival in a domain,  100 ps  ``own-flat-skew``
+                               SRAM clock pins included
 ``eco_share_ccs_engine``       instances that the floorplan ECO adds or     2%      ``own-eco-share``
                                moves, of the base top's
 =============================  ===========================================  ======  ===========================
@@ -168,9 +169,19 @@ moved from the port to every other load that it reaches through buffers. OpenSTA
 no rising edge through an ICG whose SE is held at 1, which would leave every flop behind
 a gate untimed.
 
-The skew is the spread of the late arrival of the active clock edge over every flop of
-the domain, in the top and in all four partitions, at both corners and in both modes.
-The memories' clock pins are left out, since they are clocked one stage early by design.
+The skew is the spread of the late arrival of the active clock edge over every
+sequential clock pin of the domain, in the top and in all four partitions, at both
+corners and in both modes. These are the clock pins of every flop and every SRAM. The
+SRAMs are hung on the tree about 60 ps ahead of the mean register, and that lead counts
+against the 100 ps like any other arrival. For each mode, corner and clock the check also
+prints the spread over the flops alone, as information, and the pins that set the
+earliest and the latest arrival of both figures, here on the SRAM's bad input (below)::
+
+    flat_skew: func  slow core_clk   217.6 ps over 14 clock pins (5 SRAMs), 70.0 ps at bank_macro/clk to 287.5 ps at u_aligner3/store_macro/clk
+    flat_skew:                     registers     0.0 ps over 9 flops, 287.5 ps at link_flop/CLK to 287.5 ps at u_aligner3/second_flop/CLK
+
+The verdict is taken on the figure with the SRAMs. A latch, a clock pin without an
+arrival, or an SRAM that is not found by its clock pin fails the check.
 
 ``own-flat-timing-place`` and ``own-flat-skew-place`` run the same sessions on the placed
 netlists without parasitics. Placement has no clock tree and no hold repair, so these
@@ -181,7 +192,10 @@ Bad inputs
 
 Each check is run once on a bad input from ``tests/cases/own``. An ``own-bad-*`` target
 passes only when its check runs and fails on a measured figure, and ``make own-bad`` runs
-them all. For the skew, the same small top without the extra buffers must pass first.
+them all. For the skew, a small reference top whose flops and SRAMs all sit on the clock
+ports must pass first. The skew's second bad input keeps every flop within the limit, and
+its target also fails unless the spread over the flops alone stays within 100 ps, so that
+the SRAM's clock pin is seen to fail the check on its own.
 
 =============================  =======================================================================
 Target                         Bad input
@@ -195,7 +209,9 @@ Target                         Bad input
 ``own-bad-utilization``        the placed partition with unconnected buffers up to 56%
 ``own-bad-channels``           the placed top with NC moved 3 um east
 ``own-bad-flat-timing``        an extra SDC with a setup uncertainty of one core period
-``own-bad-flat-skew``          a small top whose third partition is clocked through eight more buffers
+``own-bad-flat-skew``          a small top whose third partition is clocked through eight more buffers,
+                               and one whose flops are all clocked through eight buffers while its
+                               SRAM sits on the port
 ``own-bad-eco-share``          the ECO's database with every 40th logic cell one site east
 =============================  =======================================================================
 

@@ -11,7 +11,7 @@ CORNERS = ("slow", "fast")
 SKEW_LIMIT_PS = 100.0
 RESULT = re.compile(r"^RESULT (slack|skew|unclocked|end)\b(.*)$")
 SLACK = re.compile(r"^ (setup|hold) (\S+) (\S+) (\d+)$")
-SKEW = re.compile(r"^ (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$")
+SKEW = re.compile(r"^ (\S+) (all|registers) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$")
 
 
 def session(args, mode, corner):
@@ -49,8 +49,8 @@ def session(args, mode, corner):
             check, wns, tns, count = SLACK.match(rest).groups()
             found["slack"] = (check, float(wns), float(tns), int(count))
         elif kind == "skew" and SKEW.match(rest):
-            clock, spread, pins, early_pin, early, late_pin, late = SKEW.match(rest).groups()
-            found["skew"][clock] = (float(spread), int(pins), early_pin, float(early), late_pin, float(late))
+            clock, group, spread, pins, early_pin, early, late_pin, late = SKEW.match(rest).groups()
+            found["skew"][clock, group] = (float(spread), int(pins), early_pin, float(early), late_pin, float(late))
         elif kind == "unclocked" and re.match(r"^ \d+", rest):
             found["unclocked"] = rest.split()
         elif kind == "end" and not rest:
@@ -101,7 +101,7 @@ def main():
     else:
         needed += [path.replace("CORNER", corner) for path in (args.top_spef, args.partition_spef)
                    for corner in args.corners]
-    missing = [path for path in needed if not os.path.isfile(path)]
+    missing = [path for path in dict.fromkeys(needed) if not os.path.isfile(path)]
     if missing:
         cannot("missing", "missing " + ", ".join(missing))
     os.makedirs(args.work, exist_ok=True)
@@ -129,17 +129,24 @@ def main():
         print(f"CHECK {args.name} {verdict} {worst:.1f}ps (limit {limit})")
     else:
         worst = 0.0
+        registers_worst = 0.0
         for (mode, corner), result in results.items():
             count, *example = result["unclocked"]
             if int(count):
-                cannot("unclocked", f"{mode} {corner}: {count} flops have no clock arrival, such as {example[0]}")
+                cannot("unclocked", f"{mode} {corner}: {count} clock pins have no clock arrival, such as {example[0]}")
             for clock in args.clocks:
-                if clock not in result["skew"]:
+                if (clock, "all") not in result["skew"] or (clock, "registers") not in result["skew"]:
                     cannot("unparsed", f"{mode} {corner}: no flops found on {clock}")
-                spread, pins, early_pin, early, late_pin, late = result["skew"][clock]
-                print(f"{args.name}: {mode:5s} {corner} {clock:8s} {spread:7.1f} ps over {pins} flops, "
-                      f"{early:.1f} ps at {early_pin} to {late:.1f} ps at {late_pin}")
+                spread, pins, early_pin, early, late_pin, late = result["skew"][clock, "all"]
+                registers = result["skew"][clock, "registers"]
+                print(f"{args.name}: {mode:5s} {corner} {clock:8s} {spread:7.1f} ps over {pins} clock pins "
+                      f"({pins - registers[1]} SRAMs), {early:.1f} ps at {early_pin} to {late:.1f} ps at {late_pin}")
+                print(f"{args.name}: {'':19s} registers {registers[0]:7.1f} ps over {registers[1]} flops, "
+                      f"{registers[3]:.1f} ps at {registers[2]} to {registers[5]:.1f} ps at {registers[4]}")
                 worst = max(worst, spread)
+                registers_worst = max(registers_worst, registers[0])
+        print(f"{args.name}: widest spread over the registers alone {registers_worst:.1f} ps, "
+              f"with the SRAMs {worst:.1f} ps")
         verdict = "PASS" if worst <= SKEW_LIMIT_PS else "FAIL"
         print(f"CHECK {args.name} {verdict} {worst:.1f}ps (limit {limit})")
     sys.exit(0 if verdict == "PASS" else 1)

@@ -108,24 +108,29 @@ report_checks -path_delay $side -digits 1
 puts [format "RESULT slack %s %.1f %.1f %d" $check [worst_slack -$side] [total_negative_slack -$side] \
     [sta::endpoint_violation_count $side]]
 
-# Clock arrival at every flop, by domain
-# The late arrival of each flop's active edge counts. Memories' clock pins are left out,
-# since they are hung on the tree one stage early by design. Before the tree the clocks
-# are propagated here too, through the unbuffered clock nets, so that the figure is real.
+# Clock arrival at every sequential clock pin, by domain
+# The late arrival of each pin's active edge counts, the SRAMs' clock pins included. The
+# SRAMs are clocked early on purpose, so the spread over the registers alone is given as
+# well. Before the tree the clocks are propagated here too, through the unbuffered clock
+# nets, so that the figure is real.
 if {!$::env(OWN_CLOCK_TREE)} {
     set_propagated_clock [all_clocks]
 }
 set arrivals {}
 set unclocked {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+set memories_counted {}
+foreach pin [all_registers -clock_pins] {
     set cell [get_property [$pin instance] ref_name]
     if {$cell in $memories} {
-        continue
-    }
-    if {[regexp {^(SDF|DFF)H|^DFFASRH} $cell]} {
         set edge rise
+        set kind memory
+        lappend memories_counted [get_full_name [$pin instance]]
+    } elseif {[regexp {^(SDF|DFF)H|^DFFASRH} $cell]} {
+        set edge rise
+        set kind register
     } elseif {[regexp {^(SDF|DFF)L} $cell]} {
         set edge fall
+        set kind register
     } else {
         error "no active edge known for [get_full_name $pin] ($cell)"
     }
@@ -136,15 +141,32 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
     foreach clock $clocks {
-        dict lappend arrivals [get_full_name $clock] [list $arrival [get_full_name $pin]]
+        dict lappend arrivals [get_full_name $clock] [list $arrival [get_full_name $pin] $kind]
     }
 }
-foreach clock [lsort [dict keys $arrivals]] {
-    set sorted [lsort -real -index 0 [dict get $arrivals $clock]]
+
+# Every SRAM must have been found by its clock pin
+foreach memory [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+    if {[get_full_name $memory] ni $memories_counted} {
+        error "SRAM [get_full_name $memory] ([get_property $memory ref_name]) is not among the clock pins counted"
+    }
+}
+
+proc spread {clock group pins} {
+    set sorted [lsort -real -index 0 $pins]
     lassign [lindex $sorted 0] earliest earliest_pin
     lassign [lindex $sorted end] latest latest_pin
-    puts [format "RESULT skew %s %.1f %d %s %.1f %s %.1f" $clock [expr {$latest - $earliest}] [llength $sorted] \
+    puts [format "RESULT skew %s %s %.1f %d %s %.1f %s %.1f" $clock $group [expr {$latest - $earliest}] [llength $sorted] \
         $earliest_pin $earliest $latest_pin $latest]
+}
+foreach clock [lsort [dict keys $arrivals]] {
+    set pins [dict get $arrivals $clock]
+    set registers [lsearch -all -inline -index 2 -exact $pins register]
+    if {![llength $registers]} {
+        error "$clock reaches no register"
+    }
+    spread $clock all $pins
+    spread $clock registers $registers
 }
 puts "RESULT unclocked [llength $unclocked] [lindex $unclocked 0]"
 puts "RESULT end"
