@@ -304,24 +304,67 @@ module ccs_aligner
     end
   end
 
-  // Pass score F(L, T), from the cell of row L once the forward pass has ended
+  // Pass score F(L, T)
+  // The cell of row L is decoded every cycle, and its score is taken in two steps once
+  // the forward pass has ended, since the band's cells lie across the partition.
+  localparam int GROUP_SIZE = (W + 3) / 4;
+
+  logic [W-1:0]       final_select;
+  logic               final_in_band;
+  logic               pass_score_next;
+  logic               group_score_clk;
   logic               pass_score_clk;
+  logic signed [15:0] group_score [4];
   logic signed [15:0] pass_score;
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < W; k++) begin
+      final_select[k] <= final_cell == 11'(k);
+    end
+    final_in_band <= final_cell >= 0 && final_cell < 11'(W);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      pass_score_next <= 1'b0;
+    end else begin
+      pass_score_next <= pass_done & ~backward;
+    end
+  end
+
+  ccs_clock_gate u_group_score_gate (
+    .clk       (core_clk),
+    .enable    (pass_done & ~backward),
+    .test_mode (test_mode),
+    .gated_clk (group_score_clk)
+  );
+
+  logic [15:0] group_found [4];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_found[g] = '0;
+      for (int k = g * GROUP_SIZE; k < (g + 1) * GROUP_SIZE && k < W; k++) begin
+        group_found[g] = group_found[g] | (score[k] & {16{final_select[k]}});
+      end
+    end
+  end
+
+  always_ff @(posedge group_score_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      group_score[g] <= group_found[g];
+    end
+  end
 
   ccs_clock_gate u_pass_score_gate (
     .clk       (core_clk),
-    .enable    (pass_done & ~backward),
+    .enable    (pass_score_next),
     .test_mode (test_mode),
     .gated_clk (pass_score_clk)
   );
 
   always_ff @(posedge pass_score_clk) begin
-    pass_score <= FLOOR;
-    for (int k = 0; k < W; k++) begin
-      if (final_cell == 11'(k)) begin
-        pass_score <= score[k];
-      end
-    end
+    pass_score <= final_in_band ? (group_score[0] | group_score[1] | group_score[2] | group_score[3]) : FLOOR;
   end
 
   // Forward store
