@@ -442,6 +442,19 @@ def link_cases(width):
     truth, draft, reads = drift_window(rng, 128, half)
     case.window(0xED05, 1, draft, reads, truth)
     cases.append(case)
+
+    # The shortest windows the interface allows, for reset sweeps: one that stops after
+    # its first round and one that edits in its first round and stops in its second
+    rng = random.Random(10001)
+    case = LinkCase("resets")
+    case.config(tables)
+    truth = random_template(rng, 16)
+    case.window(0x2E01, 15, truth, [sequence_read(rng, truth, 0.0, 0.0, 0.0) for _ in range(8)], truth)
+    truth = random_template(rng, 16)
+    draft = list(truth)
+    draft[8] = (draft[8] + 1) % 4
+    case.window(0x2E02, 15, draft, [sequence_read(rng, truth, 0.0, 0.0, 0.0) for _ in range(8)], truth)
+    cases.append(case)
     return cases
 
 
@@ -470,6 +483,9 @@ def expect(name, reports):
     if name == "edges":
         check(statuses == [0, 0, 0, 3, 0] and all(w is None or w.rounds == 1 for w in windows),
               "edges must run one round a window around a malformed flit")
+    if name == "resets":
+        check([w.rounds for w in windows] == [1, 2] and windows[1].history[0].chosen,
+              "resets must run one round, then two with an edit in the first")
 
 
 def main():
