@@ -18,6 +18,7 @@ module ccs_engine_tb;
 
   localparam int MODE_EXACT = 0;
   localparam int MODE_ABORTED = 1;
+  localparam int MODE_EITHER = 2;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -355,6 +356,8 @@ module ccs_engine_tb;
                      output_beat_count[expected[0].output_index]);
     if (expected[0].mode == MODE_ABORTED)
       text = {text, ", aborted report due"};
+    if (expected[0].mode == MODE_EITHER)
+      text = {text, ", or its aborted report"};
     return text;
   endfunction
 
@@ -593,7 +596,17 @@ module ccs_engine_tb;
     idle_cycles = 0;
     beats_checked++;
 
-    if (expected[0].mode == MODE_EXACT) begin
+    // A window that the packer may have taken before a result reset gives its
+    // output or its aborted report
+    if (expected[0].mode == MODE_EITHER && expected[0].accepted == 0 && beat[72] && beat[35:32] == 4'(STATUS_ABORTED)) begin
+      if (beat[71:64] != 8'hff || beat[15:0] != 16'(id) || beat[31:16] != 0 || beat[63:36] != 0)
+        fail($sformatf("window %04h: got %019h, expected its output or its aborted report", id, beat));
+      aborts_checked++;
+      void'(expected.pop_front());
+      return;
+    end
+
+    if (expected[0].mode != MODE_ABORTED) begin
       if (beat != want)
         fail($sformatf("window %04h beat %0d of %0d: got %019h, expected %019h",
                        id, expected[0].accepted, length, beat, want));
@@ -607,7 +620,14 @@ module ccs_engine_tb;
       return;
     end
 
-    // An aborted window may show part of its output, then its report
+    // An aborted window may show part of its output, then its report. Its last beat
+    // may still be accepted before the result domain enters reset, and then the window
+    // was delivered in full.
+    if (!expected[0].cut && beat == want && expected[0].accepted + 1 == length) begin
+      windows_checked++;
+      void'(expected.pop_front());
+      return;
+    end
     if (beat[72]) begin
       if (beat[71:64] != 8'hff || beat[15:0] != 16'(id) || beat[24:16] != 0 || beat[31:29] != 0
           || beat[35:32] != 4'(STATUS_ABORTED) || beat[63:38] != 0)
@@ -657,9 +677,15 @@ module ccs_engine_tb;
     end
   endfunction
 
+  // The packer takes a window some cycles before its header reaches the pins, so a
+  // result reset placed in that span may leave either outcome at the head.
+  bit head_may_be_taken = 1'b0;
+
   function automatic void result_reset_expectations();
     if (expected.size() > 0 && (expected[0].visible || expected[0].accepted > 0))
       expected[0].mode = MODE_ABORTED;
+    else if (expected.size() > 0 && head_may_be_taken)
+      expected[0].mode = MODE_EITHER;
   endfunction
 
   task automatic pulse_reset(bit core, bit result);
@@ -678,6 +704,9 @@ module ccs_engine_tb;
       core_rst_n = 1'b1;
     if (result) begin
       res_rst_n = 1'b1;
+      // A header that reached the pins as the reset began makes the window cut
+      if (expected.size() > 0 && expected[0].mode == MODE_EITHER && (expected[0].visible || expected[0].accepted > 0))
+        expected[0].mode = MODE_ABORTED;
       if (expected.size() > 0 && expected[0].mode == MODE_ABORTED)
         expected[0].cut = 1'b1;
     end
@@ -910,6 +939,9 @@ module ccs_engine_tb;
     $display("result reset while polishing");
     pulse_reset(1'b0, 1'b1);
     wait_stream_idle();
+
+    // Near a header, and in the selection rounds of a two-round window
+    run_result_sweeps(7);
   endtask
 
   task automatic run_both_resets();
@@ -946,10 +978,146 @@ module ccs_engine_tb;
       pulse_reset(1'b1, 1'b1);
     end
 
+    run_overlap_sweep();
+
     measure_request = 1'b1;
     queue_case("workload_a");
     queue_case("small");
     wait_stream_idle();
+  endtask
+
+  // Reset sweeps
+  // Core cycles from a window's first flit to its header at the pins, at its last
+  // delivery in full
+  function automatic int header_cycles(int packet);
+    int index;
+    index = packet_output[packet];
+    return int'((output_header_ns[index] - packet_first_ns[packet]) / core_period_ns);
+  endfunction
+
+  task automatic wait_after_first_flit(int packet, int cycles);
+    while (packet_serial[packet] < 0)
+      @(negedge core_clk);
+    while ($realtime < packet_first_ns[packet] + cycles * core_period_ns)
+      @(negedge core_clk);
+  endtask
+
+  // Result resets stride core_clk cycles apart, from last_offset down to first_offset
+  // cycles before the header of a window would reach the pins. Each sending starts with
+  // the engine idle and every credit home, so its header would come out header cycles
+  // after its first flit, as in the measured sending.
+  task automatic sweep_result_reset(int packet, int header, int first_offset, int last_offset, int stride,
+                                    output int aborted);
+    int aborts_before;
+    aborts_before = aborts_checked;
+    for (int offset = last_offset; offset >= first_offset; offset -= stride) begin
+      queue_packet(packet);
+      wait_after_first_flit(packet, header - offset);
+      head_may_be_taken = 1'b1;
+      pulse_reset(1'b0, 1'b1);
+      head_may_be_taken = 1'b0;
+      wait_stream_idle();
+      wait_core(20);
+    end
+    aborted = aborts_checked - aborts_before;
+    $display("result resets %0d to %0d cycles before the header of window %04h, %0d cycles after its first flit, every %0d: %0d aborted reports",
+             last_offset, first_offset, window_id(packet_output[packet]), header, stride, aborted);
+  endtask
+
+  // The two windows of resets have the same lengths, so a round lasts the difference of
+  // their header times. A round's selection ends about 7 cycles before the scheduler
+  // starts the next round or passes the window to the packer, and lasts about 105.
+  localparam int SELECTION_CYCLES = 125;
+
+  task automatic run_result_sweeps(int selection_stride);
+    int one_round;
+    int two_rounds;
+    int one_round_header;
+    int two_rounds_header;
+    int round;
+    int aborted;
+
+    one_round = case_packet("resets", 1);
+    two_rounds = case_packet("resets", 2);
+    measure_request = 1'b1;
+    queue_packet(case_packet("resets", 0));
+    wait_stream_idle();
+    wait_core(20);
+    queue_packet(one_round);
+    wait_stream_idle();
+    wait_core(20);
+    queue_packet(two_rounds);
+    wait_stream_idle();
+    wait_core(20);
+    one_round_header = header_cycles(one_round);
+    two_rounds_header = header_cycles(two_rounds);
+    round = two_rounds_header - one_round_header;
+
+    // The packer takes a window a few cycles before its header reaches the pins, so
+    // some of these resets must find it taken
+    sweep_result_reset(one_round, one_round_header, 0, 60, 1, aborted);
+    if (aborted == 0)
+      fail("no result reset of the sweep found a window taken by the packer");
+    sweep_result_reset(two_rounds, two_rounds_header, round, round + SELECTION_CYCLES, selection_stride, aborted);
+    sweep_result_reset(two_rounds, two_rounds_header, 0, SELECTION_CYCLES, selection_stride, aborted);
+  endtask
+
+  // Overlapping pulses: the first pin is held until overlap_ns after the second falls,
+  // and the second for the least reset length
+  task automatic pulse_overlapping(bit core_first, real overlap_ns);
+    step_off_edges();
+    core_reset_expectations(1'b1);
+    if (core_first)
+      core_rst_n = 1'b0;
+    else
+      res_rst_n = 1'b0;
+    #(reset_length_ns + 2.0 - overlap_ns);
+    step_off_edges();
+    if (core_first)
+      res_rst_n = 1'b0;
+    else
+      core_rst_n = 1'b0;
+    #(overlap_ns);
+    step_off_edges();
+    if (core_first)
+      core_rst_n = 1'b1;
+    else
+      res_rst_n = 1'b1;
+    #(reset_length_ns - overlap_ns);
+    step_off_edges();
+    if (core_first)
+      res_rst_n = 1'b1;
+    else
+      core_rst_n = 1'b1;
+  endtask
+
+  // Overlaps of 0.1 ns to 3.55 ns in both orders, each started at another phase of the
+  // two clocks after every output was accepted. Whether the engine takes a pulse pair
+  // as an overlap or as two resets, no report is due, and the next window comes out.
+  task automatic run_overlap_sweep();
+    int config_packet;
+    int window;
+    int sweep;
+    real overlap_ns;
+    bit core_first;
+
+    config_packet = case_packet("resets", 0);
+    window = case_packet("resets", 1);
+    sweep = 0;
+    wait_core(50);
+    for (int order = 0; order < 2; order++) begin
+      core_first = (order == 1);
+      for (int step = 0; step < 24; step++) begin
+        overlap_ns = 0.1 + 0.15 * step;
+        #(1.0 + (sweep * 7.3 - 23.0 * $floor(sweep * 7.3 / 23.0)));
+        pulse_overlapping(core_first, overlap_ns);
+        queue_packet(config_packet);
+        queue_packet(window);
+        wait_stream_idle();
+        sweep++;
+      end
+    end
+    $display("%0d overlapping resets of 0.1 to %0.2f ns, each order, then exact output", sweep, overlap_ns);
   endtask
 
   initial begin
@@ -976,6 +1144,7 @@ module ccs_engine_tb;
     load_case("errors");
     load_case("small");
     load_case("edges");
+    load_case("resets");
     $display("test %s, seed %0d, core_clk %0.3f ns, res_clk %0.3f ns, resets %0.3f ns, watchdog %0d cycles",
              test_name, seed, core_period_ns, RES_PERIOD_NS, reset_length_ns, watchdog_limit);
 
@@ -999,6 +1168,8 @@ module ccs_engine_tb;
         run_res_reset();
       "both_resets":
         run_both_resets();
+      "result_sweep":
+        run_result_sweeps(1);
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
