@@ -26,7 +26,6 @@ module ccs_engine (
   logic core_reset_n;
   logic result_reset_core_n;
   logic result_reset_n;
-  logic core_reset_result_n;
 
   ccs_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -47,13 +46,6 @@ module ccs_engine (
     .rst_n_pin (res_rst_n),
     .test_mode (test_mode),
     .rst_n     (result_reset_n)
-  );
-
-  ccs_reset_sync u_core_reset_result (
-    .clk       (res_clk),
-    .rst_n_pin (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_reset_result_n)
   );
 
   // Link and decoder
@@ -537,7 +529,8 @@ module ccs_engine (
   logic [72:0]        fifo_read_data;
   logic               accepted_toggle;
   logic               accepted_toggle_core;
-  logic               toggle_rst_n;
+  logic               restarting;
+  logic               restarting_result;
 
   ccs_packer u_packer (
     .clk                 (core_clk),
@@ -566,7 +559,8 @@ module ccs_engine (
     .fifo_write          (fifo_write),
     .fifo_data           (fifo_write_data),
     .fifo_level          (fifo_level),
-    .accepted_toggle     (accepted_toggle_core)
+    .accepted_toggle     (accepted_toggle_core),
+    .restarting          (restarting)
   );
 
   ccs_result_fifo u_result_fifo (
@@ -582,13 +576,18 @@ module ccs_engine (
     .read_data   (fifo_read_data)
   );
 
-  // The acceptance toggle is cleared only when both resets are asserted
-  assign toggle_rst_n = result_reset_n || core_reset_result_n;
+  // The acceptance toggle is cleared only on the packer's restart, so that the two
+  // domains never disagree on whether both resets were asserted
+  ccs_sync #(.WIDTH(1)) u_restart_sync (
+    .clk (res_clk),
+    .d   (restarting),
+    .q   (restarting_result)
+  );
 
   ccs_register_slice u_register_slice (
     .clk             (res_clk),
     .rst_n           (result_reset_n),
-    .toggle_rst_n    (toggle_rst_n),
+    .toggle_rst_n    (!restarting_result),
     .in_valid        (fifo_read_valid),
     .in_data         (fifo_read_data),
     .in_ready        (fifo_read),

@@ -3,7 +3,9 @@
 // only after the last beat of the one before was accepted at the pins, which the result
 // side signals with a toggle. The toggles, the flag of a window being written and its
 // identifier survive either reset alone, so the window that a reset cuts off is closed
-// with an aborted report once that reset ends.
+// with an aborted report once that reset ends. A core_clk edge that finds both resets
+// asserted restarts the packer as at power-up, and the result side follows that one
+// decision rather than making its own.
 module ccs_packer (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,7 +36,8 @@ module ccs_packer (
   output logic         fifo_write,
   output logic [72:0]  fifo_data,
   input  logic [1:0]   fifo_level,
-  input  logic         accepted_toggle
+  input  logic         accepted_toggle,
+  output logic         restarting
 );
 
   localparam logic [3:0] STATUS_ABORTED = 4'd2;
@@ -54,7 +57,12 @@ module ccs_packer (
   logic        abort_request;
   logic        previous_accepted;
 
-  assign packer_rst_n = rst_n && result_rst_n;
+  // A restart holds the packer until both resets have ended. Each reset lasts at least 16
+  // cycles, so the later one holds it long enough for the result side to clear the
+  // acceptance toggle on restarting and for the cleared value to come back through the
+  // toggle's synchronizer, about seven cycles. The written toggle copies the acceptance
+  // toggle in every held cycle.
+  assign packer_rst_n = rst_n && result_rst_n && !restarting;
   assign both_reset = !rst_n && !result_rst_n;
   assign previous_accepted = (sent_toggle == accepted_toggle);
 
@@ -195,9 +203,18 @@ module ccs_packer (
     end
   end
 
-  // Output tracking, kept across a reset of either domain alone
+  // Restart after both resets
   always_ff @(posedge gated_clk) begin
     if (both_reset) begin
+      restarting <= 1'b1;
+    end else if (rst_n && result_rst_n) begin
+      restarting <= 1'b0;
+    end
+  end
+
+  // Output tracking, kept across a reset of either domain alone
+  always_ff @(posedge gated_clk) begin
+    if (restarting) begin
       writing <= 1'b0;
       abort_request <= 1'b0;
       sent_toggle <= accepted_toggle;
