@@ -131,6 +131,12 @@ module ccs_edit_selector (
   assign tap_distance = (mode == MODE_LIVE) ? distance[5:0] : 6'd0;
   assign issue_base = tap_base;
 
+  // The packer cancels only its own walk. The pipeline also carries the live round and
+  // the count and apply walks, which a result reset must leave alone.
+  logic walk_cancel;
+
+  assign walk_cancel = quality_cancel && quality_mode;
+
   // Walk tags, aligned with the bank read
   logic [1:0]  tag_valid;
   logic [1:0][1:0] tag_base;
@@ -138,7 +144,7 @@ module ccs_edit_selector (
   logic [1:0]  tag_last;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || quality_cancel) begin
+    if (!rst_n || walk_cancel) begin
       tag_valid <= 2'd0;
     end else begin
       tag_valid <= {tag_valid[0], issue};
@@ -234,7 +240,7 @@ module ccs_edit_selector (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || quality_cancel) begin
+    if (!rst_n || walk_cancel) begin
       stage1_tag.valid <= 1'b0;
       stage2_tag.valid <= 1'b0;
       stage3_tag.valid <= 1'b0;
@@ -280,7 +286,7 @@ module ccs_edit_selector (
   logic [5:0]   quality;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || quality_cancel) begin
+    if (!rst_n || walk_cancel) begin
       gain_tag.valid <= 1'b0;
     end else begin
       gain_tag.valid <= stage4_tag.valid;

@@ -1,7 +1,7 @@
 // Packer. Turns each finished window into a header beat and its bases and qualities,
 // eight to a beat, and each report into a header beat alone. A window's output starts
 // only after the last beat of the one before was accepted at the pins, which the result
-// side signals with a toggle. The toggles, the flag of a window being written and its
+// side signals with a toggle. The toggles, the flag of a window taken for output and its
 // identifier survive either reset alone, so the window that a reset cuts off is closed
 // with an aborted report once that reset ends. A core_clk edge that finds both resets
 // asserted restarts the packer as at power-up, and the result side follows that one
@@ -232,8 +232,10 @@ module ccs_packer (
         open_id <= descriptor_id;
         sent_toggle <= !sent_toggle;
       end
-      if (write_header) begin
-        open_id <= window_id;
+      // The scheduler lets go of a window when the packer takes it, so from then on the
+      // window is open and a reset must close it with a report
+      if (descriptor_take && !descriptor_report) begin
+        open_id <= descriptor_id;
         writing <= 1'b1;
       end
       if (beat_complete && beat_last) begin
