@@ -152,19 +152,25 @@ Reset           Effect
 ``core_rst_n``  Clears the link, the input buffer, the window store, the
                 tables, the partitions and the packer. Windows in the
                 engine are lost. The result FIFO is not cleared: beats
-                already in it leave normally. If the packer had begun a
-                window's output and not written its last beat, it writes
-                an aborted report for that window once the reset ends.
+                already in it leave normally. If the packer had taken a
+                window for output (a few cycles before its header reaches
+                the pins) and not written its last beat, it writes an
+                aborted report for that window once the reset ends.
 ``res_rst_n``   Clears the result FIFO on both sides and the register slice,
                 dropping beats in flight. The packer abandons the window it
-                is writing, and each window whose last beat had not been
-                accepted at the pins is reported as aborted once the reset
-                ends.
+                has taken for output, and each window whose last beat had
+                not been accepted at the pins is reported as aborted once
+                the reset ends. Windows still being polished are not
+                affected.
 ==============  ==========================================================
 
 When the two resets overlap, the engine starts afresh as at power-up. The
 state that remembers an unfinished window lives in the domain of the other
-reset, so nothing is left to report and no aborted report is sent.
+reset, so nothing is left to report and no aborted report is sent. The pins
+overlap when both are low at one rising edge of ``core_clk``, which is
+certain once they are low together for two ``core_clk`` periods (2.4 ns), and
+a shorter overlap may act either as an overlap or as the two resets one after
+the other, each with its effect in the table above.
 
 While the core is in reset no flit is taken, and ``lnk_credit`` is 0 from
 the first edge after the domain enters reset. While the result side is in

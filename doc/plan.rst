@@ -362,15 +362,48 @@ core only     The window whose output had reached the pins continues with
               any beats already in the result FIFO, then its aborted
               report. Every other window in the engine gives nothing.
 result only   The window whose output had reached the pins gives its
-              aborted report and no further beat of its own. Windows still
-              in the core are not affected.
+              aborted report and no further beat of its own, unless its
+              last beat is accepted before the domain enters reset. Windows
+              still in the core are not affected.
 both          Nothing from any window that was in the engine. The engine
               starts afresh as at power-up.
 ============  ===========================================================
 
-The ports cannot show a window that the packer has begun and whose header
-has not yet reached the pins, so every reset is placed where the next window
-is at least a round of polishing away from the packer.
+The ports cannot show a window that the packer has taken and whose header
+has not yet reached the pins. The result reset sweeps below therefore accept
+either the output or the aborted report of the window they reset near its
+header. The packer takes a window a few cycles before its header reaches the
+pins, so the header sweep must find at least one window taken. Every other
+reset is placed where the next window is at least a round of polishing away
+from the packer.
+
+Each result reset sweep sends a window of the ``resets`` case into an idle
+engine with every credit home, first once to measure the cycles from its
+first flit to its header at the pins. Each later sending is then reset a
+chosen number of cycles before that time. The two windows of the case have the same lengths,
+so the difference of their header times is a round, and a round's selection
+lies within the 125 cycles that end 7 cycles before the next round starts or
+the packer takes the window.
+
+=============================  =====================================================
+Sweep                          Resets placed
+=============================  =====================================================
+Header, one-round window       every cycle of the 61 before the header (runs
+                               ``res_reset`` and ``result_sweep``)
+Selection, two-round window    every seventh cycle of each round's selection (run
+                               ``res_reset``), or every cycle (``+test=result_sweep``)
+Overlap                        pin overlaps of 0.1 to 3.55 ns in steps of 0.15 ns,
+                               24 with ``res_rst_n`` falling first and 24 with
+                               ``core_rst_n`` first, each starting at another phase
+                               of the two clocks after every output was accepted
+                               (run ``both_resets``)
+=============================  =====================================================
+
+After each overlap a configuration and a window are sent, and the window's
+exact output must come out. Whether the engine takes the pair as an overlap
+or as two resets, no report is due. The ``result_sweep`` run lasts about 18 s,
+so it is not one of the sign-off runs below. It runs in the assertion check
+(Own checks, Assertions on internal signals).
 
 Checks
 ------
@@ -439,11 +472,12 @@ core_reset              ``+test=core_reset +seed=1``    core reset within a conf
                                                         configuration and windows are sent again
 res_reset               ``+test=res_reset +seed=2``     result reset in mid-stream, with a finished window        8, 20
                                                         waiting behind a low ``cns_tready``, and while polishing
-                                                        with the stream idle
-both_resets             ``+test=both_resets +seed=3``   both resets from a random point of loading or polishing,  8, 21
+                                                        with the stream idle; then the header and selection
+                                                        sweeps
+both_resets             ``+test=both_resets +seed=3``   both resets from a random point of loading or polishing,  8, 21, 23
                                                         then eight resets started across the phases of
                                                         ``res_clk`` while the output of a one-round ``edges``
-                                                        window crosses; then exact output
+                                                        window crosses; then the overlap sweep and exact output
 ======================  ==============================  ========================================================  ================
 
 Aligner microarchitecture
@@ -811,14 +845,27 @@ slice holds two beats and drives the ``cns_`` pins from its entries, so
 accepted at the pins the slice flips a toggle, which reaches the packer
 through a synchronizer. The packer starts a window's output only when its own
 toggle of written last beats equals that toggle, so at most one window lies
-between the packer and the pins.
+between the packer and the pins. The packer takes a window's descriptor a few
+cycles before it writes the header, and the scheduler lets go of the window's
+banks there, so the window counts as open for the aborted report from then on.
+While the packer is in reset it cancels its walk in the selector, which then
+clears its pipeline only if it is walking for the packer. A live round or a
+count or apply walk of the next window goes on.
 
 Resets inside
 -------------
 
-Four synchronizers take the reset pins into the domains: the core reset to
-``core_clk`` and ``res_clk``, the result reset to both as well. The core reset
-in ``res_clk`` serves only the acceptance toggle.
+Three synchronizers take the reset pins into the domains: the core reset to
+``core_clk``, the result reset to ``core_clk`` and ``res_clk``. Whether both
+resets are asserted is decided once, in ``core_clk``, by the packer: a
+``core_clk`` edge at which both are asserted sets its restart flag, which
+holds the packer until both resets have ended. The flag reaches ``res_clk``
+through a synchronizer and clears the acceptance toggle there, and while it
+is set the written toggle copies the acceptance toggle in every cycle. Each
+reset lasts at least 16 cycles, so the later one holds the packer well past
+the seven or so cycles the cleared toggle takes to come back, and the two
+toggles end equal. Pins that overlap for less than a ``core_clk`` period may
+miss every edge, and the engine then sees two resets one after the other.
 
 ===========================  ==================================================
 Register group               Cleared by
@@ -828,23 +875,24 @@ pointers, scheduler,
 streamer, sequencer,
 combiner, selector
 Partitions                   core reset, through one register on the top side
-Packer state                 core reset or result reset in ``core_clk``
+Packer state                 core reset, result reset in ``core_clk`` or the
+                             restart
 FIFO write side              result reset in ``core_clk``
 FIFO read side               result reset in ``res_clk``, held until the write
                              side has left reset
 Register slice               result reset in ``res_clk``
-Written toggle and the       both resets at once; the written toggle then
-flag of a window in writing  copies the acceptance toggle
-Acceptance toggle            both resets at once in ``res_clk``
+Written toggle and the       the restart; the written toggle then copies the
+flag of an open window       acceptance toggle
+Acceptance toggle            the restart, in ``res_clk``
 ===========================  ==================================================
 
-The written toggle and the writing flag decide the aborted report. After a
-core reset alone the packer writes one when a window was being written. While
+The written toggle and the open window's flag decide the aborted report. After a
+core reset alone the packer writes one when a window was open. While
 the result reset alone is asserted, they are compared with the acceptance
 toggle in every cycle, so that a last beat accepted just before the reset is counted,
-and a report is written when a window was being written or its last beat was
-not accepted. A reset of both pins together is the reset of power-up and
-leaves no report.
+and a report is written when a window was open or its last beat was not
+accepted. A reset of both pins together is the reset of power-up and leaves
+no report.
 
 Size
 ----
