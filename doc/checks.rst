@@ -72,7 +72,8 @@ Assertions on internal signals
 ------------------------------
 
 Sign-off's bench may not reach inside the design, so the properties that the mutant
-survivors' arguments rest on (see below) are asserted in a file of their own,
+survivors' arguments rest on (see below), and the agreement of the two toggles after a
+restart of the packer, are asserted in a file of their own,
 ``tb/ccs_engine_checks.sv``. It holds one checker module for each property group, bound
 by SystemVerilog ``bind`` to the RTL module that holds the signals. The file is not among
 the bench's files in ``design.json``, so sign-off never compiles it, and its gate-level
@@ -80,14 +81,15 @@ runs of the same bench see none of it. A netlist has no module of these names ei
 and Verilator quietly skips a bind that finds no module, so the file could not break a
 gate-level build even if it were added to one. ``scripts/own/rtl_assertions.py`` builds
 the RTL of ``design.json``, the bench and this file in Verilator with ``--assert`` and
-runs the bench's twelve runs, four at a time. A run fails on any ``BENCH FAIL``, error or
+runs the bench's twelve runs and the result reset sweep of one cycle steps
+(``+test=result_sweep``), four at a time. A run fails on any ``BENCH FAIL``, error or
 failed assertion, or when its last line is not ``BENCH PASS``.
 
 Each checker counts the cycles in which its condition applied and prints the count at the
 end of a run. A property whose condition never applied in any run has checked nothing,
 and it fails the check as well, which also catches a bind that found no module. The check
-takes about 30 s (20 s to build, then 25 s of simulation over four runs at a time) and
-runs in CI beside the benches.
+takes about 40 s (15 s to build, then 41 s of simulation over four runs at a time, 21 s
+of it the sweep) and runs in CI beside the benches.
 
 Entry delay proof
 -----------------
@@ -216,33 +218,33 @@ signoff/ccs_engine.toml --only lock,design,bench,coverage,mutants`` and the same
 ``signoff/ccs_aligner.toml``. None of them changes a port under legal inputs, so no test
 can catch them. Each argument rests on a property of internal signals, and each property
 is now asserted in every run of ``make own-assertions``, which passes. The counts are the
-cycles or events in which a property's condition applied, summed over the twelve runs.
+cycles or events in which a property's condition applied, summed over the thirteen runs.
 
 Edit selector, ``walker_length`` bit 3 set during reset
     The walker reads its length only while it is active, and after a reset it becomes
     active only through a quality start or a count start, the two steps that load the
     length. The check asserts that the length changes only in those two steps
-    (``walker_length_written``, 29 changes) and that the walker is never active without
-    one of those steps since the last reset (``walker_length_loaded``, 10,399 active
+    (``walker_length_written``, 32 changes) and that the walker is never active without
+    one of those steps since the last reset (``walker_length_loaded``, 17,545 active
     cycles). The mutant itself fails the first assertion at its first reset.
 
 Score combiner, ``walk_valid`` held at 1
     The selector takes a bank word only when its own tag of the read is valid, so the flag
     matters only if the tag is valid without it. The check asserts that outside live
-    mode the tag is never valid without ``walk_valid`` (``walk_tag_valid``, 8,233 tags).
+    mode the tag is never valid without ``walk_valid`` (``walk_tag_valid``, 15,360 tags).
     Otherwise the flag only holds the combiner's clock gate open, and every register
     behind that gate is either loaded again before it is read or reset.
 
 Template sequencer, one ring bit keeping its down move when the ring turns up and down at once (two draws, one per ring)
     The mutant differs only in a cycle where a ring turns both ways. The check asserts
-    that no ring ever turns up and down in one cycle (``ring_one_direction``, 58,421
+    that no ring ever turns up and down in one cycle (``ring_one_direction``, 129,669
     cycles with a ring move). Review row 42 notes that this rests on latency alone.
 
 Pass control, one stage of the entry delay loading during reset (stage 17 of ``u_aligner2`` at the top, stage 12 in the partition)
     The stage before it is cleared on the first reset edge, so the mutant's stage holds
     zero from the second. The check asserts that every stage holds zero from the second
-    edge of a reset (``entry_delay_clear``, 1,608 edges) and that the partition's reset
-    lasts at least two edges (``reset_two_edges``, 104 resets). Only a reset of one edge
+    edge of a reset (``entry_delay_clear``, 4,580 edges) and that the partition's reset
+    lasts at least two edges (``reset_two_edges``, 300 resets). Only a reset of one edge
     would show the mutant, and the minimum reset length of the interface description
     rules that out. ``make own-entry-delay-proof`` also proves, for both drawn stages,
     that no output of ``ccs_pass_control`` changes under any input when a reset lasts
@@ -252,24 +254,31 @@ Pass control, one stage of the entry delay loading during reset (stage 17 of ``u
 Band pair 3, the store-only column writing the score and exit registers
     At column 0 of a forward pass, cells 6 and 7 hold rows -7 and -6, so the column would
     write the floor over the floor. The check asserts that the store-only column meets
-    rows out of range and scores at the floor in both cells (``store_only_floor``, 1,960
+    rows out of range and scores at the floor in both cells (``store_only_floor``, 13,992
     columns), and that the scorer's clock never runs while either cell keeps the exit
-    score of a store-only column (``store_only_exit``, 215,188 scorer cycles).
+    score of a store-only column (``store_only_exit``, 762,644 scorer cycles).
 
 Subread buffer, the last base of a pass fetching the next word
     The fetch only reads, and no base is left to use the word it fetches. It holds the
     buffer's port for one cycle, and since ``srl_`` writes never come in two cycles in a
     row, a band shift access waits at most two cycles more. The check asserts that
-    ``srl_`` writes never come in consecutive cycles (``srl_spacing``, 8,150 writes),
+    ``srl_`` writes never come in consecutive cycles (``srl_spacing``, 15,542 writes),
     that every shift word is written at least 3 cycles before the pass reuses its half of
     the register (``shift_write_slack``, least 32 cycles over 3,192 words), that it comes
     back from the buffer at least 3 cycles before its first backward column
-    (``shift_read_slack``, least 25 cycles over 5,016 words), and that no shift write is
-    left waiting when a pass starts (``shift_write_done``, 1,956 starts).
+    (``shift_read_slack``, least 25 cycles over 11,032 words), and that no shift write is
+    left waiting when a pass starts (``shift_write_done``, 13,988 starts).
+
+Packer, the restart after both resets
+    Not a survivor's argument: the check asserts that whenever a restart lets the
+    packer go, its toggle of written last beats equals the acceptance toggle in
+    ``core_clk`` and in ``res_clk`` (``restart_toggles_equal``, 60 restarts). The
+    runs hold both pins low together 70 times, and 10 of the 48 short overlaps of
+    ``both_resets`` act as two resets one after the other.
 
 Each assertion was seen to fail once. ``make own-bad-assertions`` copies ``rtl/`` under
 ``build/own/cases``, applies one patch from ``tests/cases/own``, runs the bench with the
-assertions and passes only when a run fails on that assertion's own message. All twelve
+assertions and passes only when a run fails on that assertion's own message. All thirteen
 failed as they must.
 
 ==========================  ==============================================================  ======================
@@ -287,6 +296,8 @@ Assertion                   Patch (``tests/cases/own/assertion_*.patch``)       
 ``shift_write_slack``       shift word 2 is never written to the buffer                     ``workload``
 ``shift_read_slack``        a shift read waits 25 cycles for its grant                      ``workload``
 ``shift_write_done``        shift word 0, the last of a forward pass, is never written      ``workload``
+``restart_toggles_equal``   the written toggle copies the acceptance toggle only while      ``both_resets`` seed 3
+                            both resets are seen
 ==========================  ==============================================================  ======================
 
 Some steps of the arguments stay argued from the RTL and are not asserted:

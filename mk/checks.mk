@@ -80,12 +80,13 @@ own-reset-x-engine-rtl:
 	$(OWN_RUN) --name reset_x_ccs_engine_rtl --limit 0 --timeout 600 -- $(OWN_RESET_X) --name reset_x_ccs_engine_rtl \
 	    --level engine --design $(OWN_ENGINE_JSON) --models $(wildcard sim/*.sv) --work $(OWN)/reset_x/ccs_engine_rtl
 
-# Assertions on internal signals of the RTL, in the bench's twelve runs
+# Assertions on internal signals of the RTL, in the bench's twelve runs and the result
+# reset sweep, which is too long for a sign-off run
 OWN_ASSERTIONS := python3 scripts/own/rtl_assertions.py --models $(wildcard sim/*.sv) --jobs $(OWN_JOBS)
 
 own-assertions:
 	$(OWN_RUN) --name assertions_ccs_engine_rtl --limit 0 --timeout 900 -- $(OWN_ASSERTIONS) \
-	    --name assertions_ccs_engine_rtl --work $(OWN)/assertions/rtl
+	    --name assertions_ccs_engine_rtl --more-runs "+test=result_sweep" --work $(OWN)/assertions/rtl
 
 # Proof that a stage of the entry delay loading during reset changes no output of the
 # pass control, for the two stages that the mutation check drew (17 at the top, 12 in the
@@ -179,7 +180,8 @@ own-bad-reset-x-aligner own-bad-reset-x-engine: own-bad-reset-x-%:
 
 # Each patch breaks the property of one assertion, which must be the one that fails
 OWN_BAD_ASSERTIONS := walker_length_written walker_length_loaded walk_tag_valid ring_one_direction entry_delay_clear reset_two_edges \
-                      store_only_floor store_only_exit srl_spacing shift_write_slack shift_read_slack shift_write_done
+                      store_only_floor store_only_exit srl_spacing shift_write_slack shift_read_slack shift_write_done \
+                      restart_toggles_equal
 BAD_TEXT_walker_length_written := walker length changed
 BAD_TEXT_walker_length_loaded := walker active with a length not loaded
 BAD_TEXT_walk_tag_valid := selector holds a walk tag without walk_valid
@@ -192,8 +194,10 @@ BAD_TEXT_srl_spacing := srl_ writes in two cycles in a row
 BAD_TEXT_shift_write_slack := before its half is reused
 BAD_TEXT_shift_read_slack := before its first column
 BAD_TEXT_shift_write_done := shift write still waiting at a pass start
+BAD_TEXT_restart_toggles_equal := restart ends with written toggle
 BAD_RUN_walker_length_written := +test=core_reset +seed=1
 BAD_RUN_entry_delay_clear := +test=core_reset +seed=1
+BAD_RUN_restart_toggles_equal := +test=both_resets +seed=3
 
 own-bad-assertions: $(addprefix own-bad-assertion-,$(OWN_BAD_ASSERTIONS))
 

@@ -350,6 +350,40 @@ module ccs_shift_slack_checks #(
 
 endmodule
 
+// Packer: when a restart lets the packer go, the written toggle equals the acceptance
+// toggle on both sides of its synchronizer
+module ccs_restart_checks (
+  input logic clk,
+  input logic both_reset,
+  input logic restarting,
+  input logic sent_toggle,
+  input logic accepted_core,
+  input logic accepted_result
+);
+
+  logic armed = 1'b0;
+  logic restarting_before = 1'b0;
+  int   releases = 0;
+
+  always_ff @(posedge clk) begin
+    restarting_before <= restarting;
+    if (both_reset) begin
+      armed <= 1'b1;
+    end
+    if (armed && restarting_before && !restarting) begin
+      releases <= releases + 1;
+      assert (sent_toggle == accepted_core && accepted_core == accepted_result)
+        else $error("CHECKS restart ends with written toggle %b and acceptance toggle %b, %b in res_clk",
+                    sent_toggle, accepted_core, accepted_result);
+    end
+  end
+
+  final begin
+    $display("ASSERTED restart_toggles_equal %0d", releases);
+  end
+
+endmodule
+
 bind ccs_edit_selector ccs_walker_checks u_walker_checks (
   .clk           (clk),
   .rst_n         (rst_n),
@@ -401,4 +435,13 @@ bind ccs_aligner ccs_shift_slack_checks u_shift_slack_checks (
   .write_grant   (u_pass_control.shift_write_grant),
   .read_valid    (u_pass_control.shift_read_valid),
   .read_half     (u_pass_control.read_half)
+);
+
+bind ccs_engine ccs_restart_checks u_restart_checks (
+  .clk             (core_clk),
+  .both_reset      (u_packer.both_reset),
+  .restarting      (u_packer.restarting),
+  .sent_toggle     (u_packer.sent_toggle),
+  .accepted_core   (accepted_toggle_core),
+  .accepted_result (accepted_toggle)
 );

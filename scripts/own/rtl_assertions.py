@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--checks", default="tb/ccs_engine_checks.sv")
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs, one string each; default: the bench's")
+    parser.add_argument("--more-runs", nargs="*", default=[], help="plusargs of runs added to those")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300, help="seconds for each run")
@@ -46,7 +47,7 @@ def main():
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         cannot("missing", "missing " + ", ".join(missing))
-    runs = args.runs or bench["plusargs"]
+    runs = (args.runs or bench["plusargs"]) + args.more_runs
     period = design["clocks"][0]["period_ns"]
 
     # Build
