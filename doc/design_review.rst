@@ -259,4 +259,11 @@ route and the top's clock-tree stage.
      files and the same thread count, first differed at iteration 230              100, where cf05781 had 88.1), so a rebuild gives a layout
      (HPWL 455,085.0 against 455,084.6 um), and every later stage of               of the same quality with less margin on flat skew. The
      the top made a new layout; the partition repeated bit for bit.                figures of release 1.0 are that run's.
+58   Gains were measured from the sum of sub(t[j]), which leaves out     serious   Each pass's score F(L, T) rides on its group-1 beats; the   model tests ``settled_draft`` and
+     the paths that insert in column j and lies below the template's               combiner sums it into a tenth field of the bank word, and   ``applied_edits_raise_the_score_when_candidates_are_exact``;
+     score. A positive gain could lower the score, and windows                     the selector measures gains and qualities from that sum.    bench run ``limit`` (windows 7102 and 7103)
+     alternated between two templates until the round limit (draft                 Candidate sums keep the neighbours' original context, so
+     GCTTGACCTGACGTGATA: ins(C) at 1 gained 8 and lowered the score by             an edit can still lower the score where context matters
+     29, then its deletion gained 29).                                             (model test ``applied_edits_raise_the_score``, an expected
+                                                                                   failure).
 ===  ==================================================================  ========  ==========================================================  ==================================================

@@ -211,7 +211,7 @@ Port                Dir    Width  Use
 ``ctl_span``        in     8      s, the slot's largest abs(L - T)
 ``ctl_done``        out    1      the pass direction has finished
 ``scr_valid``       out    1      scores of one position
-``scr_group``       out    1      0: sub(A), sub(C), sub(G), sub(T), del; 1: ins(A) to ins(T)
+``scr_group``       out    1      0: sub(A), sub(C), sub(G), sub(T), del; 1: ins(A) to ins(T), F(L, T)
 ``scr_pos``         out    8      position j - 1
 ``scr_score``       out    80     five 16-bit scores, the first in bits 15:0
 ``scan_en``         in     1      scan shift enable

@@ -193,22 +193,38 @@ pass that lacks a base has to pay a mismatch and a deletion against the
 unedited template and only a deletion against the edit, and a correct base is
 removed when three of eight passes lack it.
 
-The scores of a position leave the partition in two cycles, five and four:
-sub(A), sub(C), sub(G), sub(T), del in the first, ins(A) to ins(T) in the
-second.
+The scores of a position leave the partition in two cycles of five scores:
+sub(A), sub(C), sub(G), sub(T), del in the first, ins(A) to ins(T) and the
+pass score F(L, T) in the second.
 
 Sums, selection and rounds
 --------------------------
 
 The combiner adds the active passes' scores of each candidate and position
-into a 24-bit sum, with no saturation (24 passes of -32768 fit). For position
-j, the base sum is that of sub(t[j]); the best alternative is the greatest of
-the other eight, the first in the order sub(A..T), ins(A..T), del on a tie.
+into a 24-bit sum, with no saturation (24 passes of -32768 fit). It also adds
+their pass scores into the score sum S, the template's score over the window,
+which is the same at every position. For position j, the best edit is the
+greatest of the eight candidate sums other than sub(t[j]), the first in the
+order sub(A..T), ins(A..T), del on a tie.
 
-gain(j) = best alternative - base. Position j is chosen when gain(j) > 0,
+gain(j) = best edit - S. Position j is chosen when gain(j) > 0,
 gain(j) > gain(j+1) and gain(j) >= gain(j-1), where gain(0) and gain(T+1) do
 not block. This picks exactly one position in a run of equal gains (a
 homopolymer) and never two neighbours.
+
+Gains are measured from S because sub(t[j]) leaves out the paths that insert
+in column j and can lie well below S. For example, with match 0, branch 10,
+stick 15 and delete 12 in every context, em 0, ex 30 and ei 10 at quality 30,
+the draft GCTTGACCTGACGTGATA scores S = -305 over eight passes whose best
+paths insert a C in column 1. At position 1 sub(G) sums to -342 and ins(C) to
+-334, the score of the template with that C, so gain(1) = -29.
+
+Each candidate sum counts paths through the edited template, so a positive
+gain means that the edit alone raises S, as long as the edited template's
+band holds those paths and the edited column's neighbours score the same in
+their original and edited contexts. The candidate scores keep the
+neighbours' original context, so elsewhere an applied edit can still lower
+S.
 
 The new length is T plus the chosen insertions less the chosen deletions.
 While it is over 256, the chosen insertion with the lowest gain is dropped
@@ -221,8 +237,8 @@ t[j], then the substituted base or t[j], or nothing for a deletion.
 A round runs every pass and ends with the selection. The window is finished
 when no edit is left to apply or when the round was the limit; its edits are
 then not applied, so the output template is the one that the last round
-scored. The quality of position j is min(63, max(0, base - best alternative) >> 3)
-from that round.
+scored. The quality of position j is min(63, max(0, -gain(j)) >> 3) from that
+round.
 
 Data flow
 =========
@@ -286,8 +302,9 @@ Score combiner, banks and edit selector
 The partitions of a slot deliver the scores of the same position and
 candidate group in the same cycle, each tagged with its position, and the
 combiner checks that they agree. It adds them and accumulates the nine sums
-of position j in bank j mod 4 at address j div 4 (nine 24-bit fields of a
-256-bit word). The first slot of a round writes without reading.
+and the score sum of position j in bank j mod 4 at address j div 4 (ten
+24-bit fields of a 256-bit word). The first slot of a round writes without
+reading.
 
 The selector walks the positions in descending order behind the last slot's
 backward front, computes gain and the choice with one position of look-ahead,
@@ -315,7 +332,7 @@ delay in which the band loads its first rows. The backward wavefront starts
 at cell W-1 only after that cell has finished forward column T, so its fill
 cannot hide in the forward drain, and the backward pass runs at two cycles a
 column to stay within the goal. Two slots and the selector's tail give about
-2,320 cycles against the goal of 2,750. The workload run measures 2,319.
+2,320 cycles against the goal of 2,750. The workload run measures 2,333.
 
 Verification
 ============
@@ -764,7 +781,7 @@ Last backward ``ctl_done`` to next round     14
 Round                                       2,305
 ==========================================  ======
 
-The testbench's workload run measures 2,308 cycles a round at its output
+The testbench's workload run measures 2,333 cycles a round at its output
 header, against the goal of 2,750. The partition's drain after the last
 column (52 cycles forward and 56 backward) takes most of the margin over 4T,
 and the top adds 21 cycles a round besides the two cycles before each pass's
@@ -776,12 +793,12 @@ Scores and selection
 The combiner registers each partition's ``scr_`` outputs and sums the active
 partitions' five scores in two registered steps. At a group 0 it reads bank
 j mod 4 at address j div 4, except in the first slot, and adds group 0 into
-fields 0 to 4 of the word and group 1 into fields 5 to 8. The word is written
+fields 0 to 4 of the word and group 1 into fields 5 to 9. The word is written
 back two cycles after group 1 arrives. Group 1 may come any cycle after group
 0 and before the next position's group 0. An immediate assertion checks that
 the active partitions deliver the same position and group in the same cycle.
 
-The selector works in a pipeline of six stages: the base sum and the first
+The selector works in a pipeline of six stages: the score sum and the first
 level of the candidate tree, three more levels in the tie order sub(A..T),
 ins(A..T), del, then the gain and the quality. In the last slot it takes each
 word as the combiner writes it back and reads t[j] from the current ring at

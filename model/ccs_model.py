@@ -342,6 +342,9 @@ def pass_stream(template, bases, quals, tables, span, width=DEFAULT_WIDTH):
 CANDIDATE_NAMES = ["sub A", "sub C", "sub G", "sub T", "del", "ins A", "ins C", "ins G", "ins T"]
 SUM_BITS = 24
 
+# Index of the pass score sum in a row of round sums
+SCORE_INDEX = 9
+
 # Stream indices of sub(A..T), ins(A..T), del, the order that breaks a tie
 TIE_ORDER = [0, 1, 2, 3, 5, 6, 7, 8, 4]
 
@@ -355,15 +358,16 @@ def slot_spans(template_length, read_lengths):
 
 
 def round_sums(template, reads, tables, width=DEFAULT_WIDTH):
-    """sums[j - 1] holds the nine candidate sums of position j, in stream order."""
+    """sums[j - 1] holds the nine candidate sums of position j in stream order, then the
+    sum of the pass scores, which is the same at every position."""
     T = len(template)
     spans = slot_spans(T, [len(bases) for bases, _ in reads])
-    sums = [[0] * 9 for _ in range(T)]
+    sums = [[0] * 10 for _ in range(T)]
     for n, (bases, quals) in enumerate(reads):
         result = align(template, bases, quals, tables, spans[n // 4], width)
         for j in range(1, T + 1):
             row = sums[j - 1]
-            for index, score in enumerate(result.candidates(j)):
+            for index, score in enumerate(result.candidates(j) + [result.score()]):
                 row[index] += score
     limit = 1 << (SUM_BITS - 1)
     assert all(-limit <= value < limit for row in sums for value in row)
@@ -379,17 +383,17 @@ class Selection:
         for j in range(1, T + 1):
             row = sums[j - 1]
             unedited = template[j - 1]
-            base = row[unedited]
+            score = row[SCORE_INDEX]
             best_index = None
             for index in TIE_ORDER:
                 if index == unedited:
                     continue
                 if best_index is None or row[index] > row[best_index]:
                     best_index = index
-            gain = row[best_index] - base
+            gain = row[best_index] - score
             self.gains.append(gain)
             self.best.append(best_index)
-            self.qualities.append(min(63, max(0, base - row[best_index]) >> 3))
+            self.qualities.append(min(63, max(0, -gain) >> 3))
         self.chosen = choose_positions(self.gains)
         self.capped = False
         insertions = [j for j in self.chosen if self.best[j - 1] >= 5]

@@ -253,6 +253,21 @@ def wide_tables():
     return model.Tables(transition, emission)
 
 
+def settled_tables():
+    """Context-free penalties: match 0, branch 10, stick 15, delete 12; em 0, ex 30, ei 10."""
+    return model.Tables([0, 10, 15, 12] * 16, [0, 30, 10] * 16)
+
+
+def settled_window():
+    """A draft that the passes' best paths already score highest, at quality 30. Its first
+    position's best paths insert a base in the first column."""
+    passes = ["CGCTTGACCTGACCGTAGATA", "GCTTGACCTGACGTGATA", "GCTTGACCTGACGTGATA",
+              "GCTTGACCTGACGTGATA", "GACTTGATCTGACGGTGAGGA", "GCTTGACCTGACGTGATA",
+              "GCTTGACATGACGTGATA", "GCTTGACCTGACGTTGATGA"]
+    reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
+    return model.encode_bases("GCTTGACCTGACGTGATA"), reads
+
+
 def band_edges_used(template, bases, quals, tables, width):
     """Whether the pass's best path in the band uses cell 0 and cell W-1. A band one cell
     narrower drops cell 0 alone, and one two cells narrower drops cell W-1 as well."""
@@ -407,6 +422,12 @@ def link_cases(width):
     draft = truth[:20] + truth[23:]
     draft[45] = (draft[45] + 2) % 4
     case.window(0x7101, 2, draft, sequence_reads(rng, truth, 8), truth)
+    # Priced against the unedited base's candidate score, this window inserts a base and
+    # deletes it again in every other round until its limit
+    draft, reads = settled_window()
+    case.config(settled_tables())
+    case.window(0x7102, 2, draft, reads)
+    case.window(0x7103, 3, draft, reads)
     cases.append(case)
 
     rng = random.Random(6001)
@@ -490,6 +511,8 @@ def expect(name, reports):
         check(windows[0].capped and len(windows[0].template) == 256, "growth must be capped at 256")
     if name == "limit":
         check(windows[0].limit_reached and windows[0].pending > 0, "limit must stop with edits pending")
+        check(all(w.rounds == 1 and w.pending == 0 for w in windows[1:]),
+              "limit: the settled draft must come back after one round")
     if name == "config":
         check(windows[0].qualities != windows[1].qualities, "config tables must change the output")
         check(63 in windows[2].qualities, "config must reach the largest quality")

@@ -1,5 +1,6 @@
-// Edit selector. For each position it finds the base sum and the best alternative of the
-// nine sums, in the tie order sub(A..T), ins(A..T), del, and forms the gain and quality.
+// Edit selector. For each position it finds the best of the eight edits' sums, in the tie
+// order sub(A..T), ins(A..T), del, and forms the gain over the sum of the pass scores and
+// the quality.
 // In the last slot it works on the words as the combiner completes them, decides each
 // position with one position of look-ahead and pushes the new template into the other
 // ring from its end. A template that would pass 256 bases is cut by a bitwise search for
@@ -22,12 +23,12 @@ module ccs_edit_selector (
 
   input  logic          live_valid,
   input  logic [7:0]    live_pos,
-  input  logic [215:0]  live_sums,
+  input  logic [239:0]  live_sums,
 
   output logic          walk_read,
   output logic [7:0]    walk_pos,
   input  logic          walk_valid,
-  input  logic [215:0]  bank_word,
+  input  logic [239:0]  bank_word,
 
   input  logic          rotate_event,
   output logic          walk_rotate,
@@ -167,7 +168,7 @@ module ccs_edit_selector (
 
   // Input select
   logic          in_valid;
-  logic [215:0]  in_sums;
+  logic [239:0]  in_sums;
   logic [1:0]    in_base;
   logic [7:0]    in_pos;
   logic          in_last;
@@ -213,10 +214,10 @@ module ccs_edit_selector (
   tag_t          stage2_tag;
   tag_t          stage3_tag;
   tag_t          stage4_tag;
-  logic [23:0]   stage1_base_sum;
-  logic [23:0]   stage2_base_sum;
-  logic [23:0]   stage3_base_sum;
-  logic [23:0]   stage4_base_sum;
+  logic [23:0]   stage1_score_sum;
+  logic [23:0]   stage2_score_sum;
+  logic [23:0]   stage3_score_sum;
+  logic [23:0]   stage4_score_sum;
   candidate_t    stage1_best [5];
   candidate_t    stage2_best [3];
   candidate_t    stage3_best [2];
@@ -249,7 +250,7 @@ module ccs_edit_selector (
     stage1_tag.pos <= in_pos;
     stage1_tag.base <= in_base;
     stage1_tag.last <= in_last;
-    stage1_base_sum <= in_sums[24 * in_base +: 24];
+    stage1_score_sum <= in_sums[216 +: 24];
     stage1_best[0] <= pick(leaf[0], leaf[1]);
     stage1_best[1] <= pick(leaf[2], leaf[3]);
     stage1_best[2] <= pick(leaf[4], leaf[5]);
@@ -257,18 +258,18 @@ module ccs_edit_selector (
     stage1_best[4] <= leaf[8];
 
     stage2_tag[10:0] <= stage1_tag[10:0];
-    stage2_base_sum <= stage1_base_sum;
+    stage2_score_sum <= stage1_score_sum;
     stage2_best[0] <= pick(stage1_best[0], stage1_best[1]);
     stage2_best[1] <= pick(stage1_best[2], stage1_best[3]);
     stage2_best[2] <= stage1_best[4];
 
     stage3_tag[10:0] <= stage2_tag[10:0];
-    stage3_base_sum <= stage2_base_sum;
+    stage3_score_sum <= stage2_score_sum;
     stage3_best[0] <= pick(stage2_best[0], stage2_best[1]);
     stage3_best[1] <= stage2_best[2];
 
     stage4_tag[10:0] <= stage3_tag[10:0];
-    stage4_base_sum <= stage3_base_sum;
+    stage4_score_sum <= stage3_score_sum;
     stage4_best <= pick(stage3_best[0], stage3_best[1]);
   end
 
@@ -286,7 +287,7 @@ module ccs_edit_selector (
       gain_tag.valid <= stage4_tag.valid;
     end
     gain_tag[10:0] <= stage4_tag[10:0];
-    gain <= 25'(signed'(stage4_best.value)) - 25'(signed'(stage4_base_sum));
+    gain <= 25'(signed'(stage4_best.value)) - 25'(signed'(stage4_score_sum));
     gain_index <= stage4_best.index;
   end
 

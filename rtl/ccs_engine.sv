@@ -454,10 +454,10 @@ module ccs_engine (
   logic               walk_read;
   logic [7:0]         walk_pos;
   logic               walk_valid;
-  logic [215:0]       bank_word;
+  logic [239:0]       bank_word;
   logic               live_valid;
   logic [7:0]         live_pos;
-  logic [215:0]       live_sums;
+  logic [239:0]       live_sums;
 
   ccs_score_combiner u_score_combiner (
     .clk        (core_clk),

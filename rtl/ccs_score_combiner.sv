@@ -1,6 +1,6 @@
 // Score combiner. Adds the five scores of the active partitions for each position and
-// candidate group and accumulates the nine 24-bit sums of position j in bank j mod 4,
-// address j div 4, by read, add and write back. The first slot of a round writes without
+// candidate group and accumulates the nine 24-bit candidate sums of position j and the
+// sum of the pass scores in bank j mod 4, address j div 4, by read, add and write back. The first slot of a round writes without
 // reading. In the last slot each completed word also goes to the edit selector, and
 // between passes the selector reads the banks through the same path.
 module ccs_score_combiner (
@@ -21,11 +21,11 @@ module ccs_score_combiner (
   input  logic              walk_read,
   input  logic [7:0]        walk_pos,
   output logic              walk_valid,
-  output logic [215:0]      bank_word,
+  output logic [239:0]      bank_word,
 
   output logic              live_valid,
   output logic [7:0]        live_pos,
-  output logic [215:0]      live_sums
+  output logic [239:0]      live_sums
 );
 
   // Partition boundary registers
@@ -84,7 +84,7 @@ module ccs_score_combiner (
   logic        combine_read;
   logic        write_pending;
   logic [7:0]  write_pos;
-  logic [215:0] word;
+  logic [239:0] word;
   logic [3:0]  bank_enable;
   logic [3:0]  bank_write;
   logic [3:0][5:0] bank_address;
@@ -105,7 +105,7 @@ module ccs_score_combiner (
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
-      .write_data ({40'd0, word}),
+      .write_data ({16'd0, word}),
       .read_data  (bank_read_data[b])
     );
   end
@@ -127,7 +127,7 @@ module ccs_score_combiner (
     end
     read_bank <= combine_read ? score_pos[0][1:0] : walk_pos[1:0];
     if (read_issued) begin
-      bank_word <= bank_read_data[read_bank][215:0];
+      bank_word <= bank_read_data[read_bank][239:0];
     end
   end
 
@@ -172,9 +172,9 @@ module ccs_score_combiner (
   end
 
   // Accumulate into the word and write it back
-  logic [215:0] base;
+  logic [239:0] base;
 
-  assign base = first ? 216'd0 : bank_word;
+  assign base = first ? 240'd0 : bank_word;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -188,7 +188,7 @@ module ccs_score_combiner (
           word[24 * l +: 24] <= base[24 * l +: 24] + 24'(signed'(total[l]));
         end
       end else begin
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < 5; l++) begin
           word[24 * (l + 5) +: 24] <= base[24 * (l + 5) +: 24] + 24'(signed'(total[l]));
         end
         write_pos <= total_pos;

@@ -222,13 +222,14 @@ def test_round_sums_use_slot_spans():
     lengths = [len(bases) for bases, _ in reads]
     assert model.slot_spans(40, lengths) == [4, 2, 1]
     sums = model.round_sums(truth, reads, model.default_tables(), 28)
-    expected = [[0] * 9 for _ in range(40)]
+    expected = [[0] * 10 for _ in range(40)]
     for n, (bases, quals) in enumerate(reads):
         span = [4, 2, 1][n // 4]
         for group, position, scores in model.pass_stream(truth, bases, quals, model.default_tables(), span, 28):
-            for index, score in enumerate(scores[:9 - 5 * group]):
+            for index, score in enumerate(scores):
                 expected[position][5 * group + index] += score
     assert sums == expected
+    assert len({row[model.SCORE_INDEX] for row in sums}) == 1
 
 
 def test_homopolymer_run_gets_exactly_one_deletion():
@@ -277,16 +278,16 @@ def test_delete_entry_keeps_a_base_that_three_of_eight_passes_lack():
     assert selection.chosen == []
     for j in range(1, 4):
         row = sums[j - 1]
-        base = row[template[j - 1]]
-        best = max(value for index, value in enumerate(row) if index != template[j - 1])
-        assert selection.qualities[j - 1] == min(63, (base - best) // 8)
+        best = max(value for index, value in enumerate(row[:9]) if index != template[j - 1])
+        assert selection.qualities[j - 1] == min(63, (row[model.SCORE_INDEX] - best) // 8)
+    assert sums[1][model.SCORE_INDEX] == -300
     assert selection.qualities[1] == 25
 
 
 def cap_sums(template, edits):
     sums = []
     for j, base in enumerate(template, 1):
-        row = [-1000] * 9
+        row = [-1000] * 9 + [0]
         row[base] = 0
         if j in edits:
             index, gain = edits[j]
@@ -330,6 +331,110 @@ def test_round_limit_leaves_last_edits_unapplied():
     assert limited.template == full.history[0].new_template
     assert limited.qualities == full.history[1].qualities
     assert limited.template != limited.history[1].new_template
+
+
+def window_score(template, reads, tables, width=26):
+    """Total banded score of a template over the window's passes."""
+    spans = model.slot_spans(len(template), [len(bases) for bases, _ in reads])
+    return sum(model.align(template, bases, quals, tables, spans[n // 4], width).score()
+               for n, (bases, quals) in enumerate(reads))
+
+
+def unedited_base_pricing(template, sums):
+    """A selection that measures gains from sub(t[j]) instead of the pass scores."""
+    rows = [row[:9] + [row[template[j]]] for j, row in enumerate(sums)]
+    return model.Selection(template, rows)
+
+
+def applied(template, position, index):
+    edited = list(template)
+    if index < 4:
+        edited[position - 1] = index
+    elif index == 4:
+        del edited[position - 1]
+    else:
+        edited.insert(position - 1, index - 5)
+    return edited
+
+
+def test_settled_draft_comes_back_unedited():
+    tables = gen_cases.settled_tables()
+    draft, reads = gen_cases.settled_window()
+    inserted = applied(draft, 1, 5 + model.BASES.index("C"))
+    assert window_score(draft, reads, tables) == -305
+    assert window_score(inserted, reads, tables) == -334
+
+    # The best paths insert in column 1, so sub(t[1]) lies below the passes' scores
+    sums = model.round_sums(draft, reads, tables, 26)
+    assert sums[0][draft[0]] == -342
+    assert sums[0][5 + model.BASES.index("C")] == -334
+    assert sums[0][model.SCORE_INDEX] == -305
+
+    # Priced from sub(t[j]), the insertion and its deletion take turns
+    template = draft
+    history = []
+    for _ in range(3):
+        selection = unedited_base_pricing(template, model.round_sums(template, reads, tables, 26))
+        history.append(selection.edits())
+        template = selection.new_template
+    assert history == [[(1, "ins C")], [(1, "del")], [(1, "ins C")]]
+
+    selection = model.Selection(draft, sums)
+    assert selection.gains[0] == -29 and selection.chosen == []
+    for limit in (2, 3):
+        window = model.polish(draft, reads, tables, limit, 26)
+        assert window.template == draft
+        assert window.rounds == 1 and window.pending == 0 and not window.limit_reached
+
+
+def polished_windows(seed, count, tables_of):
+    rng = random.Random(seed)
+    for n in range(count):
+        tables = tables_of(rng)
+        truth = gen_cases.random_template(rng, rng.randint(30, 80))
+        draft = truth if n % 2 == 0 else gen_cases.make_draft(rng, truth, 1, 1, 1)
+        reads = [gen_cases.sequence_read(rng, truth, 0.03, 0.04, 0.04) for _ in range(rng.randint(8, 12))]
+        yield draft, reads, tables, model.polish(draft, reads, tables, 6, 26)
+
+
+def lowering_edits(draft, reads, tables, window):
+    """Applied edits, alone or as a round, that do not raise the window's score."""
+    found = []
+    template = draft
+    for selection in window.history[:window.rounds - int(window.limit_reached)]:
+        score = window_score(template, reads, tables)
+        for j in selection.chosen:
+            edited = applied(template, j, selection.best[j - 1])
+            if window_score(edited, reads, tables) <= score:
+                found.append((template, j))
+        if selection.chosen and window_score(selection.new_template, reads, tables) <= score:
+            found.append((template, selection.chosen))
+        template = selection.new_template
+    return found
+
+
+def context_free_tables(rng):
+    insert = rng.randint(5, 20)
+    return model.Tables([0, insert, insert, rng.randint(5, 20)] * 16,
+                        [0, rng.randint(10, 40), rng.randint(0, 15)] * 16)
+
+
+def test_applied_edits_raise_the_score_when_candidates_are_exact():
+    # With one insert penalty and context-free transitions, an edited column's neighbour
+    # scores the same in either context, so each candidate sum is a path of the edit
+    for draft, reads, tables, window in polished_windows(23, 30, context_free_tables):
+        assert lowering_edits(draft, reads, tables, window) == []
+
+
+@pytest.mark.xfail(strict=True, reason="an edited column's neighbour keeps its original context "
+                   "in the candidate scores, so a candidate sum can lie above the edit's score")
+def test_applied_edits_raise_the_score():
+    def tables_of(rng):
+        return model.default_tables() if rng.random() < 0.5 else gen_cases.settled_tables()
+    found = []
+    for draft, reads, tables, window in polished_windows(24, 30, tables_of):
+        found += lowering_edits(draft, reads, tables, window)
+    assert found == []
 
 
 def test_polishing_reduces_edit_distance_to_truth():
