@@ -259,8 +259,8 @@ def settled_tables():
 
 
 def settled_window():
-    """A draft that the passes' best paths already score highest, at quality 30. Its first
-    position's best paths insert a base in the first column."""
+    """A draft and eight passes at quality 30 whose best paths insert a C in the draft's
+    first column. Every single edit lowers the draft's score."""
     passes = ["CGCTTGACCTGACCGTAGATA", "GCTTGACCTGACGTGATA", "GCTTGACCTGACGTGATA",
               "GCTTGACCTGACGTGATA", "GACTTGATCTGACGGTGAGGA", "GCTTGACCTGACGTGATA",
               "GCTTGACATGACGTGATA", "GCTTGACCTGACGTTGATGA"]

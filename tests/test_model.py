@@ -363,6 +363,9 @@ def test_settled_draft_comes_back_unedited():
     inserted = applied(draft, 1, 5 + model.BASES.index("C"))
     assert window_score(draft, reads, tables) == -305
     assert window_score(inserted, reads, tables) == -334
+    edits = [applied(draft, j, index) for j in range(1, len(draft) + 1) for index in range(9)
+             if index != draft[j - 1]]
+    assert max(window_score(edited, reads, tables) for edited in edits) == -327
 
     # The best paths insert in column 1, so sub(t[1]) lies below the passes' scores
     sums = model.round_sums(draft, reads, tables, 26)
