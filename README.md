@@ -67,8 +67,10 @@ Makefile comment and a probe script, nothing that a stage reads.
   DRT-1231 stop in the same session; the post-route stage leaves partition
   input pins and crowded nets over the hold-fix stage's slew limits, which
   that stage mends; the top's routers do not fit in memory beside a
-  sign-off of the top (the release run paused the ECO's router); review
-  rows 45, 48, 52 and 53 are open (`doc/design_review.rst`).
+  sign-off of the top (the release run paused the ECO's router); an applied
+  edit can still lower a window's score where the edit changes its
+  neighbours' context, which the candidate scores keep (review row 58);
+  review rows 45, 48, 52 and 53 are open (`doc/design_review.rst`).
 - CI (`.ci/run`, the test command `make ci`): the model's tests, both
   benches with coverage and mutants, `make own-assertions`, the partition
   through placement with its early sign-off and floorplan targets, and the
