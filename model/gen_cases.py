@@ -406,7 +406,7 @@ def link_cases(width):
           "slope: no later round aligns the long pass steeper than 2T + 1")
     cases.append(case)
 
-    rng = random.Random(4001)
+    rng = random.Random(4002)
     case = LinkCase("growth")
     case.config(tables)
     truth = random_template(rng, 260)
