@@ -404,6 +404,13 @@ def link_cases(width):
     window = model.polish(draft, reads, tables, 3, width)
     check(any(2 * len(round_.new_template) + 1 < len(doubled) for round_ in window.history[:-1]),
           "slope: no later round aligns the long pass steeper than 2T + 1")
+
+    # Paths that drift across the middle of the band, one round each, so that the
+    # qualities show the scorer's lanes off the centre
+    rng = random.Random(3)
+    for identifier in (0x5104, 0x5105):
+        truth, draft, reads = drift_window(rng, 128, rng.randint(5, 12))
+        case.window(identifier, 1, draft, reads, truth)
     cases.append(case)
 
     rng = random.Random(4002)
