@@ -253,6 +253,21 @@ def wide_tables():
     return model.Tables(transition, emission)
 
 
+def settled_tables():
+    """Context-free penalties: match 0, branch 10, stick 15, delete 12; em 0, ex 30, ei 10."""
+    return model.Tables([0, 10, 15, 12] * 16, [0, 30, 10] * 16)
+
+
+def settled_window():
+    """A draft and eight passes at quality 30 whose best paths insert a C in the draft's
+    first column. Every single edit lowers the draft's score."""
+    passes = ["CGCTTGACCTGACCGTAGATA", "GCTTGACCTGACGTGATA", "GCTTGACCTGACGTGATA",
+              "GCTTGACCTGACGTGATA", "GACTTGATCTGACGGTGAGGA", "GCTTGACCTGACGTGATA",
+              "GCTTGACATGACGTGATA", "GCTTGACCTGACGTTGATGA"]
+    reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
+    return model.encode_bases("GCTTGACCTGACGTGATA"), reads
+
+
 def band_edges_used(template, bases, quals, tables, width):
     """Whether the pass's best path in the band uses cell 0 and cell W-1. A band one cell
     narrower drops cell 0 alone, and one two cells narrower drops cell W-1 as well."""
@@ -389,9 +404,16 @@ def link_cases(width):
     window = model.polish(draft, reads, tables, 3, width)
     check(any(2 * len(round_.new_template) + 1 < len(doubled) for round_ in window.history[:-1]),
           "slope: no later round aligns the long pass steeper than 2T + 1")
+
+    # Paths that drift across the middle of the band, one round each, so that the
+    # qualities show the scorer's lanes off the centre
+    rng = random.Random(3)
+    for identifier in (0x5104, 0x5105):
+        truth, draft, reads = drift_window(rng, 128, rng.randint(5, 12))
+        case.window(identifier, 1, draft, reads, truth)
     cases.append(case)
 
-    rng = random.Random(4001)
+    rng = random.Random(4002)
     case = LinkCase("growth")
     case.config(tables)
     truth = random_template(rng, 260)
@@ -407,6 +429,12 @@ def link_cases(width):
     draft = truth[:20] + truth[23:]
     draft[45] = (draft[45] + 2) % 4
     case.window(0x7101, 2, draft, sequence_reads(rng, truth, 8), truth)
+    # Priced against the unedited base's candidate score, this window inserts a base and
+    # deletes it again in every other round until its limit
+    draft, reads = settled_window()
+    case.config(settled_tables())
+    case.window(0x7102, 2, draft, reads)
+    case.window(0x7103, 3, draft, reads)
     cases.append(case)
 
     rng = random.Random(6001)
@@ -503,6 +531,8 @@ def expect(name, reports):
         check(windows[0].capped and len(windows[0].template) == 256, "growth must be capped at 256")
     if name == "limit":
         check(windows[0].limit_reached and windows[0].pending > 0, "limit must stop with edits pending")
+        check(all(w.rounds == 1 and w.pending == 0 for w in windows[1:]),
+              "limit: the settled draft must come back after one round")
     if name == "config":
         check(windows[0].qualities != windows[1].qualities, "config tables must change the output")
         check(63 in windows[2].qualities, "config must reach the largest quality")
