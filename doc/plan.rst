@@ -321,19 +321,20 @@ output times of one window polished with a round limit of 2 and of 1.
 =============================================  =====================
 Part of a slot (T = 256, W = 26, s = 8)        Cycles
 =============================================  =====================
-Forward pass, 2T + s + 3W/2 + 15               574
-Backward pass and scorer, 2T + s + 3W/2 + 21   580
-Handover between passes and slots              about 10
-Slot                                           about 1,165
+Forward pass, 2T + s + 3W/2 + 16               575
+Backward pass and scorer, 2T + s + 2W + 24     596
+Handover between passes and slots              5
+Slot                                           1,176
 =============================================  =====================
 
 The forward and backward terms are the partition's measured pass times (see
-the aligner microarchitecture). 3W/2 covers the wavefront fill and the entry
-delay in which the band loads its first rows. The backward wavefront starts
-at cell W-1 only after that cell has finished forward column T, so its fill
-cannot hide in the forward drain, and the backward pass runs at two cycles a
-column to stay within the goal. Two slots and the selector's tail give about
-2,320 cycles against the goal of 2,750. The workload run measures 2,333.
+the aligner microarchitecture). 3W/2 and 2W cover the wavefront fill and the
+entry delay in which the band loads its first rows, which is longer in a
+backward pass because it may have to load every row. The backward wavefront
+starts at cell W-1 only after that cell has finished forward column T, so
+its fill cannot hide in the forward drain, and the backward pass runs at two
+cycles a column to stay within the goal. Two slots and the selector's tail
+of 14 cycles give 2,366 cycles at s = 8 against the goal of 2,750.
 
 Verification
 ============
@@ -809,27 +810,29 @@ as soon as the pass before it is done. The scheduler holds the first backward
 pass of a window until the packer has finished reading the banks for the
 window before it.
 
-The workload window (T = 256, eight passes, W = 24) runs as follows in
-simulation of the engine, counted at the partition pins:
+The workload window (T = 256, eight passes, W = 26) runs as follows in
+simulation of the engine, counted at the pins of the first partition between
+the edges that sample each signal:
 
 ==========================================  ======
 Step                                        Cycles
 ==========================================  ======
 ``ctl_start`` to the first column             2
-Forward columns, slot 0 (s = 3)             515
-Forward ``ctl_start`` to ``ctl_done``       567
+Forward ``ctl_start`` to ``ctl_done``       571
 Forward ``ctl_done`` to backward start        2
-Backward ``ctl_start`` to ``ctl_done``      573
+Backward ``ctl_start`` to ``ctl_done``      592
 Backward ``ctl_done`` to the next slot        3
 Last backward ``ctl_done`` to next round     14
-Round                                       2,305
 ==========================================  ======
 
-The testbench's workload run measures 2,333 cycles a round at its output
-header, against the goal of 2,750. The partition's drain after the last
-column (52 cycles forward and 56 backward) takes most of the margin over 4T,
-and the top adds 21 cycles a round besides the two cycles before each pass's
-first column.
+These are the figures of slot 0, whose s is 4. Slot 1 has s = 2 and takes
+two cycles less in each pass, so a round takes 2,343 cycles from its first
+``ctl_start`` to the next round's. The goal is judged at the output header,
+where the testbench's workload run measures 2,333 cycles a round against the
+goal of 2,750. The
+partition's drain after the last column (3W/2 + 14 cycles forward and 2W +
+22 backward) takes most of the margin over 4T, and the top adds 21 cycles a
+round besides the two cycles before each pass's first column.
 
 Scores and selection
 --------------------
