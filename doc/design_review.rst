@@ -266,4 +266,24 @@ route and the top's clock-tree stage.
      GCTTGACCTGACGTGATA: ins(C) at 1 gained 8 and lowered the score by             an edit can still lower the score where context matters
      29, then its deletion gained 29).                                             (model test ``applied_edits_raise_the_score``, an expected
                                                                                    failure).
+59   A subread longer than about 2T + 1, legal once deletions have       serious   Backward flits take a longer tap of the entry delay, W +    unit bench case pass_steep (make unit-aligner,
+     shortened the template (T = 82 cut to 57 in one round, a pass of              13 cycles against W/2 + 11 forward. The steepest passes     with ``srl_`` writes every other cycle and two of
+     164 bases), made the backward pass start with up to W rows to load            (all W rows to load) passed at W + 10 and failed at W + 8   three); bench run slope, third window
+     while the entry delay covered W/2 + 2; the first column entered               on the unit bench. Backward passes take 15 cycles more.
+     the band with rows still loading and every score of the pass came
+     out at the floor.
+60   Reset pins that overlap for about one core_clk period: one domain   serious   Both resets are decided once, in core_clk. The packer       bench run both_resets (48 overlaps of 0.1 to 3.55
+     saw an overlap and the other two separate resets, so the                      holds a restart flag while both are low, which crosses to   ns in both orders); RTL assertion
+     acceptance and written toggles ended unequal and no beat left                 res_clk and clears the acceptance toggle there while the    restart_toggles_equal (make own-assertions)
+     again, or a window delivered in full was reported as aborted.                 written toggle copies it, so the two end equal.
+61   A result reset in the last cycles before a window's header reached  serious   The cancel clears the selector's pipeline only in the       bench run res_reset (each of the 61 cycles before
+     the pins, or in a selection round: the selector cleared its whole             quality walk, and the packer marks a window open when it    a header; selection rounds every 7th cycle);
+     pipeline and dropped positions, so the scheduler waited for good;             takes its descriptor.                                       result_sweep in make own-assertions (selection
+     a descriptor taken just before the reset was lost without a                                                                               rounds one cycle at a time)
+     report.
+62   Credits of flits that the input buffer holds come back later than   minor     Not changed. The interface lists every hold (Credits) and   no test yet
+     three edges, and the decoder holds the buffer for one cycle after             the integration notes give the read assembler's four-cycle
+     the last header flit of every window, so at full rate each header             need and when the engine meets it. The bench's credit
+     delays the credits behind it by one more edge (read from the RTL,             check measures only the first eight flits into an idle
+     not simulated).                                                               engine.
 ===  ==================================================================  ========  ==========================================================  ==================================================
