@@ -210,11 +210,11 @@ cycle where the scheduler reads that line. A read that ignores the write to its 
 returns the old contents of the written address, and the lengths of passes 9 to 24 come
 out wrong.
 
-Six survivors remain, from eight draws. The top catches 28 of 30 mutants and 17 of 20
-in control logic, and the partition 30 of 30 and 17 of 20, in ``signoff run
-signoff/ccs_engine.toml --only lock,design,bench,coverage,mutants`` and the same for
-``signoff/ccs_aligner.toml``. None of them changes a port under legal inputs, so no test
-can catch them. Each argument rests on a property of internal signals, and each property
+The top catches 27 of 30 mutants and 18 of 20 in control logic, and the partition 30 of
+30 and 17 of 20, in ``signoff run signoff/ccs_engine.toml --only
+lock,design,bench,coverage,mutants`` and the same for ``signoff/ccs_aligner.toml``. One
+survivor at the top, in a scorer lane, is a gap of the cases (below). None of the others
+changes a port under legal inputs, so no test can catch them. Each argument rests on a property of internal signals, and each property
 is now asserted in every run of ``make own-assertions``, which passes. The counts are the
 cycles or events in which a property's condition applied, summed over the twelve runs.
 
@@ -266,6 +266,12 @@ Subread buffer, the last base of a pass fetching the next word
     back from the buffer at least 3 cycles before its first backward column
     (``shift_read_slack``, least 25 cycles over 5,016 words), and that no shift write is
     left waiting when a pass starts (``shift_write_done``, 1,956 starts).
+
+Scorer lane 18 of ``u_aligner2``, bit 0 of ``shift`` stuck at 0 in the decode of delta 0
+    The lane then takes the delta-0 operands in columns where the band moves up, so
+    group 0 scores of that lane are wrong in such columns of the third partition's passes.
+    The selector reads them only as the best edit of a position, and no window of the
+    cases has such a column decide an edit or a quality byte. Not answered yet.
 
 Each assertion was seen to fail once. ``make own-bad-assertions`` copies ``rtl/`` under
 ``build/own/cases``, applies one patch from ``tests/cases/own``, runs the bench with the
