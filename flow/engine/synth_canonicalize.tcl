@@ -1,6 +1,6 @@
 # The hardened partition is instantiated by name alone, since its netlist and views are
 # built with the RTL's default band width. The timer's Verilog reader takes no parameters.
-setparam -unset BAND_WIDTH -unset W t:ccs_aligner
+setparam -unset BAND_WIDTH -unset W -unset GROUP_SIZE t:ccs_aligner
 
 # Register arrays keep the RTL's names
 # The RTL's register arrays (the edit selector's stage results, the link's entries, the
