@@ -249,8 +249,9 @@ UNIT_FILES := sim/fakeram_256x128.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_
     $(shell python3 scripts/design_files.py designs/ccs_aligner.json) tb/aligner_tb.sv
 unit-aligner:
 	rm -rf build/unit_aligner
+	mkdir -p build/unit_aligner
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module aligner_tb \
-	    -Mdir build/unit_aligner $(UNIT_FILES) > build/unit_aligner.log 2>&1 || (tail -20 build/unit_aligner.log; exit 1)
+	    -Mdir build/unit_aligner $(UNIT_FILES) > build/unit_aligner/build.log 2>&1 || (tail -20 build/unit_aligner/build.log; exit 1)
 	set -e; for run in $(addprefix +case=,$(wildcard tests/cases/pass_*.hex)) \
 	        "+case=tests/cases/pass_steep.hex +noise=2" "+case=tests/cases/pass_full.hex +noise=2"; do \
 	    build/unit_aligner/Valigner_tb $$run > build/unit_aligner/run.log 2>&1 || true; \
