@@ -402,7 +402,7 @@ bind ccs_template_sequencer ccs_ring_checks u_ring_checks (
   .down  ({g_ring[1].down, g_ring[0].down})
 );
 
-bind ccs_pass_control ccs_entry_delay_checks #(.STAGES(ENTRY_DELAY)) u_entry_delay_checks (
+bind ccs_pass_control ccs_entry_delay_checks #(.STAGES(BACKWARD_ENTRY_DELAY)) u_entry_delay_checks (
   .clk   (clk),
   .rst   (rst),
   .stage (delayed)

@@ -9,9 +9,11 @@ import subprocess
 import sys
 import time
 
+# Verilator 5.046 stops with an internal error in its DFG pass on the pass control's entry
+# delay array once the checks are bound in, so that pass is off.
 VERILATOR_FLAGS = ["--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-                   "--x-initial", "unique", "--x-assign", "unique"]
+                   "--x-initial", "unique", "--x-assign", "unique", "-fno-dfg"]
 FAILURE = re.compile(r"BENCH FAIL|CHECKS |%Error|Assertion failed|\$error")
 TRIGGERED = re.compile(r"^ASSERTED (\w+) (\d+)(?: least (-?\d+))?$")
 
