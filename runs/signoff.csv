@@ -1,17 +1,17 @@
 name,figure,value
-ccs_aligner,bench_round_cycles,2319
-ccs_aligner,cell_area_um2,11077.5
-ccs_aligner,core_area_um2,27985.7
-ccs_aligner,die_area_um2,28713.2
+ccs_aligner,bench_round_cycles,2333
+ccs_aligner,cell_area_um2,10875.9
+ccs_aligner,core_area_um2,27455
+ccs_aligner,die_area_um2,28175.6
 ccs_aligner,excepted_endpoints,0
 ccs_aligner,exceptions,2
-ccs_aligner,hold_slack_ns,0.008193
+ccs_aligner,hold_slack_ns,0.004124
 ccs_aligner,period_ns,1.176
-ccs_aligner,power_mw,54.7283
-ccs_aligner,setup_slack_ns,0.027799
-ccs_aligner,synth_cells,78099
-ccs_aligner,timed_endpoints,41960
-ccs_aligner,wire_length_um,462221
+ccs_aligner,power_mw,54.5084
+ccs_aligner,setup_slack_ns,0.020696
+ccs_aligner,synth_cells,75818
+ccs_aligner,timed_endpoints,42876
+ccs_aligner,wire_length_um,459669
 ccs_engine,bench_round_cycles,2319
 ccs_engine,cell_area_um2,5464.22
 ccs_engine,core_area_um2,191700
