@@ -2,6 +2,52 @@
 Partition sign-off run
 =======================
 
+Layout of 6ae63f7 (four functional mends): SIGNOFF PASS
+========================================================
+
+The RTL of f832fc4 changes the partition in two places: backward flits wait
+W + 13 cycles in the entry delay, and the forward pass's score F(L, T) is
+gathered from the band's cells and sent with every group-1 beat. The first
+layout of 4d1c3e5 was stopped in its detailed route, since global route read
+-78.5 ps of setup on the path from ``template_length`` through the
+cell-of-row-L subtraction and a 26-way select into ``pass_score``. With the
+select decoded a cycle ahead and the score gathered in two registered steps
+(f832fc4), the partition was built again from synthesis in the working build
+folder: global route +8.6 ps setup and +15.0 ps hold, detailed route 77
+minutes at 12 threads, hold fix (full reroute) 75 minutes. ``make
+signoff-aligner`` passed every check but ``record``, which still held
+release 1.0's synthesized cells (78,099, now 75,818) and timed endpoints
+(41,960, now 42,876). ``signoff run signoff/ccs_aligner.toml -j 4 --record``
+then ended::
+
+    SIGNOFF PASS ccs_aligner: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+===========================  ==============================================
+Figure                       Value
+===========================  ==============================================
+Setup slack, func            +20.7 ps slow, +182.7 ps typical, +230.4 ps fast
+Hold slack, func             +21.4 ps slow, +11.4 ps typical, +4.1 ps fast
+Clock latency, slow          431 ps
+Clock skew, port skew        97.2 ps, 29.5 ps
+Clock-pin slew               49.9 ps (limit 60)
+Cells placed, cell area      78,947, 10,876 um2 (macros 5,979 um2)
+Synthesis                    75,818 cells, 70,957 logic cells
+IR drop, power               0.54%, 54.5 mW (34.2 mW in the SRAMs)
+Wire                         459,669 um, 0 router violations, DRC clean
+Mutants, all / control       100% / 85%
+===========================  ==============================================
+
+Register skew rose from 69.1 to 97.2 ps. A probe of the final netlist and
+extraction (slow corner, every sequential clock pin) puts nine registers
+20 to 25 ps above the rest: the seven ``compute_match`` flops of pair 10,
+``fetch_score[141]`` and two forward-store write stages, which are the pins
+whose clock slew the hold-fix stage mended with a buffer halfway along the
+wire (58 to 63 ps against its own 58 ps limit at the slow corner; sign-off's
+limit is 60 ps at the typical corner, where the worst pin reads 49.9 ps).
+Without them the registers spread over about 80 ps, with one forward-store
+branch (``g_macro[2].g_field[1]``) 18 ps below the next.
+
 Second rebuild (layout of e90b78f): SIGNOFF PASS
 ================================================
 
