@@ -989,8 +989,10 @@ through both levels. It is split 35 + 35 + 15 + 15 ps: 35 ps among the
 registers and clock-gate clock pins inside a partition, 35 ps among the top's
 own registers, 15 ps among the arrivals at the four partition clock pins, and
 15 ps for the partition's insertion delay tracking differently from the top's
-tree between the corners. The SRAM clock pins are outside the split: they are
-clocked early on purpose (below).
+tree between the corners. The SRAM clock pins count in the budget but stand
+outside the split, since they are clocked early on purpose (below), so the
+budget is missed with them: the partition of 6ae63f7 alone spreads 119.5 ps
+from its subread buffer's SRAM pin to its latest register at the slow corner.
 
 Every tree is built from LVT buffers (BUFx4 to BUFx16f) in clusters of up to
 30 sinks within 60 um, with the clock wire priced on M5. No clock gate is

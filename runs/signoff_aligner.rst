@@ -39,14 +39,17 @@ Mutants, all / control       100% / 85%
 ===========================  ==============================================
 
 Register skew rose from 69.1 to 97.2 ps. A probe of the final netlist and
-extraction (slow corner, every sequential clock pin) puts nine registers
-20 to 25 ps above the rest: the seven ``compute_match`` flops of pair 10,
-``fetch_score[141]`` and two forward-store write stages, which are the pins
-whose clock slew the hold-fix stage mended with a buffer halfway along the
-wire (58 to 63 ps against its own 58 ps limit at the slow corner; sign-off's
-limit is 60 ps at the typical corner, where the worst pin reads 49.9 ps).
-Without them the registers spread over about 80 ps, with one forward-store
-branch (``g_macro[2].g_field[1]``) 18 ps below the next.
+extraction (``scripts/probe_clock_arrivals.tcl``, slow corner, every
+sequential clock pin) finds the latest registers among the nine whose clock
+pins the hold-fix stage's slew mend put behind a buffer halfway along the
+wire: the six ``compute_match`` flops of pair 10 (515 to 516 ps),
+``fetch_score[141]`` (523.2 ps) and two forward-store write stages (499.7
+and 502.7 ps), against 498.2 ps for the latest other register. They read 58
+to 63 ps of slew at the slow corner against the stage's own 58 ps limit;
+sign-off's limit is 60 ps at the typical corner, where the worst pin reads
+49.9 ps. The earliest register is 420.6 ps (forward-store branch
+``g_macro[2].g_field[1]``, 18 ps below the next), so without the nine the
+registers spread 77.6 ps. The subread buffer's SRAM pin is at 403.7 ps.
 
 Second rebuild (layout of e90b78f): SIGNOFF PASS
 ================================================
