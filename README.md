@@ -18,107 +18,104 @@ the floorplan ECO's link pins.
 
 ## Status
 
-**Release 1.0** is the release run of 1798ba0 (`runs/release.rst`): one
-`make -j 4 -k signoff SIGNOFF_FLAGS=--release` from a fresh clone with an
-empty build folder rebuilt the partition, the base top and the floorplan ECO
-to GDS, and ran sign-off under the release bars and every own check, in
-5 h 46 min. All three configurations ended **SIGNOFF PASS** and every own
-check passed on both revisions. One target of the specification stays open, the
-partition's 35 ps share of the clock-skew budget (below), so the block is
-not signed off against every target of its specification. Make was started once more in the same
-clone after sign-off refused `--record` beside `--release`; the stages
-built before were up to date by content and did not run again (the record
-says what did). The repository's later commits change documents, records, a
-Makefile comment and a probe script, nothing that a stage reads.
+The current RTL (6ae63f7 and later, unchanged since) mends four functional
+defects found at the ports: steep backward passes after a template has
+shrunk, short overlaps of the two reset pins, a result reset just before a
+header or in a selection round, and edits priced below the template's real
+score (review rows 58 to 61, with a test each). The partition has been laid
+out and signed off on it; the top has been laid out from it in the working
+build folder, but its sign-off, the own checks on its layout, the floorplan
+ECO and the ECO's sign-off have not run yet (`signoff/pending`). **The block
+is therefore not signed off on its current RTL.** Release 1.0 (1798ba0, RTL
+of 3a8cb64, `runs/release.rst`) is the last top signed off at every level,
+and it lacks the four mends.
 
-- Partition `ccs_aligner`: SIGNOFF PASS, 28 checks. The release run
-  rebuilt it bit for bit as signed off at 9816fbb (`runs/signoff_aligner.rst`),
-  and the same partition serves both revisions.
-- Top `ccs_engine`, base revision: SIGNOFF PASS, 29 checks. The release
-  run's top is a new layout, not that of cf05781: the top's global placement
-  diverged at its 230th iteration on identical inputs and thread count, so a
-  rebuild of the top gives a layout of the same quality, not the same one.
-  The figures below are the release run's; those of cf05781 are in
-  `runs/signoff_engine.rst`. The hold-fix stage derates the partitions'
-  delays for hold, since their fast views run about 20 ps late against flat
-  timing (review row 55, cause found: one arc a pin from the timer's model
-  writer), and splits crowded nets whose far pins the router had pushed over
-  the slew limit.
-- Top, ECO revision (`eco/`, on the release run's base): SIGNOFF PASS, 30
-  checks, with its `[frozen]` table (clock tree, ports, logic and outline:
-  0 changes) and the ECO's budgets of 612 and 375 ps as read by the run.
-  136 instances added, none moved: 0.33% against 2%. The ECO's first
-  revision on the base of cf05781 is in `runs/eco.rst`.
-- Hand-off: `make handoff` writes both revisions' views, each level in its
-  folder under `build/handoff/base` and `build/handoff/eco`: GDS, abstract
-  LEF, Liberty at the slow, fast and typical corners, netlist, SPEF (one set
-  of extraction rules serves every corner) and the SDC of each mode written
-  by the timer, which sources nothing. `make handoff` ran in the release run's clone after it, on release 1.0's layouts, and wrote all 36 views of the two revisions (`runs/release.rst`). Which view serves which
-  revision is in `doc/integration.rst`.
-- Open, with cause (`signoff/pending`): partition register skew 69.1 ps on
-  its final route against the 35 ps share (three attempts in
-  `runs/clock_tree.rst`; the full reroute of its hold-fix stage moved it
-  from 52.8 ps), while the budget it belongs to, flat skew within 100 ps, is
-  met: 98.7 ps on the release run's base, with 1.3 ps to spare.
-- Known weaknesses: the partition's hold-fix stage routes the whole
-  partition again (an hour), because the incremental route after its edits
-  did not converge; the top's global placement is not repeatable run to
-  run; the top's post-route stage and the ECO's route step still retry a
-  DRT-1231 stop in the same session; the post-route stage leaves partition
-  input pins and crowded nets over the hold-fix stage's slew limits, which
-  that stage mends; the top's routers do not fit in memory beside a
-  sign-off of the top (the release run paused the ECO's router); an applied
-  edit can still lower a window's score where the edit changes its
-  neighbours' context, which the candidate scores keep (review row 58);
-  review rows 45, 48, 52 and 53 are open (`doc/design_review.rst`).
-- CI (`.ci/run`, the test command `make ci`): the model's tests, both
-  benches with coverage and mutants, `make own-assertions`, the partition
-  through placement with its early sign-off and floorplan targets, and the
-  top's early sign-off on its own netlist; the last landing passed in
-  985 s.
+- Partition `ccs_aligner`, layout of 6ae63f7: **SIGNOFF PASS**, 28 checks,
+  in a run that recorded its figures (`runs/signoff_aligner.rst`); the
+  plain run before it passed every check but `record`, which still held
+  release 1.0's cell and endpoint counts.
+- Top `ccs_engine`: release 1.0 passed 29 checks (base) and 30 (ECO, 136
+  instances added, none moved, frozen table unchanged). The figures below
+  for the top are release 1.0's.
+- Open, with cause (`signoff/pending`):
+  - Flat clock skew now counts every sequential clock pin, the SRAMs'
+    included, and the 100 ps budget is missed: a probe of the partition of
+    6ae63f7 alone reads 119.5 ps at the slow corner from its subread
+    buffer's SRAM pin to its latest register. The SRAMs are clocked early
+    on purpose to pay for their input hold. The flat figure of the current
+    layout is not measured yet (review row 63).
+  - Partition register skew 97.2 ps against its 35 ps share (69.1 ps on
+    release 1.0). The latest registers are those whose clock pins the
+    hold-fix stage's slew mend put behind a buffer; without them the
+    registers spread 77.6 ps.
+  - The top and the ECO on the current RTL, as above.
+  - The proof that a stage of the pass control's entry delay may load
+    during reset (it backs a mutant survivor's argument) found no result
+    in 1500 s on the longer delay line of the current RTL.
+- Known weaknesses: an applied edit can still lower a window's score where
+  the edit changes its neighbours' context, which the candidate scores keep
+  (review row 58, a listed model test that fails); one scorer-lane mutant of
+  the top survives since the top no longer reads sub(t[j]) (`doc/checks.rst`);
+  credits of held flits come back late behind every window header (review
+  row 62); the partition's hold-fix stage routes the whole partition again
+  (75 minutes here); the top's global placement is not repeatable run to
+  run; the top's post-route stage and the ECO's route step retry a DRT-1231
+  stop in the same session; the top's routers do not fit in memory beside a
+  sign-off of the top; review rows 45, 48, 52 and 53 are open
+  (`doc/design_review.rst`).
+- CI (`.ci/run`, the test command `make ci`): the model's tests, the
+  partition's unit bench, both benches with coverage and mutants, `make
+  own-assertions`, the partition through placement with its early sign-off
+  and floorplan targets, and the top's early sign-off on its own netlist. A
+  run from a fresh clone of 5ee53df passed in 20 min 18 s beside the top's
+  detailed route.
 
-| Target | Specification | Base revision | ECO revision | Run (commit) |
-| --- | --- | --- | --- | --- |
-| Round, 8 passes, T = 256 | at most 2,750 cycles | 2,319 cycles | 2,319 cycles | signoff goals, release run (1798ba0) |
-| Bench runs on RTL | all pass | pass, 16 of 16 items | pass, 16 of 16 items | signoff bench, release run (1798ba0) |
-| Mutants, all / control | 85% / 70% | pass; the six survivors change no port, their arguments' properties are asserted in every bench run, the pass control's is proved | pass | signoff mutants, release run (1798ba0); `doc/checks.rst` |
-| Top setup, slow corner | WNS >= 0 | +40.1 ps | +37.8 ps | signoff slack, release run (1798ba0) |
-| Top hold, fast corner | WNS >= 0 | +15.9 ps | +15.8 ps | signoff slack, release run (1798ba0) |
-| Link and stream budgets | base 470 / 292 ps; ECO 612 / 375 ps | closed at 612 / 375 ps | 612 / 375 ps as read | signoff sdc, slack, release run (1798ba0) |
-| Top clock | slew 60 ps, port skew 58.8 ps | slew 40.7 ps, port skew 31.2 ps, register skew 68.5 ps, latency 578 ps (slow) | 40.7 ps, 30.6 ps, 68.0 ps, 579 ps | signoff clocks, release run (1798ba0) |
-| Flat timing, both levels | WNS >= 0 | setup +27.8 ps, hold +8.2 ps | +27.8 ps, +8.2 ps | own check, release run (1798ba0) |
-| Flat clock skew | at most 100 ps a domain | core_clk 98.7 ps (slow), 85.1 ps (fast); res_clk 6.9 ps | 96.1, 82.7, 6.9 ps | own check, release run (1798ba0) |
-| Top IR drop | at most 2.2% | 1.83% | 1.83% | signoff ir, release run (1798ba0) |
-| Top power, workload | - | 266.2 mW | 266.0 mW | signoff power, release run (1798ba0) |
-| Top DRC, LVS, routing | clean | clean | clean | signoff drc, lvs, routing, release run (1798ba0) |
-| Die area | at most 194,500 um2 | 193,649 um2 | 193,649 um2 | signoff goals, release run (1798ba0) |
-| Top channels | at most 12 um | 11.826 um | 11.826 um | own check, release run (1798ba0) |
-| SLVT share | at most 25% | 0% (top), 0% (partition) | 0% | own check, release run (1798ba0) |
-| Scan shift | every chain shifts | 40 of 40 top chains, 8 of 8 partition chains | 40 of 40 | own check, release run (1798ba0) |
-| Four-state reset | no control output unknown | 0 unknown samples on the synthesized netlists of both levels and on the RTL | same netlists | own check, release run (1798ba0) |
-| ECO: instances added or moved | at most 2% | - | 136 added, 0 moved (0.33% of 41,462) | own check, signoff goals, release run (1798ba0) |
-| ECO: frozen clock tree, ports, logic, outline | unchanged | - | 0 changes | signoff frozen, release run (1798ba0) |
-| Top cells | 32,000 planned, synthesis at most 48,000 | 37,368 synthesized | same netlist | signoff size, release run (1798ba0) |
-| Partition cells | 52,000 planned, synthesis at most 78,000 | 78,099 synthesized, 73,167 without buffers and ties (the check's count) | same | signoff size, release run (1798ba0) |
-| Partition setup / hold | WNS >= 0 | +27.8 ps (slow) / +8.2 ps (fast) | same | signoff slack, release run (1798ba0); equal to 9816fbb |
-| Partition clock | skew share 35 ps, slew 60 ps, port skew 58.8 ps | register skew 69.1 ps (open), port skew 23.6 ps, slew 53.8 ps, latency 419 ps | same | signoff clocks, release run (1798ba0) |
-| Partition utilization | at most 54% | 50.8% | same | own check, release run (1798ba0) |
-| Partition IR, power, DRC, LVS | 0.8% | 0.63%, 54.7 mW, clean, clean | same | signoff, release run (1798ba0) |
+Figures that rest on the SRAMs' typical-only timing views, timed at the slow
+and fast corners with 10% derates, are marked (est.): slack, flat timing,
+clock skew and power.
+
+| Target | Specification | Current RTL (6ae63f7) | Release 1.0 base | Release 1.0 ECO | Run |
+| --- | --- | --- | --- | --- | --- |
+| Round, 8 passes, T = 256 | at most 2,750 cycles | 2,333 cycles | 2,319 cycles | 2,319 cycles | signoff goals, partition sign-off of 6ae63f7; release run (1798ba0) |
+| Bench runs on RTL | all pass | 16 of 16 items (top's bench), 15 of 15 (partition's sign-off) | 16 of 16 | 16 of 16 | signoff bench |
+| Partition unit bench | all pass | 10 of 10 runs | - | - | make unit-aligner |
+| Mutants, all / control | 85% / 70% | partition 100% / 85%; top 27 of 30 / 18 of 20 | pass | pass | signoff mutants; `doc/checks.rst` |
+| Top setup, slow corner | WNS >= 0 | not signed off | +40.1 ps (est.) | +37.8 ps (est.) | signoff slack, release run (1798ba0) |
+| Top hold, fast corner | WNS >= 0 | not signed off | +15.9 ps (est.) | +15.8 ps (est.) | signoff slack, release run (1798ba0) |
+| Link and stream budgets | base 470 / 292 ps; ECO 612 / 375 ps | not signed off | closed at 612 / 375 ps (est.) | 612 / 375 ps as read (est.) | signoff sdc, slack, release run (1798ba0) |
+| Top clock | slew 60 ps, port skew 58.8 ps | not signed off | slew 40.7 ps, port skew 31.2 ps, register skew 68.5 ps, latency 578 ps (slow, est.) | 40.7 ps, 30.6 ps, 68.0 ps, 579 ps (est.) | signoff clocks, release run (1798ba0) |
+| Flat timing, both levels | WNS >= 0 | not run | setup +27.8 ps, hold +8.2 ps (est.) | +27.8 ps, +8.2 ps (est.) | own check, release run (1798ba0) |
+| Flat clock skew, every sequential clock pin | at most 100 ps a domain | **missed**: partition alone 119.5 ps with its SRAM pin (slow, est.); flat not run | 98.7 ps (slow), 85.1 ps (fast) over registers only, the SRAM pins not counted (est.) | 96.1, 82.7 ps, registers only (est.) | probe of the partition of 6ae63f7; own check, release run (1798ba0) |
+| Top IR drop | at most 2.2% | not signed off | 1.83% | 1.83% | signoff ir, release run (1798ba0) |
+| Top power, workload | - | not signed off | 266.2 mW (est.) | 266.0 mW (est.) | signoff power, release run (1798ba0) |
+| Top DRC, LVS, routing | clean | not signed off | clean | clean | signoff drc, lvs, routing, release run (1798ba0) |
+| Die area | at most 194,500 um2 | not signed off | 193,649 um2 | 193,649 um2 | signoff goals, release run (1798ba0) |
+| Top channels | at most 12 um | not run | 11.826 um | 11.826 um | own check, release run (1798ba0) |
+| SLVT share | at most 25% | partition 0% | 0% (top), 0% (partition) | 0% | own check |
+| Scan shift | every chain shifts | partition @@SCAN@@ | 40 of 40 top chains, 8 of 8 partition chains | 40 of 40 | own check |
+| Four-state reset | no control output unknown | 0 unknown samples on the synthesized netlists of both levels and on the RTL | same | same netlists | own check |
+| ECO: instances added or moved | at most 2% | not run | - | 136 added, 0 moved (0.33% of 41,462) | own check, signoff goals, release run (1798ba0) |
+| ECO: frozen clock tree, ports, logic, outline | unchanged | not run | - | 0 changes | signoff frozen, release run (1798ba0) |
+| Top cells | 32,000 planned, synthesis at most 48,000 | 38,042 synthesized (Yosys count) | 37,368 synthesized | same netlist | synthesis report; signoff size, release run (1798ba0) |
+| Partition cells | 52,000 planned, synthesis at most 78,000 | 75,818 synthesized, 70,957 logic cells | 78,099 synthesized, 73,167 without buffers and ties | same | signoff size |
+| Partition setup / hold | WNS >= 0 | +20.7 ps (slow) / +4.1 ps (fast) (est.) | +27.8 ps / +8.2 ps (est.) | same | signoff slack |
+| Partition clock | skew share 35 ps, slew 60 ps, port skew 58.8 ps | register skew 97.2 ps (open), port skew 29.5 ps, slew 49.9 ps, latency 431 ps (est.) | 69.1 ps (open), 23.6 ps, 53.8 ps, 419 ps (est.) | same | signoff clocks |
+| Partition utilization | at most 54% | 51.2% | 50.8% | same | own check |
+| Partition IR, power, DRC, LVS | 0.8% | 0.54%, 54.5 mW (est.), clean, clean | 0.63%, 54.7 mW (est.), clean, clean | same | signoff |
 
 Open items are listed in `signoff/pending` and in the run records under
-`runs/`; `runs/timing_summary.rst` has setup and hold by mode and corner for
-each level and revision.
+`runs/`; `runs/timing_summary.rst` has release 1.0's setup and hold by mode
+and corner for each level and revision.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a8cb64. The last changes before the freeze came
-from the flow's reports: the partition's group clock gates moved onto the core
-clock (5e83395, proved equivalent) and the assertions wait for each domain's
-reset (3a8cb64, from the gatesim check). The netlists in the layouts were
-synthesized from the RTL of 5e83395; the assertion change reaches no logic,
-and sign-off's rtl and equiv checks compare the final partition netlist with
-the frozen RTL. A later RTL change needs a reason from a report, a review or
-a failing test, stated in its commit.
+The RTL was frozen at 3a8cb64 for release 1.0 and changed after it only for
+four failing tests at the ports (review rows 58 to 61): the partition at
+4d1c3e5 and f832fc4 (a longer entry delay for backward passes, the pass
+score on the group-1 beats), the top at the merges d534e74 (resets) and
+e51a856 (edit pricing). The RTL of 6ae63f7 is frozen again. A later change
+needs a reason from a report, a review or a failing test, stated in its
+commit.
 
 ## Layout of the repository
 
@@ -145,8 +142,9 @@ Verilog, KLayout, Python 3 and the `signoff` command. `signoff` is the
 project's sign-off and is needed to run the checks; only its SIGNOFF PASS
 counts as signed off.
 
-    make ci                 # the test command: the model's tests, benches with coverage and
-                            # mutants, the bench with the RTL assertions (make own-assertions),
+    make ci                 # the test command: the model's tests, the partition's unit bench
+                            # (make unit-aligner), benches with coverage and mutants, the bench
+                            # with the RTL assertions (make own-assertions),
                             # the partition through placement with its early sign-off
                             # and floorplan targets, and the top's early sign-off on a netlist
                             # of its own
