@@ -23,9 +23,12 @@ defects found at the ports: steep backward passes after a template has
 shrunk, short overlaps of the two reset pins, a result reset just before a
 header or in a selection round, and edits priced below the template's real
 score (review rows 58 to 61, with a test each). The partition has been laid
-out and signed off on it; the top has been laid out from it in the working
-build folder, but its sign-off, the own checks on its layout, the floorplan
-ECO and the ECO's sign-off have not run yet (`signoff/pending`). **The block
+out and signed off on it. The top has been taken from it through detailed
+route and the post-route stage in the working build folder (global route
+-4.2 ps setup and +8.9 ps hold; post-route stage +12.4 ps and +15.8 ps by
+its own timer), but its hold-fix stage, sign-off, the own checks on its
+layout, the floorplan ECO and the ECO's sign-off have not finished
+(`signoff/pending`). **The block
 is therefore not signed off on its current RTL.** Release 1.0 (1798ba0, RTL
 of 3a8cb64, `runs/release.rst`) is the last top signed off at every level,
 and it lacks the four mends.
@@ -92,7 +95,7 @@ clock skew and power.
 | Die area | at most 194,500 um2 | not signed off | 193,649 um2 | 193,649 um2 | signoff goals, release run (1798ba0) |
 | Top channels | at most 12 um | not run | 11.826 um | 11.826 um | own check, release run (1798ba0) |
 | SLVT share | at most 25% | partition 0% | 0% (top), 0% (partition) | 0% | own check |
-| Scan shift | every chain shifts | partition @@SCAN@@ | 40 of 40 top chains, 8 of 8 partition chains | 40 of 40 | own check |
+| Scan shift | every chain shifts | partition 8 of 8 chains | 40 of 40 top chains, 8 of 8 partition chains | 40 of 40 | own check |
 | Four-state reset | no control output unknown | 0 unknown samples on the synthesized netlists of both levels and on the RTL | same | same netlists | own check |
 | ECO: instances added or moved | at most 2% | not run | - | 136 added, 0 moved (0.33% of 41,462) | own check, signoff goals, release run (1798ba0) |
 | ECO: frozen clock tree, ports, logic, outline | unchanged | not run | - | 0 changes | signoff frozen, release run (1798ba0) |
