@@ -11,7 +11,7 @@ result clock domain. The design holds 26 SRAM macros.
 
 ![Top level](doc/ccs_engine_final.png)
 
-The picture is the routed top of the release run (1798ba0): the four partitions (green, as
+The picture is the routed top of the current RTL (layout of 6ae63f7, not yet signed off): the four partitions (green, as
 abstracts), the top's six macros (blue) in the south-centre tile, the notch
 at the northeast and, in yellow, the channel kept free along the notch for
 the floorplan ECO's link pins.
@@ -23,12 +23,11 @@ defects found at the ports: steep backward passes after a template has
 shrunk, short overlaps of the two reset pins, a result reset just before a
 header or in a selection round, and edits priced below the template's real
 score (review rows 58 to 61, with a test each). The partition has been laid
-out and signed off on it. The top has been taken from it through detailed
-route and the post-route stage in the working build folder (global route
--4.2 ps setup and +8.9 ps hold; post-route stage +12.4 ps and +15.8 ps by
-its own timer), but its hold-fix stage, sign-off, the own checks on its
-layout, the floorplan ECO and the ECO's sign-off have not finished
-(`signoff/pending`). **The block
+out and signed off on it. The top has been laid out from it to GDS in the
+working build folder (global route -4.2 ps setup and +8.9 ps hold;
+post-route stage +12.4 ps and +15.8 ps by its own timer; the hold-fix stage
+added 116 buffers), but its sign-off, the own checks on its layout, the
+floorplan ECO and the ECO's sign-off have not run (`signoff/pending`). **The block
 is therefore not signed off on its current RTL.** Release 1.0 (1798ba0, RTL
 of 3a8cb64, `runs/release.rst`) is the last top signed off at every level,
 and it lacks the four mends.
