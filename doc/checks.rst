@@ -99,10 +99,22 @@ Entry delay proof
 stage of the entry delay also loads the stage before it during reset, and a miter that
 drives the original and the copy from the same inputs and asserts that every output is
 equal. The miter assumes that a reset, once asserted, lasts at least two edges, and that
-``test_mode`` is 0. SymbiYosys proves it with ABC's PDR from a start of zeros, with the
-clock gates' latches modelled as they are. On the 24-stage line of release 1.0 a stage
-took 5 to 8 minutes on one core, so the check is not in CI. On the 39-stage line of the
-current RTL stage 12 found no result in 1500 s (PDR at frame 74), so the check fails.
+``test_mode`` is 0. Both copies start from zeros, with the clock gates' latches modelled
+as they are (SymbiYosys multiclock).
+
+The comparison of outputs alone is far from inductive, so the miter also asserts three
+lemmas on the state of both copies, read through hierarchical references:
+
+- every register and gate latch is equal in both copies, except the changed stage,
+- the changed stage is equal too, except after the first edge of a reset,
+- after a reset edge the original's whole line holds zero.
+
+The lemmas are proved with the comparison, so they add no assumption. SymbiYosys proves
+all of them by k-induction (smtbmc with Yices, depth 6). A cover then has to show the
+changed stage differing from the original's under the assumptions, so that a vacuous
+proof fails. Without a proof, a bounded search (depth 90) with the comparison alone looks
+for an output that differs. A stage takes about 5 s and the bad input about 40 s. The
+check is not in CI.
 
 Scan shift
 ----------
@@ -263,11 +275,10 @@ Pass control, one stage of the entry delay loading during reset (stage 17 of ``u
     edge of a reset (``entry_delay_clear``, 4,580 edges) and that the partition's reset
     lasts at least two edges (``reset_two_edges``, 300 resets). Only a reset of one edge
     would show the mutant, and the minimum reset length of the interface description
-    rules that out. ``make own-entry-delay-proof`` proved, for both drawn stages on
-    release 1.0's RTL, that no output of ``ccs_pass_control`` changes under any input
-    when a reset lasts two edges, and without that assumption the proof finds a
-    difference (``make own-bad-entry-delay-proof``). On the current RTL's longer line
-    the proof times out, so this argument rests on the assertions alone.
+    rules that out. ``make own-entry-delay-proof`` proves, for both drawn stages on the
+    current RTL, that no output of ``ccs_pass_control`` changes under any input when a
+    reset lasts two edges. Without that assumption the search finds an output that
+    differs (``make own-bad-entry-delay-proof``).
 
 Band pair 3, the store-only column writing the score and exit registers
     At column 0 of a forward pass, cells 6 and 7 hold rows -7 and -6, so the column would

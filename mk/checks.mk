@@ -90,7 +90,7 @@ own-assertions:
 
 # Proof that a stage of the entry delay loading during reset changes no output of the
 # pass control, for the two stages that the mutation check drew (17 at the top, 12 in the
-# partition). Each took 5 to 8 minutes on one core on the 24-stage line of release 1.0.
+# partition). Lemmas on both copies' state make it k-induction, about 5 s a stage.
 OWN_PROOF := python3 scripts/own/entry_delay_proof.py
 
 own-entry-delay-proof:
