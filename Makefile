@@ -273,8 +273,28 @@ SIGNOFF_FLAGS ?=
 signoff-aligner: build/ccs_aligner/final.gds build/ccs_aligner/final.odb
 	$(SIGNOFF) run signoff/ccs_aligner.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-engine: build/ccs_engine/final.gds build/ccs_engine/final.odb build/ccs_aligner/abstract.done
+signoff-engine: build/ccs_engine/final.gds build/ccs_engine/final.odb build/ccs_aligner/abstract.done power-sources
 	$(SIGNOFF) run signoff/ccs_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Feed points of the top's drop analysis
+# The bumps stand at fixed distances from the die's edges, so the points under them follow
+# the top's outline and grid. Both top configurations hold a copy, and a sign-off of the
+# top stops when a copy differs from the points of the present grid. power-sources-write
+# puts the present points into both.
+TOP_CONFIGS := signoff/ccs_engine.toml signoff/ccs_engine_eco.toml
+.PHONY: power-sources power-sources-write
+build/ccs_engine/sources.sha: FORCE | build/ccs_engine/pdn.odb
+	@$(STAMP) $@ scripts/bump_sources.tcl build/ccs_engine/pdn.odb
+
+build/ccs_engine/sources.toml: build/ccs_engine/sources.sha
+	SOURCES_ODB=build/ccs_engine/pdn.odb SOURCES_OUT=$@ openroad -exit -no_splash scripts/bump_sources.tcl > build/ccs_engine/sources.log 2>&1 \
+	    || { tail -5 build/ccs_engine/sources.log; rm -f $@; exit 1; }
+
+power-sources: build/ccs_engine/sources.toml
+	python3 scripts/power_sources.py --sources $< --check $(TOP_CONFIGS)
+
+power-sources-write: build/ccs_engine/sources.toml
+	python3 scripts/power_sources.py --sources $< --write $(TOP_CONFIGS)
 
 # Under make -j, each group of own checks starts once its inputs exist: those on the RTL
 # and the synthesized netlists while the levels are laid out, those on the base layouts
@@ -328,7 +348,8 @@ handoff: handoff-base-ccs_aligner handoff-base-ccs_engine handoff-eco-ccs_aligne
 # side by side.
 ci:
 	$(MAKE) -j 3 BENCH_JOBS=6 ci-parts
-ci-parts: model-test unit-aligner bench-aligner bench-engine own-assertions place-aligner early-aligner check-aligner early-engine
+ci-parts: model-test unit-aligner bench-aligner bench-engine own-assertions own-entry-delay-proof own-bad-entry-delay-proof \
+           place-aligner early-aligner check-aligner early-engine
 
 # The project's own checks
 include mk/checks.mk

@@ -113,8 +113,8 @@ The lemmas are proved with the comparison, so they add no assumption. SymbiYosys
 all of them by k-induction (smtbmc with Yices, depth 6). A cover then has to show the
 changed stage differing from the original's under the assumptions, so that a vacuous
 proof fails. Without a proof, a bounded search (depth 90) with the comparison alone looks
-for an output that differs. A stage takes about 5 s and the bad input about 40 s. The
-check is not in CI.
+for an output that differs. A stage takes about 5 s and the bad input about 40 s, and
+both run in CI.
 
 Scan shift
 ----------

@@ -56,7 +56,7 @@ $(ECO_ENGINE)/abstract.done: $(ECO_ENGINE)/abstract.sha
 eco-engine-floorplan: $(ECO_ENGINE)/final.gds
 abstract-engine-eco: $(ECO_ENGINE)/abstract.done
 
-signoff-engine-eco: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.odb build/ccs_aligner/abstract.done
+signoff-engine-eco: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.odb build/ccs_aligner/abstract.done power-sources
 	$(SIGNOFF) run signoff/ccs_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The project's own checks that apply to the ECO's layout. Four-state reset works on

@@ -167,6 +167,28 @@ foreach clock [lsort [dict keys $arrivals]] {
     }
     spread $clock all $pins
     spread $clock registers $registers
+
+    # Breakdown for the log: each SRAM, and the registers of each partition and of the top
+    set groups {}
+    foreach entry $pins {
+        lassign $entry arrival name kind
+        if {$kind eq "memory"} {
+            puts [format "arrival %s sram %s %.1f" $clock $name $arrival]
+            continue
+        }
+        set group top
+        regexp {^(u_aligner[0-9])/} $name -> group
+        dict lappend groups $group $arrival
+    }
+    foreach group [lsort [dict keys $groups]] {
+        set values [lsort -real [dict get $groups $group]]
+        set sum 0.0
+        foreach value $values {
+            set sum [expr {$sum + $value}]
+        }
+        puts [format "arrival %s registers %s %d min %.1f mean %.1f max %.1f" $clock $group [llength $values] \
+            [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+    }
 }
 puts "RESULT unclocked [llength $unclocked] [lindex $unclocked 0]"
 puts "RESULT end"
