@@ -240,6 +240,62 @@ def drift_window(rng, length, size):
     return truth, make_draft(rng, truth, 1, 1, 1), reads
 
 
+def rising_shifts(length, span):
+    """Columns with a shift opportunity, where the band of a pass span bases longer rises."""
+    opportunity = model.shift_opportunities(length, span)
+    return [j for j in range(1, length + 1) if opportunity[j]]
+
+
+def lagging_read(rng, truth, span, lag):
+    """A subread span bases longer than the molecule. With no extra base over the band's first
+    lag rises, its path falls lag rows below the band's centre. An extra base ahead of each
+    of the next span - 2 lag rises holds it there, and the rest come ahead of the last two
+    bases."""
+    held = rising_shifts(len(truth), span)[lag:span - lag]
+    bases = []
+    for j, base in enumerate(truth, 1):
+        if j in held:
+            bases.append(rng.randrange(4))
+        if j == len(truth) - 1:
+            bases += [rng.randrange(4) for _ in range(span - len(held))]
+        bases.append(base)
+    return bases, [good_quality(rng) for _ in bases]
+
+
+def lane_window(rng, length, width, lane):
+    """Eight passes of the molecule, of which the third partition's two lag behind a rising band
+    on the cell that the scorer lane rates (cell W - 1 - lane) and are held there at two rises.
+    At those columns three other passes read one other base, so that a substitution can be
+    the best edit there, at a low quality."""
+    lag = width // 2 - (width - 1 - lane)
+    span = 2 * lag + 2
+    held = rising_shifts(length, span)[lag:span - lag]
+    truth = random_template(rng, length)
+    reads = []
+    for n in range(8):
+        if n % 4 == 2:
+            reads.append(lagging_read(rng, truth, span, lag))
+        else:
+            reads.append((list(truth), [good_quality(rng) for _ in truth]))
+    for j in held:
+        other = rng.choice([base for base in range(4) if base not in truth[j - 2:j + 1]])
+        for n in (0, 1, 4):
+            reads[n][0][j - 1] = other
+    return truth, reads, held
+
+
+def path_on_cell(template, bases, quals, tables, span, width, cell, columns):
+    """Whether a best path of the pass runs through the cell at each column, with the band
+    rising into that column."""
+    result = model.align(template, bases, quals, tables, span, width)
+    for j in columns:
+        if result.offsets[j] != result.offsets[j - 1] + 1:
+            return False
+        if result.F[j][cell] + result.B[j][cell] != result.score():
+            return False
+    return True
+
+
 def wide_tables():
     """Penalties up to 75, so that their upper bits reach the band, over every quality bin."""
     transition = []
@@ -411,6 +467,22 @@ def link_cases(width):
     for identifier in (0x5104, 0x5105):
         truth, draft, reads = drift_window(rng, 128, rng.randint(5, 12))
         case.window(identifier, 1, draft, reads, truth)
+
+    # A scorer lane picks the forward scores of its substitution terms by the band's shift, and
+    # the selector reads a substitution only as a position's best edit. The third partition's
+    # paths sit on the cell of lane 18 at two rises, where a substitution is the best edit at
+    # a low quality, so a wrong pick in that lane changes a quality byte.
+    rng = random.Random(3201)
+    lane = 18
+    truth, reads, held = lane_window(rng, 32, width, lane)
+    case.window(0x5106, 1, truth, reads, truth)
+    spans = model.slot_spans(len(truth), [len(bases) for bases, _ in reads])
+    for n in (2, 6):
+        check(path_on_cell(truth, *reads[n], tables, spans[n // 4], width, width - 1 - lane, held),
+              "slope: pass %d must sit on the cell of lane %d at every rise where it is held" % (n, lane))
+    selection = model.polish(truth, reads, tables, 1, width).history[0]
+    check(all(selection.best[j - 1] < 4 and 0 < selection.qualities[j - 1] < 63 for j in held),
+          "slope: a substitution must be the best edit, at a quality of 1 to 62, where the paths are held")
     cases.append(case)
 
     rng = random.Random(4002)

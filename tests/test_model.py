@@ -158,6 +158,20 @@ def test_drifting_reads_cross_the_band():
         assert result.score() == full_alignment(template_columns(truth), bases, quals, model.default_tables())
 
 
+def test_lagging_reads_hold_their_path_below_the_centre():
+    rng = random.Random(16)
+    tables = model.default_tables()
+    for lag in (3, 6, 7):
+        span = 2 * lag + 2
+        truth = gen_cases.random_template(rng, 48)
+        bases, quals = gen_cases.lagging_read(rng, truth, span, lag)
+        held = gen_cases.rising_shifts(48, span)[lag:span - lag]
+        assert len(bases) == 48 + span and len(held) == 2
+        assert bases[-2:] == truth[-2:]
+        for cell in (12 - lag, 13 - lag, 14 - lag):
+            assert gen_cases.path_on_cell(truth, bases, quals, tables, span, 26, cell, held) == (cell == 13 - lag)
+
+
 def test_band_offsets_worked_examples():
     assert model.shift_opportunities(4, 2) == [False, False, True, False, True]
     assert model.band_offsets(4, 6, 2) == [0, 0, 1, 1, 2]
