@@ -229,11 +229,12 @@ cycle where the scheduler reads that line. A read that ignores the write to its 
 returns the old contents of the written address, and the lengths of passes 9 to 24 come
 out wrong.
 
-The top catches 27 of 30 mutants and 18 of 20 in control logic, and the partition 30 of
+The top catches 28 of 30 mutants and 18 of 20 in control logic, and the partition 30 of
 30 and 17 of 20, in ``signoff run signoff/ccs_engine.toml --only
-lock,design,bench,coverage,mutants`` and the same for ``signoff/ccs_aligner.toml``. One
-survivor at the top, in a scorer lane, is a gap of the cases (below). None of the others
-changes a port under legal inputs, so no test can catch them. Each argument rests on a property of internal signals, and each property
+lock,design,bench,coverage,mutants`` and the same for ``signoff/ccs_aligner.toml``. The
+scorer-lane mutant at the end of this list was a gap of the cases and is now caught. None
+of the survivors changes a port under legal inputs, so no test can catch them. Each
+argument rests on a property of internal signals, and each property
 is now asserted in every run of ``make own-assertions``, which passes. The counts are the
 cycles or events in which a property's condition applied, summed over the thirteen runs.
 
@@ -295,10 +296,17 @@ Packer, the restart after both resets
     ``both_resets`` act as two resets one after the other.
 
 Scorer lane 18 of ``u_aligner2``, bit 0 of ``shift`` stuck at 0 in the decode of delta 0
-    The lane then takes the delta-0 operands in columns where the band moves up, so
-    group 0 scores of that lane are wrong in such columns of the third partition's passes.
-    The selector reads them only as the best edit of a position, and no window of the
-    cases has such a column decide an edit or a quality byte. Not answered yet.
+    Caught by window 5106 of the ``slope`` case. The lane takes the delta-0 match operand
+    where the band moves up, so its substitution scores are wrong in those columns of the
+    third partition's passes, and the selector reads a substitution only as a position's
+    best edit. In window 5106 (T = 32, eight passes, one round) passes 2 and 6 lag six rows
+    behind the rising band, on cell 7, which lane 18 rates, and an extra base ahead of the
+    rises at columns 16 and 19 holds them there. Three other passes read one other base at
+    those columns, so a substitution is the best edit there, at qualities 5 and 7. The
+    mutant skips the extra base's insertion term and raises the substitution sums by 46 and
+    48, and the ``slope`` run fails with ``window 5106 beat 2 of 5: got
+    0ff003f362f2f2f2f2f, expected 0ff143f362f2f2f2f2f`` (the quality of position 16 falls
+    to 0). The mutation check above counts it as caught in that run.
 
 Each assertion was seen to fail once. ``make own-bad-assertions`` copies ``rtl/`` under
 ``build/own/cases``, applies one patch from ``tests/cases/own``, runs the bench with the
