@@ -990,9 +990,13 @@ registers and clock-gate clock pins inside a partition, 35 ps among the top's
 own registers, 15 ps among the arrivals at the four partition clock pins, and
 15 ps for the partition's insertion delay tracking differently from the top's
 tree between the corners. The SRAM clock pins count in the budget but stand
-outside the split, since they are clocked early on purpose (below), so the
-budget is missed with them: the partition of 6ae63f7 alone spreads 119.5 ps
-from its subread buffer's SRAM pin to its latest register at the slow corner.
+outside the split, since they are clocked early on purpose (below). The budget
+is missed: on the routed layout of 6ae63f7, ``core_clk`` spreads 517.7 ps at
+the slow corner (320.7 ps fast) from the window store's first SRAM to the third
+partition's latest register, and 138.0 ps over the registers alone (95.5 ps
+fast). Inside one partition the registers spread 102.5 ps, the partitions'
+means differ by up to 35.5 ps, and the top's SRAMs lead the mean register by
+150 to 430 ps (below).
 
 Every tree is built from LVT buffers (BUFx4 to BUFx16f) in clusters of up to
 30 sinks within 60 um, with the clock wire priced on M5. No clock gate is
@@ -1053,11 +1057,16 @@ earlier than its own registers by the partition's insertion delay:
   the layout of ae201ce.
 
 The SRAM clock pins are taken off before the tree is built, since the tree
-builder would give them a tree of their own. After matching, each SRAM gets a
-buffer of its own beside its clock pin, fed from the nearest tree net that
-arrives early enough for the SRAM to be clocked about 60 ps ahead of the mean
-register. The SRAM inputs have most of a period of setup slack, and the lead
-pays for their 55 ps of derated hold.
+builder would give them a tree of their own. Each SRAM then gets a buffer of
+its own beside its clock pin, fed from the nearest tree net that arrives early
+enough for the SRAM to be clocked about 60 ps ahead of the mean register. The
+SRAM inputs have most of a period of setup slack, and the lead pays for their
+55 ps of derated hold. In the partition this happens after matching. At the
+top it happens in the tree stage, before the top's registers are matched to
+the partitions, so the top's SRAMs stay ahead of the matched registers by far
+more than 60 ps: on the routed layout of 6ae63f7 the score banks arrive at
+471 to 477 ps and the window store's two SRAMs at 217.5 and 494.7 ps, against
+a mean of 645 ps for the top's registers (slow corner, review row 45).
 
 In scan shift both clocks run at 100 MHz through the same trees, and each
 chain is stitched in clock order, so a chain's hold sees the same skew as the

@@ -12,20 +12,20 @@ ccs_aligner,setup_slack_ns,0.020696
 ccs_aligner,synth_cells,75818
 ccs_aligner,timed_endpoints,42876
 ccs_aligner,wire_length_um,459669
-ccs_engine,bench_round_cycles,2319
-ccs_engine,cell_area_um2,5464.22
-ccs_engine,core_area_um2,191700
-ccs_engine,die_area_um2,193649
+ccs_engine,bench_round_cycles,2333
+ccs_engine,cell_area_um2,5656.02
+ccs_engine,core_area_um2,187535
+ccs_engine,die_area_um2,189463
 ccs_engine,excepted_endpoints,622
 ccs_engine,exceptions,13
-ccs_engine,hold_slack_ns,0.015853
+ccs_engine,hold_slack_ns,0.01581
 ccs_engine,max_delays_ns,0.833
 ccs_engine,period_ns,1.176
-ccs_engine,power_mw,266.195
-ccs_engine,setup_slack_ns,0.040111
-ccs_engine,synth_cells,37368
-ccs_engine,timed_endpoints,25437
-ccs_engine,wire_length_um,424009
+ccs_engine,power_mw,265.191
+ccs_engine,setup_slack_ns,0.011102
+ccs_engine,synth_cells,38032
+ccs_engine,timed_endpoints,25824
+ccs_engine,wire_length_um,458690
 ccs_engine_eco,bench_round_cycles,2319
 ccs_engine_eco,cell_area_um2,5444.57
 ccs_engine_eco,core_area_um2,191700

@@ -2,8 +2,85 @@
 Top sign-off run
 =================
 
-Present scripts (hold-fix stage of cf05781)
-============================================
+Current RTL (layout of 6ae63f7): SIGNOFF PASS
+==============================================
+
+The top was built from the synthesis of 6ae63f7 on the partition signed off
+at the same commit (``runs/signoff_aligner.rst``): global route -4.2 ps
+setup and +8.9 ps hold, post-route stage +12.4 / +15.8 ps by the flow's
+timer, hold-fix stage 116 buffers. The first ``make signoff-engine
+SIGNOFF_FLAGS=--record`` failed only its drop check::
+
+    error drop/VDD: power.sources: ['M9', 368.08, 173.0] lies on no wire of VDD
+
+The partition of 6ae63f7 is 1.7 um narrower than release 1.0's, so the
+notch starts 3.5 um further west, and the two VDD bumps at x = 368 um now
+overhang it. The feed points had been written once from release 1.0's
+grid. ``make power-sources`` now writes them from the present grid and stops
+a top sign-off whose configurations hold other points (it failed on the old
+copies with 16 points off the grid). The second run, on 2acb6a4, ended::
+
+    SIGNOFF PASS ccs_engine: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+===========================  ==============================================
+Figure                       Value
+===========================  ==============================================
+Setup slack, func            +11.1 ps slow (``u_edit_selector/mode[1]`` to
+                             ``stage1_best[3][6]``), +201.1 ps typical
+Hold slack, func             +22.5 ps slow, +15.8 ps fast
+Output budgets               setup +51.0 ps, hold +131.4 ps (slow)
+Clock                        slew 43.9 ps (typical), port skew 36.6 ps
+                             (core_clk, slow), register skew 71.3 ps,
+                             mean arrival 603 / 453 / 366 ps (slow,
+                             typical, fast)
+IR drop, power               1.49% VDD, 1.94% VSS (limit 2.2%), 265.2 mW
+                             on the workload (typical)
+Die, cells                   189,463 um2 (551.664 x 343.440 um), 34,864
+                             logic cells (38,032 synthesized)
+Wire, DRC, LVS               458,690 um, 0 router violations, DRC clean,
+                             LVS 7 of 7 items
+Round, mutants               2,333 cycles; 27 of 30 mutants caught
+===========================  ==============================================
+
+The timing figures rest on the SRAMs' typical-only views and are estimates.
+The mutants figure is from the cases before window 5106 (5230f73), which
+catches the scorer-lane survivor.
+
+Own checks on this layout: flat timing setup +11.1 ps and hold +4.1 ps (the
+worst hold inside the partitions, as in the partition's own run), scan shift
+40 of 40 chains, SLVT 0%, channels 11.664 um. Flat skew fails::
+
+    flat_skew: func  slow core_clk   517.7 ps over 46473 clock pins (26 SRAMs),
+      217.5 ps at u_window_store/g_macro[0].u_sram/u_macro/clk to 735.1 ps at
+      u_aligner2/u_forward_store/fetch_score[141]$_DFF_P_/CLK
+    flat_skew:                     registers   138.0 ps over 46447 flops
+
+The fast corner reads 320.7 ps, and 95.5 ps over registers. The check's log
+now gives the arrival at each SRAM and each group of registers (slow):
+
+===========================  ==============================================
+Clock pins                   Arrival, ps
+===========================  ==============================================
+Top registers                602.2 to 679.4, mean 644.8
+u_aligner0, u_aligner1       597.2 to 699.7, mean 641.1
+u_aligner2                   632.6 to 735.1, mean 676.6
+u_aligner3                   621.4 to 724.0, mean 665.4
+Partition SRAMs              580.2 to 662.4
+Score banks                  470.8 to 476.8
+Window store SRAMs           217.5, 494.7
+===========================  ==============================================
+
+Three causes add up, each of them open: the top's SRAMs are hung in the tree
+stage before the top's registers are matched to the partitions (review row
+45), and the window store's first SRAM was fed from a net of the partition
+clock distribution; the partition clock pins already differed by 28 ps in
+the clock-tree stage (250.8 to 278.5 ps); inside a partition the registers
+spread 102.5 ps, of which the hold-fix stage's clock-pin slew buffers take
+about 20 ps (``runs/signoff_aligner.rst``).
+
+Hold-fix stage of cf05781
+=========================
 
 The top on the partition signed off at 9816fbb, built through the present
 stages (clock-tree stage to post-route stage of 938facd) and the hold-fix
