@@ -286,9 +286,11 @@ route and the top's clock-tree stage.
      the last header flit of every window, so at full rate each header             need and when the engine meets it. The bench's credit
      delays the credits behind it by one more edge (read from the RTL,             check measures only the first eight flits into an idle
      not simulated).                                                               engine.
-63   The flat skew check skipped every SRAM clock pin, which the tree    serious   The check counts every sequential clock pin, SRAMs          own check flat_skew (bad input
-     hangs about 60 ps ahead of the mean register on purpose, so its               included, names the pins at both extremes and gives the     flat_skew_top_memory_early); probe
-     figure (98.7 ps on release 1.0) covered registers only while the              registers-only spread beside it. The budget is missed: the  scripts/probe_clock_arrivals.tcl on the partition
-     budget counts every sequential clock pin of the domain.                       partition of 6ae63f7 alone spreads 119.5 ps with its        of 6ae63f7
-                                                                                   subread buffer's SRAM pin. Not fixed in the trees.
+63   The flat skew check skipped every SRAM clock pin, which the tree    serious   The check counts every sequential clock pin, SRAMs          own check flat_skew on the routed top of 6ae63f7
+     hangs about 60 ps ahead of the mean register on purpose, so its               included, names the pins at both extremes, gives the        (bad input flat_skew_top_memory_early);
+     figure (98.7 ps on release 1.0) covered registers only while the              registers-only spread beside it and logs each SRAM's and    runs/signoff_engine.rst
+     budget counts every sequential clock pin of the domain.                       each partition's arrivals. The budget is missed: the
+                                                                                   routed top of 6ae63f7 spreads 517.7 ps (slow) with the
+                                                                                   SRAMs and 138.0 ps over registers. Not fixed in the trees
+                                                                                   (rows 45 and 48, pending own:ccs_engine:flat_skew).
 ===  ==================================================================  ========  ==========================================================  ==================================================
