@@ -6,6 +6,9 @@ module ccs_engine_tb;
   localparam int CREDITS = 8;
   localparam int CREDIT_RETURN_EDGES = 4;
   localparam int MEASURED_FLITS = 8;
+  localparam int CREDIT_ACCEPT_EDGES = 2;
+  localparam int HEADER_FLITS = 4;
+  localparam int FULL_RATE_WINDOWS = 8;
   localparam int RESET_CORE_CYCLES = 16;
   localparam int RESET_RES_CYCLES = 23;
   localparam real RES_PERIOD_NS = 0.833;
@@ -321,6 +324,16 @@ module ccs_engine_tb;
   int measurements_done = 0;
   int credit_worst = 0;
 
+  // Full-rate credit timing
+  bit timing_request = 1'b0;
+  bit timing_on = 1'b0;
+  bit timing_after_header = 1'b0;
+  int timing_last_due = 0;
+  int outstanding_due [$];
+  int timed_flits = 0;
+  int timed_held = 0;
+  int timed_count [32] = '{default: 0};
+
   // Stream checker state
   typedef struct {
     int  serial;
@@ -388,6 +401,8 @@ module ccs_engine_tb;
       pairing = 1'b0;
       outstanding_cycle.delete();
       outstanding_measured.delete();
+      outstanding_due.delete();
+      timing_on = 1'b0;
       measured_left = 0;
       measured_pending = 0;
       send_queue.delete();
@@ -409,15 +424,26 @@ module ccs_engine_tb;
   end
 
   function automatic void take_credit();
+    int accepted;
     int latency;
+    int due;
     credits++;
     if (credits > CREDITS)
       fail($sformatf("the engine returned more than %0d credits outstanding", CREDITS));
     if (!pairing)
       return;
-    latency = core_cycle - outstanding_cycle.pop_front();
+    accepted = outstanding_cycle.pop_front();
+    latency = core_cycle - accepted;
     if (latency > credit_worst)
       credit_worst = latency;
+    due = outstanding_due.pop_front();
+    if (due >= 0) begin
+      if (core_cycle != due)
+        fail($sformatf("full-rate flit %0d: credit %0d core_clk edges after its acceptance, the interface gives %0d",
+                       timed_flits, latency, due - accepted));
+      timed_count[latency < 31 ? latency : 31]++;
+      timed_flits++;
+    end
     if (outstanding_measured.pop_front()) begin
       if (latency > CREDIT_RETURN_EDGES)
         fail($sformatf("credit returned %0d core_clk edges after its flit, limit %0d", latency, CREDIT_RETURN_EDGES));
@@ -429,6 +455,21 @@ module ccs_engine_tb;
         $display("credit return: %0d flits, latest %0d core_clk edges after its flit", MEASURED_FLITS, measured_worst);
       end
     end
+  endfunction
+
+  // Edge of a flit's credit. Flits leave the input buffer in order, at most one an edge,
+  // and none on the edge after the last header flit of a window has left. A credit is
+  // seen on the edge after its flit leaves, so two edges after a flit that finds the
+  // buffer empty.
+  function automatic int credit_due(int accepted);
+    int due;
+    due = accepted + CREDIT_ACCEPT_EDGES;
+    if (timing_after_header && timing_last_due + 2 > due)
+      timed_held++;
+    if (timing_last_due + 1 + int'(timing_after_header) > due)
+      due = timing_last_due + 1 + int'(timing_after_header);
+    timing_last_due = due;
+    return due;
   endfunction
 
   function automatic bit link_gap();
@@ -464,16 +505,25 @@ module ccs_engine_tb;
     packet = current_packet;
     // A measured window starts only with every credit home, so the engine
     // holds nothing and each of its first flits can be paired with its credit.
-    if (current_flit == 0 && measure_request && packet_kind[packet] == KIND_WINDOW) begin
+    if (current_flit == 0 && (measure_request || timing_request) && packet_kind[packet] == KIND_WINDOW) begin
       if (credits != CREDITS)
         return;
-      measure_request = 1'b0;
       pairing = 1'b1;
       outstanding_cycle.delete();
       outstanding_measured.delete();
-      measured_left = MEASURED_FLITS;
-      measured_pending = MEASURED_FLITS;
-      measured_worst = 0;
+      outstanding_due.delete();
+      if (measure_request) begin
+        measured_left = MEASURED_FLITS;
+        measured_pending = MEASURED_FLITS;
+        measured_worst = 0;
+      end
+      if (timing_request) begin
+        timing_on = 1'b1;
+        timing_after_header = 1'b0;
+        timing_last_due = 0;
+      end
+      measure_request = 1'b0;
+      timing_request = 1'b0;
     end
 
     lnk_valid <= 1'b1;
@@ -484,8 +534,10 @@ module ccs_engine_tb;
     if (pairing) begin
       outstanding_cycle.push_back(core_cycle + 1);
       outstanding_measured.push_back(measured_left > 0);
+      outstanding_due.push_back(timing_on ? credit_due(core_cycle + 1) : -1);
       if (measured_left > 0)
         measured_left--;
+      timing_after_header = packet_kind[packet] == KIND_WINDOW && current_flit == HEADER_FLITS - 1;
     end
 
     if (current_flit == 0) begin
@@ -835,6 +887,33 @@ module ccs_engine_tb;
     $display("FIGURE round_cycles %0d", round_cycles);
   endtask
 
+  // Windows back to back at full rate behind their tables, every credit timed
+  task automatic run_full_rate();
+    int sent;
+    string spread;
+
+    queue_packet(case_packet("resets", 0));
+    wait_stream_idle();
+    timing_request = 1'b1;
+    sent = flits_sent;
+    for (int i = 0; i < FULL_RATE_WINDOWS; i++)
+      queue_packet(case_packet("resets", 1 + i % 2));
+    wait_stream_idle();
+    timing_on = 1'b0;
+    sent = flits_sent - sent;
+
+    if (timed_flits != sent)
+      fail($sformatf("%0d of %0d full-rate flits had their credit timed", timed_flits, sent));
+    if (timed_held == 0)
+      fail("no full-rate flit waited behind a window header");
+    spread = "";
+    foreach (timed_count[edges])
+      if (timed_count[edges] > 0)
+        spread = {spread, $sformatf(" %0d at %0d,", timed_count[edges], edges)};
+    $display("full-rate credits: %0d flits of %0d windows as the interface gives, %0d held behind a header; flits at edges from acceptance:%s",
+             timed_flits, FULL_RATE_WINDOWS, timed_held, spread.substr(0, spread.len() - 2));
+  endtask
+
   task automatic run_stalls();
     link_gaps = 1'b1;
     ready_mode = READY_RANDOM;
@@ -1154,8 +1233,12 @@ module ccs_engine_tb;
     case (test_name)
       "workload":
         run_workload();
-      "passes24", "growth", "limit", "config", "errors", "small":
+      "passes24", "growth", "limit", "errors", "small":
         run_case(test_name);
+      "config": begin
+        run_case("config");
+        run_full_rate();
+      end
       "slope": begin
         run_case("slope");
         run_case("edges");
