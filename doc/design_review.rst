@@ -281,11 +281,11 @@ route and the top's clock-tree stage.
      pipeline and dropped positions, so the scheduler waited for good;             takes its descriptor.                                       result_sweep in make own-assertions (selection
      a descriptor taken just before the reset was lost without a                                                                               rounds one cycle at a time)
      report.
-62   Credits of flits that the input buffer holds come back later than   minor     Not changed. The interface lists every hold (Credits) and   no test yet
-     three edges, and the decoder holds the buffer for one cycle after             the integration notes give the read assembler's four-cycle
-     the last header flit of every window, so at full rate each header             need and when the engine meets it. The bench's credit
-     delays the credits behind it by one more edge (read from the RTL,             check measures only the first eight flits into an idle
-     not simulated).                                                               engine.
+62   Credits of flits that the input buffer holds come back later than   minor     Not changed. The interface lists every hold (Credits) and   bench run ``config``: eight windows back to back at
+     three edges, and the decoder holds the buffer for one cycle after             the integration notes give the read assembler's four-cycle  full rate, each of 176 credits on the edge that the
+     the last header flit of every window, so at full rate each header             need and when the engine meets it. The bench's credit       interface gives. 2 edges after acceptance, one more
+     delays the credits behind it by one more edge (read from the RTL,             check measures only the first eight flits into an idle      behind each header, at most 8 once credits run
+     not simulated).                                                               engine.                                                     short. Passes.
 63   The flat skew check skipped every SRAM clock pin, which the tree    serious   The check counts every sequential clock pin, SRAMs          own check flat_skew (bad input
      hangs about 60 ps ahead of the mean register on purpose, so its               included, names the pins at both extremes and gives the     flat_skew_top_memory_early); probe
      figure (98.7 ps on release 1.0) covered registers only while the              registers-only spread beside it. The budget is missed: the  scripts/probe_clock_arrivals.tcl on the partition

@@ -367,6 +367,16 @@ To measure the credit return, the first window of a run is held until all
 eight credits are home, so the engine holds nothing, and each of its first
 eight flits is then paired with the credit that follows it in order.
 
+The ``config`` run then times every credit at full rate. It loads the tables
+of the ``resets`` case and, once every credit is home, sends that case's two
+windows four times each, back to back. Each flit is paired with its credit in
+order, and the credit must come on the edge that the interface description
+gives (Credits). The bench takes the flits to leave the input buffer in order
+and at most one an edge, as the single credit line implies. The first
+window's header flits then come back two edges after their acceptance, and
+each window header adds one more edge for the flits behind it until the
+eight credits limit the rate.
+
 The stream monitor holds ``cns_tready`` high unless a run says otherwise, and
 keeps it high through every reset, so it is high on the first edge after.
 
@@ -448,6 +458,9 @@ Credit count                            the engine returns more than eight credi
                                         fewer than eight are home once the engine is idle
 Credit return                           a measured flit's credit is seen more than four ``core_clk``
                                         edges after the flit, or a run measures none
+Credit timing                           a credit of the full-rate windows comes on another edge than
+                                        the interface description gives, a flit's credit is not timed,
+                                        or no flit waits behind a window header
 Watchdog                                no flit is sent and no beat accepted for longer than the
                                         slowest case window's rounds plus one at about twice the
                                         budgeted slot (23,888 cycles with the present cases), or a
@@ -477,8 +490,9 @@ slope                   ``+test=slope``                 subreads 10% shorter and
                                                         default tables and under tables with penalties up to 75
 growth                  ``+test=growth``                a 256-base window whose insertions are capped             2, 18
 limit                   ``+test=limit``                 polishing stopped at the round limit                      12
-config                  ``+test=config``                configuration queued behind a window, and a third table   9
-                                                        set that saturates the qualities at 63
+config                  ``+test=config``                configuration queued behind a window, a third table set   9, 62
+                                                        that saturates the qualities at 63, then eight windows
+                                                        back to back at full rate with every credit timed
 errors                  ``+test=errors``                rejected windows drained by line count (one of two        10
                                                         lines), a malformed header, then a good window
 stalls, seed 1 and 2    ``+test=stalls +seed=N``        ``small`` and ``passes24`` with random link gaps while    5
