@@ -281,11 +281,12 @@ route and the top's clock-tree stage.
      pipeline and dropped positions, so the scheduler waited for good;             takes its descriptor.                                       result_sweep in make own-assertions (selection
      a descriptor taken just before the reset was lost without a                                                                               rounds one cycle at a time)
      report.
-62   Credits of flits that the input buffer holds come back later than   minor     Not changed. The interface lists every hold (Credits) and   no test yet
-     three edges, and the decoder holds the buffer for one cycle after             the integration notes give the read assembler's four-cycle
-     the last header flit of every window, so at full rate each header             need and when the engine meets it. The bench's credit
-     delays the credits behind it by one more edge (read from the RTL,             check measures only the first eight flits into an idle
-     not simulated).                                                               engine.
+62   Credits of flits that the input buffer holds come back later than   minor     Not changed. The interface lists every hold (Credits), and  bench run config: eight windows back to back at
+     three edges, and the decoder holds the buffer for one cycle after             the integration notes give the read assembler's four-cycle  full rate, each of 176 credits on the edge that
+     the last header flit of every window, so at full rate each header             need and say that it holds only for a flit that finds the   the interface gives (2 edges after acceptance, one
+     delays the credits behind it by one more edge (read from the RTL,             input buffer empty and not held. At full rate behind        more behind each header); passes, and fails on a
+     not simulated).                                                               window headers the credits come back later, up to 8 edges   decoder copy without the header hold
+                                                                                   after acceptance once the credits run short.
 63   The flat skew check skipped every SRAM clock pin, which the tree    serious   The check counts every sequential clock pin, SRAMs          own check flat_skew on the routed top of 6ae63f7
      hangs about 60 ps ahead of the mean register on purpose, so its               included, names the pins at both extremes, gives the        (bad input flat_skew_top_memory_early);
      figure (98.7 ps on release 1.0) covered registers only while the              registers-only spread beside it and logs each SRAM's and    runs/signoff_engine.rst
