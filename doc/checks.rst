@@ -248,32 +248,32 @@ scorer-lane mutant at the end of this list was a gap of the cases and is now cau
 of the survivors changes a port under legal inputs, so no test can catch them. Each
 argument rests on a property of internal signals, and each property
 is now asserted in every run of ``make own-assertions``, which passes. The counts are the
-cycles or events in which a property's condition applied, summed over the thirteen runs.
+cycles or events in which a property's condition applied, summed over the thirteen runs of 4eee721.
 
 Edit selector, ``walker_length`` bit 3 set during reset
     The walker reads its length only while it is active, and after a reset it becomes
     active only through a quality start or a count start, the two steps that load the
     length. The check asserts that the length changes only in those two steps
-    (``walker_length_written``, 32 changes) and that the walker is never active without
-    one of those steps since the last reset (``walker_length_loaded``, 17,545 active
+    (``walker_length_written``, 39 changes) and that the walker is never active without
+    one of those steps since the last reset (``walker_length_loaded``, 15,677 active
     cycles). The mutant itself fails the first assertion at its first reset.
 
 Score combiner, ``walk_valid`` held at 1
     The selector takes a bank word only when its own tag of the read is valid, so the flag
     matters only if the tag is valid without it. The check asserts that outside live
-    mode the tag is never valid without ``walk_valid`` (``walk_tag_valid``, 15,360 tags).
+    mode the tag is never valid without ``walk_valid`` (``walk_tag_valid``, 13,521 tags).
     Otherwise the flag only holds the combiner's clock gate open, and every register
     behind that gate is either loaded again before it is read or reset.
 
 Template sequencer, one ring bit keeping its down move when the ring turns up and down at once (two draws, one per ring)
     The mutant differs only in a cycle where a ring turns both ways. The check asserts
-    that no ring ever turns up and down in one cycle (``ring_one_direction``, 129,669
+    that no ring ever turns up and down in one cycle (``ring_one_direction``, 125,420
     cycles with a ring move). Review row 42 notes that this rests on latency alone.
 
 Pass control, one stage of the entry delay loading during reset (stage 17 of ``u_aligner2`` at the top, stage 12 in the partition)
     The stage before it is cleared on the first reset edge, so the mutant's stage holds
     zero from the second. The check asserts that every stage holds zero from the second
-    edge of a reset (``entry_delay_clear``, 4,580 edges) and that the partition's reset
+    edge of a reset (``entry_delay_clear``, 4,584 edges) and that the partition's reset
     lasts at least two edges (``reset_two_edges``, 300 resets). Only a reset of one edge
     would show the mutant, and the minimum reset length of the interface description
     rules that out. ``make own-entry-delay-proof`` proves, for both drawn stages on the
@@ -284,20 +284,20 @@ Pass control, one stage of the entry delay loading during reset (stage 17 of ``u
 Band pair 3, the store-only column writing the score and exit registers
     At column 0 of a forward pass, cells 6 and 7 hold rows -7 and -6, so the column would
     write the floor over the floor. The check asserts that the store-only column meets
-    rows out of range and scores at the floor in both cells (``store_only_floor``, 13,992
+    rows out of range and scores at the floor in both cells (``store_only_floor``, 14,080
     columns), and that the scorer's clock never runs while either cell keeps the exit
-    score of a store-only column (``store_only_exit``, 762,644 scorer cycles).
+    score of a store-only column (``store_only_exit``, 866,132 scorer cycles).
 
 Subread buffer, the last base of a pass fetching the next word
     The fetch only reads, and no base is left to use the word it fetches. It holds the
     buffer's port for one cycle, and since ``srl_`` writes never come in two cycles in a
     row, a band shift access waits at most two cycles more. The check asserts that
-    ``srl_`` writes never come in consecutive cycles (``srl_spacing``, 15,542 writes),
+    ``srl_`` writes never come in consecutive cycles (``srl_spacing``, 15,262 writes),
     that every shift word is written at least 3 cycles before the pass reuses its half of
-    the register (``shift_write_slack``, least 32 cycles over 3,192 words), that it comes
+    the register (``shift_write_slack``, least 32 cycles over 3,016 words), that it comes
     back from the buffer at least 3 cycles before its first backward column
-    (``shift_read_slack``, least 25 cycles over 11,032 words), and that no shift write is
-    left waiting when a pass starts (``shift_write_done``, 13,988 starts).
+    (``shift_read_slack``, least 31 cycles over 10,848 words), and that no shift write is
+    left waiting when a pass starts (``shift_write_done``, 14,076 starts).
 
 Packer, the restart after both resets
     Not a survivor's argument: the check asserts that whenever a restart lets the
@@ -337,7 +337,7 @@ Assertion                   Patch (``tests/cases/own/assertion_*.patch``)       
 ``store_only_exit``         the scorer's clock also runs in the forward pass                ``workload``
 ``srl_spacing``             the upper word of a line follows the lower one at once          ``workload``
 ``shift_write_slack``       shift word 2 is never written to the buffer                     ``workload``
-``shift_read_slack``        a shift read waits 25 cycles for its grant                      ``workload``
+``shift_read_slack``        a shift read waits 40 cycles for its grant                      ``workload``
 ``shift_write_done``        shift word 0, the last of a forward pass, is never written      ``workload``
 ``restart_toggles_equal``   the written toggle copies the acceptance toggle only while      ``both_resets`` seed 3
                             both resets are seen
