@@ -11,7 +11,7 @@ result clock domain. The design holds 26 SRAM macros.
 
 ![Top level](doc/ccs_engine_final.png)
 
-The picture is the routed top of the current RTL (layout of 6ae63f7, not yet signed off): the four partitions (green, as
+The picture is the routed top of the current RTL (layout of 6ae63f7): the four partitions (green, as
 abstracts), the top's six macros (blue) in the south-centre tile, the notch
 at the northeast and, in yellow, the channel kept free along the notch for
 the floorplan ECO's link pins.
@@ -22,88 +22,78 @@ The current RTL (6ae63f7 and later, unchanged since) mends four functional
 defects found at the ports: steep backward passes after a template has
 shrunk, short overlaps of the two reset pins, a result reset just before a
 header or in a selection round, and edits priced below the template's real
-score (review rows 58 to 61, with a test each). The partition has been laid
-out and signed off on it. The top has been laid out from it to GDS in the
-working build folder (global route -4.2 ps setup and +8.9 ps hold;
-post-route stage +12.4 ps and +15.8 ps by its own timer; the hold-fix stage
-added 116 buffers), but its sign-off, the own checks on its layout, the
-floorplan ECO and the ECO's sign-off have not run (`signoff/pending`). **The block
-is therefore not signed off on its current RTL.** Release 1.0 (1798ba0, RTL
-of 3a8cb64, `runs/release.rst`) is the last top signed off at every level,
-and it lacks the four mends.
+score (review rows 58 to 61, with a test each). The figures below come from
+the runs named in each row; the commit of each run is given there.
 
 - Partition `ccs_aligner`, layout of 6ae63f7: **SIGNOFF PASS**, 28 checks,
-  in a run that recorded its figures (`runs/signoff_aligner.rst`); the
-  plain run before it passed every check but `record`, which still held
-  release 1.0's cell and endpoint counts.
-- Top `ccs_engine`: release 1.0 passed 29 checks (base) and 30 (ECO, 136
-  instances added, none moved, frozen table unchanged). The figures below
-  for the top are release 1.0's.
+  in a run that recorded its figures (`runs/signoff_aligner.rst`).
+- Top `ccs_engine`, layout of 6ae63f7: **SIGNOFF PASS**, 29 checks, in a
+  run on 2acb6a4 that recorded its figures (`runs/signoff_engine.rst`).
+- Floorplan ECO of the top on 6ae63f7: built to GDS, **not yet signed off**
+  (`signoff/pending`). Release 1.0 (1798ba0, RTL of 3a8cb64,
+  `runs/release.rst`) is the last ECO signed off, and it lacks the four
+  mends.
 - Open, with cause (`signoff/pending`):
-  - Flat clock skew now counts every sequential clock pin, the SRAMs'
-    included, and the 100 ps budget is missed: a probe of the partition of
-    6ae63f7 alone reads 119.5 ps at the slow corner from its subread
-    buffer's SRAM pin to its latest register. The SRAMs are clocked early
-    on purpose to pay for their input hold. The flat figure of the current
-    layout is not measured yet (review row 63).
-  - Partition register skew 97.2 ps against its 35 ps share (69.1 ps on
-    release 1.0). The latest registers are those whose clock pins the
-    hold-fix stage's slew mend put behind a buffer; without them the
-    registers spread 77.6 ps.
-  - The top and the ECO on the current RTL, as above.
-  - The proof that a stage of the pass control's entry delay may load
-    during reset (it backs a mutant survivor's argument) found no result
-    in 1500 s on the longer delay line of the current RTL.
+  - Flat clock skew counts every sequential clock pin, the SRAMs' included,
+    and the 100 ps budget is **missed**: 517.7 ps at the slow corner and
+    320.7 ps at the fast one on the routed top of 6ae63f7 (138.0 and
+    95.5 ps over the registers alone). The top hangs its SRAMs on the tree
+    before its registers are matched to the partitions, so they arrive 150
+    to 430 ps ahead of the register mean; the partition clock pins differ by
+    up to 35 ps, and inside a partition the registers spread 102.5 ps.
+  - Partition register skew 97.2 ps against its 35 ps share. The latest
+    registers are those whose clock pins the hold-fix stage's slew mend put
+    behind a buffer; without them the registers spread 77.6 ps.
 - Known weaknesses: an applied edit can still lower a window's score where
   the edit changes its neighbours' context, which the candidate scores keep
   (review row 58, a listed model test that fails); one scorer-lane mutant of
-  the top survives since the top no longer reads sub(t[j]) (`doc/checks.rst`);
-  credits of held flits come back late behind every window header (review
-  row 62); the partition's hold-fix stage routes the whole partition again
-  (75 minutes here); the top's global placement is not repeatable run to
-  run; the top's post-route stage and the ECO's route step retry a DRT-1231
-  stop in the same session; the top's routers do not fit in memory beside a
-  sign-off of the top; review rows 45, 48, 52 and 53 are open
+  the top that no legal input can show and one clock-gate mutant survive,
+  each with its argument and assertion (`doc/checks.rst`); the partition's
+  hold-fix stage routes the whole partition again (75 minutes); the top's
+  global placement is not repeatable run to run; the top's post-route stage
+  and the ECO's route step retry a DRT-1231 stop in the same session; the
+  top's routers do not fit in memory beside a sign-off of the top; `make
+  own-bad` is not part of CI, so a bad input that no longer fails is found
+  only when it is run by hand; review rows 45, 48, 52 and 53 are open
   (`doc/design_review.rst`).
 - CI (`.ci/run`, the test command `make ci`): the model's tests, the
   partition's unit bench, both benches with coverage and mutants, `make
-  own-assertions`, the partition through placement with its early sign-off
-  and floorplan targets, and the top's early sign-off on its own netlist. A
-  run from a fresh clone of 5ee53df passed in 20 min 18 s beside the top's
-  detailed route.
+  own-assertions`, the proof of the entry delay and its bad input, the
+  partition through placement with its early sign-off and floorplan
+  targets, and the top's early sign-off on its own netlist. A run from a fresh clone of 9c70294 passed in 35 min 54 s beside the partition's layout stages (20 min 18 s on a quieter machine, 5ee53df).
 
 Figures that rest on the SRAMs' typical-only timing views, timed at the slow
-and fast corners with 10% derates, are marked (est.): slack, flat timing,
-clock skew and power.
+and fast corners with 10% derates, are estimates and marked (est.): slack,
+flat timing, clock latency and skew, and power.
 
-| Target | Specification | Current RTL (6ae63f7) | Release 1.0 base | Release 1.0 ECO | Run |
-| --- | --- | --- | --- | --- | --- |
-| Round, 8 passes, T = 256 | at most 2,750 cycles | 2,333 cycles | 2,319 cycles | 2,319 cycles | signoff goals, partition sign-off of 6ae63f7; release run (1798ba0) |
-| Bench runs on RTL | all pass | 16 of 16 items (top's bench), 15 of 15 (partition's sign-off) | 16 of 16 | 16 of 16 | signoff bench |
-| Partition unit bench | all pass | 10 of 10 runs | - | - | make unit-aligner |
-| Mutants, all / control | 85% / 70% | partition 100% / 85%; top 27 of 30 / 18 of 20 | pass | pass | signoff mutants; `doc/checks.rst` |
-| Top setup, slow corner | WNS >= 0 | not signed off | +40.1 ps (est.) | +37.8 ps (est.) | signoff slack, release run (1798ba0) |
-| Top hold, fast corner | WNS >= 0 | not signed off | +15.9 ps (est.) | +15.8 ps (est.) | signoff slack, release run (1798ba0) |
-| Link and stream budgets | base 470 / 292 ps; ECO 612 / 375 ps | not signed off | closed at 612 / 375 ps (est.) | 612 / 375 ps as read (est.) | signoff sdc, slack, release run (1798ba0) |
-| Top clock | slew 60 ps, port skew 58.8 ps | not signed off | slew 40.7 ps, port skew 31.2 ps, register skew 68.5 ps, latency 578 ps (slow, est.) | 40.7 ps, 30.6 ps, 68.0 ps, 579 ps (est.) | signoff clocks, release run (1798ba0) |
-| Flat timing, both levels | WNS >= 0 | not run | setup +27.8 ps, hold +8.2 ps (est.) | +27.8 ps, +8.2 ps (est.) | own check, release run (1798ba0) |
-| Flat clock skew, every sequential clock pin | at most 100 ps a domain | **missed**: partition alone 119.5 ps with its SRAM pin (slow, est.); flat not run | 98.7 ps (slow), 85.1 ps (fast) over registers only, the SRAM pins not counted (est.) | 96.1, 82.7 ps, registers only (est.) | probe of the partition of 6ae63f7; own check, release run (1798ba0) |
-| Top IR drop | at most 2.2% | not signed off | 1.83% | 1.83% | signoff ir, release run (1798ba0) |
-| Top power, workload | - | not signed off | 266.2 mW (est.) | 266.0 mW (est.) | signoff power, release run (1798ba0) |
-| Top DRC, LVS, routing | clean | not signed off | clean | clean | signoff drc, lvs, routing, release run (1798ba0) |
-| Die area | at most 194,500 um2 | not signed off | 193,649 um2 | 193,649 um2 | signoff goals, release run (1798ba0) |
-| Top channels | at most 12 um | not run | 11.826 um | 11.826 um | own check, release run (1798ba0) |
-| SLVT share | at most 25% | partition 0% | 0% (top), 0% (partition) | 0% | own check |
-| Scan shift | every chain shifts | partition 8 of 8 chains | 40 of 40 top chains, 8 of 8 partition chains | 40 of 40 | own check |
-| Four-state reset | no control output unknown | 0 unknown samples on the synthesized netlists of both levels and on the RTL | same | same netlists | own check |
-| ECO: instances added or moved | at most 2% | not run | - | 136 added, 0 moved (0.33% of 41,462) | own check, signoff goals, release run (1798ba0) |
-| ECO: frozen clock tree, ports, logic, outline | unchanged | not run | - | 0 changes | signoff frozen, release run (1798ba0) |
-| Top cells | 32,000 planned, synthesis at most 48,000 | 38,042 synthesized (Yosys count) | 37,368 synthesized | same netlist | synthesis report; signoff size, release run (1798ba0) |
-| Partition cells | 52,000 planned, synthesis at most 78,000 | 75,818 synthesized, 70,957 logic cells | 78,099 synthesized, 73,167 without buffers and ties | same | signoff size |
-| Partition setup / hold | WNS >= 0 | +20.7 ps (slow) / +4.1 ps (fast) (est.) | +27.8 ps / +8.2 ps (est.) | same | signoff slack |
-| Partition clock | skew share 35 ps, slew 60 ps, port skew 58.8 ps | register skew 97.2 ps (open), port skew 29.5 ps, slew 49.9 ps, latency 431 ps (est.) | 69.1 ps (open), 23.6 ps, 53.8 ps, 419 ps (est.) | same | signoff clocks |
-| Partition utilization | at most 54% | 51.2% | 50.8% | same | own check |
-| Partition IR, power, DRC, LVS | 0.8% | 0.54%, 54.5 mW (est.), clean, clean | 0.63%, 54.7 mW (est.), clean, clean | same | signoff |
+| Target | Specification | Base (layout of 6ae63f7) | ECO (6ae63f7) | Run |
+| --- | --- | --- | --- | --- |
+| Round, 8 passes, T = 256 | at most 2,750 cycles | 2,333 cycles | same RTL | signoff goals, top sign-off on 2acb6a4 |
+| Bench runs on RTL | all pass | 16 of 16 items (top's bench), 15 of 15 (partition's) | same RTL | signoff bench |
+| Partition unit bench | all pass | 10 of 10 runs | same RTL | make unit-aligner |
+| Mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20; partition 100% / 85% | same RTL | signoff mutants on 5230f73 (top), 6ae63f7 (partition); `doc/checks.rst` |
+| Top setup, slow corner | WNS >= 0 | +11.1 ps (est.) | not signed off | signoff slack |
+| Top hold, fast corner | WNS >= 0 | +15.8 ps (est.) | not signed off | signoff slack |
+| Link and stream budgets | base 470 / 292 ps; ECO 612 / 375 ps | output setup +51.0 ps (est.) | not signed off | signoff sdc, slack |
+| Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 36.6 ps, register skew 71.3 ps, latency 603 ps (slow, est.) | not signed off | signoff clocks |
+| Flat timing, both levels | WNS >= 0 | setup +11.1 ps, hold +4.1 ps (est.) | not signed off | own check |
+| Flat clock skew, every sequential clock pin | at most 100 ps a domain | **missed**: 517.7 ps slow, 320.7 ps fast with the 26 SRAMs; 138.0 / 95.5 ps over registers (est.) | not signed off | own check |
+| Top IR drop | at most 2.2% | 1.94% | not signed off | signoff ir |
+| Top power, workload | - | 265.2 mW (est.) | not signed off | signoff power |
+| Top DRC, LVS, routing | clean | clean | not signed off | signoff drc, lvs, routing |
+| Die area | at most 194,500 um2 | 189,463 um2 | not signed off | signoff goals |
+| Top channels | at most 12 um | 11.664 um | not signed off | own check |
+| SLVT share | at most 25% | 0% (top), 0% (partition) | not signed off | own check |
+| Scan shift | every chain shifts | 40 of 40 top chains, 8 of 8 partition chains | not signed off | own check |
+| Four-state reset | no control output unknown | 0 unknown samples on the synthesized netlists of both levels and on the RTL | same netlists | own check |
+| ECO: instances added or moved | at most 2% | - | not signed off | own check, signoff goals |
+| ECO: frozen clock tree, ports, logic, outline | unchanged | - | not signed off | signoff frozen |
+| Top cells | 32,000 planned, synthesis at most 48,000 | 38,032 synthesized, 34,864 logic cells | same netlist | signoff size |
+| Partition cells | 52,000 planned, synthesis at most 78,000 | 75,818 synthesized, 70,957 logic cells | same partition | signoff size |
+| Partition setup / hold | WNS >= 0 | +20.7 ps (slow) / +4.1 ps (fast) (est.) | same partition | signoff slack |
+| Partition clock | skew share 35 ps, slew 60 ps, port skew 58.8 ps | register skew 97.2 ps (**missed**), port skew 29.5 ps, slew 49.9 ps, latency 431 ps (est.) | same partition | signoff clocks |
+| Partition utilization | at most 54% | 51.2% | same partition | own check |
+| Partition IR, power, DRC, LVS | 0.8% | 0.54%, 54.5 mW (est.), clean, clean | same partition | signoff |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`; `runs/timing_summary.rst` has release 1.0's setup and hold by mode
