@@ -38,6 +38,13 @@ Wire                         459,669 um, 0 router violations, DRC clean
 Mutants, all / control       100% / 85%
 ===========================  ==============================================
 
+A rebuild from an empty build folder on another machine of the same kind
+(inputs of 9c70294, the same RTL and scripts) took about two hours for the
+detailed route and two for the hold fix's full reroute at 12 threads, and
+``make signoff-aligner SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS again (28
+checks). The 13 figures it wrote equal those above in every digit, so the
+partition rebuilds bit for bit.
+
 Register skew rose from 69.1 to 97.2 ps. A probe of the final netlist and
 extraction (``scripts/probe_clock_arrivals.tcl``, slow corner, every
 sequential clock pin) finds the latest registers among the nine whose clock

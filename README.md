@@ -26,7 +26,9 @@ score (review rows 58 to 61, with a test each). The figures below come from
 the runs named in each row; the commit of each run is given there.
 
 - Partition `ccs_aligner`, layout of 6ae63f7: **SIGNOFF PASS**, 28 checks,
-  in a run that recorded its figures (`runs/signoff_aligner.rst`).
+  in a run that recorded its figures (`runs/signoff_aligner.rst`); rebuilt
+  from an empty build folder on 9c70294 and signed off again with the same
+  figures in every digit.
 - Top `ccs_engine`, layout of 6ae63f7: **SIGNOFF PASS**, 29 checks, in a
   run on 2acb6a4 that recorded its figures (`runs/signoff_engine.rst`).
 - Floorplan ECO of the top on 6ae63f7: built to GDS, **not yet signed off**
