@@ -88,10 +88,14 @@ set_false_path -hold -from [get_ports {core_rst_n res_rst_n}]
 # Result FIFO crossings
 # Every path between core_clk and res_clk passes the result FIFO: the Gray pointers and
 # the write side's reset into two-flop synchronizers, the FIFO entries read under the
-# synchronized pointer, and the acceptance toggle back into core_clk. Each is held to one
-# res_clk period, so a Gray pointer changes one bit at a time at the far side.
+# synchronized pointer, and the acceptance toggle back into core_clk. A Gray pointer must
+# change one bit at a time at the far side, so its bits must arrive less than one step of
+# the pointer apart. The write pointer steps at most once a core_clk period (1,176 ps), so
+# paths into res_clk keep one res_clk period. The read pointer can step on consecutive
+# res_clk edges (808 ps apart with the uncertainty), so paths into core_clk are held to
+# half a res_clk period.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks res_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks res_clk] -to [get_clocks core_clk]
+set_max_delay 416 -ignore_clock_latency -from [get_clocks res_clk] -to [get_clocks core_clk]
 # The synchronizers take either edge of a crossing signal, so no hold applies across.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks res_clk]
 set_false_path -hold -from [get_clocks res_clk] -to [get_clocks core_clk]

@@ -66,9 +66,10 @@ set_output_delay {*}$result_outside -min 0 [get_ports {scan_out[39]}]
 # Every path between core_clk and res_clk passes the result FIFO: the Gray pointers and
 # the write side's reset into two-flop synchronizers, the FIFO entries read under the
 # synchronized pointer, and the acceptance toggle back into core_clk. Each keeps its
-# functional bound of 833 ps, since the crossing's wires do not change with the clocks.
+# functional bound (833 ps into res_clk, 416 ps into core_clk), since the crossing's wires
+# do not change with the clocks.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks res_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks res_clk] -to [get_clocks core_clk]
+set_max_delay 416 -ignore_clock_latency -from [get_clocks res_clk] -to [get_clocks core_clk]
 # The synchronizers take either edge of a crossing signal, so no hold applies across.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks res_clk]
 set_false_path -hold -from [get_clocks res_clk] -to [get_clocks core_clk]

@@ -896,6 +896,15 @@ While the packer is in reset it cancels its walk in the selector, which then
 clears its pipeline only if it is walking for the packer. A live round or a
 count or apply walk of the next window goes on.
 
+Every path between the two clocks runs through the FIFO, the toggle and the
+synchronizers. The constraints bound these paths to 833 ps into ``res_clk``
+and 416 ps into ``core_clk``, without clock latency. A Gray pointer must
+change one bit at a time at the far side, so its bits must arrive less than
+one step of the pointer apart. The write pointer steps at most once a
+``core_clk`` period (1,176 ps), but the read pointer can step on consecutive
+``res_clk`` edges (808 ps apart with the setup uncertainty), so half a
+``res_clk`` period keeps its two bits in order.
+
 Resets inside
 -------------
 
