@@ -24,8 +24,8 @@ proc clock_pin_xy {pin} {
 # Leaf nets whose farthest flop lies more than reach um from the driver are cut in two
 # groups by two-means clustering, each group driven by a buffer at its centre. A net
 # with a block's clock pin (partition or memory) is left alone. A memory's own clock
-# buffer (memory_clkbuf_*) stays on the net it was hung on, so that the memories keep
-# the arrival that the tree stage gave them, and so does a dummy load of the tree
+# buffer (memory_clkbuf_*) stays on the net it was hung on until the memories are hung
+# again after the matching, and so does a dummy load of the tree
 # builder's (clkload*), which drives nothing. A net that drives other tree buffers is a
 # trunk, not a leaf. Returns the number of nets split.
 proc split_wide_leaves {reach buffer_master} {
@@ -289,4 +289,50 @@ proc report_clock_pins {} {
     foreach entry [lrange $sorted end-9 end] {
         puts [format "  late %-65s %6.1f ps" {*}$entry]
     }
+}
+
+# SRAM clock buffers taken off for a second hang
+# The tree stage hangs each SRAM behind a buffer of its own (memory_clkbuf_*), timed
+# against the registers before the clock-tree stage matches them to the partitions, which
+# moves the registers 150 to 400 ps later. Each buffer is removed here and the SRAM's clock
+# pin left open, listed with the net that it was detached from before the tree (the first
+# net above the buffer that no buffer drives: a clock gate's output or the clock port's
+# net), as detach_memory_clocks lists it, for attach_memory_clocks_early to hang it again.
+proc release_memory_clocks {} {
+    set block [ord::get_db_block]
+    set released {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![string match *fakeram* [$master getName]]} {
+            continue
+        }
+        set pin [$inst findITerm clk]
+        set buffer_net [$pin getNet]
+        set buffer [buffer_driving $buffer_net]
+        if {$buffer eq "NULL" || ![string match *memory_clkbuf_* [$buffer getName]]} {
+            error "[$inst getName]: clock pin not behind a memory clock buffer"
+        }
+        set buffer_name [$buffer getName]
+        set own [[$buffer findITerm A] getNet]
+        for {set driver [buffer_driving $own]} {$driver ne "NULL"} {set driver [buffer_driving $own]} {
+            set own [[$driver findITerm A] getNet]
+        }
+        $pin disconnect
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        lappend released [list $pin $own]
+        puts "[$inst getName]: $buffer_name removed, own clock net [$own getName]"
+    }
+    return $released
+}
+
+# The buffer that drives a net, or NULL
+proc buffer_driving {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            return [$pin getInst]
+        }
+    }
+    return NULL
 }

@@ -11,7 +11,8 @@
 #   of slew there are cut in two halves, each behind a buffer
 #   (flow/engine/clock_slew.tcl); then the latencies of the top's registers and of the
 #   partitions' registers (pin arrival plus the partition's mean latency) are matched
-#   (flow/common/clock_latency.tcl), as the partition's tree stage does;
+#   (flow/common/clock_latency.tcl), as the partition's tree stage does, and then each
+#   SRAM is hung again about 60 ps ahead of the matched registers;
 # - hold repair keeps the flow's 10 ps.
 #
 # The second layout's edit selector leaf (30 flops, 80 um from its driver) was routed on
@@ -100,6 +101,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "latency buffers: [balance_clock_latency core_clk $latency_buffer $latency_step $latency_high_step $latency_passes clock_route_refresh]"
 puts "core_clk registers with the partitions' means: [register_spread core_clk]"
 report_block_arrivals core_clk
+
+# SRAMs hung again against the matched registers (flow/engine/clock_top.tcl)
+attach_memory_clocks_early [release_memory_clocks] 60e-12 BUFx8_ASAP7_75t_L
+clock_route_refresh
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *fakeram* [[$inst getMaster] getName]]} {
+        set pin [get_pins "[$inst getName]/clk"]
+        puts [format "%s: clock at %.1f ps, %.1f ps of slew (slow)" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    }
+}
 report_clock_pins
 puts "clock nets over [format %.0f $clock_net_slew] ps after the edits: [llength [slow_clock_nets $clock_net_slew]]"
 
