@@ -193,13 +193,13 @@ route and the top's clock-tree stage.
      does not scale with the corner while buffer delay does, so pins               lengths for all four trunks, with a layer rule for the      and flat core_clk skew 88.1 ps (slow), 79.8 ps
      matched with buffer chains at the slow corner part again at the               trunks.                                                     (fast) of cf05781
      fast corner; each pin is one group, rounded to a 22 ps step.
-45   SRAM lead: on the partition's global route the forward-store SRAMs  serious   Not fixed. At the top, hanging the SRAMs after the          partition grt log (hold +12.7 ps); top clock-tree
-     lead the mean register by 24 to 31 ps (slow), not 60, since their             matching was tried: back on their own nets until then,      trials in runs/runs.rst; lead measured on the
-     source net is picked on placement estimates; at the top the SRAMs             their wires put 1,672 ps of slew on the score combiner's    routed top of 6ae63f7 by own flat_skew (slow): the
-     were hung in the tree stage, before the latencies are matched, so             gated net, so they are hung in the tree stage again. Next:  top SRAMs at 217.5 to 494.7 ps against a top
-     the lead could grow or turn negative.                                         move each SRAM's own buffer to a new tap after the          register mean of 645 ps, so 150 to 430 ps ahead;
-                                                                                   matching. Partition: hold at the SRAM inputs is met by the  the partitions' SRAMs at 580 to 662 ps against
-                                                                                   repair (delay cells); the lead stays short of the plan.     partition means of 641 to 677 ps
+45   SRAM lead: on the partition's global route the forward-store SRAMs  serious   At the top the clock-tree stage takes each SRAM's buffer    partition grt log (hold +12.7 ps); top: trial of
+     lead the mean register by 24 to 31 ps (slow), not 60, since their             out after the matching and hangs the SRAM again by the      the second hang on a global route
+     source net is picked on placement estimates; at the top the SRAMs             same rule; left without a buffer until then, as first       (runs/clock_tree.rst), SRAMs 45 to 63 ps ahead of
+     were hung in the tree stage, before the latencies are matched, so             tried, their wires put 1,672 ps of slew on the score        the register mean (slow); on the routed top of
+     the lead could grow or turn negative.                                         combiner's gated net. Partition: hold at the SRAM inputs    6ae63f7, before it, own flat_skew read 150 to 430
+                                                                                   is met by the repair (delay cells); the lead stays short    ps ahead; the routed top with it is not yet
+                                                                                   of the plan.                                                measured
 46   5% OCV on the non-common clock path between a top register and a    serious   The trunk is not shared further. The cost is carried by     own flat_timing on the top of cf05781, with the 5%
      partition register (trunk, chains and the partition's latency,                margin: the top is closed with these derates, its hold-fix  derates over whole paths across the boundary:
      about 580 ps slow) costs about 58 ps of setup and 39 ps of hold on            stage repairs the boundary paths as flat timing sees them   setup +25.0 ps, hold +8.2 ps

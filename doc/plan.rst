@@ -1085,11 +1085,17 @@ its own beside its clock pin, fed from the nearest tree net that arrives early
 enough for the SRAM to be clocked about 60 ps ahead of the mean register. The
 SRAM inputs have most of a period of setup slack, and the lead pays for their
 55 ps of derated hold. In the partition this happens after matching. At the
-top it happens in the tree stage, before the top's registers are matched to
-the partitions, so the top's SRAMs stay ahead of the matched registers by far
-more than 60 ps: on the routed layout of 6ae63f7 the score banks arrive at
-471 to 477 ps and the window store's two SRAMs at 217.5 and 494.7 ps, against
-a mean of 645 ps for the top's registers (slow corner, review row 45).
+top the tree stage hangs them first, and the clock-tree stage, once it has
+matched the top's registers to the partitions, takes each SRAM's buffer out
+and hangs the SRAM again by the same rule. The matching moves the registers
+150 to 400 ps later, so SRAMs hung only in the tree stage stayed far ahead:
+on the routed layout of 6ae63f7 the score banks arrived at 471 to 477 ps and
+the window store's two SRAMs at 217.5 and 494.7 ps, against a mean of 645 ps
+for the top's registers (slow corner, review row 45). The buffer and its wire
+take about 50 ps at the slow corner rather than the 30 ps that the rule
+allows for, so the SRAMs can land closer to the mean than 60 ps; a trial of
+the second hang put them 45 to 63 ps ahead on a global route
+(``runs/clock_tree.rst``).
 
 In scan shift both clocks run at 100 MHz through the same trees, and each
 chain is stitched in clock order, so a chain's hold sees the same skew as the

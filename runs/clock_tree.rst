@@ -279,3 +279,52 @@ chain buffer adds (22 ps on average, 6.5 to 53.7 ps). Resizing 374 and then
 359 leaf drivers moved the slow spread by 4 ps at most and the fast spread
 not at all. The partition share stays open at 44.5 ps on the global route
 (signoff/pending).
+
+SRAMs hung again after the matching (top)
+=========================================
+
+At the top the tree stage hangs each SRAM behind a BUFx8 before the
+clock-tree stage matches the top's registers to the partitions. The matching
+then moves the registers 150 to 400 ps later, and on the routed layout of
+6ae63f7 the top's SRAMs led the register mean by 150 to 430 ps, most of the
+flat skew miss. An earlier trial (e85fc4e) left the SRAM pins on their own
+nets without a buffer until after the matching. The four banks' 25 fF pins
+then loaded the score combiner's gated net during the matching (1,672 ps of
+slew), and it was stopped.
+
+The clock-tree stage now takes each SRAM's buffer out after the matching,
+finds the net the SRAM was taken from before the tree (the first net up the
+buffer chain that no buffer drives) and hangs the SRAM again by the tree
+stage's rule (``release_memory_clocks`` in ``flow/engine/clock_top.tcl``).
+The trial ran the clock-tree and global-route stages of the top on the tree
+database of 8c0aa9d (built at eight threads) at two threads, with the partition's mean
+latency of 6ae63f7 (431 ps slow, 267 ps fast, scaled by the early views'
+ratio) and its early views standing in for the routed views. The unchanged
+stage ran on the same placement at one thread. Arrivals are late, from a
+fresh global route of the stage's database, with each partition counted at
+its pin arrival plus the stand-in latency::
+
+    REPORT SRAM u_score_combiner/g_bank\[0\].u_bank/u_macro ...: slow 624.7 (mean -63.0) fast 384.6 (mean -31.8)
+    REPORT SRAM u_window_store/g_macro\[0\].u_sram/u_macro ...: slow 642.8 (mean -44.9) fast 390.9 (mean -25.5)
+    REPORT flat spread with SRAMs slow: 624.7 to 721.9 (97.2)
+
+===================================  ==================  ==================
+Top, global route                    Tree-stage hang     Second hang
+===================================  ==================  ==================
+SRAMs ahead of the mean, slow       136 to 435 ps       45 to 63 ps
+Spread with SRAMs, slow / fast       457.7 / 277.2 ps    97.2 / 67.5 ps
+Registers with partition means       56.0 ps             58.0 ps
+Stage setup / hold after repair      +5.3 / +10.0 ps     -0.5 / -5.9 ps
+SRAM input hold, fast                +59.9 ps            +2.1 ps
+Hold cells on SRAM read data         697                 0
+===================================  ==================  ==================
+
+The spread over the partition means leaves out the registers' spread inside
+each partition, so it is not the flat figure, which needs the routed top.
+The SRAM inputs lose most of their hold margin, which the hold repair of the
+later stages covers, and the read paths keep over 580 ps of setup slack. The
+stage's worst hold after repair is a scan shift path in the score combiner,
+and its setup a path in the edit selector; neither passes an SRAM. The
+second hang became the flow's; the figures of the routed top will be in its
+run record.
+
