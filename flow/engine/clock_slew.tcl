@@ -63,9 +63,10 @@ proc slow_clock_nets {limit} {
 # Each slow net's loads are cut at the median along the longer side of their box. In the
 # post-route stage (both 0) the half away from the driver is driven by a new buffer of the driver's
 # own cell, beside that half's middle load. In the tree stage (both 1) each half gets
-# such a buffer, so that both halves keep the same depth; there a memory's own clock
-# buffer (memory_clkbuf_*) and a dummy load of the tree builder's (clkload*) stay on the
-# driver's net, as in split_wide_leaves, so that the memories keep their arrival.
+# such a buffer, so that both halves keep the same depth; there a dummy load of the tree
+# builder's (clkload*) stays on the driver's net, as in split_wide_leaves. A memory's own
+# clock buffer may move to a half, since the clock-tree stage hangs the memories again
+# after the matching.
 # Returns the number of nets relieved.
 proc relieve_slow_clock_nets {limit {both 0}} {
     set dbu [[ord::get_db_block] getDefUnits]
@@ -75,7 +76,7 @@ proc relieve_slow_clock_nets {limit {both 0}} {
         if {$both} {
             set loads [lmap pin $loads {
                 set inst_name [[$pin getInst] getName]
-                if {[string match memory_clkbuf_* $inst_name] || [string match clkload* $inst_name]} {
+                if {[string match clkload* $inst_name]} {
                     continue
                 }
                 set pin

@@ -23,11 +23,10 @@ proc clock_pin_xy {pin} {
 
 # Leaf nets whose farthest flop lies more than reach um from the driver are cut in two
 # groups by two-means clustering, each group driven by a buffer at its centre. A net
-# with a block's clock pin (partition or memory) is left alone. A memory's own clock
-# buffer (memory_clkbuf_*) stays on the net it was hung on until the memories are hung
-# again after the matching, and so does a dummy load of the tree
-# builder's (clkload*), which drives nothing. A net that drives other tree buffers is a
-# trunk, not a leaf. Returns the number of nets split.
+# with a block's clock pin (partition or memory) is left alone. A dummy load of the tree
+# builder's (clkload*), which drives nothing, stays on the net. A net that drives other
+# buffers is a trunk, not a leaf, and so is one with a memory's own clock buffer. Returns
+# the number of nets split.
 proc split_wide_leaves {reach buffer_master} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -52,7 +51,7 @@ proc split_wide_leaves {reach buffer_master} {
             set master [$inst getMaster]
             if {[$master isBlock]} {
                 set skip 1
-            } elseif {[string match memory_clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+            } elseif {[string match clkload* [$inst getName]]} {
                 continue
             } elseif {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
                 set skip 1
