@@ -43,7 +43,10 @@ A rebuild from an empty build folder on another machine of the same kind
 detailed route and two for the hold fix's full reroute at 12 threads, and
 ``make signoff-aligner SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS again (28
 checks). The 13 figures it wrote equal those above in every digit, so the
-partition rebuilds bit for bit.
+partition rebuilds bit for bit. A second rebuild from an empty build folder
+(inputs of 64ba440, whose changes touch only the top) took 1 h 36 min for the
+route stage and 1 h 51 min for the hold fix, and its recording run again
+ended SIGNOFF PASS with the same 13 figures.
 
 Register skew rose from 69.1 to 97.2 ps. A probe of the final netlist and
 extraction (``scripts/probe_clock_arrivals.tcl``, slow corner, every

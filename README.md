@@ -11,10 +11,11 @@ result clock domain. The design holds 26 SRAM macros.
 
 ![Top level](doc/ccs_engine_final.png)
 
-The picture is the routed top of the current RTL (layout of 6ae63f7): the four partitions (green, as
-abstracts), the top's six macros (blue) in the south-centre tile, the notch
-at the northeast and, in yellow, the channel kept free along the notch for
-the floorplan ECO's link pins.
+The picture is the routed top of the current RTL as built with the scripts
+of 2acb6a4 (layout of 6ae63f7): the four partitions (green, as abstracts),
+the top's six macros (blue) in the south-centre tile, the notch at the
+northeast and, in yellow, the channel kept free along the notch for the
+floorplan ECO's link pins.
 
 ## Status
 
@@ -27,22 +28,35 @@ the runs named in each row; the commit of each run is given there.
 
 - Partition `ccs_aligner`, layout of 6ae63f7: **SIGNOFF PASS**, 28 checks,
   in a run that recorded its figures (`runs/signoff_aligner.rst`); rebuilt
-  from an empty build folder on 9c70294 and signed off again with the same
-  figures in every digit.
-- Top `ccs_engine`, layout of 6ae63f7: **SIGNOFF PASS**, 29 checks, in a
-  run on 2acb6a4 that recorded its figures (`runs/signoff_engine.rst`).
-- Floorplan ECO of the top on 6ae63f7: built to GDS, **not yet signed off**
-  (`signoff/pending`). Release 1.0 (1798ba0, RTL of 3a8cb64,
-  `runs/release.rst`) is the last ECO signed off, and it lacks the four
-  mends.
+  from an empty build folder on 9c70294 and again on 64ba440, and signed off
+  each time with the same figures in every digit.
+- Top `ccs_engine`: the layout of 6ae63f7 built with the scripts of 2acb6a4
+  passed, **SIGNOFF PASS**, 29 checks, in a run that recorded its figures
+  (`runs/signoff_engine.rst`). The top's scripts have changed since: paths
+  from `res_clk` into `core_clk` are bounded at 416 ps so that the read
+  pointer's Gray bits arrive in order (8c0aa9d, review row 52), and the
+  clock-tree stage hangs the top's SRAMs again after the latency matching
+  (48c7ad7, review row 45). The top of the current scripts is therefore a
+  new layout. It has reached global route (64ba440: setup +2.9 ps, hold
+  +10.0 ps, no overflow) and is **not yet signed off**; the Base column
+  below is the earlier layout's.
+- Floorplan ECO of the top on 6ae63f7: **not yet signed off**
+  (`signoff/pending`); it is built on the signed-off top, so it follows the
+  new top. Release 1.0 (1798ba0, RTL of 3a8cb64, `runs/release.rst`) is the
+  last ECO signed off, and it lacks the four mends.
 - Open, with cause (`signoff/pending`):
   - Flat clock skew counts every sequential clock pin, the SRAMs' included,
     and the 100 ps budget is **missed**: 517.7 ps at the slow corner and
     320.7 ps at the fast one on the routed top of 6ae63f7 (138.0 and
-    95.5 ps over the registers alone). The top hangs its SRAMs on the tree
-    before its registers are matched to the partitions, so they arrive 150
-    to 430 ps ahead of the register mean; the partition clock pins differ by
-    up to 35 ps, and inside a partition the registers spread 102.5 ps.
+    95.5 ps over the registers alone). That top hung its SRAMs on the tree
+    before its registers were matched to the partitions, so they arrived
+    150 to 430 ps ahead of the register mean; the partition clock pins
+    differ by up to 35 ps, and inside a partition the registers spread
+    102.5 ps. With the SRAMs hung again after the matching, the global
+    route of 64ba440 puts them 68 to 111 ps ahead of the mean (an estimate
+    over the partitions' mean latencies, `runs/clock_tree.rst`); the routed
+    figure is not yet measured, and the registers' own spread still exceeds
+    the budget.
   - Partition register skew 97.2 ps against its 35 ps share. The latest
     registers are those whose clock pins the hold-fix stage's slew mend put
     behind a buffer; without them the registers spread 77.6 ps.
@@ -51,12 +65,15 @@ the runs named in each row; the commit of each run is given there.
   (review row 58, a listed model test that fails); one scorer-lane mutant of
   the top that no legal input can show and one clock-gate mutant survive,
   each with its argument and assertion (`doc/checks.rst`); the partition's
-  hold-fix stage routes the whole partition again (75 minutes); the top's
-  global placement is not repeatable run to run; the top's post-route stage
+  hold-fix stage routes the whole partition again (75 minutes, 1 h 51 min
+  on the machine of 64ba440), so a rebuild of all three layouts and their
+  sign-offs from an empty build folder takes about eight hours there; the
+  top's global placement is not repeatable run to run; the top's post-route stage
   and the ECO's route step retry a DRT-1231 stop in the same session; the
   top's routers do not fit in memory beside a sign-off of the top; `make
   own-bad` is not part of CI, so a bad input that no longer fails is found
-  only when it is run by hand; review rows 45, 48, 52 and 53 are open
+  only when it is run by hand; review rows 48 and 53 are open, and rows 45
+  and 52 are fixed in the scripts but not yet measured on a routed top
   (`doc/design_review.rst`).
 - CI (`.ci/run`, the test command `make ci`): the model's tests, the
   partition's unit bench, both benches with coverage and mutants, `make
@@ -68,7 +85,7 @@ Figures that rest on the SRAMs' typical-only timing views, timed at the slow
 and fast corners with 10% derates, are estimates and marked (est.): slack,
 flat timing, clock latency and skew, and power.
 
-| Target | Specification | Base (layout of 6ae63f7) | ECO (6ae63f7) | Run |
+| Target | Specification | Base (layout of 6ae63f7, scripts of 2acb6a4) | ECO (6ae63f7) | Run |
 | --- | --- | --- | --- | --- |
 | Round, 8 passes, T = 256 | at most 2,750 cycles | 2,333 cycles | same RTL | signoff goals, top sign-off on 2acb6a4 |
 | Bench runs on RTL | all pass | 16 of 16 items (top's bench), 15 of 15 (partition's) | same RTL | signoff bench |
