@@ -223,11 +223,11 @@ route and the top's clock-tree stage.
 51   Chains are stitched by leaf net and distance, not by arrival:       minor     Hold repair covers the shift paths in both modes; the       sign-off slack check, shift mode
      about 40 group changes per chain are plain wires across up to 36.6            plan's sentence is corrected when the order changes.
      ps of fast-corner spread.
-52   The 833 ps bound on the FIFO's Gray pointer crossings allows two    serious   Paths into core_clk are bounded at 416 ps (half a res_clk   sign-off slack check of the top with the 416 ps
-     bits of consecutive res_clk steps to arrive out of order at                   period, without clock latency), so the two read-pointer     bound; not yet run on a layout built with it
-     core_clk, since res_clk's period with its 25 ps uncertainty is 808            bits arrive at most 416 ps plus the res_clk skew apart;
-     ps.                                                                           paths into res_clk keep 833 ps, since the write pointer
-                                                                                   steps at most once a core_clk period (1,176 ps).
+52   The 833 ps bound on the FIFO's Gray pointer crossings allows two    serious   Paths into core_clk are bounded at 416 ps (half a res_clk   global route of the top of 64ba440 (flow timer):
+     bits of consecutive res_clk steps to arrive out of order at                   period, without clock latency), so the two read-pointer     the read pointer's two bits reach their
+     core_clk, since res_clk's period with its 25 ps uncertainty is 808            bits arrive at most 416 ps plus the res_clk skew apart;     synchronizer after 108.3 and 114.4 ps, 270 ps
+     ps.                                                                           paths into res_clk keep 833 ps, since the write pointer     inside the bound; sign-off's slack check of the
+                                                                                   steps at most once a core_clk period (1,176 ps).            top has not yet run with it
 53   The port budgets' reference is defined three ways: mean register    minor     Not changed. Next: one definition in all three.             not yet
      arrival (specification), mean arrival at the port registers
      (integration notes), flat mean of all flops (flat check).
