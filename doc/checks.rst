@@ -177,6 +177,11 @@ of the mode. Each session loads one mode at one corner. Setup is judged at the s
 corner (SS Liberty of all three Vts) and hold at the fast one (FF), in ``func`` and
 ``shift``, and the four sessions run side by side.
 
+The SDC's port budgets count from the mean register arrival that its helper
+takes in the session. On the flat netlist that mean takes in the partitions'
+flops as well as the top's, so the flat port paths count from a reference that
+can differ from sign-off's, which has only the top's own registers.
+
 The session adds two things to the SDC. The subread buffer's typical-only view gets the
 same 10% derates that the top's SDC gives its own memories. And where a case value
 reaches the test pin of a clock gate, as ``test_mode`` does in shift mode, the value is

@@ -228,9 +228,13 @@ route and the top's clock-tree stage.
      core_clk, since res_clk's period with its 25 ps uncertainty is 808            bits arrive at most 416 ps plus the res_clk skew apart;     synchronizer after 108.3 and 114.4 ps, 270 ps
      ps.                                                                           paths into res_clk keep 833 ps, since the write pointer     inside the bound; sign-off's slack check of the
                                                                                    steps at most once a core_clk period (1,176 ps).            top has not yet run with it
-53   The port budgets' reference is defined three ways: mean register    minor     Not changed. Next: one definition in all three.             not yet
-     arrival (specification), mean arrival at the port registers
-     (integration notes), flat mean of all flops (flat check).
+53   The port budgets' reference is defined three ways: mean register    minor     Specification and integration notes now give one            documents only; no run
+     arrival (specification), mean arrival at the port registers                   definition, the mean over the level's own flops (SRAMs
+     (integration notes), flat mean of all flops (flat check).                     and, at the top, the partitions left out) that sign-off's
+                                                                                   SDC helper takes. The flat check reads the same SDC on the
+                                                                                   flat netlist, where that mean takes in the partitions'
+                                                                                   flops; its description says so. Next: reference the flat
+                                                                                   port paths to the top's own registers.
 54   The integration notes give the chip no insertion delay for either   minor     Both clocks' insertion delay at each corner is in the       sign-off clocks of cf05781 (mean arrival core_clk
      clock (about 580 ps slow and 385 ps fast at the top after                     integration notes (Clocks and resets), from the sign-off    579.4 / 435.9 / 352.8 ps, res_clk 97.0 / 71.7 /
      matching, estimates).                                                         of the routed top.                                          57.4 ps)

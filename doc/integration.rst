@@ -132,9 +132,10 @@ Interface                           Base revision   ECO revision
 ``cns_`` outputs, ``cns_tready``    292 ps          375 ps
 ==================================  ==============  ==============
 
-Budgets are external delays counted from the mean clock arrival at the
-block's port registers. The block closes both revisions against the ECO's
-figures, which are the tighter ones, so the chip may use either.
+Budgets are external delays counted from the clock's insertion delay
+(Clocks and resets), the mean arrival at the top level's own registers. The
+block closes both revisions against the ECO's figures, which are the tighter
+ones, so the chip may use either.
 
 Subread link
 ============

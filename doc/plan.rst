@@ -1164,8 +1164,11 @@ Timing budgets
 Every partition port is registered at its pin on both sides of the boundary.
 Each side keeps 40% of the core period and the other 60% (706 ps) is its
 external delay. The top's link and stream ports are closed against the ECO's
-budgets (612 ps and 375 ps), counted from the mean register arrival. The
-clock uncertainty is 35 ps for setup (25 ps on ``res_clk``) and 8 ps for
+budgets (612 ps and 375 ps). Every budget counts from the level's mean
+register arrival, the mean over the level's own flops, midway between early
+and late arrival, with the SRAMs and, at the top, the partitions left out.
+The constraints take it from the sign-off's SDC helper (``at_mean_arrival``).
+The clock uncertainty is 35 ps for setup (25 ps on ``res_clk``) and 8 ps for
 hold, with 5% derates early and late, and 10% on the SRAMs, whose views are
 typical only. Flops and the clock tree are LVT. SLVT may replace cells on at
 most 25% of the cells where timing needs it, and the hold-fix stage swaps
