@@ -37,9 +37,10 @@ the runs named in each row; the commit of each run is given there.
   pointer's Gray bits arrive in order (8c0aa9d, review row 52), and the
   clock-tree stage hangs the top's SRAMs again after the latency matching
   (48c7ad7, review row 45). The top of the current scripts is therefore a
-  new layout. It has reached global route (64ba440: setup +2.9 ps, hold
-  +10.0 ps, no overflow) and is **not yet signed off**; the Base column
-  below is the earlier layout's.
+  new layout. Its global route gave setup +2.9 ps, hold +10.0 ps and no
+  overflow, and its detailed route ended with no marker (64ba440 and
+  323aa09); it is **not yet signed off**, and the Base column below is the
+  earlier layout's.
 - Floorplan ECO of the top on 6ae63f7: **not yet signed off**
   (`signoff/pending`); it is built on the signed-off top, so it follows the
   new top. Release 1.0 (1798ba0, RTL of 3a8cb64, `runs/release.rst`) is the
