@@ -39,8 +39,9 @@ the runs named in each row; the commit of each run is given there.
   (48c7ad7, review row 45). The top of the current scripts is therefore a
   new layout. Its global route gave setup +2.9 ps, hold +10.0 ps and no
   overflow, its detailed route ended with no marker, and its post-route
-  stage gave setup +16.8 ps and hold +8.9 ps by the flow's timer (64ba440 to
-  ee5dced); it is **not yet signed off**, and the Base column below is the
+  stage gave setup +16.8 ps and hold +8.9 ps by the flow's timer, and its
+  hold-fix stage wrote the final layout at +15.3 / +5.2 ps (64ba440 to
+  e961a92). It is **not yet signed off**, and the Base column below is the
   earlier layout's.
 - Floorplan ECO of the top on 6ae63f7: **not yet signed off**
   (`signoff/pending`); it is built on the signed-off top, so it follows the
