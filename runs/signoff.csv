@@ -26,18 +26,18 @@ ccs_engine,setup_slack_ns,0.011102
 ccs_engine,synth_cells,38032
 ccs_engine,timed_endpoints,25824
 ccs_engine,wire_length_um,458690
-ccs_engine_eco,bench_round_cycles,2319
-ccs_engine_eco,cell_area_um2,5444.57
-ccs_engine_eco,core_area_um2,191700
-ccs_engine_eco,die_area_um2,193649
-ccs_engine_eco,eco_cells_added_moved,136
+ccs_engine_eco,bench_round_cycles,2333
+ccs_engine_eco,cell_area_um2,5545.31
+ccs_engine_eco,core_area_um2,187535
+ccs_engine_eco,die_area_um2,189463
+ccs_engine_eco,eco_cells_added_moved,132
 ccs_engine_eco,excepted_endpoints,622
 ccs_engine_eco,exceptions,13
-ccs_engine_eco,hold_slack_ns,0.015841
-ccs_engine_eco,max_delays_ns,0.833
+ccs_engine_eco,hold_slack_ns,0.011806
+ccs_engine_eco,max_delays_ns,1.249
 ccs_engine_eco,period_ns,1.176
-ccs_engine_eco,power_mw,266.019
-ccs_engine_eco,setup_slack_ns,0.037758
-ccs_engine_eco,synth_cells,37368
-ccs_engine_eco,timed_endpoints,25437
-ccs_engine_eco,wire_length_um,419018
+ccs_engine_eco,power_mw,265.013
+ccs_engine_eco,setup_slack_ns,0.009523
+ccs_engine_eco,synth_cells,38032
+ccs_engine_eco,timed_endpoints,25824
+ccs_engine_eco,wire_length_um,451830
