@@ -312,17 +312,16 @@ Packer, the restart after both resets
     ``both_resets`` act as two resets one after the other.
 
 Scorer lane 18 of ``u_aligner2``, bit 0 of ``shift`` stuck at 0 in the decode of delta 0
-    Caught by window 5106 of the ``slope`` case. The lane takes the delta-0 match operand
-    where the band moves up, so its substitution scores are wrong in those columns of the
-    third partition's passes, and the selector reads a substitution only as a position's
-    best edit. In window 5106 (T = 32, eight passes, one round) passes 2 and 6 lag six rows
-    behind the rising band, on cell 7, which lane 18 rates, and an extra base ahead of the
-    rises at columns 16 and 19 holds them there. Three other passes read one other base at
-    those columns, so a substitution is the best edit there, at qualities 5 and 7. The
-    mutant skips the extra base's insertion term and raises the substitution sums by 46 and
-    48, and the ``slope`` run fails with ``window 5106 beat 2 of 5: got
-    0ff003f362f2f2f2f2f, expected 0ff143f362f2f2f2f2f`` (the quality of position 16 falls
-    to 0). The mutation check above counts it as caught in that run.
+    Caught by the ``slope`` case. The lane takes the delta-0 match operand where the
+    band moves up, so its substitution scores are wrong in those columns of the third
+    partition's passes, and the selector reads a substitution only as a position's best
+    edit. Window 5106 (T = 32, eight passes, one round) is built for it: passes 2 and 6
+    lag behind the rising band on cell 5, which lane 18 rates at W = 24, and an extra
+    base ahead of the rises at columns 16 and 18 holds them there. Three other passes
+    read one other base at those columns, so a substitution is the best edit there, at
+    qualities 7 and 2. With the mutant written into lane 18 of ``u_aligner2`` by hand,
+    the ``slope`` run fails already in the drift window before it: ``window 5105 beat 10
+    of 17: got 0ff484a4b3a2a2a4449, expected 0ff484a4b422a2a4449``.
 
 Each assertion was seen to fail once. ``make own-bad-assertions`` copies ``rtl/`` under
 ``build/own/cases``, applies one patch from ``tests/cases/own``, runs the bench with the

@@ -45,7 +45,8 @@ First review
 13   Four chains of 1,280 flops a partition are too long.                minor     Eight chains a partition, each a chain of the top.          own check scan_ccs_aligner and scan_ccs_engine:
                                                                                                                                                a shift through all 8 and 40 chains
 14   At W = 40 twelve-bit offsets do not fit one 128-bit macro.          minor     Superseded: plain 16-bit scores, W at most 32 (second       synthesis at W = 24 and 32 in the W record
-                                                                                   review, case 2).
+                                                                                   review), and since row 64 a match-kind bit with each
+                                                                                   score, seven cells a macro, W at most 28.
 15   A skew split of 40 + 40 + 20 ps leaves nothing for the partition's  minor     35 ps in a partition, 35 at the top, 15 between the         own check flat_skew (doc/checks.rst)
      insertion delay tracking differently between corners.                         partition pins, 15 for corner tracking.
 16   The plan's 54% and sign-off's figure count different areas.         minor     Utilization is standard-cell area over the core less the    floorplan target script in CI
@@ -62,8 +63,8 @@ Second review
      mismatch, insertion and deletion costs 100. With match and                    Fd + X per position, with the delete transition of the
      mismatch terms only, deleting C gains +100 and a correct base is              edited context added before the final compare. Five
      removed.                                                                      trees over two cycles.
-18   A run of ten missing bases with an insert penalty of 450 stores     serious   Plain 16-bit scores in the forward store; W at most 32.     model test of the cap; bench run ``growth``
-     the true path at 4,095 below the reference, so the insertion's
+18   A run of ten missing bases with an insert penalty of 450 stores     serious   Plain 16-bit scores in the forward store; W at most 32,     model test of the cap; bench run ``growth``
+     the true path at 4,095 below the reference, so the insertion's                and at most 28 since the match-kind bit of row 64.
      gain reads 45 per pass instead of 450.
 19   After a core reset in mid-packet, the rest of the packet is         serious   The interface requires the first flit after a core reset    bench run ``core_reset`` (reset within a packet)
      decoded as a header.                                                          to be a header; the read assembler drops the rest of the
@@ -196,10 +197,11 @@ route and the top's clock-tree stage.
 45   SRAM lead: on the partition's global route the forward-store SRAMs  serious   At the top the clock-tree stage takes each SRAM's buffer    partition grt log (hold +12.7 ps); top: trial of
      lead the mean register by 24 to 31 ps (slow), not 60, since their             out after the matching and hangs the SRAM again by the      the second hang on a global route
      source net is picked on placement estimates; at the top the SRAMs             same rule; left without a buffer until then, as first       (runs/clock_tree.rst), SRAMs 45 to 63 ps ahead of
-     were hung in the tree stage, before the latencies are matched, so             tried, their wires put 1,672 ps of slew on the score        the register mean (slow); on the routed top of
-     the lead could grow or turn negative.                                         combiner's gated net. Partition: hold at the SRAM inputs    6ae63f7, before it, own flat_skew read 150 to 430
-                                                                                   is met by the repair (delay cells); the lead stays short    ps ahead; the routed top with it is not yet
-                                                                                   of the plan.                                                measured
+     were hung in the tree stage, before the latencies are matched, so             tried, their wires put 1,672 ps of slew on the score        the register mean (slow); own flat_skew on the
+     the lead could grow or turn negative.                                         combiner's gated net. Partition: hold at the SRAM inputs    routed floorplan ECO of 6ae63f7 with it (2c4cb0d):
+                                                                                   is met by the repair (delay cells); the lead stays short    169.9 ps slow with the SRAMs, 140.1 over
+                                                                                   of the plan.                                                registers, the earliest pin a window-store SRAM at
+                                                                                                                                               565.4 ps; before it 517.7 ps
 46   5% OCV on the non-common clock path between a top register and a    serious   The trunk is not shared further. The cost is carried by     own flat_timing on the top of cf05781, with the 5%
      partition register (trunk, chains and the partition's latency,                margin: the top is closed with these derates, its hold-fix  derates over whole paths across the boundary:
      about 580 ps slow) costs about 58 ps of setup and 39 ps of hold on            stage repairs the boundary paths as flat timing sees them   setup +25.0 ps, hold +8.2 ps
@@ -264,13 +266,12 @@ route and the top's clock-tree stage.
      files and the same thread count, first differed at iteration 230              100, where cf05781 had 88.1), so a rebuild gives a layout
      (HPWL 455,085.0 against 455,084.6 um), and every later stage of               of the same quality with less margin on flat skew. The
      the top made a new layout; the partition repeated bit for bit.                figures of release 1.0 are that run's.
-58   Gains were measured from the sum of sub(t[j]), which leaves out     serious   Each pass's score F(L, T) rides on its group-1 beats; the   model tests ``settled_draft`` and
-     the paths that insert in column j and lies below the template's               combiner sums it into a tenth field of the bank word, and   ``applied_edits_raise_the_score_when_candidates_are_exact``;
-     score. A positive gain could lower the score, and windows                     the selector measures gains and qualities from that sum.    bench run ``limit`` (windows 7102 and 7103)
-     alternated between two templates until the round limit (draft                 Candidate sums keep the neighbours' original context, so
-     GCTTGACCTGACGTGATA: ins(C) at 1 gained 8 and lowered the score by             an edit can still lower the score where context matters
-     29, then its deletion gained 29).                                             (model test ``applied_edits_raise_the_score``, an expected
-                                                                                   failure).
+58   Gains were measured from the sum of sub(t[j]), which leaves out     serious   Each pass's score F(L, T) rides on its group-1 beats; the   model tests ``settled_draft``,
+     the paths that insert in column j and lies below the template's               combiner sums it into a tenth field of the bank word, and   ``applied_edits_raise_the_score`` and
+     score. A positive gain could lower the score, and windows                     the selector measures gains and qualities from that sum.    ``applied_edits_raise_the_score_under_context_free_tables``;
+     alternated between two templates until the round limit (draft                 The second cause, candidate sums that keep column j-1 in    bench run ``limit`` (windows 7102 and 7103)
+     GCTTGACCTGACGTGATA: ins(C) at 1 gained 8 and lowered the score by             its old context, is row 64.
+     29, then its deletion gained 29).
 59   A subread longer than about 2T + 1, legal once deletions have       serious   Backward flits take a longer tap of the entry delay, W +    unit bench case pass_steep (make unit-aligner,
      shortened the template (T = 82 cut to 57 in one round, a pass of              13 cycles against W/2 + 11 forward. The steepest passes     with ``srl_`` writes every other cycle and two of
      164 bases), made the backward pass start with up to W rows to load            (all W rows to load) passed at W + 10 and failed at W + 8   three); bench run slope, third window
@@ -299,4 +300,35 @@ route and the top's clock-tree stage.
                                                                                    routed top of 6ae63f7 spreads 517.7 ps (slow) with the
                                                                                    SRAMs and 138.0 ps over registers. Not fixed in the trees
                                                                                    (rows 45 and 48, pending own:ccs_engine:flat_skew).
+64   A candidate entered the edited column from forward column j-1 as    serious   Where the edit puts n other than t[j] after t[j-1] (j >     model tests
+     computed with the old t[j] after it, so column j-1 kept its old               1), only forward cells of the match kind count in column    ``candidate_scores_equal_realignment_against_each_edit``,
+     context. Draft CAACTAAGAGGCCTGGA against itself five times,                   j-1, and their match move is priced again by P(n) after     ``candidate_scores_are_scores_of_the_edited_template``,
+     CAGAAAAACAGGCTGCGA, CAACACTAAGAGTGCCTGGA and CAAACTAAAGGCCTGGCA               the band-wide maximum. The forward store keeps a            ``edit_that_changes_the_context_before_it_is_priced_in_that_context``
+     (branch 10, stick 15, delete 12, ex 30, ei 10): every single edit             match-kind bit per cell (17-bit fields, seven cells a       and ``applied_edits_raise_the_score``; bench run
+     lowers S = -279, but ins(A) ahead of position 4 summed to -276                macro, 28 at most), each lane masks its base terms and its  ``limit`` (windows 7104 and 7105); unit bench pass
+     against its real -281, and the window inserted and deleted that A             delete term by it, and the final stage adds P(n). sub(b)    cases
+     in turn until its round limit.                                                at j = T takes 4 b + b, and a deletion at T makes t[T-1]
+                                                                                   the last base. Paths that delete or insert in column j-1
+                                                                                   are left out, so such candidates lie below the edit's real
+                                                                                   score and some qualities rise.
+65   Row 64's deletion drops the passes that hold the deleted base,      serious   Not fixed. Counting one insertion after a match-kind cell   model test
+     since against the edit they insert it in column j-1. Template ACG             for the deletion (one more band-wide maximum and an adder   ``deletion_is_taken_against_a_minority_that_holds_the_base``
+     with five passes AG and three ACG (flat penalties of 100):                    in every lane) raised the partition's synthesized area to   (a listed miss, strict expected failure); model
+     deleting the C really gains 200, its candidate says -100, and ACG             16,405 um2, against 15,600 without it, and its outline to   test
+     stays. A 30-base draft with an extra A (CATC A GTAA) kept it with             30,110 um2 against the locked 28,800                        ``delete_entry_keeps_a_base_that_three_of_eight_passes_lack``
+     5 of 8 passes without it under the default tables. With three                 (runs/candidate_context.rst). The specification states the  (quality 62)
+     passes that lack a base instead, its quality reads 62 where the               weakness (Candidate scores; Sums, selection and rounds).
+     deletion's real margin gives 25.
+66   Two edits of one round a few bases apart can serve the same         moderate  Not fixed; the specification states it (Sums, selection     model test
+     passes: each raises S alone, both lower it. Window 9077 (wide                 and rounds). A selector that goes back to the previous      ``rounds_raise_the_score_when_two_edits_serve_the_same_passes``
+     tables, T = 73, 12 passes): ins C at 1 (+10 alone) and ins A at 5             template and applies only its best single edit when a       (a listed miss, strict expected failure)
+     (+2 alone) change S by -142 together, and the window swings                   round does not raise S would end it, and is a change of
+     between two templates until round 15, at W = 24 and at W = 26.                the top's RTL not yet made.
+67   Row 64's documents and cases: the legal band width still read 24    minor     Band width 24 to 28; stage table for seven cells; kind      make unit-aligner (pass_context); specification
+     to 32 (the store now holds 28 cells), the store's stage table had             defined on the candidates, free at the floor; 290 gates at
+     the eight-cell rows, the match kind was defined on terms rather               W = 24; pass case ``pass_context`` (T = 64, L = 72, span
+     than candidates, the clock-gating table missed the new gates, and             10, match penalties 0 to 255 by context), where a stale
+     no pass case of the unit bench had context-dependent match                    t[j-1] changes 14 positions, 6 of them next to a shift.
+     penalties next to a band shift, so a stale t[j-1] in the final
+     stage changed no score there.
 ===  ==================================================================  ========  ==========================================================  ==================================================

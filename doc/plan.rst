@@ -24,7 +24,7 @@ Item                          Value
 ============================  =============================================
 Top level                     ``ccs_engine``
 Partition                     ``ccs_aligner``, instances ``u_aligner0`` to ``u_aligner3``
-Band width                    ``BAND_WIDTH`` (W), 24 to 32 legal, 26 in the design
+Band width                    ``BAND_WIDTH`` (W), 24 to 28 legal, 24 in the design
 Half band                     H = W / 2 (W is even)
 Template length T             16 to 256 bases
 Subread length L              16 to 256 bases, and at most 2T
@@ -38,8 +38,9 @@ Edit sum                      24-bit two's complement, one per candidate and pos
 W was planned at up to 40 with 12-bit offsets in the forward store. Offsets
 saturate on cells that can lie on the best path (a run of missing bases with a
 large insert penalty reads 4,095 below the reference where the truth is
-4,500), so the store keeps plain 16-bit scores. 32 of them fill the 512-bit
-column word exactly, which caps W at 32.
+4,500), so the store keeps plain 16-bit scores, each with its cell's match
+kind in a seventeenth bit. Seven such fields fill a 128-bit macro and the
+four macros hold 28, which caps W at 28.
 
 Size
 ----
@@ -48,14 +49,16 @@ The plan counted 26,000 cells a partition and 16,000 at the top. The first
 syntheses in the flow count far more, and the planned sizes are corrected
 here rather than the function cut:
 
-============================  ==============  ==========================================
-Level                         Planned         Synthesized (OpenROAD-flow-scripts)
-============================  ==============  ==========================================
-``ccs_aligner``, W = 24       26,000          66,620 logic cells, 70,971 in all
-``ccs_aligner``, W = 26       26,000          about 71,000 logic cells (between 24 and 28)
-``ccs_aligner``, W = 28       26,000          75,969 logic cells
-``ccs_engine`` top logic      16,000          36,908 cells in all
-============================  ==============  ==========================================
+=================================  ==============  ==========================================
+Level                              Planned         Synthesized (OpenROAD-flow-scripts)
+=================================  ==============  ==========================================
+``ccs_aligner``, W = 24            26,000          73,573 logic cells, 78,685 in all
+``ccs_aligner``, W = 26, 16 bits   26,000          70,957 logic cells, 75,818 in all
+``ccs_engine`` top logic           16,000          36,908 cells in all
+=================================  ==============  ==========================================
+
+The second row is the partition of 6ae63f7, before the forward store kept a
+match kind with each score.
 
 The scorer lanes take about half of a partition and the band array a third.
 ASAP7 has no flop with a load enable, so each held register bit costs a
@@ -111,6 +114,15 @@ F(i, j) = max(sat(F(i-1, j-1) + Mterm(i, j)), sat(F(i-1, j) + Iterm(i, j)), sat(
 for j = 1 to T. Row 0 has only the delete move. The alignment score of the
 pass is F(L, T).
 
+A cell is of the match kind, m(i, j) = 1, when its match candidate
+F(i-1, j-1) + Mterm(i, j) is greater than its delete candidate and not less
+than its insert candidate, so that its best path enters column j by the
+match move and inserts nothing after it. The kind of a cell at the floor
+does not matter, since such a cell gives only floor terms, and there the
+model (which compares saturated candidates) and the RTL (which compares them
+one bit wider) may differ. Cells of column 0 count as match kind. The
+forward store keeps m with each score.
+
 Band
 ----
 
@@ -161,11 +173,24 @@ Candidate scores
 
 At position j (1 to T) the scorer rates nine edits: the four bases at j (the
 unedited base among them), the four bases inserted ahead of t[j], and the
-deletion of t[j]. An edited column is entered from forward column j-1, by a
-match or by a delete, and is left into the next original column by its exit
-X. Insertions inside the edited column are not counted. Transition terms of
-the edited column use its edited context; the neighbouring columns keep their
-original context.
+deletion of t[j]. Each score is the score of a set of paths through the
+edited template, with every column in its own context in that template.
+
+An edited column is entered from forward column j-1, by a match or by a
+delete, and is left into the next original column by its exit X. Insertions
+inside the edited column are not counted. Most edits also change the base
+that follows column j-1, and with it that column's context. The edit puts n
+after t[j-1]: n = b for sub(b) and ins(b), and n = t[j+1] for the deletion
+(t[T-1] at j = T, which becomes the last base). Where n differs from t[j]
+and j > 1, only forward cells of the match kind are counted in column j-1,
+and their match move is priced again in the context 4 t[j-1] + n. Their
+paths cross column j-1 by that one move, so the new price is exact. Paths
+that delete or insert in column j-1 are left out, which can only lower the
+score. A pass that holds the base that a deletion removes must insert it in
+column j-1, so the deletion's candidate can lie well below its real score
+where such passes are many. The delete maxima below also keep only
+match-kind cells, which costs one band-wide maximum less than keeping both
+kinds.
 
 For each row i of column j's band (cell k), with out-of-band values floor:
 
@@ -175,23 +200,46 @@ For each row i of column j's band (cell k), with out-of-band values floor:
 - N1 = sat(sat(Fm + E1) + X0), N0 = sat(sat(Fm + E0) + X0)
 - D1 = sat(Fd + X1), D2 = sat(Fd + X0)
 
-The band-wide maxima, over rows 1 to L for the first two and rows 0 to L for
-the last two:
+The band-wide maxima are taken over rows 1 to L for Sub and Ins and over
+rows 0 to L for Dl and Di. Sub(b) and Ins(b) take a row only when b = t[j]
+or m(i-1, j-1) = 1. Di takes a row only when m(i, j-1) = 1, and so does Dl
+unless t[j+1] = t[j] and j < T, where it takes every row.
 
 - Sub(b) = max over i of (r[i] == b ? S1 : S0)
 - Ins(b) = max over i of (r[i] == b ? N1 : N0)
 - Dl = max of D1, Di = max of D2
 
-and the nine scores, with c'(b) = 4 b + t[j+1] and c''(b) = 4 b + t[j]:
+Column j-1 followed by n is priced again by P(n) = pt[c(j-1)][match] -
+pt[4 t[j-1] + n][match], added to a maximum v: R(v, n) = v where v is
+floor, n = t[j] or j = 1, and sat(v + P(n)) otherwise. P(n) cannot make a
+score positive, since v contains the old match penalty. Where Dl takes every
+row it cannot be priced again, so paths that skip the edited column are
+left out there for n other than t[j]: Dl(n) = Dl for n = t[j] or j = 1,
+floor where t[j+1] = t[j] and j < T, and R(Dl, n) otherwise. With c'(b) =
+4 b + t[j+1] (4 b + b at j = T) and c''(b) = 4 b + t[j], the nine scores are
 
-- sub(b) = max(sat(Sub(b) - pt[c'(b)][match]), sat(Dl - pt[c'(b)][delete]))
-- ins(b) = max(sat(Ins(b) - pt[c''(b)][match]), sat(Di - pt[c''(b)][delete]))
-- del = Dl
+- sub(b) = max(sat(R(Sub(b), b) - pt[c'(b)][match]), sat(Dl(b) - pt[c'(b)][delete]))
+- ins(b) = max(sat(R(Ins(b), b) - pt[c''(b)][match]), sat(R(Di, b) - pt[c''(b)][delete]))
+- del = Dl(n) with n = t[j+1] (t[T-1] at j = T)
+
+The deletion of one base of a run (t[j+1] = t[j]) keeps every path in this
+way, and the substitutions there keep their match paths only.
 
 The delete terms price the passes that skip the edited base. Without them a
 pass that lacks a base has to pay a mismatch and a deletion against the
 unedited template and only a deletion against the edit, and a correct base is
 removed when three of eight passes lack it.
+
+For example, with match 0, branch 10, stick 15 and delete 12 in every
+context, em 0, ex 30 and ei 10 at quality 30, the draft CAACTAAGAGGCCTGGA
+scores -279 over eight passes: the draft itself five times,
+CAGAAAAACAGGCTGCGA, CAACACTAAGAGTGCCTGGA and CAAACTAAAGGCCTGGCA. Every
+single edit scores lower. An A inserted ahead of position 4 gives -281, since
+the second of those passes inserts a C after column 3, which pays the branch
+penalty while a C follows and the stick penalty once the new A does. With
+column 3 kept in the draft's context (A, C), the same paths would score -276,
+a gain of 3, and the window would take that insertion and remove it again in
+turn until its round limit.
 
 The scores of a position leave the partition in two cycles of five:
 sub(A), sub(C), sub(G), sub(T), del in the first, ins(A) to ins(T) and the
@@ -220,12 +268,14 @@ the draft GCTTGACCTGACGTGATA scores S = -305 over eight passes whose best
 paths insert a C in column 1. At position 1 sub(G) sums to -342 and ins(C) to
 -334, the score of the template with that C, so gain(1) = -29.
 
-Each candidate sum counts paths through the edited template, so a positive
-gain means that the edit alone raises S, as long as the edited template's
-band holds those paths and the edited column's neighbours score the same in
-their original and edited contexts. The candidate scores keep the
-neighbours' original context, so elsewhere an applied edit can still lower
-S.
+Each candidate sum is a score that the edited template reaches, so a
+positive gain means that the edit alone raises S, as long as the edited
+template's band holds those paths. A round applies its chosen edits
+together, and two of them a few bases apart can serve the same passes: each
+raises S alone while both lower it, and such a window can take them and
+remove them in turn until its round limit. Since a candidate can lie below
+its edit's real score, a quality can also read above the real margin to the
+best alternative.
 
 The new length is T plus the chosen insertions less the chosen deletions.
 While it is over 256, the chosen insertion with the lowest gain is dropped
@@ -282,8 +332,8 @@ one addition of a precomputed term to each of the three predecessors and a
 saturating three-way compare-select, in one cycle.
 
 Completed columns are written to the forward store, four 256x128 SRAMs
-holding column j at address j as one 512-bit word of W 16-bit scores (cell k
-in bits 16k to 16k+15), through short per-macro stages that follow the
+holding column j at address j, each cell as its 16-bit score and its match
+kind, seven cells a macro, through short per-macro stages that follow the
 wavefront.
 
 The backward pass runs the same array mirrored, two cycles a column, and
@@ -319,12 +369,12 @@ The round figure is measured at the ports as the difference between the
 output times of one window polished with a round limit of 2 and of 1.
 
 =============================================  =====================
-Part of a slot (T = 256, W = 26, s = 8)        Cycles
+Part of a slot (T = 256, W = 24, s = 8)        Cycles
 =============================================  =====================
-Forward pass, 2T + s + 3W/2 + 16               575
-Backward pass and scorer, 2T + s + 2W + 24     596
+Forward pass, 2T + s + 3W/2 + 16               572
+Backward pass and scorer, 2T + s + 2W + 24     592
 Handover between passes and slots              5
-Slot                                           1,176
+Slot                                           1,169
 =============================================  =====================
 
 The forward and backward terms are the partition's measured pass times (see
@@ -334,7 +384,7 @@ backward pass because it may have to load every row. The backward wavefront
 starts at cell W-1 only after that cell has finished forward column T, so
 its fill cannot hide in the forward drain, and the backward pass runs at two
 cycles a column to stay within the goal. Two slots and the selector's tail
-of 14 cycles give 2,366 cycles at s = 8 against the goal of 2,750.
+of 14 cycles give 2,352 cycles at s = 8 against the goal of 2,750.
 
 Verification
 ============
@@ -549,8 +599,8 @@ Compute, cell k                insert and delete candidates, three-way maximum,
                                score and exit registers of the cell
 Scorer lane, two cycles later  terms of one candidate group of the cell's row
 Scorer fold                    terms folded into the running maxima of the lane
-Final subtract                 transition penalties of the edited contexts,
-                               after lane W-1
+Final subtract                 the new price of column j-1 and the transition
+                               penalties of the edited contexts, after lane W-1
 Final compare                  candidate scores, then the ``scr_`` pin registers
 =============================  ======================================================
 
@@ -606,15 +656,16 @@ a path with L <= 2T, and up to all W for a subread longer than about 2T + 1,
 which is legal once deletions have shortened the template. The entry delay
 is set so that this fill ends before the first column enters the array, even
 when ``srl_`` writes hold the buffer's port: W/2 + 11 cycles in a forward
-pass and W + 13 in a backward pass. On the unit bench the steepest passes,
-with all W rows to load, passed with a backward delay of W + 10 and failed
+pass and W + 13 in a backward pass. On the unit bench at W = 26 the steepest
+passes, with all W rows to load, passed with a backward delay of W + 10 and failed
 with W + 8.
 
 Forward store
 -------------
 
-Column j is stored at address j, cell k in bits 16k+15:16k of the
-512-bit word of the four 256x128 macros, for columns 0 to T-1. Column 0 is
+Column j is stored at address j, for columns 0 to T-1. Each cell takes 17
+bits, its score and its match kind, and each 128-bit macro holds seven cells,
+so the four macros hold up to 28 (W = 24 uses 7, 7, 7 and 3). Column 0 is
 written from the start values by a store-only column that passes the array
 ahead of column 1. Column T is not needed by the scorer and is not written.
 The cells of one macro finish a column one cycle apart. Each field waits in
@@ -622,19 +673,23 @@ stages that load on the compute strobe of the cell two places up, and the
 macro is written in the cycle after its top cell finishes the column.
 
 =========================  ==================  ==============================
-Cell of the macro (0-7)    Stages to write     Stages to read
+Cell of the macro (0-6)    Stages to write     Stages to read
 =========================  ==================  ==============================
-0, 1                       3                   3
-2, 3                       2                   2
-4, 5                       1                   1
-6, 7                       0                   0
+0                          3                   3
+1, 2                       2                   2
+3, 4                       1                   1
+5, 6                       0                   0
 =========================  ==================  ==============================
 
 The mirrored backward pass reaches the cells of a macro in the opposite
 order, so the read side is the same chain run the other way. Each macro is
 read twice per column, once for each parity of cells, and every field
 reaches its scorer lane in the lane's own slot. A macro with fewer than
-eight cells (W < 32) uses the same rule with its own top cell.
+seven cells uses the same rule with its own top cell.
+
+The compute stage takes the match kind from its comparisons: the match
+candidate is over the delete candidate and the insert candidate is not over
+the match candidate. The start values count as match kind.
 
 Candidate scorer
 ----------------
@@ -661,12 +716,27 @@ group 0, +1       previous of lane p-1      previous of lane p-2
 
 A lane forms sat(F(i-1) + X - em), sat(F(i-1) + X - ex) and sat(F(i) + X) in
 one cycle and, in the next, selects by the subread base and folds four base
-maxima and the delete maximum into the five running maxima from lane p-1.
+maxima and the delete maximum into the five running maxima from lane p-1. A
+base term counts only where it is the position's own base (t[j+1] for group
+1, t[j] for group 0) or its F(i-1) is of the match kind. The delete term
+counts where its F(i) is of the match kind, and for every row in group 0
+when t[j+1] = t[j] below column T. Each band pair gives its lanes t[j], t[j+1] and the
+flag of the backward pass's first column from registers that each cell
+loads at its compute strobe, since the next column can enter the pair two
+cycles later.
+
 For group 1, the rows of column j that are not in column j+1's band fold the
 floor. That is lane W-1 unless delta(j+1) is -1, and also lane W-2 when it
-is +1. The final stage after lane W-1 subtracts the transition penalties of
-the edited contexts, which for both groups of a slot use t(j+1), and drives
-``scr_``.
+is +1.
+
+The final stage after lane W-1 prices column p-1 again, adds the transition
+penalties of the edited contexts and drives ``scr_``. Both groups of a slot
+use t[j+1] for the edited context, except 4 b + b for group 0 at j = T. The
+new price P(n) and the penalties are looked up one cycle ahead of each group,
+while group 1 folds and while it leaves the top lane, and added to each
+maximum in one sum. For group 0 that lookup needs t[j-1], which is the base
+of the column in the top pair at that time, because columns enter the array
+two or three cycles apart.
 
 Timing of a pass
 ----------------
@@ -679,10 +749,10 @@ comes when the top cell has computed column T, after column T-1 is in the
 store. A later first flit delays ``ctl_done`` by the same number of cycles.
 
 =====================  ======================  ========================
-Pass                   Cycles                  T = 256, s = 8, W = 26
+Pass                   Cycles                  T = 256, s = 8, W = 24
 =====================  ======================  ========================
-Forward                2T + s + 3W/2 + 16      575
-Backward               2T + s + 2W + 24        596
+Forward                2T + s + 3W/2 + 16      572
+Backward               2T + s + 2W + 24        592
 =====================  ======================  ========================
 
 Subread buffer
@@ -729,8 +799,10 @@ Cell exit                     the cell's compute strobe                       W
 Lane forward score            the lane's compute strobe                       W
 Scorer rows above the band    compute strobe of cell W-2, of cell W-1         2
 Forward store stages          one compute strobe, shared by every write and   one per strobe that
-                              read stage that loads on it                     loads a stage (W at
+                              read stage that loads on it                     loads a stage (20 at
                                                                               W = 24)
+Pair base stage               the second cycle of the pair's column load      W/2
+Lane bases                    the cell's compute strobe                       W
 Forward store port            pass start, the macro's write or read turn      one per macro
 Table entry                   reset or a write to its address                 112
 Pass parameters               ``ctl_start``                                   1
@@ -739,7 +811,7 @@ Row queue entry               a push into the entry or a pop                  4
 Subread word                  a row word returned by the macro                1
 ============================  ==============================================  ====================
 
-At W = 24 the partition has 258 gates. A pass start clears the whole row of
+At W = 24 the partition has 290 gates. A pass start clears the whole row of
 a cell, not only its flags, so the row gate needs no hold path. Only the
 flags of a cleared row matter until the fill or the band brings in a real
 row, because an out-of-range row gives a floor exit and floor terms whatever
@@ -824,9 +896,9 @@ as soon as the pass before it is done. The scheduler holds the first backward
 pass of a window until the packer has finished reading the banks for the
 window before it.
 
-The workload window (T = 256, eight passes, W = 26) runs as follows in
-simulation of the engine, counted at the pins of the first partition between
-the edges that sample each signal:
+The workload window (T = 256, eight passes) ran as follows at W = 26 in
+simulation of the engine (RTL of 6ae63f7), counted at the pins of the first
+partition between the edges that sample each signal:
 
 ==========================================  ======
 Step                                        Cycles
@@ -842,8 +914,9 @@ Last backward ``ctl_done`` to next round     14
 These are the figures of slot 0, whose s is 4. Slot 1 has s = 2 and takes
 two cycles less in each pass, so a round takes 2,343 cycles from its first
 ``ctl_start`` to the next round's. The goal is judged at the output header,
-where the testbench's workload run measures 2,333 cycles a round against the
-goal of 2,750. The
+where the testbench's workload run measured 2,333 cycles a round against the
+goal of 2,750. At W = 24 each forward pass is 3 cycles shorter and each
+backward pass 4, and the workload run measures 2,319 cycles. The
 partition's drain after the last column (3W/2 + 14 cycles forward and 2W +
 22 backward) takes most of the margin over 4T, and the top adds 21 cycles a
 round besides the two cycles before each pass's first column.
@@ -982,7 +1055,8 @@ Floorplan
 
 The partition's core is sized from its synthesized cell area. Every flop is
 counted as the scan flop of its drive, the clock tree and repair are allowed
-12%, taps come on top, and the result is 54% of the core less the macros,
+10% (the final layout of 6ae63f7 grew 7%), taps come on top, and the result
+is 54% of the core less the macros,
 with the plan's 130 by 125 proportion. The four forward-store macros stand in
 a row along the north edge in facing pairs (MY then R0) with a 12 um channel
 for the pins of each pair. The subread buffer sits in the northeast corner,

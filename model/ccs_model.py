@@ -2,7 +2,7 @@
 
 FLOOR = -32768
 MAX_LENGTH = 256
-DEFAULT_WIDTH = 26
+DEFAULT_WIDTH = 24
 
 MATCH, BRANCH, STICK, DELETE = 0, 1, 2, 3
 EMIT_MATCH, EMIT_MISMATCH, EMIT_INSERT = 0, 1, 2
@@ -168,6 +168,9 @@ class PassResult:
         em = self.tables.emission
         r, q = self.bases, self.quals
         F = [[FLOOR] * W for _ in range(T + 1)]
+        # Cells whose score came from the match move: greater than the delete move and
+        # not below the insert move. Column 0 has no moves and counts as match.
+        kinds = [[True] * W] + [[False] * W for _ in range(T)]
         k0 = -self.low[0]
         if 0 <= k0 < W:
             F[0][k0] = 0
@@ -187,6 +190,7 @@ class PassResult:
                 if i < 0 or i > L:
                     continue
                 best = FLOOR
+                match_kind = False
                 kp = i - previous_low
                 if 0 <= kp < W:
                     best = sat(previous[kp] + d_term)
@@ -199,13 +203,17 @@ class PassResult:
                         candidate = sat(previous[kp - 1] + m_term)
                         if candidate > best:
                             best = candidate
+                            match_kind = True
                     if k >= 1:
                         i_term = -((p_branch if base == tn else p_stick) + em[3 * bin_ + EMIT_INSERT])
                         candidate = sat(column[k - 1] + i_term)
                         if candidate > best:
                             best = candidate
+                            match_kind = False
                 column[k] = best
+                kinds[j][k] = match_kind
         self.F = F
+        self.match_kind = kinds
 
     def _backward(self):
         T, L, W = self.T, self.L, self.width
@@ -267,16 +275,26 @@ class PassResult:
         self.B = B
         self.X = X
 
+    def kind(self, i, j):
+        k = i - self.low[j]
+        return 0 <= k < self.width and self.match_kind[j][k]
+
     def candidates(self, j):
         """Nine scores of position j: sub(A..T), del, ins(A..T)."""
-        L, W = self.L, self.width
+        L, W, T = self.L, self.width, self.T
         pt = self.tables.transition
         em = self.tables.emission
         r, q = self.bases, self.quals
+        tj = self.t(j)
+        tn = self.t(j + 1)
+        # Band-wide maxima by candidate base. For a base other than t[j], only forward
+        # cells of the match kind count, since column j-1 is priced again below. Of the
+        # delete maxima, Dl counts every cell where t[j+1] = t[j] (j < T), and Di never
+        # does.
+        homopolymer = tn == tj and j < T
         sub_max = [FLOOR] * 4
         ins_max = [FLOOR] * 4
-        dl = FLOOR
-        di = FLOOR
+        dl = di = FLOOR
         low = self.low[j]
         for k in range(W):
             i = low + k
@@ -284,6 +302,8 @@ class PassResult:
                 continue
             fm = self.value(self.F, i - 1, j - 1)
             fd = self.value(self.F, i, j - 1)
+            fm_match = self.kind(i - 1, j - 1)
+            fd_match = self.kind(i, j - 1)
             x1 = self.X[j][k]
             x0 = self.value(self.X, i, j - 1)
             if i >= 1:
@@ -296,28 +316,46 @@ class PassResult:
                 n1 = sat(a1 + x0)
                 n0 = sat(a0 + x0)
                 for b in range(4):
+                    if b != tj and not fm_match:
+                        continue
                     value = s1 if base == b else s0
                     if value > sub_max[b]:
                         sub_max[b] = value
                     value = n1 if base == b else n0
                     if value > ins_max[b]:
                         ins_max[b] = value
-            d1 = sat(fd + x1)
-            d2 = sat(fd + x0)
-            if d1 > dl:
-                dl = d1
-            if d2 > di:
-                di = d2
-        tj = self.t(j)
-        tn = self.t(j + 1)
+            if fd_match or homopolymer:
+                dl = max(dl, sat(fd + x1))
+            if fd_match:
+                di = max(di, sat(fd + x0))
+
+        # Column j-1 followed by base n in place of t[j]: its match move priced again
+        if j == 1:
+            prior = [0] * 4
+        else:
+            tp = self.t(j - 1)
+            prior = [pt[4 * (4 * tp + tj) + MATCH] - pt[4 * (4 * tp + n) + MATCH] for n in range(4)]
+
+        def again(value, n):
+            if j == 1 or n == tj or value == FLOOR:
+                return value
+            return sat(value + prior[n])
+
+        def deleted(n):
+            if j > 1 and n != tj and homopolymer:
+                return FLOOR
+            return again(dl, n)
+
         sub = []
         ins = []
         for b in range(4):
-            c = 4 * b + tn
-            sub.append(max(sat(sub_max[b] - pt[4 * c + MATCH]), sat(dl - pt[4 * c + DELETE])))
+            c = 4 * b + (b if j == T else tn)
+            sub.append(max(sat(again(sub_max[b], b) - pt[4 * c + MATCH]), sat(deleted(b) - pt[4 * c + DELETE])))
             c = 4 * b + tj
-            ins.append(max(sat(ins_max[b] - pt[4 * c + MATCH]), sat(di - pt[4 * c + DELETE])))
-        return sub + [dl] + ins
+            ins.append(max(sat(again(ins_max[b], b) - pt[4 * c + MATCH]), sat(again(di, b) - pt[4 * c + DELETE])))
+        # A deletion puts t[j+1] after t[j-1], or makes t[T-1] the last base
+        after = tn if j < T else self.t(T - 1) if T > 1 else tj
+        return sub + [deleted(after)] + ins
 
 
 def align(template, bases, quals, tables, span, width=DEFAULT_WIDTH):

@@ -150,7 +150,21 @@ def pass_cases(rng, width):
     cases["pass_full"] = (full, *read_of_length(rng, full, 247), tables, 9)
     cases["pass_saturate"] = saturating_pass()
     cases["pass_steep"] = steep_pass(rng, width)
+    cases["pass_context"] = context_pass(random.Random(3232))
     return {name: pass_words(*case, width) for name, case in cases.items()}
+
+
+def context_pass(rng):
+    """A longer read under match penalties that depend on the context, so that pricing
+    column j-1 again changes scores next to the band's shifts."""
+    transition = []
+    for _ in range(16):
+        transition += [rng.randint(0, 255), rng.randint(0, 60), rng.randint(0, 60), rng.randint(0, 60)]
+    emission = []
+    for _ in range(16):
+        emission += [rng.randint(0, 20), rng.randint(10, 80), rng.randint(0, 30)]
+    truth = random_template(rng, 64)
+    return (truth, *read_of_length(rng, truth, 72), model.Tables(transition, emission), 10)
 
 
 def steep_pass(rng, width):
@@ -324,6 +338,41 @@ def settled_window():
     return model.encode_bases("GCTTGACCTGACGTGATA"), reads
 
 
+def context_window():
+    """A draft and eight passes at quality 30 under settled_tables(). The draft scores -279
+    and every single edit scores lower. Inserting an A ahead of position 4 gives -281, and
+    its candidate sum is -276 if column 3 keeps the context (A, C) of the draft."""
+    passes = ["CAACTAAGAGGCCTGGA", "CAACTAAGAGGCCTGGA", "CAGAAAAACAGGCTGCGA",
+              "CAACTAAGAGGCCTGGA", "CAACTAAGAGGCCTGGA", "CAACTAAGAGGCCTGGA",
+              "CAACACTAAGAGTGCCTGGA", "CAAACTAAAGGCCTGGCA"]
+    reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
+    return model.encode_bases("CAACTAAGAGGCCTGGA"), reads
+
+
+def floor_tables():
+    """Matches free in a homopolymer context and 40 elsewhere, every other move 150. Quality
+    bin 0 costs 255 for every emission, the other bins em 0, ex 120 and ei 100."""
+    transition = []
+    for context in range(16):
+        base, successor = divmod(context, 4)
+        transition += [0 if base == successor else 40, 150, 150, 150]
+    emission = []
+    for bin_ in range(16):
+        emission += [255, 255, 255] if bin_ == 0 else [0, 120, 100]
+    return model.Tables(transition, emission)
+
+
+def floor_window(rng, length):
+    """Seven passes equal to the template and one unrelated pass at quality bin 0, whose
+    scores reach the floor. Its candidate maxima at the floor must stay there when column
+    j-1 is priced again, here by +40 where t[j-1] = t[j+1]."""
+    truth = random_template(rng, length)
+    reads = [(list(truth), [rng.randint(30, 40) for _ in truth]) for _ in range(8)]
+    bases = [rng.randrange(4) for _ in range(length)]
+    reads[5] = (bases, [rng.randint(0, 3) for _ in bases])
+    return truth, reads
+
+
 def band_edges_used(template, bases, quals, tables, width):
     """Whether the pass's best path in the band uses cell 0 and cell W-1. A band one cell
     narrower drops cell 0 alone, and one two cells narrower drops cell W-1 as well."""
@@ -472,7 +521,7 @@ def link_cases(width):
     # the selector reads a substitution only as a position's best edit. The third partition's
     # paths sit on the cell of lane 18 at two rises, where a substitution is the best edit at
     # a low quality, so a wrong pick in that lane changes a quality byte.
-    rng = random.Random(3201)
+    rng = random.Random(3204)
     lane = 18
     truth, reads, held = lane_window(rng, 32, width, lane)
     case.window(0x5106, 1, truth, reads, truth)
@@ -507,6 +556,11 @@ def link_cases(width):
     case.config(settled_tables())
     case.window(0x7102, 2, draft, reads)
     case.window(0x7103, 3, draft, reads)
+    # Priced with column 3 in its old context, an inserted A gains 3 and its deletion 2
+    # in turn until the limit
+    draft, reads = context_window()
+    case.window(0x7104, 2, draft, reads)
+    case.window(0x7105, 3, draft, reads)
     cases.append(case)
 
     rng = random.Random(6001)
@@ -521,6 +575,9 @@ def link_cases(width):
     # Every error costs more than 63 per pass, so the qualities saturate
     case.config(model.flat_tables(80))
     case.window(0xC103, 1, draft, reads, truth)
+    case.config(floor_tables())
+    truth, reads = floor_window(random.Random(8101), 160)
+    case.window(0xC104, 1, truth, reads)
     cases.append(case)
 
     # One broken rule a window, then a good one
@@ -608,6 +665,7 @@ def expect(name, reports):
     if name == "config":
         check(windows[0].qualities != windows[1].qualities, "config tables must change the output")
         check(63 in windows[2].qualities, "config must reach the largest quality")
+        check(min(windows[3].qualities) < 63, "config: the floor window needs qualities below 63")
     if name == "errors":
         wanted = [1, 1, 1, 3, 1, 1, 1, 1, 1, 0]
         check(statuses == wanted, "errors statuses %s" % statuses)

@@ -6,7 +6,7 @@
 module ccs_aligner
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 26
+  parameter int BAND_WIDTH = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -214,6 +214,7 @@ module ccs_aligner
   logic               fill;
   logic               fill_pending;
   logic signed [15:0] score [W];
+  logic [W-1:0]       match_kind;
   logic signed [15:0] exit_score [W];
   row_t               row [W];
   logic [W-1:0]       prefetch_strobe;
@@ -221,6 +222,9 @@ module ccs_aligner
   logic [W-1:0]       compute_strobe;
   logic [W-1:0]       group1_strobe;
   logic signed [1:0]  scorer_delta [W/2];
+  logic [1:0]         scorer_base [W];
+  logic [1:0]         scorer_next [W];
+  logic [W-1:0]       scorer_first;
   logic signed [1:0]  top_compute_delta;
   logic               top_compute_last;
   column_t            top_column;
@@ -240,6 +244,7 @@ module ccs_aligner
     .column_in         (column),
     .entry_row         (entry_row),
     .score             (score),
+    .match_kind        (match_kind),
     .exit_score        (exit_score),
     .row               (row),
     .prefetch_strobe   (prefetch_strobe),
@@ -247,6 +252,9 @@ module ccs_aligner
     .compute_strobe    (compute_strobe),
     .group1_strobe     (group1_strobe),
     .scorer_delta      (scorer_delta),
+    .scorer_base       (scorer_base),
+    .scorer_next       (scorer_next),
+    .scorer_first      (scorer_first),
     .top_compute_delta (top_compute_delta),
     .top_compute_last  (top_compute_last),
     .top_column        (top_column)
@@ -369,6 +377,7 @@ module ccs_aligner
 
   // Forward store
   logic signed [15:0] fetch_score [W];
+  logic [W-1:0]       fetch_kind;
 
   ccs_forward_store #(
     .BAND_WIDTH (W)
@@ -379,9 +388,11 @@ module ccs_aligner
     .backward        (backward),
     .template_length (template_length),
     .score           (score),
+    .match_kind      (match_kind),
     .prefetch_strobe (prefetch_strobe),
     .compute_strobe  (compute_strobe),
-    .fetch_score     (fetch_score)
+    .fetch_score     (fetch_score),
+    .fetch_kind      (fetch_kind)
   );
 
   // Candidate scorer
@@ -405,6 +416,10 @@ module ccs_aligner
     .row               (row),
     .entry_row         (entry_row[0]),
     .fetch_score       (fetch_score),
+    .fetch_kind        (fetch_kind),
+    .scorer_base       (scorer_base),
+    .scorer_next       (scorer_next),
+    .scorer_first      (scorer_first),
     .compute_strobe    (compute_strobe),
     .group1_strobe     (group1_strobe),
     .scorer_delta      (scorer_delta),

@@ -2,7 +2,7 @@
 module ccs_band_array
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 26
+  parameter int BAND_WIDTH = 24
 ) (
   input  logic                  clk,
   input  logic                  core_clk,
@@ -16,6 +16,7 @@ module ccs_band_array
   input  column_t               column_in,
   input  row_t                  entry_row [2],
   output logic signed [15:0]    score [BAND_WIDTH],
+  output logic [BAND_WIDTH-1:0] match_kind,
   output logic signed [15:0]    exit_score [BAND_WIDTH],
   output row_t                  row [BAND_WIDTH],
   output logic [BAND_WIDTH-1:0] prefetch_strobe,
@@ -23,6 +24,9 @@ module ccs_band_array
   output logic [BAND_WIDTH-1:0] compute_strobe,
   output logic [BAND_WIDTH-1:0] group1_strobe,
   output logic signed [1:0]     scorer_delta [BAND_WIDTH/2],
+  output logic [1:0]            scorer_base [BAND_WIDTH],
+  output logic [1:0]            scorer_next [BAND_WIDTH],
+  output logic [BAND_WIDTH-1:0] scorer_first,
   output logic signed [1:0]     top_compute_delta,
   output logic                  top_compute_last,
   output column_t               top_column
@@ -41,6 +45,8 @@ module ccs_band_array
     logic signed [15:0] above [2];
     row_t               row_up [2];
     logic signed [15:0] pair_score [2];
+    logic [1:0]         pair_base [2];
+    logic [1:0]         pair_next [2];
     logic signed [15:0] pair_exit [2];
     row_t               pair_row [2];
     logic signed [1:0]  compute_delta;
@@ -84,6 +90,7 @@ module ccs_band_array
       .score_above       (above),
       .row_above         (row_up),
       .score             (pair_score),
+      .match_kind        (match_kind[2*m+1:2*m]),
       .exit_score        (pair_exit),
       .row               (pair_row),
       .prefetch_strobe   (prefetch_strobe[2*m+1:2*m]),
@@ -91,6 +98,9 @@ module ccs_band_array
       .compute_strobe    (compute_strobe[2*m+1:2*m]),
       .group1_strobe     (group1_strobe[2*m+1:2*m]),
       .scorer_delta      (scorer_delta[m]),
+      .scorer_base       (pair_base),
+      .scorer_next       (pair_next),
+      .scorer_first      (scorer_first[2*m+1:2*m]),
       .compute_delta     (compute_delta),
       .compute_last      (compute_last)
     );
@@ -101,6 +111,10 @@ module ccs_band_array
     assign exit_score[2*m+1] = pair_exit[1];
     assign row[2*m] = pair_row[0];
     assign row[2*m+1] = pair_row[1];
+    assign scorer_base[2*m] = pair_base[0];
+    assign scorer_base[2*m+1] = pair_base[1];
+    assign scorer_next[2*m] = pair_next[0];
+    assign scorer_next[2*m+1] = pair_next[1];
   end
 
 endmodule

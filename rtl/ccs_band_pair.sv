@@ -2,8 +2,9 @@
 // Cell 2m and cell 2m+1 work one cycle apart on the same column, so a single
 // precompute stage (match candidate, insert and delete terms) and a single
 // compute stage (two saturating subtractions and the three-way maximum) serve
-// both. Each cell keeps its latest score, its exit score and its subread row,
-// and every register group with a load strobe has its own clock gate.
+// both. Each cell keeps its latest score with its match kind, its exit score
+// and its subread row, and every register group with a load strobe has its own
+// clock gate.
 module ccs_band_pair
   import ccs_pkg::*;
 (
@@ -23,6 +24,7 @@ module ccs_band_pair
   input  logic signed [15:0] score_above [2],
   input  row_t               row_above [2],
   output logic signed [15:0] score [2],
+  output logic [1:0]         match_kind,
   output logic signed [15:0] exit_score [2],
   output row_t               row [2],
   output logic [1:0]         prefetch_strobe,
@@ -30,6 +32,9 @@ module ccs_band_pair
   output logic [1:0]         compute_strobe,
   output logic [1:0]         group1_strobe,
   output logic signed [1:0]  scorer_delta,
+  output logic [1:0]         scorer_base [2],
+  output logic [1:0]         scorer_next [2],
+  output logic [1:0]         scorer_first,
   output logic signed [1:0]  compute_delta,
   output logic               compute_last
 );
@@ -199,6 +204,45 @@ module ccs_band_pair
     end
   end
 
+  // Bases of the column for the scorer lanes, t[j] and t[j+1] in a backward
+  // pass, and whether it is the pass's first column (j = T there). The next
+  // column can load two cycles after this one, so each cell takes its copy at
+  // its compute strobe and keeps it through its two groups.
+  logic       base_stage_clk;
+  logic [1:0] base_stage;
+  logic [1:0] next_stage;
+  logic       first_stage;
+
+  ccs_clock_gate u_base_stage_gate (
+    .clk       (core_clk),
+    .enable    (band_enable & loaded_1),
+    .test_mode (test_mode),
+    .gated_clk (base_stage_clk)
+  );
+
+  always_ff @(posedge base_stage_clk) begin
+    base_stage <= column.base;
+    next_stage <= column.next_base;
+    first_stage <= column.match_block;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_lane_base
+    logic lane_base_clk;
+
+    ccs_clock_gate u_lane_base_gate (
+      .clk       (core_clk),
+      .enable    (band_enable & compute_strobe[c]),
+      .test_mode (test_mode),
+      .gated_clk (lane_base_clk)
+    );
+
+    always_ff @(posedge lane_base_clk) begin
+      scorer_base[c] <= base_stage;
+      scorer_next[c] <= next_stage;
+      scorer_first[c] <= first_stage;
+    end
+  end
+
   // Compute stage: candidates below the floor are compared as they are and
   // saturated once, which gives the same maximum.
   logic signed [15:0] delete_window [4];
@@ -210,6 +254,8 @@ module ccs_band_pair
   logic               match_over_delete;
   logic               match_over_insert;
   logic               delete_over_insert;
+  logic               insert_over_match;
+  logic               best_match;
   logic signed [17:0] exit_wide;
   logic signed [17:0] best_wide;
   logic signed [15:0] exit_value;
@@ -230,6 +276,8 @@ module ccs_band_pair
   assign match_over_delete = match_wide > delete_wide;
   assign match_over_insert = match_wide > insert_wide;
   assign delete_over_insert = delete_wide > insert_wide;
+  assign insert_over_match = insert_wide > match_wide;
+  assign best_match = match_over_delete & ~insert_over_match;
 
   always_comb begin
     exit_wide = match_over_delete ? match_wide : delete_wide;
@@ -274,8 +322,10 @@ module ccs_band_pair
     always_ff @(posedge score_clk) begin
       if (init) begin
         score[c] <= init_zero[c] ? 16'sd0 : FLOOR;
+        match_kind[c] <= 1'b1;
       end else begin
         score[c] <= best_value;
+        match_kind[c] <= best_match;
       end
     end
 

@@ -1,12 +1,13 @@
 // Forward store: column j of the forward pass at address j of four 256x128
-// SRAMs, cell k in bits 16k+15:16k. Cells of one macro finish a column one
+// SRAMs, seven cells a macro, each as its score and match kind in 17 bits.
+// Cells of one macro finish a column one
 // cycle apart, so each field waits in short stages that load on the compute
 // strobe of the cell two places up until the macro's top cell is done. The
 // backward pass runs the band mirrored, which reverses the skew, and the same
 // kind of stages deliver each field to its scorer lane at that lane's strobe.
 // Stages that load on the same strobe share one clock gate.
 module ccs_forward_store #(
-  parameter int BAND_WIDTH = 26
+  parameter int BAND_WIDTH = 24
 ) (
   input  logic                  clk,
   input  logic                  test_mode,
@@ -14,12 +15,19 @@ module ccs_forward_store #(
   input  logic                  backward,
   input  logic [8:0]            template_length,
   input  logic signed [15:0]    score [BAND_WIDTH],
+  input  logic [BAND_WIDTH-1:0] match_kind,
   input  logic [BAND_WIDTH-1:0] prefetch_strobe,
   input  logic [BAND_WIDTH-1:0] compute_strobe,
-  output logic signed [15:0]    fetch_score [BAND_WIDTH]
+  output logic signed [15:0]    fetch_score [BAND_WIDTH],
+  output logic [BAND_WIDTH-1:0] fetch_kind
 );
 
-  localparam int MACROS = (BAND_WIDTH + 7) / 8;
+  localparam int CELLS = 7;
+  localparam int MACROS = (BAND_WIDTH + CELLS - 1) / CELLS;
+
+  if (MACROS > 4) begin : g_too_wide
+    $error("the forward store holds at most 28 cells in its four macros");
+  end
 
   // Strobes that load a write stage (cells 2 and up of a macro) or a read
   // stage (the lanes below the top two of a macro)
@@ -28,8 +36,8 @@ module ccs_forward_store #(
       int base;
       int fields;
       int top_lane;
-      base = 8 * macro;
-      fields = (BAND_WIDTH - base < 8) ? BAND_WIDTH - base : 8;
+      base = CELLS * macro;
+      fields = (BAND_WIDTH - base < CELLS) ? BAND_WIDTH - base : CELLS;
       top_lane = BAND_WIDTH - base - fields;
       if (k >= base + 2 && k <= base + fields - 1) begin
         return 1'b1;
@@ -58,8 +66,8 @@ module ccs_forward_store #(
   end
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
-    localparam int BASE = 8 * macro;
-    localparam int FIELDS = (BAND_WIDTH - BASE < 8) ? BAND_WIDTH - BASE : 8;
+    localparam int BASE = CELLS * macro;
+    localparam int FIELDS = (BAND_WIDTH - BASE < CELLS) ? BAND_WIDTH - BASE : CELLS;
     localparam int TOP_LANE = BAND_WIDTH - BASE - FIELDS;
 
     logic         sram_enable;
@@ -115,18 +123,18 @@ module ccs_forward_store #(
       localparam int STAGES = (FIELDS - 1 - d) / 2;
       localparam int LANE = BAND_WIDTH - 1 - BASE - d;
 
-      logic signed [15:0] field_read;
+      logic [16:0] field_read;
 
-      assign field_read = read_data[16*d +: 16];
+      assign field_read = read_data[17*d +: 17];
 
       if (STAGES == 0) begin : g_direct
-        assign write_data[16*d +: 16] = score[BASE+d];
-        assign fetch_score[LANE] = field_read;
+        assign write_data[17*d +: 17] = {match_kind[BASE+d], score[BASE+d]};
+        assign {fetch_kind[LANE], fetch_score[LANE]} = field_read;
       end else begin : g_staged
-        logic signed [15:0] write_stage [STAGES+1];
-        logic signed [15:0] read_stage [STAGES+2];
+        logic [16:0] write_stage [STAGES+1];
+        logic [16:0] read_stage [STAGES+2];
 
-        assign write_stage[0] = score[BASE+d];
+        assign write_stage[0] = {match_kind[BASE+d], score[BASE+d]};
         assign read_stage[STAGES+1] = field_read;
 
         for (genvar s = 1; s <= STAGES; s++) begin : g_stage
@@ -139,14 +147,12 @@ module ccs_forward_store #(
           end
         end
 
-        assign write_data[16*d +: 16] = write_stage[STAGES];
-        assign fetch_score[LANE] = read_stage[1];
+        assign write_data[17*d +: 17] = write_stage[STAGES];
+        assign {fetch_kind[LANE], fetch_score[LANE]} = read_stage[1];
       end
     end
 
-    if (FIELDS < 8) begin : g_spare
-      assign write_data[127:16*FIELDS] = '0;
-    end
+    assign write_data[127:17*FIELDS] = '0;
 
     ccs_sram_256x128 u_sram (
       .clk        (clk),

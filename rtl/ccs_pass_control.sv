@@ -7,7 +7,7 @@
 module ccs_pass_control
   import ccs_pkg::*;
 #(
-  parameter int BAND_WIDTH = 26,
+  parameter int BAND_WIDTH = 24,
   parameter int ENTRY_DELAY = BAND_WIDTH / 2 + 11,
   parameter int BACKWARD_ENTRY_DELAY = BAND_WIDTH + 13
 ) (
@@ -307,6 +307,7 @@ module ccs_pass_control
     column.match_penalty <= transition[8*{match_context, 2'd0} +: 8];
     column.branch_penalty <= transition[8*{insert_context, 2'd1} +: 8];
     column.stick_penalty <= transition[8*{insert_context, 2'd2} +: 8];
+    column.base <= flit_base;
     if (backward) begin
       // The first backward column holds the band in place and takes its exit
       // from the start score 0 at the cell of row L by a zero delete term.

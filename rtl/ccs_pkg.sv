@@ -25,6 +25,7 @@ package ccs_pkg;
     logic [7:0]        delete_penalty;
     logic [1:0]        match_base;
     logic [1:0]        next_base;
+    logic [1:0]        base;
   } column_t;
 
   function automatic logic signed [15:0] sub_sat(input logic signed [15:0] score, input logic [8:0] penalty);

@@ -2,14 +2,16 @@
 Band width of the aligner
 ==========================
 
-The band width W of ``ccs_aligner`` is set to 26. Every width from 24 to 32
+The band width W of ``ccs_aligner`` is set to 24. Every width from 24 to 32
 synthesizes well above the planned 26,000 cells, so the rule that picks the
 W nearest to that figure picks the smallest width that the design allows.
-That is 26 and not 24, because the requirements fix four 256x128 macros in
-each partition's forward store (26 macros in all), and at W = 24 the column
-word of 384 bits fills only three of them. This record gives the synthesis counts by W and by unit,
-before and after the clock gating of the register groups, and what limits
-the size.
+The requirements fix four 256x128 macros in each partition's forward store
+(26 macros in all). With 16 bits a cell, W = 24 filled only three of them
+and the rule gave 26. Since the store keeps a match kind with each score (17
+bits a cell, seven cells a macro), W = 24 takes all four (7, 7, 7 and 3) and
+the rule gives 24. This record gives the synthesis counts by W and by unit,
+before and after the clock gating of the register groups, what limits the
+size, and the change to 24.
 
 Setup
 =====
@@ -170,3 +172,34 @@ the new RTL (since then all twelve pass, at W = 24 and at W = 26, where the
 workload run prints ``FIGURE round_cycles 2319``). ``both_resets`` failed in the same way with the aligner RTL from
 before the change (an aborted report expected after the result reset), so
 the fault is not in the aligner.
+
+Match kind in the forward store
+===============================
+
+The candidate scores now price column j-1 again where an edit changes the
+base after it, which needs each forward cell's match kind in the store and a
+mask on every lane's terms (specification, Candidate scores). Synthesized
+as above at the slow corner (partition netlists of the working tree, before
+the commit that changed W):
+
+=======================  ==========  ===========  ===========  ========
+RTL                      Cell area   Cells        Logic cells  Slack ps
+=======================  ==========  ===========  ===========  ========
+6ae63f7, W = 26          15,310 um2  75,818       70,957       +158
+match kind, W = 26       16,419 um2  not counted  not counted  not run
+match kind, W = 24       15,600 um2  78,685       73,573       +198
+=======================  ==========  ===========  ===========  ========
+
+Cell area includes the 5,979 um2 of macros. Cells and logic cells are
+sign-off's ``size`` figures, held against 78,000. Slack is OpenSTA on the
+synthesized netlist with ideal clocks, the worst path in the pass control
+for both netlists with the match kind.
+
+At W = 26 the logic grew 12%, so the partition's outline, sized for 54% on
+the final layout with the floorplan's growth allowance of 12%, would have
+come to about 30,200 um2 against the locked 28,800, and the logic cells to
+about 78,800. At W = 24, with the allowance set to 8% from the 7% that the
+final layout of 6ae63f7 grew, the floorplan sizes the outline at 170.424 by
+164.160 um (27,977 um2). At
+W = 26 the lanes take 198 um2 each against 172, the band pairs 261 against
+238, and the rest of the scorer, mostly its final stage, 406 against 222.

@@ -3,7 +3,7 @@
 
 module aligner_tb;
 
-  parameter int BAND_WIDTH = 26;
+  parameter int BAND_WIDTH = 24;
 
   localparam int MAX_WORDS = 8192;
 

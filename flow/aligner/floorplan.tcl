@@ -13,8 +13,8 @@ set dbu [$block getDefUnits]
 
 # Cell area from synthesis
 # Every flop becomes the scan flop of the same drive, and placement, the clock tree and
-# hold repair add about 12% more (the range met on ASAP7 at this size is 8 to 24%).
-# Taps come on top, one 0.0486 um2 cell per 25 um of row.
+# hold repair add about 8% more. The final layout of 6ae63f7 grew 7% (10,211 um2 with
+# scan to 10,925 um2 without taps). Taps come on top, one 0.0486 um2 cell per 25 um of row.
 set logic_area 0.0
 set scan_area 0.0
 set memory_area 0.0
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + ([$scan_master getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-set placed_area [expr {($logic_area + $scan_area) * 1.12}]
+set placed_area [expr {($logic_area + $scan_area) * 1.08}]
 set tap_area [expr {0.0486 * ($placed_area / 0.54) / 0.27 / 25.0}]
 set placed_area [expr {$placed_area + $tap_area}]
 

@@ -11,20 +11,36 @@ result clock domain. The design holds 26 SRAM macros.
 
 ![Top level](doc/ccs_engine_final.png)
 
-The picture is the routed top of the current RTL as built with the scripts
-of 2acb6a4 (layout of 6ae63f7): the four partitions (green, as abstracts),
-the top's six macros (blue) in the south-centre tile, the notch at the
-northeast and, in yellow, the channel kept free along the notch for the
-floorplan ECO's link pins.
+The picture is the routed top of 6ae63f7 as built with the scripts of
+2acb6a4: the four partitions (green, as abstracts), the top's six macros
+(blue) in the south-centre tile, the notch at the northeast and, in yellow,
+the channel kept free along the notch for the floorplan ECO's link pins.
 
 ## Status
 
-The current RTL (6ae63f7 and later, unchanged since) mends four functional
-defects found at the ports: steep backward passes after a template has
-shrunk, short overlaps of the two reset pins, a result reset just before a
-header or in a selection round, and edits priced below the template's real
-score (review rows 58 to 61, with a test each). The figures below come from
-the runs named in each row; the commit of each run is given there.
+The current RTL (RTL_COMMIT) prices every candidate in the context that its
+edit gives column j-1, so that no candidate sum lies above the edited
+template's score (review row 64). It keeps the four mends of 6ae63f7 at the
+ports (review rows 58 to 61), and the band width is 24, since the forward
+store now keeps a match-kind bit with each score and 24 cells fill its four
+macros (`runs/w_decision.rst`, `runs/candidate_context.rst`). **No layout
+of the current RTL exists yet**, so nothing of it is signed off. What ran
+on it:
+
+- The model's tests: 48 pass, and 2 listed misses fail as expected (review
+  rows 65 and 66). The partition's unit bench: 11 of 11 runs.
+- Both benches with coverage and mutants (`make bench-aligner
+  bench-engine`): the partition's 15 of 15 bench items, coverage, 30 of 30
+  mutants and 17 of 20 in control logic; the top's 16 of 16 bench items
+  and coverage pass, but its mutants **fail**: 25 of 30 caught against the
+  bar of 85%, with three new survivors (a scorer-lane operand bit, the
+  final stage's first-position flag and a band pair's row load in the
+  store-only column) besides the two known ones; 17 of 20 in control logic.
+- Partition synthesis: 78,685 cells, 73,573 logic cells against the 78,000
+  bar, 15,600 um2 with the macros, +197.7 ps on the synthesized netlist; the
+  floorplan sizes the outline at 27,977 um2 against the locked 28,800.
+
+The last layouts are of 6ae63f7, which lacks the repriced candidates:
 
 - Partition `ccs_aligner`, layout of 6ae63f7: **SIGNOFF PASS**, 28 checks,
   in a run that recorded its figures (`runs/signoff_aligner.rst`); rebuilt
@@ -32,40 +48,32 @@ the runs named in each row; the commit of each run is given there.
   each time with the same figures in every digit.
 - Top `ccs_engine`: the layout of 6ae63f7 built with the scripts of 2acb6a4
   passed, **SIGNOFF PASS**, 29 checks, in a run that recorded its figures
-  (`runs/signoff_engine.rst`). The top's scripts have changed since: paths
-  from `res_clk` into `core_clk` are bounded at 416 ps so that the read
-  pointer's Gray bits arrive in order (8c0aa9d, review row 52), and the
-  clock-tree stage hangs the top's SRAMs again after the latency matching
-  (48c7ad7, review row 45). The top of the current scripts is therefore a
-  new layout. Its global route gave setup +2.9 ps, hold +10.0 ps and no
-  overflow, its detailed route ended with no marker, and its post-route
-  stage gave setup +16.8 ps and hold +8.9 ps by the flow's timer, and its
-  hold-fix stage wrote the final layout at +15.3 / +5.2 ps (64ba440 to
-  e961a92). It is **not yet signed off**, and the Base column below is the
-  earlier layout's.
-- Floorplan ECO of the top on 6ae63f7: **not yet signed off**
-  (`signoff/pending`); it is built on the signed-off top, so it follows the
-  new top. Release 1.0 (1798ba0, RTL of 3a8cb64, `runs/release.rst`) is the
-  last ECO signed off, and it lacks the four mends.
+  (`runs/signoff_engine.rst`). The top of the current scripts (paths from
+  `res_clk` into `core_clk` bounded at 416 ps, review row 52; SRAMs hung
+  again after the latency matching, review row 45) was built on 64ba440 to
+  e840c48 and was not signed off on its own.
+- Floorplan ECO of that top (6ae63f7, current scripts): **SIGNOFF PASS**,
+  30 checks, in a run that recorded its figures (2c4cb0d): setup +9.5 ps,
+  hold +11.8 ps, 132 cells added or moved, die 189,463 um2.
 - Open, with cause (`signoff/pending`):
   - Flat clock skew counts every sequential clock pin, the SRAMs' included,
-    and the 100 ps budget is **missed**: 517.7 ps at the slow corner and
-    320.7 ps at the fast one on the routed top of 6ae63f7 (138.0 and
-    95.5 ps over the registers alone). That top hung its SRAMs on the tree
-    before its registers were matched to the partitions, so they arrived
-    150 to 430 ps ahead of the register mean; the partition clock pins
-    differ by up to 35 ps, and inside a partition the registers spread
-    102.5 ps. With the SRAMs hung again after the matching, the global
-    route of 64ba440 puts them 68 to 111 ps ahead of the mean (an estimate
-    over the partitions' mean latencies, `runs/clock_tree.rst`); the routed
-    figure is not yet measured, and the registers' own spread still exceeds
-    the budget.
+    and the 100 ps budget is **missed**: on the routed floorplan ECO of the
+    top of 6ae63f7 on the current scripts, 169.9 ps at the slow corner and
+    123.0 ps at the fast one (140.1 and 89.7 ps over the registers alone).
+    Hanging the top's SRAMs again after the latency matching (review row 45)
+    took it from 517.7 ps; the rest is the registers' own spread, 97.2 ps
+    inside a partition and up to 35 ps between the partition clock pins.
   - Partition register skew 97.2 ps against its 35 ps share. The latest
     registers are those whose clock pins the hold-fix stage's slew mend put
     behind a buffer; without them the registers spread 77.6 ps.
-- Known weaknesses: an applied edit can still lower a window's score where
-  the edit changes its neighbours' context, which the candidate scores keep
-  (review row 58, a listed model test that fails); one scorer-lane mutant of
+- Known weaknesses: where an edit changes the base after column j-1, its
+  candidate counts only paths that leave that column by its match move, so
+  it lies below the edit's real score wherever the best path deletes or
+  inserts there; a wrong base that a minority of passes also holds can then
+  stay, and qualities read above the real margin (review row 65, a listed
+  model test that fails); two edits of one round that serve the same passes
+  can lower the score and make a window alternate until its round limit
+  (review row 66, a listed model test that fails); one scorer-lane mutant of
   the top that no legal input can show and one clock-gate mutant survive,
   each with its argument and assertion (`doc/checks.rst`); the partition's
   hold-fix stage routes the whole partition again (75 minutes, 1 h 51 min
@@ -75,41 +83,45 @@ the runs named in each row; the commit of each run is given there.
   and the ECO's route step retry a DRT-1231 stop in the same session; the
   top's routers do not fit in memory beside a sign-off of the top; `make
   own-bad` is not part of CI, so a bad input that no longer fails is found
-  only when it is run by hand; review rows 48 and 53 are open, and rows 45
-  and 52 are fixed in the scripts but not yet measured on a routed top
-  (`doc/design_review.rst`).
+  only when it is run by hand; review rows 48 and 53 are open, and row 52
+  is fixed in the scripts and met on the signed-off ECO of the current
+  scripts (`doc/design_review.rst`).
 - CI (`.ci/run`, the test command `make ci`): the model's tests, the
   partition's unit bench, both benches with coverage and mutants, `make
   own-assertions`, the proof of the entry delay and its bad input, the
   partition through placement with its early sign-off and floorplan
   targets, and the top's early sign-off on its own netlist. A run from a fresh clone of 9c70294 passed in 35 min 54 s beside the partition's layout stages (20 min 18 s on a quieter machine, 5ee53df).
 
+The table holds the layouts of 6ae63f7; the current RTL has none yet. Its
+RTL-level figures are in the Status above, and its round takes 2,319 cycles
+(the top's bench).
+
 Figures that rest on the SRAMs' typical-only timing views, timed at the slow
 and fast corners with 10% derates, are estimates and marked (est.): slack,
 flat timing, clock latency and skew, and power.
 
-| Target | Specification | Base (layout of 6ae63f7, scripts of 2acb6a4) | ECO (6ae63f7) | Run |
+| Target | Specification | Base (layout of 6ae63f7, scripts of 2acb6a4) | ECO (6ae63f7, current scripts, 2c4cb0d) | Run |
 | --- | --- | --- | --- | --- |
 | Round, 8 passes, T = 256 | at most 2,750 cycles | 2,333 cycles | same RTL | signoff goals, top sign-off on 2acb6a4 |
 | Bench runs on RTL | all pass | 16 of 16 items (top's bench), 15 of 15 (partition's) | same RTL | signoff bench |
 | Partition unit bench | all pass | 10 of 10 runs | same RTL | make unit-aligner |
 | Mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20; partition 100% / 85% | same RTL | signoff mutants on 5230f73 (top), 6ae63f7 (partition); `doc/checks.rst` |
-| Top setup, slow corner | WNS >= 0 | +11.1 ps (est.) | not signed off | signoff slack |
-| Top hold, fast corner | WNS >= 0 | +15.8 ps (est.) | not signed off | signoff slack |
-| Link and stream budgets | base 470 / 292 ps; ECO 612 / 375 ps | output setup +51.0 ps (est.) | not signed off | signoff sdc, slack |
-| Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 36.6 ps, register skew 71.3 ps, latency 603 ps (slow, est.) | not signed off | signoff clocks |
-| Flat timing, both levels | WNS >= 0 | setup +11.1 ps, hold +4.1 ps (est.) | not signed off | own check |
-| Flat clock skew, every sequential clock pin | at most 100 ps a domain | **missed**: 517.7 ps slow, 320.7 ps fast with the 26 SRAMs; 138.0 / 95.5 ps over registers (est.) | not signed off | own check |
-| Top IR drop | at most 2.2% | 1.94% | not signed off | signoff ir |
-| Top power, workload | - | 265.2 mW (est.) | not signed off | signoff power |
-| Top DRC, LVS, routing | clean | clean | not signed off | signoff drc, lvs, routing |
-| Die area | at most 194,500 um2 | 189,463 um2 | not signed off | signoff goals |
-| Top channels | at most 12 um | 11.664 um | not signed off | own check |
-| SLVT share | at most 25% | 0% (top), 0% (partition) | not signed off | own check |
-| Scan shift | every chain shifts | 40 of 40 top chains, 8 of 8 partition chains | not signed off | own check |
+| Top setup, slow corner | WNS >= 0 | +11.1 ps (est.) | +9.5 ps (est.) | signoff slack |
+| Top hold, fast corner | WNS >= 0 | +15.8 ps (est.) | +11.8 ps (est.) | signoff slack |
+| Link and stream budgets | base 470 / 292 ps; ECO 612 / 375 ps | output setup +51.0 ps (est.) | met at 612 / 375 ps (signoff sdc and slack pass) | signoff sdc, slack |
+| Top clock | slew 60 ps, port skew 58.8 ps | slew 43.9 ps, port skew 36.6 ps, register skew 71.3 ps, latency 603 ps (slow, est.) | slew 46.9 ps, port skew 22.0 ps, register skew 53.5 ps, latency 604 ps (slow, est.) | signoff clocks |
+| Flat timing, both levels | WNS >= 0 | setup +11.1 ps, hold +4.1 ps (est.) | worst +4.1 ps (est.) | own check |
+| Flat clock skew, every sequential clock pin | at most 100 ps a domain | **missed**: 517.7 ps slow, 320.7 ps fast with the 26 SRAMs; 138.0 / 95.5 ps over registers (est.) | **missed**: 169.9 ps slow, 123.0 ps fast with the SRAMs; 140.1 / 89.7 ps over registers (est.) | own check |
+| Top IR drop | at most 2.2% | 1.94% | 1.94% | signoff ir |
+| Top power, workload | - | 265.2 mW (est.) | 265.0 mW (est.) | signoff power |
+| Top DRC, LVS, routing | clean | clean | clean | signoff drc, lvs, routing |
+| Die area | at most 194,500 um2 | 189,463 um2 | 189,463 um2 | signoff goals |
+| Top channels | at most 12 um | 11.664 um | 11.664 um | own check |
+| SLVT share | at most 25% | 0% (top), 0% (partition) | 0% (top) | own check |
+| Scan shift | every chain shifts | 40 of 40 top chains, 8 of 8 partition chains | every top chain (0 failures) | own check |
 | Four-state reset | no control output unknown | 0 unknown samples on the synthesized netlists of both levels and on the RTL | same netlists | own check |
-| ECO: instances added or moved | at most 2% | - | not signed off | own check, signoff goals |
-| ECO: frozen clock tree, ports, logic, outline | unchanged | - | not signed off | signoff frozen |
+| ECO: instances added or moved | at most 2% | - | 132 cells, 0.31% | own check, signoff goals |
+| ECO: frozen clock tree, ports, logic, outline | unchanged | - | unchanged | signoff frozen |
 | Top cells | 32,000 planned, synthesis at most 48,000 | 38,032 synthesized, 34,864 logic cells | same netlist | signoff size |
 | Partition cells | 52,000 planned, synthesis at most 78,000 | 75,818 synthesized, 70,957 logic cells | same partition | signoff size |
 | Partition setup / hold | WNS >= 0 | +20.7 ps (slow) / +4.1 ps (fast) (est.) | same partition | signoff slack |
