@@ -18,7 +18,7 @@ the channel kept free along the notch for the floorplan ECO's link pins.
 
 ## Status
 
-The current RTL (RTL_COMMIT) prices every candidate in the context that its
+The current RTL (eb78383) prices every candidate in the context that its
 edit gives column j-1, so that no candidate sum lies above the edited
 template's score (review row 64). It keeps the four mends of 6ae63f7 at the
 ports (review rows 58 to 61), and the band width is 24, since the forward
