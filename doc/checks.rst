@@ -246,14 +246,19 @@ cycle where the scheduler reads that line. A read that ignores the write to its 
 returns the old contents of the written address, and the lengths of passes 9 to 24 come
 out wrong.
 
-The top catches 28 of 30 mutants and 18 of 20 in control logic, and the partition 30 of
-30 and 17 of 20, in ``signoff run signoff/ccs_engine.toml --only
-lock,design,bench,coverage,mutants`` and the same for ``signoff/ccs_aligner.toml``. The
-scorer-lane mutant at the end of this list was a gap of the cases and is now caught. None
-of the survivors changes a port under legal inputs, so no test can catch them. Each
-argument rests on a property of internal signals, and each property
-is now asserted in every run of ``make own-assertions``, which passes. The counts are the
-cycles or events in which a property's condition applied, summed over the thirteen runs of 4eee721.
+On the RTL of eb78383 with the cases of this commit, the top catches 26 of 30 mutants and
+17 of 20 in control logic, and the partition 30 of 30 and 17 of 20, in ``signoff run
+signoff/ccs_engine.toml --only lock,design,bench,coverage,mutants`` and the same for
+``signoff/ccs_aligner.toml``. The draws follow the RTL text, so they changed with the
+repriced candidates. Two of the top's new survivors were gaps of the cases: the final
+stage's floor rule (window c104 of ``config``) and its first-position flag (window c105)
+are now caught, each seen with the mutant written into the RTL by hand. The scorer-lane
+mutant near the end of this list was an earlier such gap. The survivors below change no
+port under legal inputs, except the two marked open, whose tests are not yet written.
+Each argument rests on a property of internal signals, and each property listed in the
+table further down is asserted in every run of ``make own-assertions``. The counts are
+the cycles or events in which a property's condition applied, summed over the thirteen
+runs of 4eee721.
 
 Edit selector, ``walker_length`` bit 3 set during reset
     The walker reads its length only while it is active, and after a reset it becomes
@@ -311,6 +316,27 @@ Packer, the restart after both resets
     runs hold both pins low together 70 times, and 10 of the 48 short overlaps of
     ``both_resets`` act as two resets one after the other.
 
+Band pair 0 of ``u_aligner2``, the store-only column loading the cells' rows
+    At the store-only column (column 0 of a forward pass) cells 0 and 1 hold rows -12
+    and -11 at W = 24, and their sources, cells 0 to 2, rows -12 to -10, all out of range.
+    The mutant loads a row from one or two places up, which is out of range as well. A cell keeps its
+    row only through columns of delta -1, where its correct row index stays the same, and
+    reloads from its sources at the first other column, so the wrong row never comes into
+    range and no score changes. The property (rows out of range in pair 0 at the
+    store-only column) is argued from the RTL and not asserted; ``store_only_floor``
+    asserts it for pair 3 only.
+
+Scorer lane 20 of ``u_aligner1``, bit 9 of ``previous`` stuck at 0 in the delta-0 operand select (open)
+    The lane takes F(i-1, j-1) 512 lower where that bit is set, in columns without a
+    shift, for the rows that cell 3 holds in the second partition's passes. A port shows
+    it only where such a row carries a pass's best path and its candidate is a position's
+    best edit at a quality below 63. No case does, and the test is not yet written.
+
+Edit selector, ``beats_prior`` stuck at 1 (control, open)
+    The selector then takes a position whose gain is below its left neighbour's, so two
+    neighbours can both be chosen where the gains fall over three positions. No case has
+    such a run of positive gains, and the test is not yet written.
+
 Scorer lane 18 of ``u_aligner2``, bit 0 of ``shift`` stuck at 0 in the decode of delta 0
     Caught by the ``slope`` case. The lane takes the delta-0 match operand where the
     band moves up, so its substitution scores are wrong in those columns of the third
@@ -349,6 +375,7 @@ Assertion                   Patch (``tests/cases/own/assertion_*.patch``)       
 
 Some steps of the arguments stay argued from the RTL and are not asserted:
 
+- the rows of band pair 0 are out of range at the store-only column,
 - the walker's length is read only while the walker is active,
 - the registers behind the combiner's clock gate are loaded again before they are read,
 - the scorer is the only reader of the exit scores,

@@ -373,6 +373,22 @@ def floor_window(rng, length):
     return truth, reads
 
 
+def first_bases_window(rng, length):
+    """Eight passes of the template, of which the odd ones read other bases at positions 1
+    and 3, so that substitutions there are close to the unedited bases. Under context-
+    dependent match penalties, a first position taken for another one changes how column
+    j-1 is priced there."""
+    truth = random_template(rng, length)
+    reads = []
+    for n in range(8):
+        bases = list(truth)
+        if n % 2:
+            for place in (0, 2):
+                bases[place] = (bases[place] + 1 + rng.randrange(3)) % 4
+        reads.append((bases, [rng.randint(20, 40) for _ in bases]))
+    return truth, reads
+
+
 def band_edges_used(template, bases, quals, tables, width):
     """Whether the pass's best path in the band uses cell 0 and cell W-1. A band one cell
     narrower drops cell 0 alone, and one two cells narrower drops cell W-1 as well."""
@@ -578,6 +594,9 @@ def link_cases(width):
     case.config(floor_tables())
     truth, reads = floor_window(random.Random(8101), 160)
     case.window(0xC104, 1, truth, reads)
+    case.config(wide_tables())
+    truth, reads = first_bases_window(random.Random(8201), 32)
+    case.window(0xC105, 1, truth, reads)
     cases.append(case)
 
     # One broken rule a window, then a good one
