@@ -294,11 +294,13 @@ route and the top's clock-tree stage.
      not simulated).                                                               window headers the credits come back later, up to 8 edges   decoder copy without the header hold
                                                                                    after acceptance once the credits run short.
 63   The flat skew check skipped every SRAM clock pin, which the tree    serious   The check counts every sequential clock pin, SRAMs          own check flat_skew on the routed top of 6ae63f7
-     hangs about 60 ps ahead of the mean register on purpose, so its               included, names the pins at both extremes, gives the        (bad input flat_skew_top_memory_early);
-     figure (98.7 ps on release 1.0) covered registers only while the              registers-only spread beside it and logs each SRAM's and    runs/signoff_engine.rst
-     budget counts every sequential clock pin of the domain.                       each partition's arrivals. The budget is missed: the
-                                                                                   routed top of 6ae63f7 spreads 517.7 ps (slow) with the
-                                                                                   SRAMs and 138.0 ps over registers. Not fixed in the trees
+     hangs about 60 ps ahead of the mean register on purpose, so its               included, names the pins at both extremes, gives the        and on its floorplan ECO of 2c4cb0d (bad input
+     figure (98.7 ps on release 1.0) covered registers only while the              registers-only spread beside it and logs each SRAM's and    flat_skew_top_memory_early);
+     budget counts every sequential clock pin of the domain.                       each partition's arrivals. The budget is missed: the        runs/signoff_engine.rst
+                                                                                   routed top of 6ae63f7 spread 517.7 ps (slow) with the
+                                                                                   SRAMs and 138.0 ps over registers; with the SRAMs hung
+                                                                                   again after the matching (row 45), its routed floorplan
+                                                                                   ECO spreads 169.9 and 140.1 ps. Not fixed in the trees
                                                                                    (rows 45 and 48, pending own:ccs_engine:flat_skew).
 64   A candidate entered the edited column from forward column j-1 as    serious   Where the edit puts n other than t[j] after t[j-1] (j >     model tests
      computed with the old t[j] after it, so column j-1 kept its old               1), only forward cells of the match kind count in column    ``candidate_scores_equal_realignment_against_each_edit``,

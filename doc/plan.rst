@@ -1088,12 +1088,14 @@ own registers, 15 ps among the arrivals at the four partition clock pins, and
 15 ps for the partition's insertion delay tracking differently from the top's
 tree between the corners. The SRAM clock pins count in the budget but stand
 outside the split, since they are clocked early on purpose (below). The budget
-is missed: on the routed layout of 6ae63f7, ``core_clk`` spreads 517.7 ps at
-the slow corner (320.7 ps fast) from the window store's first SRAM to the third
-partition's latest register, and 138.0 ps over the registers alone (95.5 ps
-fast). Inside one partition the registers spread 102.5 ps, the partitions'
-means differ by up to 35.5 ps, and the top's SRAMs lead the mean register by
-150 to 430 ps (below).
+is missed: on the routed floorplan ECO of the top of 6ae63f7 on the current
+scripts (2c4cb0d), ``core_clk`` spreads 169.9 ps at the slow corner (123.0 ps
+fast) from a window-store SRAM at 565.4 ps to the third partition's latest
+register at 735.3 ps, and 140.1 ps over the registers alone (89.7 ps fast).
+Inside one partition the registers spread about 100 ps and the partitions'
+clock pins differ by up to 35 ps. Before the top's SRAMs were hung again
+after the latency matching (below) they led the mean register by 150 to 430
+ps, and the same check read 517.7 ps.
 
 Every tree is built from LVT buffers (BUFx4 to BUFx16f) in clusters of up to
 30 sinks within 60 um, with the clock wire priced on M5. No clock gate is

@@ -6,8 +6,49 @@ The chip's revised floorplan puts the read assembler into the notch, so the
 subread link leaves the west edge for the notch's vertical edge and its
 budgets become 612 ps (``lnk_``) and 375 ps (``cns_``). The ECO is
 ``eco/floorplan_eco.tcl`` and then ``eco/floorplan_eco_route.tcl`` on the
-base's routed top. This record holds its final run on the closed base and,
-below it, the first trial on the top of ae201ce.
+base's routed top. This record holds its run on the top of 6ae63f7 with
+the current scripts, its final run on the closed base of release 1.0 and,
+below them, the first trial on the top of ae201ce.
+
+Run on the top of 6ae63f7 with the current scripts (2c4cb0d)
+============================================================
+
+The ECO's scripts, unchanged since 3172038, on the top of 6ae63f7 built with
+the scripts of 64ba440 to e840c48 (SRAMs hung again after the latency
+matching, ``res_clk`` paths into ``core_clk`` bounded at 416 ps), which was
+not signed off on its own. ``make eco-engine-floorplan`` at eight threads,
+then ``signoff run signoff/ccs_engine_eco.toml -j 6 --record``: **SIGNOFF
+PASS**, 30 checks passed; not applicable: antenna, rebuilt, faults, record.
+
+=============================  ==========================
+Figure                         ECO (2c4cb0d, recorded)
+=============================  ==========================
+Setup (func, slow)             +9.5 ps
+Hold (func, fast)              +11.8 ps
+Clock-pin slew                 46.9 ps
+Port skew, core_clk (slow)     22.0 ps
+Register skew                  53.5 ps
+Mean core_clk arrival (slow)   604.1 ps
+IR drop                        1.94%
+Power (workload, typical)      265.0 mW
+Wire length                    451,830 um
+Flat setup / hold (own)        +9.5 / +4.1 ps
+Flat core_clk skew (own)       169.9 / 123.0 ps (**missed**)
+=============================  ==========================
+
+- The ECO adds 132 cells and removes 234, and reroutes 551 nets (0.31%
+  added or moved, own check ``eco_share_ccs_engine``). Its route step took
+  21 minutes at eight threads (peak 22.8 GB) with no marker left.
+- Own checks on the ECO layout (``make own-checks-eco``): ECO share,
+  channels 11.664 um, SLVT 0%, scan shift of every chain and flat timing
+  pass; flat skew fails at 169.9 ps against 100 ps. The earliest clock pin
+  is a window-store SRAM at 565.4 ps and the latest a register of the third
+  partition at 735.3 ps; over the registers alone the spread is 140.1 ps.
+  The same check on the routed top of 6ae63f7 built with the scripts of
+  2acb6a4, whose SRAMs were hung before the matching, read 517.7 ps.
+- The stamps of the flow's stages, which first reran the top's post-route
+  stage because a second extraction wrote another SPEF date, now leave the
+  ``*DATE`` line out (a0edecf).
 
 Final run on the closed base (3172038)
 ======================================
