@@ -322,9 +322,9 @@ Band pair 0 of ``u_aligner2``, the store-only column loading the cells' rows
     The mutant loads a row from one or two places up, which is out of range as well. A cell keeps its
     row only through columns of delta -1, where its correct row index stays the same, and
     reloads from its sources at the first other column, so the wrong row never comes into
-    range and no score changes. The property (rows out of range in pair 0 at the
-    store-only column) is argued from the RTL and not asserted; ``store_only_floor``
-    asserts it for pair 3 only.
+    range and no score changes. The check asserts that the rows which the two cells
+    would load at the store-only column are out of range (``store_only_rows``, 14,144
+    loads in the thirteen runs of 6a8c60d).
 
 Scorer lane 20 of ``u_aligner1``, bit 9 of ``previous`` stuck at 0 in the delta-0 operand select (open)
     The lane takes F(i-1, j-1) 512 lower where that bit is set, in columns without a
@@ -332,10 +332,12 @@ Scorer lane 20 of ``u_aligner1``, bit 9 of ``previous`` stuck at 0 in the delta-
     it only where such a row carries a pass's best path and its candidate is a position's
     best edit at a quality below 63. No case does, and the test is not yet written.
 
-Edit selector, ``beats_prior`` stuck at 1 (control, open)
-    The selector then takes a position whose gain is below its left neighbour's, so two
-    neighbours can both be chosen where the gains fall over three positions. No case has
-    such a run of positive gains, and the test is not yet written.
+Edit selector, ``beats_prior`` of the ascending walk stuck at 1 (control, open)
+    Only the count walks of the insertion cap run ascending, every other one. There the
+    mutant also counts a position whose gain is below its left neighbour's, so where
+    positive gains fall over consecutive positions an insertion among them can be counted
+    as chosen and the cap's threshold moves. The capped window of ``growth`` has no such
+    run among its insertions, and the test is not yet written.
 
 Scorer lane 18 of ``u_aligner2``, bit 0 of ``shift`` stuck at 0 in the decode of delta 0
     Caught by the ``slope`` case. The lane takes the delta-0 match operand where the
@@ -351,8 +353,8 @@ Scorer lane 18 of ``u_aligner2``, bit 0 of ``shift`` stuck at 0 in the decode of
 
 Each assertion was seen to fail once. ``make own-bad-assertions`` copies ``rtl/`` under
 ``build/own/cases``, applies one patch from ``tests/cases/own``, runs the bench with the
-assertions and passes only when a run fails on that assertion's own message. All thirteen
-failed as they must.
+assertions and passes only when a run fails on that assertion's own message. All fourteen
+failed as they must (``store_only_rows`` on 6a8c60d's RTL, the others on earlier ones).
 
 ==========================  ==============================================================  ======================
 Assertion                   Patch (``tests/cases/own/assertion_*.patch``)                   Run
@@ -365,6 +367,7 @@ Assertion                   Patch (``tests/cases/own/assertion_*.patch``)       
 ``reset_two_edges``         the partition's reset register toggles while the pin is low     ``workload``
 ``store_only_floor``        a forward pass starts cell 6 at score 0 instead of the floor    ``workload``
 ``store_only_exit``         the scorer's clock also runs in the forward pass                ``workload``
+``store_only_rows``         a pass start clears every row to in range                       ``workload``
 ``srl_spacing``             the upper word of a line follows the lower one at once          ``workload``
 ``shift_write_slack``       shift word 2 is never written to the buffer                     ``workload``
 ``shift_read_slack``        a shift read waits 40 cycles for its grant                      ``workload``
@@ -375,7 +378,6 @@ Assertion                   Patch (``tests/cases/own/assertion_*.patch``)       
 
 Some steps of the arguments stay argued from the RTL and are not asserted:
 
-- the rows of band pair 0 are out of range at the store-only column,
 - the walker's length is read only while the walker is active,
 - the registers behind the combiner's clock gate are loaded again before they are read,
 - the scorer is the only reader of the exit scores,

@@ -180,7 +180,8 @@ own-bad-reset-x-aligner own-bad-reset-x-engine: own-bad-reset-x-%:
 
 # Each patch breaks the property of one assertion, which must be the one that fails
 OWN_BAD_ASSERTIONS := walker_length_written walker_length_loaded walk_tag_valid ring_one_direction entry_delay_clear reset_two_edges \
-                      store_only_floor store_only_exit srl_spacing shift_write_slack shift_read_slack shift_write_done \
+                      store_only_floor store_only_exit store_only_rows srl_spacing shift_write_slack shift_read_slack \
+                      shift_write_done \
                       restart_toggles_equal
 BAD_TEXT_walker_length_written := walker length changed
 BAD_TEXT_walker_length_loaded := walker active with a length not loaded
@@ -190,6 +191,7 @@ BAD_TEXT_entry_delay_clear := entry delay stage
 BAD_TEXT_reset_two_edges := partition reset lasted
 BAD_TEXT_store_only_floor := store-only column meets
 BAD_TEXT_store_only_exit := keep the exit of a store-only column
+BAD_TEXT_store_only_rows := store-only column loads a row in range
 BAD_TEXT_srl_spacing := srl_ writes in two cycles in a row
 BAD_TEXT_shift_write_slack := before its half is reused
 BAD_TEXT_shift_read_slack := before its first column

@@ -226,6 +226,44 @@ module ccs_store_only_checks (
 
 endmodule
 
+// Band pair 0 (cells 0 and 1) and the store-only column of a forward pass. The rows that
+// the cells' row registers would load there, from cells 0 to 2 by the column's shift, must
+// be out of range, so a row loaded one or two places up changes no score.
+module ccs_store_only_row_checks (
+  input logic       band_clk,
+  input logic       core_clk,
+  input logic       rst,
+  input logic [1:0] precompute_strobe,
+  input logic       store_only,
+  input logic [1:0] source_in_range
+);
+
+  logic armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
+  int store_only_loads = 0;
+
+  always_ff @(posedge band_clk) begin
+    store_only_loads <= store_only_loads + int'(armed && !rst && store_only && precompute_strobe != 2'd0);
+    for (int c = 0; c < 2; c++) begin
+      if (armed && !rst && store_only && precompute_strobe[c]) begin
+        assert (!source_in_range[c])
+          else $error("CHECKS store-only column loads a row in range into cell %0d", c);
+      end
+    end
+  end
+
+  final begin
+    $display("ASSERTED store_only_rows %0d", store_only_loads);
+  end
+
+endmodule
+
 // Subread buffer and pass control: an srl_ write never follows another in the next cycle,
 // so a band shift access that one busy cycle holds back waits at most two cycles more.
 // Every band shift word must reach the buffer, and come back from it, at least MARGIN
@@ -420,6 +458,16 @@ bind ccs_aligner ccs_store_only_checks u_store_only_checks (
   .compute_cell      (u_band_array.g_pair[3].u_pair.compute_cell),
   .compute_in_range  (u_band_array.g_pair[3].u_pair.compute_in_range),
   .score             (u_band_array.g_pair[3].u_pair.score)
+);
+
+bind ccs_aligner ccs_store_only_row_checks u_store_only_row_checks (
+  .band_clk          (band_clk),
+  .core_clk          (core_clk),
+  .rst               (rst),
+  .precompute_strobe (u_band_array.g_pair[0].u_pair.precompute_strobe),
+  .store_only        (u_band_array.g_pair[0].u_pair.column.store_only),
+  .source_in_range   ({u_band_array.g_pair[0].u_pair.row_source[1].in_range,
+                       u_band_array.g_pair[0].u_pair.row_source[0].in_range})
 );
 
 bind ccs_aligner ccs_shift_slack_checks u_shift_slack_checks (
