@@ -246,15 +246,16 @@ cycle where the scheduler reads that line. A read that ignores the write to its 
 returns the old contents of the written address, and the lengths of passes 9 to 24 come
 out wrong.
 
-On the RTL of eb78383 with the cases of this commit, the top catches 26 of 30 mutants and
+On the RTL of eb78383 with the cases of this commit, the top catches 27 of 30 mutants and
 17 of 20 in control logic, and the partition 30 of 30 and 17 of 20, in ``signoff run
 signoff/ccs_engine.toml --only lock,design,bench,coverage,mutants`` and the same for
 ``signoff/ccs_aligner.toml``. The draws follow the RTL text, so they changed with the
-repriced candidates. Two of the top's new survivors were gaps of the cases: the final
-stage's floor rule (window c104 of ``config``) and its first-position flag (window c105)
-are now caught, each seen with the mutant written into the RTL by hand. The scorer-lane
+repriced candidates. Three of the top's new survivors were gaps of the cases: the final
+stage's floor rule (window c104 of ``config``), its first-position flag (window c105) and
+an operand bit of scorer lane 20 (window 5107 of ``slope``) are now caught, each seen
+with the mutant written into the RTL by hand. The scorer-lane
 mutant near the end of this list was an earlier such gap. The survivors below change no
-port under legal inputs, except the two marked open, whose tests are not yet written.
+port under legal inputs, except the one marked open, whose test is not yet written.
 Each argument rests on a property of internal signals, and each property listed in the
 table further down is asserted in every run of ``make own-assertions``. The counts are
 the cycles or events in which a property's condition applied, summed over the thirteen
@@ -326,11 +327,16 @@ Band pair 0 of ``u_aligner2``, the store-only column loading the cells' rows
     would load at the store-only column are out of range (``store_only_rows``, 14,144
     loads in the thirteen runs of 6a8c60d).
 
-Scorer lane 20 of ``u_aligner1``, bit 9 of ``previous`` stuck at 0 in the delta-0 operand select (open)
-    The lane takes F(i-1, j-1) 512 lower where that bit is set, in columns without a
-    shift, for the rows that cell 3 holds in the second partition's passes. A port shows
-    it only where such a row carries a pass's best path and its candidate is a position's
-    best edit at a quality below 63. No case does, and the test is not yet written.
+Scorer lane 20 of ``u_aligner1``, bit 9 of ``previous`` stuck at 0 in the delta-0 operand select
+    Caught by window 5107 of the ``slope`` case, written for it. The lane takes
+    F(i-1, j-1) 512 lower where that bit is set, in columns without a shift, for the
+    rows that cell 3 holds in the second partition's passes. In window 5107 (T = 40, one
+    round) passes 1 and 5 lack the first nine bases and carry nine others at the end, so
+    their paths run on cell 3 with no shift, at scores of -212 to -256, and three other
+    passes read another base at columns 18, 24 and 30, where substitutions are the best
+    edits at qualities 7, 5 and 5. With the mutant written into lane 20 of
+    ``u_aligner1`` by hand, the run fails with ``window 5107 beat 3 of 6: got
+    0ff344333484a2d3323, expected 0ff144333484a2d1f23``.
 
 Edit selector, ``beats_prior`` of the ascending walk stuck at 1 (control, open)
     Only the count walks of the insertion cap run ascending, every other one. There the

@@ -298,6 +298,27 @@ def lane_window(rng, length, width, lane):
     return truth, reads, held
 
 
+def shifted_window(rng, length, lag, columns):
+    """Eight passes of the molecule's length. Those of the second partition (passes 1 and
+    5) lack the first lag bases and carry lag others at the end, so that with no band shift
+    their paths run lag rows below the band's centre. At the given columns three other
+    passes read one other base, so that a substitution there is the best edit at a low
+    quality."""
+    truth = random_template(rng, length)
+    reads = []
+    for n in range(8):
+        if n % 4 == 1:
+            bases = truth[lag:] + [rng.randrange(4) for _ in range(lag)]
+        else:
+            bases = list(truth)
+        reads.append((bases, [good_quality(rng) for _ in bases]))
+    for j in columns:
+        other = rng.choice([base for base in range(4) if base not in truth[j - 2:j + 1]])
+        for n in (0, 2, 4):
+            reads[n][0][j - 1] = other
+    return truth, reads
+
+
 def path_on_cell(template, bases, quals, tables, span, width, cell, columns):
     """Whether a best path of the pass runs through the cell at each column, with the band
     rising into that column."""
@@ -548,6 +569,10 @@ def link_cases(width):
     selection = model.polish(truth, reads, tables, 1, width).history[0]
     check(all(selection.best[j - 1] < 4 and 0 < selection.qualities[j - 1] < 63 for j in held),
           "slope: a substitution must be the best edit, at a quality of 1 to 62, where the paths are held")
+    # Paths nine rows below the centre in columns without a shift, rated by lane 20 in the
+    # second partition, where substitutions are the best edits at low qualities
+    truth, reads = shifted_window(random.Random(3301), 40, 9, (18, 24, 30))
+    case.window(0x5107, 1, truth, reads, truth)
     cases.append(case)
 
     rng = random.Random(4002)
