@@ -91,7 +91,9 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   partition's unit bench, both benches with coverage and mutants, `make
   own-assertions`, the proof of the entry delay and its bad input, the
   partition through placement with its early sign-off and floorplan
-  targets, and the top's early sign-off on its own netlist. A run from a fresh clone of 9c70294 passed in 35 min 54 s beside the partition's layout stages (20 min 18 s on a quieter machine, 5ee53df).
+  targets, and the top's early sign-off on its own netlist. A run from a
+  fresh clone of 6a8c60d passed in 25 min 40 s beside the partition's
+  layout stages (20 min 18 s on a quieter machine, 5ee53df).
 
 The table holds the layouts of 6ae63f7; the current RTL has none yet. Its
 RTL-level figures are in the Status above, and its round takes 2,319 cycles
