@@ -39,6 +39,9 @@ on it:
 - Partition synthesis: 78,685 cells, 73,573 logic cells against the 78,000
   bar, 15,600 um2 with the macros, +197.7 ps on the synthesized netlist; the
   floorplan sizes the outline at 27,977 um2 against the locked 28,800.
+- The own early checks on the new netlists and RTL (four-state reset at both
+  levels, the RTL assertions, the entry delay proofs of stages 12 and 17)
+  pass, in the layout chain started on b274470.
 
 The last layouts are of 6ae63f7, which lacks the repriced candidates:
 
