@@ -247,15 +247,17 @@ returns the old contents of the written address, and the lengths of passes 9 to 
 out wrong.
 
 On the RTL of eb78383 with the cases of this commit, the top catches 27 of 30 mutants and
-17 of 20 in control logic, and the partition 30 of 30 and 17 of 20, in ``signoff run
+18 of 20 in control logic, and the partition 30 of 30 and 17 of 20, in ``signoff run
 signoff/ccs_engine.toml --only lock,design,bench,coverage,mutants`` and the same for
 ``signoff/ccs_aligner.toml``. The draws follow the RTL text, so they changed with the
 repriced candidates. Three of the top's new survivors were gaps of the cases: the final
 stage's floor rule (window c104 of ``config``), its first-position flag (window c105) and
-an operand bit of scorer lane 20 (window 5107 of ``slope``) are now caught, each seen
-with the mutant written into the RTL by hand. The scorer-lane
+an operand bit of scorer lane 20 (window 5107 of ``slope``) are now caught, and so is a
+control mutant of the selector's cap (window 6102 of ``growth``), each seen with the mutant
+written into the RTL by hand. The scorer-lane
 mutant near the end of this list was an earlier such gap. The survivors below change no
-port under legal inputs, except the one marked open, whose test is not yet written.
+port under legal inputs, apart from the three entries that give the window which
+catches them.
 Each argument rests on a property of internal signals, and each property listed in the
 table further down is asserted in every run of ``make own-assertions``. The counts are
 the cycles or events in which a property's condition applied, summed over the thirteen
@@ -338,12 +340,14 @@ Scorer lane 20 of ``u_aligner1``, bit 9 of ``previous`` stuck at 0 in the delta-
     ``u_aligner1`` by hand, the run fails with ``window 5107 beat 3 of 6: got
     0ff344333484a2d3323, expected 0ff144333484a2d1f23``.
 
-Edit selector, ``beats_prior`` of the ascending walk stuck at 1 (control, open)
-    Only the count walks of the insertion cap run ascending, every other one. There the
-    mutant also counts a position whose gain is below its left neighbour's, so where
-    positive gains fall over consecutive positions an insertion among them can be counted
-    as chosen and the cap's threshold moves. The capped window of ``growth`` has no such
-    run among its insertions, and the test is not yet written.
+Edit selector, ``beats_prior`` of the ascending walk stuck at 1 (control)
+    Caught by window 6102 of the ``growth`` case, written for it. Only the count walks of
+    the insertion cap run ascending, every other one. There the mutant also counts a
+    position whose gain is below its left neighbour's, so where positive gains fall over
+    consecutive positions an insertion among them is counted as chosen and the cap's
+    threshold moves. Window 6102 (T = 255, capped in its first round, limit 2) has such an
+    insertion; with the mutant written into the RTL by hand the ``growth`` run fails with
+    ``window 6102 beat 23 of 33: got 0ff49313a2248251523, expected 0ff0301162248251523``.
 
 Scorer lane 18 of ``u_aligner2``, bit 0 of ``shift`` stuck at 0 in the decode of delta 0
     Caught by the ``slope`` case. The lane takes the delta-0 match operand where the

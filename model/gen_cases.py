@@ -582,6 +582,14 @@ def link_cases(width):
     draft = make_draft(rng, truth, 6, 2, 2)
     reads = sequence_reads(rng, truth, 8, deletion=0.03)
     case.window(0x6101, 15, draft, reads, truth)
+    # Capped in its first round, with an insertion whose gain lies between its left
+    # neighbour's and its right one's, so the cap's count walks must leave it out in
+    # both directions
+    rng = random.Random(7003)
+    truth = random_template(rng, rng.randint(258, 266))
+    draft = make_draft(rng, truth, rng.randint(4, 8), rng.randint(0, 2), rng.randint(1, 3))
+    reads = sequence_reads(rng, truth, 8, deletion=0.03)
+    case.window(0x6102, 2, draft, reads, truth)
     cases.append(case)
 
     rng = random.Random(5001)

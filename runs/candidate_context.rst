@@ -72,13 +72,13 @@ Model tests (``make model-test``)           48 pass; rows 65 and 66 as strict ex
                                             of a0edecf
 Unit bench (``make unit-aligner``)          11 of 11 runs, ``pass_context`` among them
 Partition bench, coverage, mutants          15 of 15, pass, 30 of 30 and 17 of 20
-Top bench, coverage, mutants                16 of 16, pass, 27 of 30 and 17 of 20 (with
-                                            windows c104, c105 and 5107, 99965bc)
+Top bench, coverage, mutants                16 of 16, pass, 27 of 30 and 18 of 20 (with
+                                            windows c104, c105, 5107 and 6102)
 Own early checks                            four-state reset, assertions, proofs pass
 CI from a fresh clone (6a8c60d)             pass, 25 min 40 s
 ==========================================  ==========================================
 
-The mutants of the floor rule, the first-position flag and lane 20's
-operand were written into the RTL by hand and each failed a bench run
+The mutants of the floor rule, the first-position flag, lane 20's
+operand and the cap's ascending count were written into the RTL by hand and each failed a bench run
 (``doc/checks.rst``). No layout of this RTL had been finished when this
 record was written; the partition's route started on b274470.

@@ -460,15 +460,19 @@ def applied(template, position, index):
     return edited
 
 
+def best_single_edit(draft, reads, tables):
+    """The window's best score over every single edit of the draft."""
+    return max(window_score(applied(draft, j, index), reads, tables)
+               for j in range(1, len(draft) + 1) for index in range(9) if index != draft[j - 1])
+
+
 def test_settled_draft_comes_back_unedited():
     tables = gen_cases.settled_tables()
     draft, reads = gen_cases.settled_window()
     inserted = applied(draft, 1, 5 + model.BASES.index("C"))
     assert window_score(draft, reads, tables) == -305
     assert window_score(inserted, reads, tables) == -334
-    edits = [applied(draft, j, index) for j in range(1, len(draft) + 1) for index in range(9)
-             if index != draft[j - 1]]
-    assert max(window_score(edited, reads, tables) for edited in edits) == -327
+    assert best_single_edit(draft, reads, tables) == -327
 
     # The best paths insert in column 1, so sub(t[1]) lies below the passes' scores
     sums = model.round_sums(draft, reads, tables, 26)
@@ -499,9 +503,7 @@ def test_edit_that_changes_the_context_before_it_is_priced_in_that_context():
     inserted = applied(draft, 4, 5 + model.BASES.index("A"))
     assert window_score(draft, reads, tables) == -279
     assert window_score(inserted, reads, tables) == -281
-    edits = [applied(draft, j, index) for j in range(1, len(draft) + 1) for index in range(9)
-             if index != draft[j - 1]]
-    assert max(window_score(edited, reads, tables) for edited in edits) == -281
+    assert best_single_edit(draft, reads, tables) == -281
 
     # The inserted A changes column 3's context from (A, C) to (A, A). Column 3 kept in
     # (A, C), the same paths score -276.
