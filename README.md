@@ -75,18 +75,18 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   stay, and qualities read above the real margin (review row 65, a listed
   model test that fails); two edits of one round that serve the same passes
   can lower the score and make a window alternate until its round limit
-  (review row 66, a listed model test that fails); one scorer-lane mutant of
-  the top that no legal input can show and one clock-gate mutant survive,
-  each with its argument and assertion (`doc/checks.rst`); the partition's
-  hold-fix stage routes the whole partition again (75 minutes, 1 h 51 min
+  (review row 66, a listed model test that fails); of the top's mutants
+  the walker's length, `walk_valid`, a band pair's row load at the
+  store-only column and two template-ring moves survive, and three of the
+  partition's in control logic, each with its argument and an assertion or
+  proof (`doc/checks.rst`); the partition's hold-fix stage routes the whole partition again (75 minutes, 1 h 51 min
   on the machine of 64ba440), so a rebuild of all three layouts and their
   sign-offs from an empty build folder takes about eight hours there; the
   top's global placement is not repeatable run to run; the top's post-route stage
   and the ECO's route step retry a DRT-1231 stop in the same session; the
   top's routers do not fit in memory beside a sign-off of the top; `make
   own-bad` is not part of CI, so a bad input that no longer fails is found
-  only when it is run by hand;
-  review rows 48 and 53 are open, and row 52
+  only when it is run by hand; review rows 48 and 53 are open, and row 52
   is fixed in the scripts and met on the signed-off ECO of the current
   scripts (`doc/design_review.rst`).
 - CI (`.ci/run`, the test command `make ci`): the model's tests, the
