@@ -29,7 +29,7 @@ on it:
 
 - The model's tests: 48 pass, and 2 listed misses fail as expected (review
   rows 65 and 66). The partition's unit bench: 11 of 11 runs. CI (`.ci/run`)
-  passed on 6a8c60d in 25 min 40 s beside the partition's layout stages.
+  passed on ce7a0c6 in 22 min 39 s beside the partition's layout stages.
 - Both benches with coverage and mutants (`make bench-aligner
   bench-engine`): the partition's 15 of 15 bench items, coverage, 30 of 30
   mutants and 17 of 20 in control logic; the top's 16 of 16 bench items,
@@ -94,7 +94,7 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   own-assertions`, the proof of the entry delay and its bad input, the
   partition through placement with its early sign-off and floorplan
   targets, and the top's early sign-off on its own netlist. A run from a
-  fresh clone of 6a8c60d passed in 25 min 40 s beside the partition's
+  fresh clone of ce7a0c6 passed in 22 min 39 s beside the partition's
   layout stages (20 min 18 s on a quieter machine, 5ee53df).
 
 The table holds the layouts of 6ae63f7; the current RTL has none yet. Its
