@@ -34,7 +34,7 @@ on it:
   bench-engine`): the partition's 15 of 15 bench items, coverage, 30 of 30
   mutants and 17 of 20 in control logic; the top's 16 of 16 bench items,
   coverage, 27 of 30 mutants and 18 of 20 in control logic; each survivor
-  is argued, with an RTL assertion, in `doc/checks.rst`.
+  is argued, with an RTL assertion or a proof, in `doc/checks.rst`.
 - Partition synthesis: 78,685 cells, 73,573 logic cells against the 78,000
   bar, 15,600 um2 with the macros, +197.7 ps on the synthesized netlist; the
   floorplan sizes the outline at 27,977 um2 against the locked 28,800.
