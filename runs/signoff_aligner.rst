@@ -2,6 +2,39 @@
 Partition sign-off run
 =======================
 
+Layout of eb78383 (repriced candidates, W = 24): SIGNOFF FAIL
+===============================================================
+
+The partition of the RTL of eb78383 was built from synthesis on b274470
+(``make -j 4 -k signoff-aligner ... SIGNOFF_FLAGS=--record``, eight threads,
+the route and hold fix at twelve): floorplan 170.424 x 164.160 um, global
+route +6.5 ps setup and +13.9 ps hold after repair, detailed route 1 h 10
+min with no marker, hold fix 1 h 1 min of full reroute. The recording
+sign-off ended::
+
+    SIGNOFF FAIL ccs_aligner (not signed off): 26 passed; failed: routing,
+    slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- slack: one hold endpoint, ``cfg_addr_q[2]$_DFF_P_/QN`` to
+  ``cfg_addr_q[3]$_DFF_P_/SI`` (the scan path of the configuration
+  address), -7.3 ps fast and -4.0 ps typical in both modes. The hold-fix
+  stage's slew mend put that register's clock pin (58.1 ps against its
+  58.0 ps bound) behind a buffer of its own, which delays its clock; the
+  hold repair of the edit step timed the new wire on estimates, and after
+  the reroute only swaps to RVT were left, which did not reach it.
+- routing: one router marker, M2 spacing between ``net3495`` and the
+  fourth forward-store macro at (75.233, 104.265) um, left by the hold fix's
+  reroute. The KLayout deck (``drc``) passes.
+
+Everything else passed: setup +10.4 ps slow, +184.5 typical, +240.0 fast;
+hold +3.0 ps slow; cell area 11,107 um2; die 27,977 um2 against 28,800; IR
+drop 0.76% against 0.8%; power 55.3 mW; 471,368 um of wire; bench, coverage,
+mutants (30 of 30, 17 of 20), equivalence, gate-level simulation, LVS and the
+rest. The run's figures were written to the run table and taken out again,
+so that the table keeps the figures of the signed-off layout of 6ae63f7
+below. Both misses need an ECO of the routed partition (a delay buffer ahead
+of the one pin, and the one net routed again), not yet written.
+
 Layout of 6ae63f7 (four functional mends): SIGNOFF PASS
 ========================================================
 

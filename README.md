@@ -23,9 +23,16 @@ edit gives column j-1, so that no candidate sum lies above the edited
 template's score (review row 64). It keeps the four mends of 6ae63f7 at the
 ports (review rows 58 to 61), and the band width is 24, since the forward
 store now keeps a match-kind bit with each score and 24 cells fill its four
-macros (`runs/w_decision.rst`, `runs/candidate_context.rst`). **No layout
-of the current RTL exists yet**, so nothing of it is signed off. What ran
-on it:
+macros (`runs/w_decision.rst`, `runs/candidate_context.rst`). **Nothing of
+the current RTL is signed off yet.** Its partition is laid out, and its
+recording sign-off **fails** on two items: one hold endpoint of a scan path
+at -7.3 ps (fast corner), behind a clock buffer that the hold-fix stage's
+slew mend added, and one router marker that the hold fix's reroute left
+beside a forward-store macro; the other 26 checks pass, with setup +10.4 ps,
+a die of 27,977 um2 and IR drop 0.76% (`runs/signoff_aligner.rst`). Both
+need an ECO of the routed partition, not yet written. The top was at its
+clock-tree stage on the partition's views at the time of this commit. What
+ran on the current RTL:
 
 - The model's tests: 48 pass, and 2 listed misses fail as expected (review
   rows 65 and 66). The partition's unit bench: 11 of 11 runs. CI (`.ci/run`)
