@@ -14,6 +14,7 @@ THREADS_engine_holdfix := 14
 # The partition's detailed route (about 20 GB) runs beside smaller jobs.
 THREADS_aligner_route := 12
 THREADS_aligner_holdfix := 12
+THREADS_aligner_eco := 12
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 SIGNOFF ?= signoff
 STAMP := scripts/stamp.sh
@@ -24,7 +25,7 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_
 
 COMMON_TCL := flow/common/platform.tcl flow/common/design.tcl
 
-.PHONY: ci ci-parts unit-aligner bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner holdfix-aligner gds-aligner abstract-aligner \
+.PHONY: ci ci-parts unit-aligner bench bench-aligner bench-engine signoff signoff-aligner signoff-engine handoff model-test all synth-aligner floorplan-aligner pdn-aligner scan-aligner place-aligner cts-aligner grt-aligner route-aligner holdfix-aligner eco-aligner gds-aligner abstract-aligner \
         synth-engine floorplan-engine pdn-engine scan-engine place-engine cts-engine grt-engine route-engine postroute-engine holdfix-engine gds-engine abstract-engine \
         bench early-aligner early-engine check-aligner check-engine images ci FORCE
 all: place-aligner place-engine
@@ -103,7 +104,17 @@ build/ccs_$(1)/holdfix.odb: build/ccs_$(1)/holdfix.sha
 	scripts/holdfix.sh $(1) ccs_$(1) $(or $(THREADS_$(1)_holdfix),$(THREADS))
 endef
 $(eval $(call holdfix_stage,aligner,build/ccs_aligner/routed.odb,$(ALIGNER_SDC) build/ccs_aligner/routed.spef))
-build/ccs_aligner/final.odb build/ccs_aligner/final.def build/ccs_aligner/final.v build/ccs_aligner/final.spef: build/ccs_aligner/holdfix.odb
+# The partition's ECO on the hold fix's database (scripts/eco.sh) mends what that stage
+# left: hold endpoints below its margin that only a buffer mends, and router markers
+# named in its route report. It reads holdfix.odb and extracts it again, since it
+# overwrites the final files, and writes final.* and eco.odb.
+ECO_FILES := flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/vt_swap.tcl flow/common/cut_resistance.tcl scripts/eco.sh
+build/ccs_aligner/eco.sha: FORCE | build/ccs_aligner/holdfix.odb
+	@$(STAMP) $@ flow/aligner/eco.tcl $(COMMON_TCL) $(ECO_FILES) build/ccs_aligner/holdfix.odb build/ccs_aligner/final_drc.rpt $(ALIGNER_SDC)
+
+build/ccs_aligner/eco.odb: build/ccs_aligner/eco.sha
+	scripts/eco.sh aligner ccs_aligner $(or $(THREADS_aligner_eco),$(THREADS))
+build/ccs_aligner/final.odb build/ccs_aligner/final.def build/ccs_aligner/final.v build/ccs_aligner/final.spef: build/ccs_aligner/eco.odb
 
 # Views for the level above
 # They come from the routed level, one corner a session.
@@ -117,7 +128,7 @@ build/$(2)/abstract.done: build/$(2)/abstract.sha
 	done
 	touch $$@
 endef
-$(eval $(call views,aligner,ccs_aligner,holdfix))
+$(eval $(call views,aligner,ccs_aligner,eco))
 ALIGNER_VIEWS := build/ccs_aligner/ccs_aligner.lef $(foreach corner,slow fast typical,build/ccs_aligner/ccs_aligner_$(corner).lib)
 # The partition's mean register latency at each corner, for the top's clock-tree stage
 ALIGNER_LATENCIES := $(foreach corner,slow fast typical,build/ccs_aligner/ccs_aligner_$(corner).latency)
@@ -169,6 +180,7 @@ cts-aligner: build/ccs_aligner/cts.odb
 grt-aligner: build/ccs_aligner/grt.odb
 route-aligner: build/ccs_aligner/route.odb
 holdfix-aligner: build/ccs_aligner/holdfix.odb
+eco-aligner: build/ccs_aligner/eco.odb
 gds-aligner: build/ccs_aligner/final.gds
 abstract-aligner: build/ccs_aligner/abstract.done
 
@@ -212,7 +224,7 @@ build/$(1)/final.gds: build/$(1)/gds.sha
 endef
 # The final DEF is written by the last stage, which make does not see as a recipe of
 # its own, so the stream's stamp waits for that stage.
-$(eval $(call stream,ccs_aligner,,,build/ccs_aligner/holdfix.odb build/ccs_aligner/klayout.lyt))
+$(eval $(call stream,ccs_aligner,,,build/ccs_aligner/eco.odb build/ccs_aligner/klayout.lyt))
 $(eval $(call stream,ccs_engine,build/ccs_aligner/final.gds,build/ccs_aligner/early/ccs_aligner.lef,build/ccs_engine/holdfix.odb build/ccs_engine/klayout.lyt build/ccs_aligner/final.gds))
 
 # Floorplan and scan targets on the placed databases

@@ -1197,6 +1197,18 @@ new buffers' nets and the small nets of cells beside them are routed again
 at the top (the partition's stage routes it again in full), and the stage
 swaps once more on the final extraction. RVT is used for nothing else.
 
+The partition then has an ECO stage on the hold fix's database
+(``flow/common/eco.tcl``, ``scripts/eco.sh``), since the hold fix's last step,
+on the final extraction, may only swap cells. The stage extracts that
+database again, and a hold endpoint still under 8 ps gets delay buffers
+straight ahead of it where no swap is enough (a scan shift path of one wire
+has no cell to swap). Fill comes out only around those endpoints' cells,
+every other cell is locked, and the gaps that the buffers leave take plain
+filler cells. The new nets, the small nets of the cells beside them and
+every net that the hold fix's route report names in a marker lose their
+wires and are routed again incrementally, with every other wire kept; the
+stage fails if the route leaves a marker.
+
 At the top the stage does two things more. A net with 16 or more pins over
 250 ps is split first, with a BUFx6f for about every 40 of its loads placed
 at their centre, since the far pins of such a net moved past 320 ps each

@@ -1,0 +1,421 @@
+# ECO on a routed, hold-fixed level, for the level that the calling script names
+#
+# The last hold misses and router markers that the hold-fix stage leaves are mended on
+# its database (eco_input, normally holdfix.odb), which is otherwise kept as it is. Runs
+# as five sessions (scripts/eco.sh), chosen by ECO_STEP:
+#
+# input   Extraction of the input database (eco_input.spef). The hold-fix stage writes
+#         its extraction as final.spef, which this stage overwrites, so the input is
+#         extracted again in a session of its own: the stage then depends on the input
+#         database alone and can run again without the hold fix.
+# edit    The input is timed on that extraction. Each hold endpoint below the margin
+#         (eco_margin, ps) gets its data-path cells swapped to RVT where that is enough
+#         (flow/common/vt_swap.tcl), and delay buffers straight ahead of it otherwise
+#         (flow/common/hold_mend.tcl). Fill comes out only around those endpoints' cells,
+#         every other cell is locked, and what the new buffers leave of the gaps takes
+#         filler cells. The new cells' nets, the nets of the cells within 1 um of them
+#         (clock nets and nets of more than eco_beside_pins pins excepted, as in the hold
+#         fix), and every net that the input's router report (eco_markers) names in a
+#         marker lose their wires and get an incremental global route. Writes
+#         eco_edit.odb and eco_edit.nets (the number of nets to route).
+# route   Detailed route of eco_edit.odb, which keeps every other wire. The router stops
+#         (DRT-1231) on a pin whose wire lost its access point; the driver then starts
+#         this step again with that pin's net in ECO_PINS, whose wire is taken off
+#         first. Writes eco_routed.odb and the router's report eco_drc.rpt.
+# extract Extraction of the routed database: final.spef.
+# finish  A second round of RVT swaps on that extraction (no routing), and the hand-off
+#         files: final.*, eco.odb.
+
+source flow/common/platform.tcl
+source flow/common/hold_mend.tcl
+source flow/common/vt_swap.tcl
+source flow/common/cut_resistance.tcl
+
+set step $::env(ECO_STEP)
+# Setup slack that a swapped cell must keep (ps), and the data slew limit (ps, slow
+# corner), as in the hold-fix stage
+set swap_setup_guard 25.0
+set data_slew_limit 300.0
+# Nets of cells beside a new buffer with more pins than this keep their wires
+set eco_beside_pins 16
+# Fill around an endpoint's cell that comes out for its buffers (um either side, rows
+# above and below)
+set eco_fill_reach_x 3.0
+set eco_fill_rows 1
+# A router marker against a macro keeps the route this far off it on the marker's layer
+# (um, around the marker's box)
+set eco_keepout 0.1
+
+proc eco_timing {level spef} {
+    global corners
+    set ::flow_test_controls_free 1
+    set ::clock_tree_built 1
+    read_sdc constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    # Read again once the parasitics are in, since the port budgets count from the mean
+    # register arrival at the time the SDC is read.
+    read_sdc constraints/$level.func.sdc
+    est::set_parasitics_src placement
+}
+
+proc eco_report {title} {
+    puts "timing $title"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+}
+
+proc eco_write_count {file count} {
+    set out [open $file w]
+    puts $out $count
+    close $out
+}
+
+# Markers of a router report, each as {nets instances layer box}: the nets and
+# instances of its "srcs:" line and its box in um ("bbox = (x0, y0) - (x1, y1) on Layer
+# L"). A marker without a net, or a line of the report that is neither, is an error,
+# since nothing could then mend it.
+proc eco_read_markers {report} {
+    set markers {}
+    set file [open $report]
+    set nets {}
+    set insts {}
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        if {[string match "violation type:*" $line]} {
+            set nets {}
+            set insts {}
+        } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources]] {
+                # The report writes names as the database holds them.
+                set name [join [lrange [split $source :] 1 end] :]
+                if {[string match "net:*" $source]} {
+                    lappend nets $name
+                } elseif {[string match "inst:*" $source]} {
+                    lappend insts $name
+                }
+            }
+            if {![llength $nets]} {
+                error "eco: a marker of $report names no net: $line"
+            }
+        } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $nets $insts $layer [list $x0 $y0 $x1 $y1]]
+        } else {
+            error "eco: line of $report not understood: $line"
+        }
+    }
+    close $file
+    puts "eco: [llength $markers] markers in $report: $markers"
+    return $markers
+}
+
+switch $step {
+input {
+    read_db build/$level/$eco_input.odb
+    source flow/common/design.tcl
+    puts "cut layers with a resistance: [set_cut_resistances $platform]"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef build/$level/eco_input.spef
+}
+edit {
+    read_db build/$level/$eco_input.odb
+    puts "RVT views read: [load_rvt_views] Liberty files"
+    source flow/common/design.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    puts "cut layers with a resistance: [set_cut_resistances $platform]"
+    eco_timing $level build/$level/eco_input.spef
+    eco_report "before the ECO"
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins}
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    # Endpoints below the margin, and the cells that hold them
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        lappend ends $pin
+        puts "eco: hold endpoint [get_full_name $pin] at [format %.1f [get_property $path slack]] ps"
+    }
+    set markers [eco_read_markers build/$level/$eco_markers]
+    set marker_nets {}
+    foreach marker $markers {
+        foreach name [lindex $marker 0] {
+            if {[lsearch -exact $marker_nets $name] < 0} {
+                lappend marker_nets $name
+            }
+        }
+    }
+    if {![llength $ends] && ![llength $marker_nets]} {
+        error "eco: no hold endpoint below $eco_margin ps and no marker; nothing to mend"
+    }
+
+    # Fill comes out around the endpoints' cells only, and the rest is locked, so that
+    # legalization moves only the new buffers.
+    set reach_x [expr {round($eco_fill_reach_x * $dbu)}]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set reach_y [expr {$eco_fill_rows * [$row_height getHeight]}]
+    set windows {}
+    foreach pin $ends {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            error "eco: hold endpoint [get_full_name $pin] is not in the database"
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "eco: $removed fill cells taken out around [llength $ends] endpoints"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    global_route -start_incremental
+    lassign [swap_hold_vt $eco_margin $swap_setup_guard $data_slew_limit] swapped swap_left
+    puts "eco: [llength $swapped] cells swapped to RVT, $swap_left endpoints still below $eco_margin ps"
+    set mended [mend_hold_endpoints BUFx2_ASAP7_75t_L $eco_margin eco_hold]
+    puts "eco: hold endpoints mended (buffers, endpoints left): $mended"
+    if {[lindex $mended 1] > 0} {
+        error "eco: [lindex $mended 1] hold endpoints below $eco_margin ps have no setup slack for a buffer"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    eco_report "after the edits, new nets unrouted"
+
+    set ::rerouted {}
+    proc destroy_wire {net} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $::rerouted [$net getName]]} {
+            dict set ::rerouted [$net getName] 1
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set name [$inst getName]
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] location old_master
+            if {$location eq [$inst getLocation] && ($old_master eq $master_name || [lsearch -exact $swapped $name] >= 0)} {
+                continue
+            }
+        }
+        lappend changed $name
+        foreach pin [$inst getITerms] {
+            destroy_wire [$pin getNet]
+        }
+    }
+    if {[llength $changed] != [lindex $mended 0]} {
+        error "eco: [llength $changed] cells changed for [lindex $mended 0] buffers made"
+    }
+    # Neighbours' nets, as in the hold fix (flow/common/holdfix.tcl)
+    set reach [expr {round(1.0 * $dbu)}]
+    set beside {}
+    foreach name $changed {
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        foreach other [$block getInsts] {
+            set master [$other getMaster]
+            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [lsearch -exact $changed [$other getName]] >= 0} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                continue
+            }
+            dict set beside [$other getName] 1
+            foreach pin [$other getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $eco_beside_pins} {
+                    continue
+                }
+                destroy_wire $net
+            }
+        }
+    }
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: net $name of a router marker is not in the database"
+        }
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            error "eco: net $name of a router marker has no signal wire to take off"
+        }
+        destroy_wire $net
+    }
+    puts "eco: [llength $changed] cells new: $changed; [dict size $beside] cells beside them; [dict size $::rerouted] nets to route again: [dict keys $::rerouted]"
+    # A marker against a macro gets a keep-out on its layer for the route: the marker's
+    # box grown by eco_keepout um, so that the router keeps that layer's wires off the
+    # macro's edge there. The route step takes the keep-outs away again once it is done.
+    set keepouts [open build/$level/eco_keepouts.txt w]
+    set tech [ord::get_db_tech]
+    set grow [expr {round($eco_keepout * $dbu)}]
+    foreach marker $markers {
+        lassign $marker nets insts layer_name box
+        set against_macro 0
+        foreach name $insts {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: instance $name of a router marker is not in the database"
+            }
+            if {[[$inst getMaster] isBlock]} {
+                set against_macro 1
+            }
+        }
+        if {!$against_macro} {
+            continue
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "eco: layer $layer_name of a router marker is not in the technology"
+        }
+        lassign $box x0 y0 x1 y1
+        set rect [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+            [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+        odb::dbObstruction_create $block $layer {*}$rect
+        puts $keepouts "$layer_name $rect"
+        puts "eco: keep-out on $layer_name at $rect (dbu) for the route, against [join $insts]"
+    }
+    close $keepouts
+    global_route -end_incremental
+
+    # What the new buffers leave of the gaps takes plain filler cells, which hold no
+    # shape but the rails.
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    global_connect
+    check_placement
+    write_db build/$level/eco_edit.odb
+    eco_write_count build/$level/eco_edit.nets [dict size $::rerouted]
+}
+route {
+    read_db build/$level/eco_edit.odb
+    source flow/common/design.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+    foreach pin_name [split [string trim $::env(ECO_PINS)]] {
+        if {$pin_name eq ""} {
+            continue
+        }
+        set pin [$block findITerm $pin_name]
+        if {$pin eq "NULL"} {
+            error "eco: $pin_name, named by DRT-1231, is not in the database"
+        }
+        set net [$pin getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: $pin_name had no access point; net [$net getName] is routed again"
+    }
+    # A level that sets eco_route_all has every signal wire taken off here and is routed
+    # again in full on its global route (see the level's script for why); the others
+    # keep every wire that the edit step left.
+    if {[info exists eco_route_all] && $eco_route_all} {
+        set taken 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+        puts "eco: every signal wire taken off ($taken nets) for a full detailed route"
+        detailed_route -output_drc build/$level/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    } else {
+        detailed_route -output_drc build/$level/eco_drc.rpt -droute_end_iter 16 -verbose 1
+    }
+    # The keep-outs of the edit step come out again: they served the route alone.
+    set file [open build/$level/eco_keepouts.txt]
+    set wanted [split [string trim [read $file]] \n]
+    close $file
+    set taken 0
+    foreach line $wanted {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line layer_name x0 y0 x1 y1
+        set found 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] == $x0 && [$box yMin] == $y0 \
+                    && [$box xMax] == $x1 && [$box yMax] == $y1} {
+                odb::dbObstruction_destroy $obstruction
+                set found 1
+                incr taken
+                break
+            }
+        }
+        if {!$found} {
+            error "eco: keep-out $line of the edit step is not in the database"
+        }
+    }
+    puts "eco: $taken keep-outs taken out after the route"
+    write_db build/$level/eco_routed.odb
+}
+extract {
+    read_db build/$level/eco_routed.odb
+    source flow/common/design.tcl
+    puts "cut layers with a resistance: [set_cut_resistances $platform]"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef build/$level/final.spef
+}
+finish {
+    # The routed database is read again rather than kept from the extraction's session,
+    # since extraction drops the router's patches from the database (see the hold fix).
+    read_db build/$level/eco_routed.odb
+    puts "RVT views read: [load_rvt_views] Liberty files"
+    source flow/common/design.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    eco_timing $level build/$level/final.spef
+    eco_report "on the extracted route"
+    lassign [swap_hold_vt $eco_margin $swap_setup_guard $data_slew_limit] swapped swap_left
+    puts "eco, extracted route: [llength $swapped] cells swapped to RVT, $swap_left endpoints still below $eco_margin ps"
+
+    write_db build/$level/final.odb
+    write_verilog build/$level/final.v
+    write_def build/$level/final.def
+
+    eco_report "after the ECO"
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins}
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    write_db build/$level/eco.odb
+}
+default {
+    error "eco: ECO_STEP is $step, not input, edit, route, extract or finish"
+}
+}
