@@ -54,7 +54,7 @@ figure = "bench_round_cycles"
 max = 2750
 
 # L outline from the partitions at the specification's 54% utilization and
-# channels of at most 12 um (bounding box)
+# channels of at most 12 um (bounding box), for partitions of up to 31,000 um2
 [[goal]]
 figure = "die_area_um2"
-max = 194500
+max = 208000
