@@ -1204,10 +1204,16 @@ database again, and a hold endpoint still under 8 ps gets delay buffers
 straight ahead of it where no swap is enough (a scan shift path of one wire
 has no cell to swap). Fill comes out only around those endpoints' cells,
 every other cell is locked, and the gaps that the buffers leave take plain
-filler cells. The new nets, the small nets of the cells beside them and
-every net that the hold fix's route report names in a marker lose their
-wires and are routed again incrementally, with every other wire kept; the
-stage fails if the route leaves a marker.
+filler cells. The partition is then routed again in full, as in its hold
+fix, since an incremental route on it started from about 2,000 markers and
+stopped on scan-enable pins without access points. Where the hold fix's
+route report holds a marker against a macro, M2 keep-out strips 0.1 um wide
+line every macro edge for that route and come out after it: M2 has no
+reason to reach a macro (its pins are on M4, and the tap cells' halo keeps
+the rows 2 um away), and a keep-out around the marker alone only moved the
+same net's via one row along the edge. Markers that the route still leaves
+get up to two incremental rounds of their own, and the stage fails if any
+remains.
 
 At the top the stage does two things more. A net with 16 or more pins over
 250 ps is split first, with a BUFx6f for about every 40 of its loads placed

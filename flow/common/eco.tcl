@@ -2,7 +2,7 @@
 #
 # The last hold misses and router markers that the hold-fix stage leaves are mended on
 # its database (eco_input, normally holdfix.odb), which is otherwise kept as it is. Runs
-# as five sessions (scripts/eco.sh), chosen by ECO_STEP:
+# as five sessions or more (scripts/eco.sh), chosen by ECO_STEP:
 #
 # input   Extraction of the input database (eco_input.spef). The hold-fix stage writes
 #         its extraction as final.spef, which this stage overwrites, so the input is
@@ -16,13 +16,19 @@
 #         filler cells. The new cells' nets, the nets of the cells within 1 um of them
 #         (clock nets and nets of more than eco_beside_pins pins excepted, as in the hold
 #         fix), and every net that the input's router report (eco_markers) names in a
-#         marker lose their wires and get an incremental global route. Writes
-#         eco_edit.odb and eco_edit.nets (the number of nets to route).
-# route   Detailed route of eco_edit.odb, which keeps every other wire. The router stops
+#         marker lose their wires and get an incremental global route. A marker against a
+#         macro puts keep-out strips on its layer along the macros' edges for the route.
+#         Writes eco_edit.odb and eco_edit.nets (the number of nets to route).
+# route   Detailed route of eco_edit.odb, which keeps every other wire (or, for a level
+#         that sets eco_route_all, a full detailed route), and the keep-outs come out
+#         again. The router stops
 #         (DRT-1231) on a pin whose wire lost its access point; the driver then starts
 #         this step again with that pin's net in ECO_PINS, whose wire is taken off
 #         first. Writes eco_routed.odb and the router's report eco_drc.rpt.
-# extract Extraction of the routed database: final.spef.
+# mend    Where the route left markers, up to two rounds of their own: their nets are
+#         routed again incrementally, with a keep-out strip along a macro edge that one
+#         of them faces. Writes eco_mended_ROUND.odb and eco_mend_drc_ROUND.rpt.
+# extract Extraction of the last routed database (ECO_ROUTED): final.spef.
 # finish  A second round of RVT swaps on that extraction (no routing), and the hand-off
 #         files: final.*, eco.odb.
 
@@ -42,8 +48,8 @@ set eco_beside_pins 16
 # above and below)
 set eco_fill_reach_x 3.0
 set eco_fill_rows 1
-# A router marker against a macro keeps the route this far off it on the marker's layer
-# (um, around the marker's box)
+# A router marker against a macro keeps the route this far off every macro's edges on the
+# marker's layer (um)
 set eco_keepout 0.1
 
 proc eco_timing {level spef} {
@@ -281,39 +287,54 @@ edit {
         destroy_wire $net
     }
     puts "eco: [llength $changed] cells new: $changed; [dict size $beside] cells beside them; [dict size $::rerouted] nets to route again: [dict keys $::rerouted]"
-    # A marker against a macro gets a keep-out on its layer for the route: the marker's
-    # box grown by eco_keepout um, so that the router keeps that layer's wires off the
-    # macro's edge there. The route step takes the keep-outs away again once it is done.
+    # A marker against a macro gets keep-out strips on its layer for the route, eco_keepout
+    # um wide along every edge of every macro: the router then keeps that layer's wires
+    # and vias off the macros' edges, where no wire of that layer needs to go (the macros'
+    # pins are on M4, and the tap cells' halo keeps the rows 2 um away). A keep-out
+    # around the marker alone moved the same net's via one row along the edge. The route
+    # step takes the strips away again once it is done.
     set keepouts [open build/$level/eco_keepouts.txt w]
     set tech [ord::get_db_tech]
     set grow [expr {round($eco_keepout * $dbu)}]
+    set strip_layers {}
     foreach marker $markers {
         lassign $marker nets insts layer_name box
-        set against_macro 0
         foreach name $insts {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
                 error "eco: instance $name of a router marker is not in the database"
             }
-            if {[[$inst getMaster] isBlock]} {
-                set against_macro 1
+            if {[[$inst getMaster] isBlock] && [lsearch -exact $strip_layers $layer_name] < 0} {
+                lappend strip_layers $layer_name
             }
         }
-        if {!$against_macro} {
-            continue
-        }
+    }
+    set strips 0
+    foreach layer_name $strip_layers {
         set layer [$tech findLayer $layer_name]
         if {$layer eq "NULL"} {
             error "eco: layer $layer_name of a router marker is not in the technology"
         }
-        lassign $box x0 y0 x1 y1
-        set rect [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
-            [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
-        odb::dbObstruction_create $block $layer {*}$rect
-        puts $keepouts "$layer_name $rect"
-        puts "eco: keep-out on $layer_name at $rect (dbu) for the route, against [join $insts]"
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set macro [$inst getBBox]
+            set x0 [$macro xMin]
+            set y0 [$macro yMin]
+            set x1 [$macro xMax]
+            set y1 [$macro yMax]
+            foreach rect [list [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] $x0 [expr {$y1 + $grow}]] \
+                    [list $x1 [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]] \
+                    [list $x0 [expr {$y0 - $grow}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $grow}]]] {
+                odb::dbObstruction_create $block $layer {*}$rect
+                puts $keepouts "$layer_name $rect"
+                incr strips
+            }
+        }
     }
     close $keepouts
+    puts "eco: $strips keep-out strips on $strip_layers along the macros' edges for the route"
     global_route -end_incremental
 
     # What the new buffers leave of the gaps takes plain filler cells, which hold no
@@ -387,8 +408,91 @@ route {
     puts "eco: $taken keep-outs taken out after the route"
     write_db build/$level/eco_routed.odb
 }
+mend {
+    # A round of its own for the markers that the route left (ECO_MEND_INPUT names the
+    # routed database, ECO_MEND_REPORT its router report, ECO_MEND_ROUND the round).
+    # The markers' nets lose their wires; a marker against a macro gets a keep-out strip
+    # eco_keepout um wide on its layer along the whole macro edge that it faces, since a
+    # keep-out around the marker alone moved the same net's via one row along that edge.
+    # The route is incremental, every other wire kept, and the strips come out after it.
+    set round $::env(ECO_MEND_ROUND)
+    read_db build/$level/$::env(ECO_MEND_INPUT).odb
+    source flow/common/design.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set tech [ord::get_db_tech]
+    set grow [expr {round($eco_keepout * $dbu)}]
+    set markers [eco_read_markers build/$level/$::env(ECO_MEND_REPORT)]
+    if {![llength $markers]} {
+        error "eco: mend round $round has no marker to mend"
+    }
+    set strips {}
+    set taken {}
+    foreach marker $markers {
+        lassign $marker nets insts layer_name box
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of a router marker is not in the database"
+            }
+            if {![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $taken $name] < 0} {
+                odb::dbWire_destroy [$net getWire]
+                lappend taken $name
+            }
+        }
+        set layer [$tech findLayer $layer_name]
+        lassign $box mx0 my0 mx1 my1
+        set mx0 [expr {round($mx0 * $dbu)}]
+        set my0 [expr {round($my0 * $dbu)}]
+        set mx1 [expr {round($mx1 * $dbu)}]
+        set my1 [expr {round($my1 * $dbu)}]
+        foreach name $insts {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set macro [$inst getBBox]
+            set x0 [$macro xMin]
+            set y0 [$macro yMin]
+            set x1 [$macro xMax]
+            set y1 [$macro yMax]
+            # The edge nearest the marker
+            set edges [list \
+                [list [expr {abs($mx1 - $x0)}] [list [expr {$x0 - $grow}] $y0 $x0 $y1]] \
+                [list [expr {abs($mx0 - $x1)}] [list $x1 $y0 [expr {$x1 + $grow}] $y1]] \
+                [list [expr {abs($my1 - $y0)}] [list $x0 [expr {$y0 - $grow}] $x1 $y0]] \
+                [list [expr {abs($my0 - $y1)}] [list $x0 $y1 $x1 [expr {$y1 + $grow}]]]]
+            set rect [lindex [lsort -integer -index 0 $edges] 0 1]
+            if {[lsearch -exact $strips [list $layer_name $rect]] < 0} {
+                odb::dbObstruction_create $block $layer {*}$rect
+                lappend strips [list $layer_name $rect]
+                puts "eco: mend round $round, keep-out strip on $layer_name at $rect (dbu) along $name"
+            }
+        }
+    }
+    puts "eco: mend round $round routes again: $taken"
+    detailed_route -output_drc build/$level/eco_mend_drc_$round.rpt -droute_end_iter 16 -verbose 1
+    foreach strip $strips {
+        lassign $strip layer_name rect
+        set found 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq $layer_name && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $rect} {
+                odb::dbObstruction_destroy $obstruction
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            error "eco: keep-out strip $strip of mend round $round is not in the database"
+        }
+    }
+    puts "eco: mend round $round: [llength $strips] keep-out strips taken out after the route"
+    write_db build/$level/eco_mended_$round.odb
+}
 extract {
-    read_db build/$level/eco_routed.odb
+    read_db build/$level/$::env(ECO_ROUTED).odb
     source flow/common/design.tcl
     puts "cut layers with a resistance: [set_cut_resistances $platform]"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -397,7 +501,7 @@ extract {
 finish {
     # The routed database is read again rather than kept from the extraction's session,
     # since extraction drops the router's patches from the database (see the hold fix).
-    read_db build/$level/eco_routed.odb
+    read_db build/$level/$::env(ECO_ROUTED).odb
     puts "RVT views read: [load_rvt_views] Liberty files"
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -416,6 +520,6 @@ finish {
     write_db build/$level/eco.odb
 }
 default {
-    error "eco: ECO_STEP is $step, not input, edit, route, extract or finish"
+    error "eco: ECO_STEP is $step, not input, edit, route, mend, extract or finish"
 }
 }
