@@ -270,12 +270,9 @@ paths insert a C in column 1. At position 1 sub(G) sums to -342 and ins(C) to
 
 Each candidate sum is a score that the edited template reaches, so a
 positive gain means that the edit alone raises S, as long as the edited
-template's band holds those paths. A round applies its chosen edits
-together, and two of them a few bases apart can serve the same passes: each
-raises S alone while both lower it, and such a window can take them and
-remove them in turn until its round limit. Since a candidate can lie below
-its edit's real score, a quality can also read above the real margin to the
-best alternative.
+template's band holds those paths. Since a candidate can lie below its
+edit's real score, a quality can read above the real margin to the best
+alternative.
 
 The new length is T plus the chosen insertions less the chosen deletions.
 While it is over 256, the chosen insertion with the lowest gain is dropped
@@ -285,11 +282,32 @@ A dropped position stays unedited.
 The new template takes each position in order: an inserted base ahead of
 t[j], then the substituted base or t[j], or nothing for a deletion.
 
-A round runs every pass and ends with the selection. The window is finished
-when no edit is left to apply or when the round was the limit; its edits are
-then not applied, so the output template is the one that the last round
-scored. The quality of position j is min(63, max(0, -gain(j)) >> 3) from that
-round.
+A round runs every pass and ends with the selection, and normally applies
+every chosen edit. Two edits a few bases apart can serve the same passes,
+though, so that each raises S alone while both lower it. A round that scores
+a template made by two or more edits therefore compares its S with the S of
+the round before. If its S is not greater, its template is dropped, and the
+template before takes only that round's best single edit. The best single
+edit is the chosen edit of greatest gain (on a tie, the one at the highest
+position), where an insertion does not count while T is 256. The round just
+before the limit round also applies only its own best single edit, so the
+limit round never scores a template below the one before it. Every round
+counts toward the limit, a dropped one included.
+
+For example, with match 1, branch 10, stick 24 and delete 18 where a base
+equals its successor and 22 elsewhere, em 3, ex 26 and ei 6 at quality 30,
+the draft TGACTGAGGAAAGGAGGGAAGCA scores S = -1377 over eight passes. Round 1
+chooses the deletions of the G at 14 and of the G at 17, each with a gain of
+19. Either alone gives -1358, but both give -1382, so round 2 drops that
+template and round 3 scores the draft without the G at 17. With a round limit
+of 2, round 1 applies only that deletion.
+
+The window is finished when the round was the limit, or when it has nothing
+to apply (no chosen edit, or no best single edit in a round that applies
+one). The edits of that round are not applied, so the output template is the
+one that the last round scored. The quality of position j is
+min(63, max(0, -gain(j)) >> 3) from that round. A dropped round always has a
+single edit to fall back on, since the round before it applied two or more.
 
 Data flow
 =========
@@ -539,7 +557,8 @@ slope                   ``+test=slope``                 subreads 10% shorter and
                                                         last cells and paths drifting across the band, under the
                                                         default tables and under tables with penalties up to 75
 growth                  ``+test=growth``                a 256-base window whose insertions are capped             2, 18
-limit                   ``+test=limit``                 polishing stopped at the round limit                      12
+limit                   ``+test=limit``                 polishing stopped at the round limit, and a round that    12, 66
+                                                        drops a template scoring below the one before
 config                  ``+test=config``                configuration queued behind a window, a third table set   9, 62
                                                         that saturates the qualities at 63, then eight windows
                                                         back to back at full rate with every credit timed
@@ -939,6 +958,18 @@ word as the combiner writes it back and reads t[j] from the current ring at
 the distance between its own position and the sequencer's, which stays below
 64. A position is decided when the next one arrives. The new template goes
 through a four-entry queue into the other ring, from its end.
+
+The selector keeps the score sum of the last round that was not dropped,
+whether that round applied several edits, and its length, and it follows the
+best single edit (position, kind and gain) during the live walk. The
+comparison is made on the round's first word, before the first push, so a
+dropped round pushes nothing and its ring keeps the template before. A single
+edit is written by one more walk. It turns the source ring up until t[T]
+reaches the tap, then takes one position a cycle in descending order and
+pushes each base, with the edit at its position. A dropped round reads the
+other ring and writes the one that it scored, and the scheduler keeps that
+ring for the next round. The round before the limit reads its own ring and
+writes the other. Such a walk takes about 257 cycles at T = 256.
 
 When the new length would pass 256 and the round is not the last, the
 selector finds the k-th smallest gain g of the chosen insertions bit by bit,

@@ -433,6 +433,7 @@ class Selection:
             self.best.append(best_index)
             self.qualities.append(min(63, max(0, -gain) >> 3))
         self.chosen = choose_positions(self.gains)
+        self.single = self._single_edit(T)
         self.capped = False
         insertions = [j for j in self.chosen if self.best[j - 1] >= 5]
         deletions = [j for j in self.chosen if self.best[j - 1] == 4]
@@ -457,8 +458,31 @@ class Selection:
                 self.new_template.append(template[j - 1])
         assert len(self.new_template) == length
 
+    def _single_edit(self, length):
+        """The chosen position of greatest gain, the highest on a tie. An insertion
+        cannot stand alone in a template of 256 bases."""
+        single = None
+        for j in self.chosen:
+            if self.best[j - 1] >= 5 and length == MAX_LENGTH:
+                continue
+            if single is None or self.gains[j - 1] >= self.gains[single - 1]:
+                single = j
+        return single
+
     def edits(self):
         return [(j, CANDIDATE_NAMES[self.best[j - 1]]) for j in self.chosen]
+
+
+def apply_edit(template, position, index):
+    """The template with one edit in stream index order: sub(A..T), del, ins(A..T)."""
+    edited = list(template)
+    if index < 4:
+        edited[position - 1] = index
+    elif index == 4:
+        del edited[position - 1]
+    else:
+        edited.insert(position - 1, index - 5)
+    return edited
 
 
 def choose_positions(gains):
@@ -488,23 +512,52 @@ class WindowResult:
 
 
 def polish(template, reads, tables, round_limit, width=DEFAULT_WIDTH):
+    """Each selection in the history records the round's outcome: its scored template
+    and score, whether it was reverted, and the template that the next round scores."""
     result = WindowResult()
     current = list(template)
+    before = None
     for round_number in range(1, round_limit + 1):
         sums = round_sums(current, reads, tables, width)
         selection = Selection(current, sums)
+        selection.template = current
+        selection.score = sums[0][SCORE_INDEX]
+        selection.reverted = False
+        selection.applied = []
+        selection.next_template = None
         result.rounds = round_number
         result.history.append(selection)
-        # A drop in the last round counts as capped even though its edits are not applied, and
-        # the limit flag is set whenever the last round is the limit round, edits left or not.
+        # A drop counts as capped even in a round whose edits are not applied, and the
+        # limit flag is set whenever the last round is the limit round, edits left or not.
         result.capped = result.capped or selection.capped
-        if not selection.chosen or round_number == round_limit:
+
+        # A template made by several edits that scores no higher than the one before is
+        # dropped, and the template before takes only its best single edit.
+        if before is not None and selection.score <= before.score:
+            assert round_number < round_limit
+            selection.reverted = True
+            selection.applied = [before.single]
+            current = apply_edit(before.template, before.single, before.best[before.single - 1])
+            selection.next_template = current
+            before = None
+            continue
+
+        single = round_number + 1 == round_limit
+        if not selection.chosen or round_number == round_limit or (single and selection.single is None):
             result.template = current
             result.qualities = selection.qualities
             result.limit_reached = round_number == round_limit
             result.pending = len(selection.chosen)
             return result
-        current = selection.new_template
+        if single:
+            selection.applied = [selection.single]
+            current = apply_edit(current, selection.single, selection.best[selection.single - 1])
+            before = None
+        else:
+            selection.applied = list(selection.chosen)
+            current = selection.new_template
+            before = selection if len(selection.chosen) >= 2 else None
+        selection.next_template = current
     raise AssertionError("round limit out of range")
 
 

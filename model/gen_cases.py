@@ -370,6 +370,16 @@ def context_window():
     return model.encode_bases("CAACTAAGAGGCCTGGA"), reads
 
 
+def shared_passes_window():
+    """A draft and eight passes at quality 30 in which deleting the G at 14 or the G at 17
+    each raises the draft's score under the default tables, and deleting both lowers it."""
+    passes = ["TGAACTTTGAGGAAAGGCGGGAAGACA", "TGACGTGGTGATAAGTGAGGAACA", "TGAGTGAGGAGAGGGAGAGCA",
+              "TGACTGAGGAAAGGGAGAAGCA", "TGACTGAGGAAGGAGGGAAGCA", "TGACTGAGGAAAGGAGGCGAAGCA",
+              "TTGACTGAGGAAAGAGGAAGCT", "TTGACTGAGGAAAGCGGGCAAGC"]
+    reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
+    return model.encode_bases("TGACTGAGGAAAGGAGGGAAGCA"), reads
+
+
 def floor_tables():
     """Matches free in a homopolymer context and 40 elsewhere, every other move 150. Quality
     bin 0 costs 255 for every emission, the other bins em 0, ex 120 and ei 100."""
@@ -589,7 +599,7 @@ def link_cases(width):
     truth = random_template(rng, rng.randint(258, 266))
     draft = make_draft(rng, truth, rng.randint(4, 8), rng.randint(0, 2), rng.randint(1, 3))
     reads = sequence_reads(rng, truth, 8, deletion=0.03)
-    case.window(0x6102, 2, draft, reads, truth)
+    case.window(0x6102, 3, draft, reads, truth)
     cases.append(case)
 
     rng = random.Random(5001)
@@ -610,6 +620,13 @@ def link_cases(width):
     draft, reads = context_window()
     case.window(0x7104, 2, draft, reads)
     case.window(0x7105, 3, draft, reads)
+    # Deleting the G at 14 or the G at 17 raises the score and deleting both lowers it.
+    # Ahead of its limit the first window applies one of them. The second applies both,
+    # and its next round goes back to the draft with one.
+    draft, reads = shared_passes_window()
+    case.config(tables)
+    case.window(0x7106, 2, draft, reads)
+    case.window(0x7107, 15, draft, reads)
     cases.append(case)
 
     rng = random.Random(6001)
@@ -712,8 +729,12 @@ def expect(name, reports):
         check(windows[0].capped and len(windows[0].template) == 256, "growth must be capped at 256")
     if name == "limit":
         check(windows[0].limit_reached and windows[0].pending > 0, "limit must stop with edits pending")
-        check(all(w.rounds == 1 and w.pending == 0 for w in windows[1:]),
+        check(all(w.rounds == 1 and w.pending == 0 for w in windows[1:5]),
               "limit: the settled draft must come back after one round")
+        check(windows[5].limit_reached and windows[5].history[0].applied == [17],
+              "limit: the round ahead of the limit must apply one deletion")
+        check(windows[6].history[1].reverted and not windows[6].limit_reached,
+              "limit: the round after both deletions must go back and the window settle")
     if name == "config":
         check(windows[0].qualities != windows[1].qualities, "config tables must change the output")
         check(63 in windows[2].qualities, "config must reach the largest quality")

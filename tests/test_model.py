@@ -435,6 +435,16 @@ def test_round_limit_leaves_last_edits_unapplied():
     assert limited.qualities == full.history[1].qualities
     assert limited.template != limited.history[1].new_template
 
+    # Round 3 chooses two edits, and ahead of the limit round it applies only the better
+    third = full.history[2]
+    assert len(third.chosen) == 2
+    limited = model.polish(draft, reads, tables, 4, 28)
+    assert limited.rounds == 4 and limited.limit_reached
+    assert limited.history[2].applied == [third.single]
+    assert limited.template == model.apply_edit(third.template, third.single, third.best[third.single - 1])
+    assert limited.qualities == limited.history[3].qualities
+    assert limited.history[3].score > third.score
+
 
 def window_score(template, reads, tables, width=model.DEFAULT_WIDTH):
     """Total banded score of a template over the window's passes."""
@@ -532,18 +542,26 @@ def polished_windows(seed, count, tables_of):
 
 
 def lowering_edits(draft, reads, tables, window):
-    """Applied edits, alone or as a round, that do not raise the window's score."""
+    """Chosen edits that alone do not raise the window's score, and kept templates that
+    score no higher than the kept template before them."""
     found = []
-    template = draft
-    for selection in window.history[:window.rounds - int(window.limit_reached)]:
-        score = window_score(template, reads, tables)
+    kept = None
+    for selection in window.history:
+        score = window_score(selection.template, reads, tables)
+        assert score == selection.score
+        if selection.reverted:
+            assert kept is not None and score <= kept
+            continue
+        if kept is not None and score <= kept:
+            found.append((selection.template, "kept"))
+        kept = score
+        if selection.next_template is None:
+            continue
         for j in selection.chosen:
-            edited = applied(template, j, selection.best[j - 1])
+            edited = applied(selection.template, j, selection.best[j - 1])
             if window_score(edited, reads, tables) <= score:
-                found.append((template, j))
-        if selection.chosen and window_score(selection.new_template, reads, tables) <= score:
-            found.append((template, selection.chosen))
-        template = selection.new_template
+                found.append((selection.template, j))
+    assert window.template == [s for s in window.history if not s.reverted][-1].template
     return found
 
 
@@ -567,8 +585,6 @@ def test_applied_edits_raise_the_score():
     assert found == []
 
 
-@pytest.mark.xfail(strict=True, reason="a round applies its chosen edits together, and two "
-                   "insertions a few bases apart can serve the same passes (review row 66)")
 def test_rounds_raise_the_score_when_two_edits_serve_the_same_passes():
     rng = random.Random(9077)
     truth = gen_cases.random_template(rng, rng.randint(60, 140))
@@ -580,6 +596,33 @@ def test_rounds_raise_the_score_when_two_edits_serve_the_same_passes():
     window = model.polish(draft, reads, tables, 15)
     assert lowering_edits(draft, reads, tables, window) == []
     assert not window.limit_reached
+
+
+def test_round_that_lowers_the_score_falls_back_to_the_best_single_edit():
+    tables = model.default_tables()
+    draft, reads = gen_cases.shared_passes_window()
+    assert window_score(draft, reads, tables) == -1377
+    both = applied(applied(draft, 17, 4), 14, 4)
+    assert window_score(both, reads, tables) == -1382
+    assert window_score(applied(draft, 14, 4), reads, tables) == -1358
+    assert window_score(applied(draft, 17, 4), reads, tables) == -1358
+
+    # The round before the limit applies only its best single edit
+    limited = model.polish(draft, reads, tables, 2)
+    assert limited.template == applied(draft, 17, 4)
+    assert limited.rounds == 2 and limited.limit_reached
+    assert [s.score for s in limited.history] == [-1377, -1358]
+    assert limited.history[0].chosen == [14, 17] and limited.history[0].applied == [17]
+    assert limited.qualities == limited.history[1].qualities
+
+    # Both deletions lower the score, so the next round goes back to one of them
+    window = model.polish(draft, reads, tables, 15)
+    assert window_score(window.template, reads, tables) >= -1358
+    assert window.rounds < 15 and not window.limit_reached
+    assert [s.score for s in window.history[:3]] == [-1377, -1382, -1358]
+    assert [s.reverted for s in window.history[:3]] == [False, True, False]
+    assert window.history[1].next_template == applied(draft, 17, 4)
+    assert lowering_edits(draft, reads, tables, window) == []
 
 
 def test_polishing_reduces_edit_distance_to_truth():
