@@ -402,7 +402,9 @@ backward pass because it may have to load every row. The backward wavefront
 starts at cell W-1 only after that cell has finished forward column T, so
 its fill cannot hide in the forward drain, and the backward pass runs at two
 cycles a column to stay within the goal. Two slots and the selector's tail
-of 14 cycles give 2,352 cycles at s = 8 against the goal of 2,750.
+of 14 cycles give 2,352 cycles at s = 8 against the goal of 2,750. With a
+round limit of 2 the first round is the one before the limit, so the measured
+figure also holds that round's single-edit walk of about 280 cycles.
 
 Verification
 ============
@@ -969,7 +971,7 @@ reaches the tap, then takes one position a cycle in descending order and
 pushes each base, with the edit at its position. A dropped round reads the
 other ring and writes the one that it scored, and the scheduler keeps that
 ring for the next round. The round before the limit reads its own ring and
-writes the other. Such a walk takes about 257 cycles at T = 256.
+writes the other. Such a walk takes about 280 cycles at T = 256.
 
 When the new length would pass 256 and the round is not the last, the
 selector finds the k-th smallest gain g of the chosen insertions bit by bit,

@@ -6,6 +6,9 @@
 // ring from its end. A template that would pass 256 bases is cut by a bitwise search for
 // the k-th smallest insertion gain over repeated walks of the banks, one walk a bit from
 // the highest bit of the largest such gain, and is then written again.
+// A round that scores a template made by several edits and finds S no higher than the
+// round before drops it and writes the template before with that round's best single
+// edit. The round ahead of the limit writes only its own best single edit.
 // For the packer it walks the banks in ascending order and returns base and quality bytes.
 module ccs_edit_selector (
   input  logic          clk,
@@ -16,8 +19,11 @@ module ccs_edit_selector (
   input  logic          arm_register,
   input  logic [8:0]    arm_length,
   input  logic          arm_final,
+  input  logic          arm_first,
+  input  logic          arm_single,
   output logic          done,
   output logic          any,
+  output logic          reverted,
   output logic [8:0]    new_length,
   output logic          capped,
 
@@ -58,7 +64,8 @@ module ccs_edit_selector (
     COUNT_START,
     COUNT_RUN,
     SEEK,
-    APPLY_RUN
+    APPLY_RUN,
+    SINGLE_START
   } state_t;
 
   typedef enum logic [1:0] {
@@ -91,6 +98,22 @@ module ccs_edit_selector (
   logic        flush_done;
   logic        pipeline_busy;
   logic        quality_mode;
+
+  // Round score and best single edit
+  logic [23:0] round_score;
+  logic [23:0] score_before;
+  logic        several;
+  logic [8:0]  length_before;
+  logic        single_round;
+  logic        single_walk;
+  logic        single_fresh;
+  logic        single_valid;
+  logic [7:0]  single_pos;
+  logic [3:0]  single_index;
+  logic [24:0] single_gain;
+  logic        single_ring;
+  logic [8:0]  single_length;
+  logic        push_ring;
 
   // Clock gate
   logic gated_clk;
@@ -169,6 +192,13 @@ module ccs_edit_selector (
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n && state == LIVE && live_valid) begin
       assert (distance < 7'd64);
+    end
+  end
+
+  // A round ahead of the limit applies one edit, so the limit round never drops its template
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && state == LIVE_END) begin
+      assert (!(reverted && final_round));
     end
   end
 
@@ -379,11 +409,17 @@ module ccs_edit_selector (
   logic drop_tie;
 
   assign drop_tie = (mid_gain[23:0] == gain_limit) && (ties_dropped < excess - count_below_limit);
-  assign dropped = (mode == MODE_APPLY) && (mid_index >= 4'd5) && ((mid_gain[23:0] < gain_limit) || drop_tie);
-  assign applied = decide && chosen && !dropped;
+  logic [3:0]  edit_index;
+  logic        live_push;
+
+  assign dropped = (mode == MODE_APPLY) && !single_walk && (mid_index >= 4'd5)
+                   && ((mid_gain[23:0] < gain_limit) || drop_tie);
+  assign applied = single_walk ? (decide && mid_pos == single_pos) : (decide && chosen && !dropped);
+  assign edit_index = single_walk ? single_index : mid_index;
+  assign live_push = (mode == MODE_LIVE) && !reverted && !single_round;
   assign push = (queue_fill != 3'd0);
   assign push_base = queue[0];
-  assign push_register = !ring;
+  assign push_register = push_ring;
 
   always_ff @(posedge gated_clk) begin
     logic [1:0] next_queue [4];
@@ -402,16 +438,16 @@ module ccs_edit_selector (
         end
         next_fill = next_fill - 3'd1;
       end
-      if (decide && (mode == MODE_LIVE || mode == MODE_APPLY)) begin
+      if (decide && (live_push || mode == MODE_APPLY)) begin
         if (!applied) begin
           next_queue[next_fill[1:0]] = mid_base;
           next_fill = next_fill + 3'd1;
-        end else if (mid_index < 4'd4) begin
-          next_queue[next_fill[1:0]] = mid_index[1:0];
+        end else if (edit_index < 4'd4) begin
+          next_queue[next_fill[1:0]] = edit_index[1:0];
           next_fill = next_fill + 3'd1;
-        end else if (mid_index >= 4'd5) begin
+        end else if (edit_index >= 4'd5) begin
           next_queue[next_fill[1:0]] = mid_base;
-          next_queue[2'(next_fill + 3'd1)] = 2'(mid_index - 4'd5);
+          next_queue[2'(next_fill + 3'd1)] = 2'(edit_index - 4'd5);
           next_fill = next_fill + 3'd2;
         end
       end
@@ -434,6 +470,10 @@ module ccs_edit_selector (
       done <= 1'b0;
       walker_active <= 1'b0;
       quality_mode <= 1'b0;
+      reverted <= 1'b0;
+      several <= 1'b0;
+      single_round <= 1'b0;
+      single_walk <= 1'b0;
     end else begin
       done <= 1'b0;
 
@@ -471,6 +511,26 @@ module ccs_edit_selector (
         ties_dropped <= ties_dropped + 9'd1;
       end
 
+      // Round score against the round before
+      if (stage4_tag.valid && mode == MODE_LIVE && state == LIVE) begin
+        round_score <= stage4_score_sum;
+        reverted <= several && (signed'(stage4_score_sum) <= signed'(score_before));
+      end
+
+      // Best single edit, the highest position on a tie
+      if (decide && mode == MODE_LIVE && !reverted) begin
+        single_fresh <= 1'b0;
+        if (chosen && !(mid_index >= 4'd5 && length == 9'd256)
+            && (single_fresh || !single_valid || signed'(mid_gain) > signed'(single_gain))) begin
+          single_valid <= 1'b1;
+          single_pos <= mid_pos;
+          single_index <= mid_index;
+          single_gain <= mid_gain;
+        end else if (single_fresh) begin
+          single_valid <= 1'b0;
+        end
+      end
+
       // Live counts
       if (decide && chosen && mode == MODE_LIVE) begin
         any <= 1'b1;
@@ -505,6 +565,14 @@ module ccs_edit_selector (
             insertion_gain_max <= 24'd0;
             any <= 1'b0;
             capped <= 1'b0;
+            reverted <= 1'b0;
+            single_round <= arm_single;
+            single_walk <= 1'b0;
+            single_fresh <= 1'b1;
+            push_ring <= !arm_register;
+            if (arm_first) begin
+              several <= 1'b0;
+            end
             state <= LIVE;
           end
           if (quality_start) begin
@@ -542,7 +610,32 @@ module ccs_edit_selector (
             capped <= 1'b1;
             any <= (chosen_count > 9'(grown_length - 10'd256));
           end
-          if (grown_length > 10'd256 && !final_round && chosen_count > 9'(grown_length - 10'd256)) begin
+          if (!reverted && !single_round) begin
+            score_before <= round_score;
+            length_before <= length;
+            several <= ({1'b0, chosen_count} >= ((grown_length > 10'd256) ? grown_length - 10'd254 : 10'd2));
+          end
+
+          // The dropped template's ring takes the template before with its single edit
+          if (reverted) begin
+            any <= 1'b1;
+            several <= 1'b0;
+            single_ring <= !ring;
+            single_length <= length_before;
+            push_ring <= ring;
+            state <= SINGLE_START;
+          end else if (single_round) begin
+            any <= single_valid;
+            several <= 1'b0;
+            single_ring <= ring;
+            single_length <= length;
+            if (single_valid) begin
+              state <= SINGLE_START;
+            end else begin
+              done <= 1'b1;
+              state <= IDLE;
+            end
+          end else if (grown_length > 10'd256 && !final_round && chosen_count > 9'(grown_length - 10'd256)) begin
             excess <= 9'(grown_length - 10'd256);
             gain_limit <= 24'd0;
             count_below_limit <= 9'd0;
@@ -592,22 +685,40 @@ module ccs_edit_selector (
           end
         end
 
+        // Turn the source ring up until its last base is at the tap. One edit adds at
+        // most one base to the queue, so this walk takes a position every cycle.
+        SINGLE_START: begin
+          single_walk <= 1'b1;
+          new_length <= single_length + {8'd0, single_index >= 4'd5} - {8'd0, single_index == 4'd4};
+          walker_active <= 1'b1;
+          walker_seek <= 1'b1;
+          walker_wait <= 1'b0;
+          walker_slow <= 1'b0;
+          walker_descending <= 1'b1;
+          walker_ring <= single_ring;
+          walker_length <= 9'd257;
+          walker_position <= single_length;
+          state <= SEEK;
+        end
+
         SEEK: begin
           if (!walker_active) begin
             mode <= MODE_APPLY;
             walker_active <= 1'b1;
             walker_seek <= 1'b0;
             walker_wait <= 1'b0;
-            walker_slow <= 1'b1;
+            walker_slow <= !single_walk;
             walker_descending <= 1'b1;
-            walker_position <= length;
+            walker_position <= single_walk ? single_length : length;
             state <= APPLY_RUN;
           end
         end
 
         APPLY_RUN: begin
           if (flush_done && !walker_active && queue_fill == 3'd0) begin
-            new_length <= 9'd256;
+            if (!single_walk) begin
+              new_length <= 9'd256;
+            end
             mode <= MODE_LIVE;
             done <= 1'b1;
             state <= IDLE;

@@ -137,8 +137,11 @@ module ccs_engine (
   logic               select_register;
   logic [8:0]         select_length;
   logic               select_final;
+  logic               select_first;
+  logic               select_single;
   logic               select_done;
   logic               select_any;
+  logic               select_reverted;
   logic [8:0]         select_new_length;
   logic               select_capped;
   logic               descriptor_valid;
@@ -197,8 +200,11 @@ module ccs_engine (
     .select_register     (select_register),
     .select_length       (select_length),
     .select_final        (select_final),
+    .select_first        (select_first),
+    .select_single       (select_single),
     .select_done         (select_done),
     .select_any          (select_any),
+    .select_reverted     (select_reverted),
     .select_new_length   (select_new_length),
     .select_capped       (select_capped),
     .descriptor_valid    (descriptor_valid),
@@ -489,8 +495,11 @@ module ccs_engine (
     .arm_register     (select_register),
     .arm_length       (select_length),
     .arm_final        (select_final),
+    .arm_first        (select_first),
+    .arm_single       (select_single),
     .done             (select_done),
     .any              (select_any),
+    .reverted         (select_reverted),
     .new_length       (select_new_length),
     .capped           (select_capped),
     .live_valid       (live_valid),

@@ -44,8 +44,11 @@ module ccs_pass_scheduler (
   output logic              select_register,
   output logic [8:0]        select_length,
   output logic              select_final,
+  output logic              select_first,
+  output logic              select_single,
   input  logic              select_done,
   input  logic              select_any,
+  input  logic              select_reverted,
   input  logic [8:0]        select_new_length,
   input  logic              select_capped,
 
@@ -233,6 +236,8 @@ module ccs_pass_scheduler (
   assign select_register = current;
   assign select_length = template_length;
   assign select_final = (round == round_limit);
+  assign select_first = (round == 4'd1);
+  assign select_single = (round + 4'd1 == round_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -411,7 +416,7 @@ module ccs_pass_scheduler (
           if (select_seen || select_done) begin
             capped <= capped || select_capped;
             if (select_any && round != round_limit) begin
-              current <= !current;
+              current <= current ^ !select_reverted;
               template_length <= select_new_length;
               round <= round + 4'd1;
               slot <= 3'd0;

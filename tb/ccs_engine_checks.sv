@@ -6,7 +6,7 @@
 // none of these modules, and a bind that finds no module binds nothing.
 `timescale 1ns/1ps
 
-// Edit selector: the walker's length changes only in its two load steps, and the walker
+// Edit selector: the walker's length changes only in its three load steps, and the walker
 // reads it only after one of them since the last reset
 module ccs_walker_checks (
   input logic       clk,
@@ -427,7 +427,7 @@ bind ccs_edit_selector ccs_walker_checks u_walker_checks (
   .rst_n         (rst_n),
   .walker_active (walker_active),
   .walker_length (walker_length),
-  .length_load   ((state == IDLE && quality_start) || state == COUNT_START),
+  .length_load   ((state == IDLE && quality_start) || state == COUNT_START || state == SINGLE_START),
   .live_mode     (mode == MODE_LIVE),
   .tag_valid     (tag_valid[1]),
   .walk_valid    (walk_valid)
