@@ -290,9 +290,11 @@ the round before. If its S is not greater, its template is dropped, and the
 template before takes only that round's best single edit. The best single
 edit is the chosen edit of greatest gain (on a tie, the one at the highest
 position), where an insertion does not count while T is 256. The round just
-before the limit round also applies only its own best single edit, so the
-limit round never scores a template below the one before it. Every round
-counts toward the limit, a dropped one included.
+before the limit round also applies only its own best single edit. A round
+that scores a single edit is not compared, since that edit raises S as long
+as the edited template's band holds the paths of its candidate, so the limit
+round never has a template to drop. Every round counts toward the limit, a
+dropped one included.
 
 For example, with match 1, branch 10, stick 24 and delete 18 where a base
 equals its successor and 22 elsewhere, em 3, ex 26 and ei 6 at quality 30,
