@@ -321,11 +321,18 @@ route and the top's clock-tree stage.
      5 of 8 passes without it under the default tables. With three                 (runs/candidate_context.rst). The specification states the  (quality 62)
      passes that lack a base instead, its quality reads 62 where the               weakness (Candidate scores; Sums, selection and rounds).
      deletion's real margin gives 25.
-66   Two edits of one round a few bases apart can serve the same         moderate  Not fixed; the specification states it (Sums, selection     model test
-     passes: each raises S alone, both lower it. Window 9077 (wide                 and rounds). A selector that goes back to the previous      ``rounds_raise_the_score_when_two_edits_serve_the_same_passes``
-     tables, T = 73, 12 passes): ins C at 1 (+10 alone) and ins A at 5             template and applies only its best single edit when a       (a listed miss, strict expected failure)
-     (+2 alone) change S by -142 together, and the window swings                   round does not raise S would end it, and is a change of
-     between two templates until round 15, at W = 24 and at W = 26.                the top's RTL not yet made.
+66   Two edits of one round a few bases apart can serve the same         moderate  Fixed. A round that scores a template made by two or more   model tests
+     passes: each raises S alone, both lower it. Window 9077 (wide                 edits compares its S with the round before. If it is not    ``rounds_raise_the_score_when_two_edits_serve_the_same_passes``
+     tables, T = 73, 12 passes): ins C at 1 (+10 alone) and ins A at 5             greater, that template is dropped and the template before   (now an ordinary test) and the two-deletion window
+     (+2 alone) change S by -142 together, and the window swings                   takes only that round's best single edit, and the round     at limits 2 and 15; top bench ``limit`` windows
+     between two templates until round 15, at W = 24 and at W = 26.                before the limit applies only its own best single edit, so  7106 and 7107 (13 of 16 items on the RTL before
+                                                                                   the limit round never has a template to drop                the mend, 16 of 16 after); round figure 2,600
+                                                                                   (specification, Sums, selection and rounds). The edit       cycles
+                                                                                   selector keeps the last kept round's S, length and best
+                                                                                   single edit and decides on the round's first word. The
+                                                                                   single-edit walk costs about 280 cycles at T = 256, and a
+                                                                                   window that reaches a low round limit polishes less, since
+                                                                                   its round before the limit applies one edit.
 67   Row 64's documents and cases: the legal band width still read 24    minor     Band width 24 to 28; stage table for seven cells; kind      make unit-aligner (pass_context); specification
      to 32 (the store now holds 28 cells), the store's stage table had             defined on the candidates, free at the floor; 290 gates at
      the eight-cell rows, the match kind was defined on terms rather               W = 24; pass case ``pass_context`` (T = 64, L = 72, span

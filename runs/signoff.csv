@@ -1,17 +1,17 @@
 name,figure,value
-ccs_aligner,bench_round_cycles,2333
-ccs_aligner,cell_area_um2,10875.9
-ccs_aligner,core_area_um2,27455
-ccs_aligner,die_area_um2,28175.6
+ccs_aligner,bench_round_cycles,2600
+ccs_aligner,cell_area_um2,11107.5
+ccs_aligner,core_area_um2,27258.8
+ccs_aligner,die_area_um2,27976.8
 ccs_aligner,excepted_endpoints,0
 ccs_aligner,exceptions,2
-ccs_aligner,hold_slack_ns,0.004124
+ccs_aligner,hold_slack_ns,0.00832
 ccs_aligner,period_ns,1.176
-ccs_aligner,power_mw,54.5084
-ccs_aligner,setup_slack_ns,0.020696
-ccs_aligner,synth_cells,75818
-ccs_aligner,timed_endpoints,42876
-ccs_aligner,wire_length_um,459669
+ccs_aligner,power_mw,55.0285
+ccs_aligner,setup_slack_ns,0.004921
+ccs_aligner,synth_cells,78685
+ccs_aligner,timed_endpoints,41924
+ccs_aligner,wire_length_um,471515
 ccs_engine,bench_round_cycles,2333
 ccs_engine,cell_area_um2,5656.02
 ccs_engine,core_area_um2,187535

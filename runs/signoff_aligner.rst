@@ -2,6 +2,52 @@
 Partition sign-off run
 =======================
 
+ECO of the layout of eb78383: SIGNOFF PASS
+==========================================
+
+The partition's ECO stage (``make eco-aligner``, ``scripts/eco.sh``) ran on
+the hold fix's database of the layout below. It found two hold endpoints
+under its 8 ps margin on its own extraction, ``cfg_addr_q[3]$_DFF_P_/SI`` at
+-7.3 ps and ``u_pass_control/column[18]$_DFF_P_/SI`` at +3.8 ps, both scan
+shift paths of one wire with no cell to swap, and put three and two BUFx2
+delay buffers ahead of them. The hold fix's route report held the M2
+marker of ``net3495`` against the fourth forward-store macro.
+
+The first attempts routed the new nets and their neighbours' (127 nets)
+incrementally. Each pass took 10 to 12 minutes, the router started from
+about 2,000 markers (769 on M1 and 1,019 on M2, spacing), and it stopped
+twice on untouched scan-enable pins without access points (DRT-1231). A
+full reroute with a keep-out around the marker then ended with one marker
+again, the same net one row higher along the same macro edge, and an
+incremental round for that net alone started from about 1,800 markers and
+was stopped. The stage now lines every macro edge with a 0.1 um M2
+keep-out for its full reroute and takes the strips out afterwards. That
+route (12 threads, 1 h 0 min, peak 29.5 GB) converged to no marker. The
+recording sign-off, on 2cf5cae (the top's round fallback merged, so the
+bench's round figure reads 2,600), ended::
+
+    SIGNOFF PASS ccs_aligner: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+==========================  ================================================
+Figure                      Value
+==========================  ================================================
+Setup slack, func           +4.9 ps slow, +182.0 ps typical, +241.4 ps fast
+Hold slack, func            +12.8 ps slow, +14.8 ps typical, +8.3 ps fast
+Clock                       latency 405 ps slow, register skew 73.9 ps, port
+                            skew 40.8 ps, clock-pin slew 49.1 ps
+Cell area, die              11,108 um2 (macros 5,979 um2), 27,977 um2
+Wire                        471,515 um, 862,535 vias, DRC clean
+IR drop, power              0.76%, 55.0 mW
+Mutants, all / control      30 of 30, 17 of 20
+==========================  ================================================
+
+The full reroute cost setup margin: the flow's own timing read +10.4 ps
+before the ECO and +4.9 ps after it. This partition is of the RTL of
+eb78383, whose deletion candidate leaves out the passes that hold the
+deleted base (review row 65); the partition of the mended RTL is a new
+layout.
+
 Layout of eb78383 (repriced candidates, W = 24): SIGNOFF FAIL
 ===============================================================
 

@@ -29,36 +29,38 @@ count_markers() {
 }
 rm -f "build/$level/eco.odb" build/$level/eco_mended_*.odb build/$level/eco_mend_drc_*.rpt
 if [[ -z $resume ]]; then
-rm -f "build/$level/eco_edit.nets" "build/$level/eco_routed.odb" "build/$level/eco_drc.rpt"
-ECO_STEP=input run 2>&1 | tee "build/$level/eco_input.log"
-ECO_STEP=edit run 2>&1 | tee "build/$level/eco.log"
-nets=$(cat "build/$level/eco_edit.nets")
-if [[ $nets -eq 0 ]]; then
-    echo "eco: the edit left no net to route" >&2
-    exit 1
-fi
-pins=""
-routed=0
-for attempt in 1 2 3; do
-    log="build/$level/eco_route_$attempt.log"
-    if ECO_STEP=route ECO_PINS="$pins" run > "$log" 2>&1; then
-        routed=1
-        break
+    rm -f "build/$level/eco_edit.nets" "build/$level/eco_routed.odb" "build/$level/eco_drc.rpt"
+    ECO_STEP=input run 2>&1 | tee "build/$level/eco_input.log"
+    ECO_STEP=edit run 2>&1 | tee "build/$level/eco.log"
+    nets=$(cat "build/$level/eco_edit.nets")
+    if [[ $nets -eq 0 ]]; then
+        echo "eco: nothing to mend, the input goes through"
+        : > "build/$level/eco_drc.rpt"
+        cp "build/$level/eco_edit.odb" "build/$level/eco_routed.odb"
+    else
+        pins=""
+        routed=0
+        for attempt in 1 2 3; do
+            log="build/$level/eco_route_$attempt.log"
+            if ECO_STEP=route ECO_PINS="$pins" run > "$log" 2>&1; then
+                routed=1
+                break
+            fi
+            found=$(grep -o 'Pin [^ ]* does not have access point' "$log" | awk '{print $2}' | sort -u | tr '\n' ' ')
+            if [[ -z $found ]]; then
+                echo "eco: route attempt $attempt failed without DRT-1231 (see $log)" >&2
+                tail -20 "$log" >&2
+                exit 1
+            fi
+            echo "eco: route attempt $attempt stopped on pins without access points: $found"
+            pins="$pins $found"
+        done
+        if [[ $routed -ne 1 ]]; then
+            echo "eco: the route still stopped after three attempts (pins: $pins)" >&2
+            exit 1
+        fi
+        grep -E "Number of violations|elapsed time = .*peak" "$log" | tail -4
     fi
-    found=$(grep -o 'Pin [^ ]* does not have access point' "$log" | awk '{print $2}' | sort -u | tr '\n' ' ')
-    if [[ -z $found ]]; then
-        echo "eco: route attempt $attempt failed without DRT-1231 (see $log)" >&2
-        tail -20 "$log" >&2
-        exit 1
-    fi
-    echo "eco: route attempt $attempt stopped on pins without access points: $found"
-    pins="$pins $found"
-done
-if [[ $routed -ne 1 ]]; then
-    echo "eco: the route still stopped after three attempts (pins: $pins)" >&2
-    exit 1
-fi
-grep -E "Number of violations|elapsed time = .*peak" "$log" | tail -4
 elif [[ $resume != mend ]]; then
     echo "eco: the fourth argument is $resume, not mend" >&2
     exit 1

@@ -18,7 +18,8 @@
 #         fix), and every net that the input's router report (eco_markers) names in a
 #         marker lose their wires and get an incremental global route. A marker against a
 #         macro puts keep-out strips on its layer along the macros' edges for the route.
-#         Writes eco_edit.odb and eco_edit.nets (the number of nets to route).
+#         Writes eco_edit.odb and eco_edit.nets (the number of nets to route), which
+#         is 0 where there is nothing to mend and the input goes through as it is.
 # route   Detailed route of eco_edit.odb, which keeps every other wire (or, for a level
 #         that sets eco_route_all, a full detailed route), and the keep-outs come out
 #         again. The router stops
@@ -164,7 +165,11 @@ edit {
         }
     }
     if {![llength $ends] && ![llength $marker_nets]} {
-        error "eco: no hold endpoint below $eco_margin ps and no marker; nothing to mend"
+        puts "eco: no hold endpoint below $eco_margin ps and no marker, so the input goes through"
+        write_db build/$level/eco_edit.odb
+        eco_write_count build/$level/eco_edit.nets 0
+        close [open build/$level/eco_keepouts.txt w]
+        return
     }
 
     # Fill comes out around the endpoints' cells only, and the rest is locked, so that
