@@ -187,10 +187,10 @@ and their match move is priced again in the context 4 t[j-1] + n. Their
 paths cross column j-1 by that one move, so the new price is exact. Paths
 that delete or insert in column j-1 are left out, which can only lower the
 score. A pass that holds the base that a deletion removes must insert it in
-column j-1, so the deletion's candidate can lie well below its real score
-where such passes are many. The delete maxima below also keep only
-match-kind cells, which costs one band-wide maximum less than keeping both
-kinds.
+column j-1, so the deletion also counts the paths that leave a match-kind
+cell of column j-1 by one insertion in the new context and then skip the
+edited column. The delete maxima below also keep only match-kind cells,
+which costs one band-wide maximum less than keeping both kinds.
 
 For each row i of column j's band (cell k), with out-of-band values floor:
 
@@ -199,11 +199,14 @@ For each row i of column j's band (cell k), with out-of-band values floor:
 - S1 = sat(sat(Fm + E1) + X1), S0 = sat(sat(Fm + E0) + X1)
 - N1 = sat(sat(Fm + E1) + X0), N0 = sat(sat(Fm + E0) + X0)
 - D1 = sat(Fd + X1), D2 = sat(Fd + X0)
+- H = sat(sat(Fm - ei[b(q[i])]) + X1) (rows 1 to L only)
 
 The band-wide maxima are taken over rows 1 to L for Sub and Ins and over
 rows 0 to L for Dl and Di. Sub(b) and Ins(b) take a row only when b = t[j]
 or m(i-1, j-1) = 1. Di takes a row only when m(i, j-1) = 1, and so does Dl
-unless t[j+1] = t[j] and j < T, where it takes every row.
+unless t[j+1] = t[j] and j < T, where it takes every row. Hb and Hs take H
+over rows 1 to L where m(i-1, j-1) = 1, Hb where r[i] equals the base that
+the deletion puts after t[j-1] and Hs elsewhere.
 
 - Sub(b) = max over i of (r[i] == b ? S1 : S0)
 - Ins(b) = max over i of (r[i] == b ? N1 : N0)
@@ -220,10 +223,14 @@ floor where t[j+1] = t[j] and j < T, and R(Dl, n) otherwise. With c'(b) =
 
 - sub(b) = max(sat(R(Sub(b), b) - pt[c'(b)][match]), sat(Dl(b) - pt[c'(b)][delete]))
 - ins(b) = max(sat(R(Ins(b), b) - pt[c''(b)][match]), sat(R(Di, b) - pt[c''(b)][delete]))
-- del = Dl(n) with n = t[j+1] (t[T-1] at j = T)
+- del = Dl(n) at j = 1, and for j > 1
+  max(Dl(n), sat(R(Hb, n) - pt[4 t[j-1] + n][branch]), sat(R(Hs, n) - pt[4 t[j-1] + n][stick]))
 
-The deletion of one base of a run (t[j+1] = t[j]) keeps every path in this
-way, and the substitutions there keep their match paths only.
+Here n = t[j+1], or t[T-1] at j = T. Column 0 takes no insertion, so at j = 1
+the deletion keeps Dl alone. The deletion of one base of a run (t[j+1] =
+t[j]) keeps every path through Dl, and Hb and Hs then add nothing new, since
+column j-1 keeps its context. The substitutions there keep their match paths
+only.
 
 The delete terms price the passes that skip the edited base. Without them a
 pass that lacks a base has to pay a mismatch and a deletion against the

@@ -292,9 +292,15 @@ class PassResult:
         # delete maxima, Dl counts every cell where t[j+1] = t[j] (j < T), and Di never
         # does.
         homopolymer = tn == tj and j < T
+        # A deletion puts t[j+1] after t[j-1], or makes t[T-1] the last base
+        after = tn if j < T else self.t(T - 1) if T > 1 else tj
         sub_max = [FLOOR] * 4
         ins_max = [FLOOR] * 4
         dl = di = FLOOR
+        # A pass that holds the deleted base inserts it in column j-1 after a
+        # match-kind cell, by the branch move where it reads the new successor and
+        # by the stick move otherwise.
+        held = [FLOOR] * 2
         low = self.low[j]
         for k in range(W):
             i = low + k
@@ -324,6 +330,10 @@ class PassResult:
                     value = n1 if base == b else n0
                     if value > ins_max[b]:
                         ins_max[b] = value
+                if fm_match:
+                    value = sat(sat(fm - em[3 * bin_ + EMIT_INSERT]) + x1)
+                    move = 0 if base == after else 1
+                    held[move] = max(held[move], value)
             if fd_match or homopolymer:
                 dl = max(dl, sat(fd + x1))
             if fd_match:
@@ -353,9 +363,12 @@ class PassResult:
             sub.append(max(sat(again(sub_max[b], b) - pt[4 * c + MATCH]), sat(deleted(b) - pt[4 * c + DELETE])))
             c = 4 * b + tj
             ins.append(max(sat(again(ins_max[b], b) - pt[4 * c + MATCH]), sat(again(di, b) - pt[4 * c + DELETE])))
-        # A deletion puts t[j+1] after t[j-1], or makes t[T-1] the last base
-        after = tn if j < T else self.t(T - 1) if T > 1 else tj
-        return sub + [deleted(after)] + ins
+        deletion = deleted(after)
+        if j > 1:
+            c = 4 * self.t(j - 1) + after
+            for move, penalty in enumerate((pt[4 * c + BRANCH], pt[4 * c + STICK])):
+                deletion = max(deletion, sat(again(held[move], after) - penalty))
+        return sub + [deletion] + ins
 
 
 def align(template, bases, quals, tables, span, width=DEFAULT_WIDTH):

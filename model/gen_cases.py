@@ -151,6 +151,7 @@ def pass_cases(rng, width):
     cases["pass_saturate"] = saturating_pass()
     cases["pass_steep"] = steep_pass(rng, width)
     cases["pass_context"] = context_pass(random.Random(3232))
+    cases["pass_held"] = held_pass(random.Random(3535))
     return {name: pass_words(*case, width) for name, case in cases.items()}
 
 
@@ -165,6 +166,29 @@ def context_pass(rng):
         emission += [rng.randint(0, 20), rng.randint(10, 80), rng.randint(0, 30)]
     truth = random_template(rng, 64)
     return (truth, *read_of_length(rng, truth, 72), model.Tables(transition, emission), 10)
+
+
+def held_pass(rng):
+    """A subread of the template with a few substitutions and one extra base near each
+    end, under penalties that depend on the context. About half of the deletions, the
+    last position's among them, score best with the subread's own base inserted in
+    column j-1."""
+    transition = []
+    for _ in range(16):
+        transition += [rng.randint(0, 60), rng.randint(0, 60), rng.randint(0, 60), rng.randint(20, 80)]
+    emission = []
+    for _ in range(16):
+        emission += [rng.randint(0, 20), rng.randint(10, 80), rng.randint(0, 30)]
+    truth = random_template(rng, 48)
+    while truth[-2] == truth[-1]:
+        truth[-1] = rng.randrange(4)
+    bases = list(truth)
+    for place in rng.sample(range(4, 44), 3):
+        bases[place] = (bases[place] + 1 + rng.randrange(3)) % 4
+    bases.insert(44, rng.randrange(4))
+    bases.insert(3, rng.randrange(4))
+    quals = [good_quality(rng) for _ in bases]
+    return truth, bases, quals, model.Tables(transition, emission), 2
 
 
 def steep_pass(rng, width):
@@ -368,6 +392,17 @@ def context_window():
               "CAACACTAAGAGTGCCTGGA", "CAAACTAAAGGCCTGGCA"]
     reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
     return model.encode_bases("CAACTAAGAGGCCTGGA"), reads
+
+
+def held_base_window(holders):
+    """A draft with an extra G after its tenth base, unlike both its neighbours, and eight
+    passes at quality 30 of which those numbered in holders (from 1) equal the draft and
+    the others the true sequence. Deleting the G raises the draft's score."""
+    truth = "CATGCTAGTCAGTGCATCGA"
+    draft = truth[:10] + "G" + truth[10:]
+    passes = [draft if n in holders else truth for n in range(1, 9)]
+    reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
+    return model.encode_bases(draft), reads, model.encode_bases(truth)
 
 
 def floor_tables():
@@ -610,6 +645,13 @@ def link_cases(width):
     draft, reads = context_window()
     case.window(0x7104, 2, draft, reads)
     case.window(0x7105, 3, draft, reads)
+    # Against the draft without its extra G, the passes that hold it insert the G after
+    # column 10, so the deletion is priced with that insertion
+    draft, reads, truth = held_base_window({1, 6})
+    case.window(0x7106, 4, draft, reads, truth)
+    case.config(tables)
+    draft, reads, truth = held_base_window({1, 3, 6})
+    case.window(0x7107, 4, draft, reads, truth)
     cases.append(case)
 
     rng = random.Random(6001)
@@ -712,8 +754,10 @@ def expect(name, reports):
         check(windows[0].capped and len(windows[0].template) == 256, "growth must be capped at 256")
     if name == "limit":
         check(windows[0].limit_reached and windows[0].pending > 0, "limit must stop with edits pending")
-        check(all(w.rounds == 1 and w.pending == 0 for w in windows[1:]),
+        check(all(w.rounds == 1 and w.pending == 0 for w in windows[1:5]),
               "limit: the settled draft must come back after one round")
+        check(all(w.rounds == 2 and not w.limit_reached and len(w.template) == 20 for w in windows[5:]),
+              "limit: the extra G must be deleted in the first of two rounds")
     if name == "config":
         check(windows[0].qualities != windows[1].qualities, "config tables must change the output")
         check(63 in windows[2].qualities, "config must reach the largest quality")

@@ -22,10 +22,11 @@ def clamp(x):
 
 
 # Independent full-matrix alignment. Each column is given as (base, context, successor,
-# insertions allowed, match rows, delete rows, insert price). An edited column takes no
+# insertions allowed, match rows, delete rows, one insertion). An edited column takes no
 # insertions, a column priced again in a new context keeps only the match move at the match
-# rows (and, with an insert price, one insertion after such a row at that price), and a
-# column with delete rows takes its delete move only from those rows of the column before.
+# rows (and, with one insertion, also a single insertion after such a row, priced in the
+# column's context), and a column with delete rows takes its delete move only from those
+# rows of the column before.
 
 def full_matrix(columns, bases, quals, tables):
     """Scores and match kinds (match move greater than delete, not below insert)."""
@@ -35,7 +36,7 @@ def full_matrix(columns, bases, quals, tables):
     kind = [[True] * (rows + 1)] + [[False] * (rows + 1) for _ in range(cols)]
     score[0][0] = 0
     for j in range(1, cols + 1):
-        base, context, successor, insertions, match_rows, delete_rows, insert_price = columns[j - 1]
+        base, context, successor, insertions, match_rows, delete_rows, insert_once = columns[j - 1]
         for i in range(rows + 1):
             delete = match = insert = FLOOR
             if delete_rows is None or i in delete_rows:
@@ -49,9 +50,10 @@ def full_matrix(columns, bases, quals, tables):
                     insert = clamp(score[i - 1][j] - pt[4 * context + move] - em[3 * quality_bin + 2])
             if match_rows is not None:
                 score[i][j] = match if i in match_rows else FLOOR
-                if insert_price is not None and i - 1 in match_rows:
+                if insert_once and i - 1 in match_rows:
                     quality_bin = quals[i - 1] // 4
-                    once = clamp(previous_match - insert_price - em[3 * quality_bin + 2])
+                    move = 1 if bases[i - 1] == successor else 2
+                    once = clamp(previous_match - pt[4 * context + move] - em[3 * quality_bin + 2])
                     score[i][j] = max(score[i][j], once)
                 previous_match = match if i in match_rows else FLOOR
                 continue
@@ -212,9 +214,10 @@ def test_candidate_scores_equal_realignment_against_each_edit():
     # move, that move priced in the new context. A path that skips the edited column
     # leaves column j-1 from a match-kind cell too, except where t[j+1] = t[j] (j < T):
     # there a deletion of one base of the run takes every cell, and a substitution does
-    # not skip.
+    # not skip. A deletion elsewhere (j > 1) may also insert one base in column j-1 after
+    # a match-kind cell, priced in that column's new context.
     rng = random.Random(14)
-    checked = repriced = 0
+    checked = repriced = inserted = inserted_last = 0
     for _ in range(120):
         template, bases, quals = random_pass(rng, 12, 12)
         if len(template) < 2:
@@ -244,24 +247,32 @@ def test_candidate_scores_equal_realignment_against_each_edit():
                     columns[j - 1] = (base, context, successor, False, None, skip, None)
                 elif j > 1 and following != unedited and homopolymer:
                     expected = FLOOR
-                if j > 1 and following != unedited:
+                held = index == 4 and j > 1 and (following != unedited or j == T)
+                if j > 1 and (following != unedited or held):
                     base, context, successor = columns[j - 2][:3]
                     columns[j - 2] = (base, context, successor, False, match_rows, None, None)
-                    repriced += 1
+                    repriced += following != unedited
                 if expected is None:
                     score, _ = full_matrix(columns, bases, quals, tables)
                     expected = score[L][len(columns)]
-                    if index == 4 and j == T and j > 1 and following == unedited:
-                        expected = expected if L in match_rows else FLOOR
+                if held:
+                    columns[j - 2] = columns[j - 2][:6] + (True,)
+                    score, _ = full_matrix(columns, bases, quals, tables)
+                    if score[L][len(columns)] > expected:
+                        expected = score[L][len(columns)]
+                        inserted += 1
+                        inserted_last += j == T
                 assert scores[index] == expected, (template, j, index)
                 checked += 1
     assert checked > 6000 and repriced > 3000, (checked, repriced)
+    assert inserted > 50 and inserted_last > 5, (inserted, inserted_last)
 
 
 def test_candidate_scores_are_scores_of_the_edited_template():
-    # No candidate lies above the edited template's own score
+    # No candidate lies above the edited template's own score, the deletion at j = T
+    # among them
     rng = random.Random(15)
-    below = 0
+    below = last_deletions = 0
     for _ in range(60):
         template, bases, quals = random_pass(rng, 12, 12)
         if len(template) < 2:
@@ -274,7 +285,8 @@ def test_candidate_scores_are_scores_of_the_edited_template():
                 score = full_alignment(template_columns(applied(template, j, index)), bases, quals, tables)
                 assert scores[index] <= score
                 below += scores[index] < score
-    assert below > 0
+                last_deletions += index == 4 and j == len(template) and scores[index] > FLOOR
+    assert below > 0 and last_deletions > 10, (below, last_deletions)
 
 
 def test_scores_saturate_at_the_floor():
@@ -358,10 +370,10 @@ def test_delete_entry_keeps_a_base_that_three_of_eight_passes_lack():
     base_c = sums[1][1]
     delete_c = sums[1][4]
     assert base_c == -300
-    # Against AG, an ACG pass must insert its C in column 1, which the deletion's
-    # candidate does not count once column 1 has G after it. Each of the five takes a
-    # mismatch and an insertion after G instead (-200); the AG passes score 0.
-    assert delete_c == -1000
+    # Against AG, an ACG pass inserts its C in column 1 after matching the A, at the
+    # stick penalty now that G follows (-100); the AG passes score 0.
+    assert delete_c == -500
+    assert window_score(model.encode_bases("AG"), reads, tables, 28) == -500
     selection = model.Selection(template, sums)
     assert 2 not in selection.chosen
     assert selection.chosen == []
@@ -370,13 +382,10 @@ def test_delete_entry_keeps_a_base_that_three_of_eight_passes_lack():
         best = max(value for index, value in enumerate(row[:9]) if index != template[j - 1])
         assert selection.qualities[j - 1] == min(63, (row[model.SCORE_INDEX] - best) // 8)
     assert sums[1][model.SCORE_INDEX] == -300
-    # The best alternative is then a substitution (-800), where the deletion really
-    # scores -500 (quality 25)
-    assert selection.qualities[1] == 62
+    # The deletion is the best alternative, so the quality is its real margin
+    assert selection.qualities[1] == 25
 
 
-@pytest.mark.xfail(strict=True, reason="a deletion's candidate leaves out the passes that "
-                   "insert the deleted base after column j-1 (review row 65)")
 def test_deletion_is_taken_against_a_minority_that_holds_the_base():
     template = model.encode_bases("ACG")
     reads = reads_of("AG", 5) + reads_of("ACG", 3)
@@ -385,6 +394,32 @@ def test_deletion_is_taken_against_a_minority_that_holds_the_base():
     assert window_score(template, reads, tables, 28) == -500
     window = model.polish(template, reads, tables, 15, 28)
     assert window.template == model.encode_bases("AG")
+
+
+def test_extra_base_held_by_two_of_eight_passes_is_deleted_under_flat_tables():
+    draft, reads, truth = gen_cases.held_base_window({1, 6})
+    tables = gen_cases.settled_tables()
+    assert window_score(draft, reads, tables) == -72
+    assert window_score(truth, reads, tables) == -50
+    sums = model.round_sums(draft, reads, tables)
+    assert sums[10][4] == -50
+    window = model.polish(draft, reads, tables, 4)
+    assert model.decode_bases(window.template) == "CATGCTAGTCAGTGCATCGA"
+    assert window.rounds == 2 and not window.limit_reached and window.pending == 0
+    assert window.history[0].edits() == [(11, "del")]
+
+
+def test_extra_base_held_by_three_of_eight_passes_is_deleted_under_default_tables():
+    draft, reads, truth = gen_cases.held_base_window({1, 3, 6})
+    tables = model.default_tables()
+    assert window_score(draft, reads, tables) == -762
+    assert window_score(truth, reads, tables) == -730
+    sums = model.round_sums(draft, reads, tables)
+    assert sums[10][4] == -730
+    window = model.polish(draft, reads, tables, 4)
+    assert model.decode_bases(window.template) == "CATGCTAGTCAGTGCATCGA"
+    assert window.rounds == 2 and not window.limit_reached and window.pending == 0
+    assert window.history[0].edits() == [(11, "del")]
 
 
 def cap_sums(template, edits):
