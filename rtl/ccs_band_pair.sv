@@ -204,10 +204,11 @@ module ccs_band_pair
     end
   end
 
-  // Bases of the column for the scorer lanes, t[j] and t[j+1] in a backward
-  // pass, and whether it is the pass's first column (j = T there). The next
-  // column can load two cycles after this one, so each cell takes its copy at
-  // its compute strobe and keeps it through its two groups.
+  // Bases of the column for the scorer lanes, t[j] and the base that a deletion
+  // of t[j] puts after t[j-1] in a backward pass (t[j+1], or t[T-1] at j = T),
+  // and whether it is the pass's first column (j = T there). The next column
+  // can load two cycles after this one, so each cell takes its copy at its
+  // compute strobe and keeps it through its two groups.
   logic       base_stage_clk;
   logic [1:0] base_stage;
   logic [1:0] next_stage;
@@ -222,7 +223,7 @@ module ccs_band_pair
 
   always_ff @(posedge base_stage_clk) begin
     base_stage <= column.base;
-    next_stage <= column.next_base;
+    next_stage <= column.match_block ? column.match_base : column.next_base;
     first_stage <= column.match_block;
   end
 

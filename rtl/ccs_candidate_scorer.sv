@@ -3,7 +3,8 @@
 // leaves the top lane with group 1 of position j+1 and then group 0 of
 // position j. The final stage prices the match move of column j-1 again where
 // the edit changes the base after it, and adds the transition terms of the
-// edited context.
+// edited context. The deletion takes the best of its delete maximum and its two
+// insertion maxima, each with its own terms.
 module ccs_candidate_scorer
   import ccs_pkg::*;
 #(
@@ -44,9 +45,9 @@ module ccs_candidate_scorer
   logic [W-1:0]       fetched_kind;
   logic signed [15:0] previous [W];
   logic [W-1:0]       previous_kind;
-  logic [4:0][15:0]   chain [W+1];
+  logic [6:0][15:0]   chain [W+1];
 
-  assign chain[0] = {5{FLOOR}};
+  assign chain[0] = {7{FLOOR}};
 
   // Rows that leave the band before the next column, and the bases of the
   // column at the top
@@ -248,6 +249,11 @@ module ccs_candidate_scorer
   logic               kept_delete;
   logic               delete_closed;
   logic signed [8:0]  delete_prior;
+  logic signed [8:0]  held_prior;
+  logic [7:0]         held_branch;
+  logic [7:0]         held_stick;
+  logic signed [9:0]  held_step [2];
+  logic               held_open;
 
   for (genvar n = 0; n < 4; n++) begin : g_prior
     assign prior_match[n] = transition[8*{prior_base, 2'(n), 2'b00} +: 8];
@@ -273,10 +279,20 @@ module ccs_candidate_scorer
     end
   end
 
+  // Insertion in column j-1 after the deletion, priced in the context
+  // 4 t[j-1] + n. Column 0 takes no insertion, and group 1 has none.
+  assign held_prior = (first_position || position_base == after_delete) ? 9'sd0 :
+                      9'({1'b0, prior_match[position_base]}) - 9'({1'b0, prior_match[after_delete]});
+  assign held_branch = transition[8*{prior_base, after_delete, 2'b01} +: 8];
+  assign held_stick = transition[8*{prior_base, after_delete, 2'b10} +: 8];
+
   always_ff @(posedge clk) begin
     kept_delete <= first_position | (position_base == after_delete);
     delete_closed <= run_delete & (position_base != after_delete);
     delete_prior <= 9'({1'b0, prior_match[position_base]}) - 9'({1'b0, prior_match[after_delete]});
+    held_step[0] <= 10'(held_prior) - 10'({2'b0, held_branch});
+    held_step[1] <= 10'(held_prior) - 10'({2'b0, held_stick});
+    held_open <= !fold_group1 && !first_position;
   end
 
   // Candidate scores, in one cycle for the sums and one for the comparison. A
@@ -286,6 +302,12 @@ module ccs_candidate_scorer
   logic signed [15:0] delete_score;
   logic signed [15:0] delete_source;
   logic signed [17:0] delete_sum;
+  logic signed [17:0] by_held [2];
+  logic signed [17:0] delete_wide;
+  logic               delete_over_branch;
+  logic               delete_over_stick;
+  logic               branch_over_stick;
+  logic signed [17:0] deletion;
   logic               final_valid;
   logic               final_group;
   logic [7:0]         final_position;
@@ -295,6 +317,16 @@ module ccs_candidate_scorer
     always_ff @(posedge clk) begin
       by_match[b] <= (signed'(chain[W][b]) == FLOOR) ? 18'(FLOOR) : 18'(signed'(chain[W][b])) + 18'(match_step[b]);
       by_delete[b] <= (!delete_open[b] || delete_source == FLOOR) ? 18'(FLOOR) : 18'(delete_source) + 18'(delete_step[b]);
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_held
+    logic signed [15:0] held_source;
+
+    assign held_source = signed'(chain[W][5+m]);
+
+    always_ff @(posedge clk) begin
+      by_held[m] <= (!held_open || held_source == FLOOR) ? 18'(FLOOR) : 18'(held_source) + 18'(held_step[m]);
     end
   end
 
@@ -326,7 +358,25 @@ module ccs_candidate_scorer
     assign score[16*b +: 16] = floor_sat((by_match[b] > by_delete[b]) ? by_match[b] : by_delete[b]);
   end
 
-  assign score[79:64] = delete_score;
+  // The three deletion terms are compared at once, so the compare is no deeper
+  // than the substitutions' and insertions'. Group 1 has both insertion terms at
+  // the floor, so the pass score passes unchanged.
+  assign delete_wide = 18'(delete_score);
+  assign delete_over_branch = delete_wide >= by_held[0];
+  assign delete_over_stick = delete_wide >= by_held[1];
+  assign branch_over_stick = by_held[0] >= by_held[1];
+
+  always_comb begin
+    if (delete_over_branch && delete_over_stick) begin
+      deletion = delete_wide;
+    end else if (branch_over_stick) begin
+      deletion = by_held[0];
+    end else begin
+      deletion = by_held[1];
+    end
+  end
+
+  assign score[79:64] = floor_sat(deletion);
   assign score_valid = final_valid;
   assign score_group = final_group;
   assign score_position = final_position;

@@ -8,7 +8,10 @@
 // forward cell is of the match kind, since the scorer prices that cell's move
 // again once the maxima are complete. The delete term counts for every cell
 // only in group 0 where t[j+1] = t[j] below column T, and otherwise for the
-// match kind.
+// match kind. Group 0 also folds the deletion's insertion term, a match-kind
+// cell's score plus one inserted base and the exit, into a branch maximum where
+// the subread base is the deletion's new successor and a stick maximum
+// elsewhere.
 module ccs_scorer_lane
   import ccs_pkg::*;
 (
@@ -33,12 +36,12 @@ module ccs_scorer_lane
   input  logic               previous_below_1_kind,
   input  logic signed [15:0] previous_below_2,
   input  logic               previous_below_2_kind,
-  input  logic [4:0][15:0]   maxima_in,
+  input  logic [6:0][15:0]   maxima_in,
   output logic signed [15:0] fetched,
   output logic               fetched_kind,
   output logic signed [15:0] previous,
   output logic               previous_kind,
-  output logic [4:0][15:0]   maxima
+  output logic [6:0][15:0]   maxima
 );
 
   // Forward scores of this lane
@@ -105,6 +108,9 @@ module ccs_scorer_lane
   logic [1:0]         term_base;
   logic [3:0]         term_counts;
   logic               term_delete_kind;
+  logic signed [15:0] term_insert;
+  logic               term_insert_kind;
+  logic               term_branch;
 
   always_ff @(posedge clk) begin
     term_match <= floor_sat(18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.match_penalty}));
@@ -112,6 +118,9 @@ module ccs_scorer_lane
     term_delete <= floor_sat(18'(delete_forward) + 18'(exit_value));
     term_base <= row.base;
     term_delete_kind <= delete_kind | (!group1 && !first_column && base == next_base);
+    term_insert <= floor_sat(18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.insert_penalty}));
+    term_insert_kind <= match_kind;
+    term_branch <= row.base == next_base;
     for (int b = 0; b < 4; b++) begin
       term_counts[b] <= match_kind | (position_base == 2'(b));
     end
@@ -130,6 +139,8 @@ module ccs_scorer_lane
 
   always_ff @(posedge clk) begin
     maxima[4] <= max_score(signed'(maxima_in[4]), term_delete_kind ? term_delete : FLOOR);
+    maxima[5] <= max_score(signed'(maxima_in[5]), (term_insert_kind && term_branch) ? term_insert : FLOOR);
+    maxima[6] <= max_score(signed'(maxima_in[6]), (term_insert_kind && !term_branch) ? term_insert : FLOOR);
   end
 
 endmodule
