@@ -345,10 +345,11 @@ wavefront.
 
 The backward pass runs the same array mirrored, two cycles a column, and
 hands each column's exits X to the candidate scorer. The scorer reads
-forward column j-1 from the store, forms the per-cell terms and carries five
-band-wide maxima from lane to lane along the backward wavefront, four
-selected by base and one for the delete terms, twice per position. The
-details are in the section on the aligner microarchitecture.
+forward column j-1 from the store, forms the per-cell terms and carries seven
+band-wide maxima from lane to lane along the backward wavefront, twice per
+position. Four are selected by base, one holds the delete terms, and two hold
+the deletion's insertion terms. The details are in the section on the aligner
+microarchitecture.
 
 The subread buffer (128x64 SRAM) holds the current and the next subread in two
 halves. Subread bases enter the array at cell W-1 with their emission
@@ -721,16 +722,21 @@ group 0, 0        previous of lane p        previous of lane p-1
 group 0, +1       previous of lane p-1      previous of lane p-2
 ================  ========================  ========================
 
-A lane forms sat(F(i-1) + X - em), sat(F(i-1) + X - ex) and sat(F(i) + X) in
-one cycle and, in the next, selects by the subread base and folds four base
-maxima and the delete maximum into the five running maxima from lane p-1. A
-base term counts only where it is the position's own base (t[j+1] for group
-1, t[j] for group 0) or its F(i-1) is of the match kind. The delete term
-counts where its F(i) is of the match kind, and for every row in group 0
-when t[j+1] = t[j] below column T. Each band pair gives its lanes t[j], t[j+1] and the
-flag of the backward pass's first column from registers that each cell
-loads at its compute strobe, since the next column can enter the pair two
-cycles later.
+A lane forms sat(F(i-1) + X - em), sat(F(i-1) + X - ex), sat(F(i-1) + X - ei)
+and sat(F(i) + X) in one cycle and, in the next, selects by the subread base
+and folds four base maxima, the delete maximum and the two insertion maxima
+into the seven running maxima from lane p-1. A base term counts only where it
+is the position's own base (t[j+1] for group 1, t[j] for group 0) or its
+F(i-1) is of the match kind. The delete term counts where its F(i) is of the
+match kind, and for every row in group 0 when t[j+1] = t[j] below column T.
+The insertion term counts where its F(i-1) is of the match kind, in the
+branch maximum when the subread base is the deletion's n and in the stick
+maximum otherwise. Each band pair gives its lanes t[j], n and the flag of the
+backward pass's first column from registers that each cell loads at its
+compute strobe, since the next column can enter the pair two cycles later.
+Here n is t[j+1] except in the first backward column, which carries t[T-1]
+in its match base. That column takes no match move, and pass control keeps
+t[T-1] from the column T flit of the forward pass.
 
 For group 1, the rows of column j that are not in column j+1's band fold the
 floor. That is lane W-1 unless delta(j+1) is -1, and also lane W-2 when it
@@ -743,7 +749,11 @@ new price P(n) and the penalties are looked up one cycle ahead of each group,
 while group 1 folds and while it leaves the top lane, and added to each
 maximum in one sum. For group 0 that lookup needs t[j-1], which is the base
 of the column in the top pair at that time, because columns enter the array
-two or three cycles apart.
+two or three cycles apart. The two insertion maxima take P(n) and the branch
+or stick penalty of 4 t[j-1] + n in the same way, and are held at the floor
+for group 1 and at j = 1. The deletion and both insertion sums are then
+compared at once in the output cycle, so that compare is no deeper than the
+one of sub(b) and ins(b).
 
 Timing of a pass
 ----------------
