@@ -52,7 +52,7 @@ here rather than the function cut:
 =================================  ==============  ==========================================
 Level                              Planned         Synthesized (OpenROAD-flow-scripts)
 =================================  ==============  ==========================================
-``ccs_aligner``, W = 24            26,000          73,573 logic cells, 78,685 in all
+``ccs_aligner``, W = 24            26,000          86,644 logic cells, 92,777 in all
 ``ccs_aligner``, W = 26, 16 bits   26,000          70,957 logic cells, 75,818 in all
 ``ccs_engine`` top logic           16,000          36,908 cells in all
 =================================  ==============  ==========================================
