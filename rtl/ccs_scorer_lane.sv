@@ -127,20 +127,22 @@ module ccs_scorer_lane
   end
 
   // Fold into the running maxima
+  // A term that does not count leaves the running maximum as it is, which is
+  // the maximum with the floor, so the count gates the select and not the term.
   for (genvar b = 0; b < 4; b++) begin : g_base
     logic signed [15:0] term;
 
-    assign term = !term_counts[b] ? FLOOR : (term_base == 2'(b)) ? term_match : term_mismatch;
+    assign term = (term_base == 2'(b)) ? term_match : term_mismatch;
 
     always_ff @(posedge clk) begin
-      maxima[b] <= max_score(signed'(maxima_in[b]), term);
+      maxima[b] <= (term_counts[b] && term > signed'(maxima_in[b])) ? term : maxima_in[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    maxima[4] <= max_score(signed'(maxima_in[4]), term_delete_kind ? term_delete : FLOOR);
-    maxima[5] <= max_score(signed'(maxima_in[5]), (term_insert_kind && term_branch) ? term_insert : FLOOR);
-    maxima[6] <= max_score(signed'(maxima_in[6]), (term_insert_kind && !term_branch) ? term_insert : FLOOR);
+    maxima[4] <= (term_delete_kind && term_delete > signed'(maxima_in[4])) ? term_delete : maxima_in[4];
+    maxima[5] <= (term_insert_kind && term_branch && term_insert > signed'(maxima_in[5])) ? term_insert : maxima_in[5];
+    maxima[6] <= (term_insert_kind && !term_branch && term_insert > signed'(maxima_in[6])) ? term_insert : maxima_in[6];
   end
 
 endmodule
