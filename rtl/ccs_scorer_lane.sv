@@ -102,23 +102,23 @@ module ccs_scorer_lane
   assign exit_value = mask ? FLOOR : exit_score;
 
   // Terms
-  logic signed [15:0] term_match;
-  logic signed [15:0] term_mismatch;
-  logic signed [15:0] term_delete;
+  logic signed [17:0] term_match;
+  logic signed [17:0] term_mismatch;
+  logic signed [17:0] term_delete;
   logic [1:0]         term_base;
   logic [3:0]         term_counts;
   logic               term_delete_kind;
-  logic signed [15:0] term_insert;
+  logic signed [17:0] term_insert;
   logic               term_insert_kind;
   logic               term_branch;
 
   always_ff @(posedge clk) begin
-    term_match <= floor_sat(18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.match_penalty}));
-    term_mismatch <= floor_sat(18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.mismatch_penalty}));
-    term_delete <= floor_sat(18'(delete_forward) + 18'(exit_value));
+    term_match <= 18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.match_penalty});
+    term_mismatch <= 18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.mismatch_penalty});
+    term_delete <= 18'(delete_forward) + 18'(exit_value);
     term_base <= row.base;
     term_delete_kind <= delete_kind | (!group1 && !first_column && base == next_base);
-    term_insert <= floor_sat(18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.insert_penalty}));
+    term_insert <= 18'(match_forward) + 18'(exit_value) - 18'({1'b0, row.insert_penalty});
     term_insert_kind <= match_kind;
     term_branch <= row.base == next_base;
     for (int b = 0; b < 4; b++) begin
@@ -127,22 +127,24 @@ module ccs_scorer_lane
   end
 
   // Fold into the running maxima
-  // A term that does not count leaves the running maximum as it is, which is
-  // the maximum with the floor, so the count gates the select and not the term.
+  // Terms stay unsaturated. A term that wins against a running maximum is above
+  // the floor and fits 16 bits, and one that does not count leaves the maximum
+  // as it is, which is its maximum with the floor. So neither the floor nor
+  // the count has to touch the term itself.
   for (genvar b = 0; b < 4; b++) begin : g_base
-    logic signed [15:0] term;
+    logic signed [17:0] term;
 
     assign term = (term_base == 2'(b)) ? term_match : term_mismatch;
 
     always_ff @(posedge clk) begin
-      maxima[b] <= (term_counts[b] && term > signed'(maxima_in[b])) ? term : maxima_in[b];
+      maxima[b] <= (term_counts[b] && term > 18'(signed'(maxima_in[b]))) ? term[15:0] : maxima_in[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    maxima[4] <= (term_delete_kind && term_delete > signed'(maxima_in[4])) ? term_delete : maxima_in[4];
-    maxima[5] <= (term_insert_kind && term_branch && term_insert > signed'(maxima_in[5])) ? term_insert : maxima_in[5];
-    maxima[6] <= (term_insert_kind && !term_branch && term_insert > signed'(maxima_in[6])) ? term_insert : maxima_in[6];
+    maxima[4] <= (term_delete_kind && term_delete > 18'(signed'(maxima_in[4]))) ? term_delete[15:0] : maxima_in[4];
+    maxima[5] <= (term_insert_kind && term_branch && term_insert > 18'(signed'(maxima_in[5]))) ? term_insert[15:0] : maxima_in[5];
+    maxima[6] <= (term_insert_kind && !term_branch && term_insert > 18'(signed'(maxima_in[6]))) ? term_insert[15:0] : maxima_in[6];
   end
 
 endmodule
