@@ -52,13 +52,16 @@ here rather than the function cut:
 =================================  ==============  ==========================================
 Level                              Planned         Synthesized (OpenROAD-flow-scripts)
 =================================  ==============  ==========================================
-``ccs_aligner``, W = 24            26,000          86,644 logic cells, 92,777 in all
+``ccs_aligner``, W = 24            26,000          80,123 logic cells, 85,454 in all
 ``ccs_aligner``, W = 26, 16 bits   26,000          70,957 logic cells, 75,818 in all
 ``ccs_engine`` top logic           16,000          36,908 cells in all
 =================================  ==============  ==========================================
 
 The second row is the partition of 6ae63f7, before the forward store kept a
-match kind with each score.
+match kind with each score. The first row is still above the size check's
+bar of 78,000 logic cells (1.5 times the locked 52,000). Its cell area is
+16,583 um2 with the macros, and the floorplan's estimate of the outline is
+177.120 by 170.100 um (30,128 um2) against the locked goal of 31,000 um2.
 
 The scorer lanes take about half of a partition and the band array a third.
 ASAP7 has no flop with a load enable, so each held register bit costs a
@@ -722,10 +725,15 @@ group 0, 0        previous of lane p        previous of lane p-1
 group 0, +1       previous of lane p-1      previous of lane p-2
 ================  ========================  ========================
 
-A lane forms sat(F(i-1) + X - em), sat(F(i-1) + X - ex), sat(F(i-1) + X - ei)
-and sat(F(i) + X) in one cycle and, in the next, selects by the subread base
-and folds four base maxima, the delete maximum and the two insertion maxima
-into the seven running maxima from lane p-1. A base term counts only where it
+A lane forms F(i-1) + X - em, F(i-1) + X - ex, F(i-1) + X - ei and F(i) + X
+in one cycle and, in the next, selects by the subread base and folds four
+base maxima, the delete maximum and the two insertion maxima into the seven
+running maxima from lane p-1. The terms are kept as 18-bit sums without
+saturation. A term that is greater than a running maximum is above the floor
+and fits its 16 bits, so the maxima are the ones that saturated terms would
+give. A term that does not count leaves the running maximum unchanged, so its
+count gates the select after the comparison rather than the term before it.
+A base term counts only where it
 is the position's own base (t[j+1] for group 1, t[j] for group 0) or its
 F(i-1) is of the match kind. The delete term counts where its F(i) is of the
 match kind, and for every row in group 0 when t[j+1] = t[j] below column T.
