@@ -52,13 +52,16 @@ here rather than the function cut:
 =================================  ==============  ==========================================
 Level                              Planned         Synthesized (OpenROAD-flow-scripts)
 =================================  ==============  ==========================================
-``ccs_aligner``, W = 24            26,000          73,573 logic cells, 78,685 in all
+``ccs_aligner``, W = 24            26,000          80,123 logic cells, 85,454 in all
 ``ccs_aligner``, W = 26, 16 bits   26,000          70,957 logic cells, 75,818 in all
 ``ccs_engine`` top logic           16,000          36,908 cells in all
 =================================  ==============  ==========================================
 
 The second row is the partition of 6ae63f7, before the forward store kept a
-match kind with each score.
+match kind with each score. The first row is still above the size check's
+bar of 78,000 logic cells (1.5 times the locked 52,000). Its cell area is
+16,583 um2 with the macros, and the floorplan's estimate of the outline is
+177.120 by 170.100 um (30,128 um2) against the locked goal of 31,000 um2.
 
 The scorer lanes take about half of a partition and the band array a third.
 ASAP7 has no flop with a load enable, so each held register bit costs a
@@ -187,10 +190,10 @@ and their match move is priced again in the context 4 t[j-1] + n. Their
 paths cross column j-1 by that one move, so the new price is exact. Paths
 that delete or insert in column j-1 are left out, which can only lower the
 score. A pass that holds the base that a deletion removes must insert it in
-column j-1, so the deletion's candidate can lie well below its real score
-where such passes are many. The delete maxima below also keep only
-match-kind cells, which costs one band-wide maximum less than keeping both
-kinds.
+column j-1, so the deletion also counts the paths that leave a match-kind
+cell of column j-1 by one insertion in the new context and then skip the
+edited column. The delete maxima below also keep only match-kind cells,
+which costs one band-wide maximum less than keeping both kinds.
 
 For each row i of column j's band (cell k), with out-of-band values floor:
 
@@ -199,11 +202,14 @@ For each row i of column j's band (cell k), with out-of-band values floor:
 - S1 = sat(sat(Fm + E1) + X1), S0 = sat(sat(Fm + E0) + X1)
 - N1 = sat(sat(Fm + E1) + X0), N0 = sat(sat(Fm + E0) + X0)
 - D1 = sat(Fd + X1), D2 = sat(Fd + X0)
+- H = sat(sat(Fm - ei[b(q[i])]) + X1) (rows 1 to L only)
 
 The band-wide maxima are taken over rows 1 to L for Sub and Ins and over
 rows 0 to L for Dl and Di. Sub(b) and Ins(b) take a row only when b = t[j]
 or m(i-1, j-1) = 1. Di takes a row only when m(i, j-1) = 1, and so does Dl
-unless t[j+1] = t[j] and j < T, where it takes every row.
+unless t[j+1] = t[j] and j < T, where it takes every row. Hb and Hs take H
+over rows 1 to L where m(i-1, j-1) = 1, Hb where r[i] equals the base that
+the deletion puts after t[j-1] and Hs elsewhere.
 
 - Sub(b) = max over i of (r[i] == b ? S1 : S0)
 - Ins(b) = max over i of (r[i] == b ? N1 : N0)
@@ -220,10 +226,14 @@ floor where t[j+1] = t[j] and j < T, and R(Dl, n) otherwise. With c'(b) =
 
 - sub(b) = max(sat(R(Sub(b), b) - pt[c'(b)][match]), sat(Dl(b) - pt[c'(b)][delete]))
 - ins(b) = max(sat(R(Ins(b), b) - pt[c''(b)][match]), sat(R(Di, b) - pt[c''(b)][delete]))
-- del = Dl(n) with n = t[j+1] (t[T-1] at j = T)
+- del = Dl(n) at j = 1, and for j > 1
+  max(Dl(n), sat(R(Hb, n) - pt[4 t[j-1] + n][branch]), sat(R(Hs, n) - pt[4 t[j-1] + n][stick]))
 
-The deletion of one base of a run (t[j+1] = t[j]) keeps every path in this
-way, and the substitutions there keep their match paths only.
+Here n = t[j+1], or t[T-1] at j = T. Column 0 takes no insertion, so at j = 1
+the deletion keeps Dl alone. The deletion of one base of a run (t[j+1] =
+t[j]) keeps every path through Dl, and Hb and Hs then add nothing new, since
+column j-1 keeps its context. The substitutions there keep their match paths
+only.
 
 The delete terms price the passes that skip the edited base. Without them a
 pass that lacks a base has to pay a mismatch and a deletion against the
@@ -358,10 +368,11 @@ wavefront.
 
 The backward pass runs the same array mirrored, two cycles a column, and
 hands each column's exits X to the candidate scorer. The scorer reads
-forward column j-1 from the store, forms the per-cell terms and carries five
-band-wide maxima from lane to lane along the backward wavefront, four
-selected by base and one for the delete terms, twice per position. The
-details are in the section on the aligner microarchitecture.
+forward column j-1 from the store, forms the per-cell terms and carries seven
+band-wide maxima from lane to lane along the backward wavefront, twice per
+position. Four are selected by base, one holds the delete terms, and two hold
+the deletion's insertion terms. The details are in the section on the aligner
+microarchitecture.
 
 The subread buffer (128x64 SRAM) holds the current and the next subread in two
 halves. Subread bases enter the array at cell W-1 with their emission
@@ -737,16 +748,26 @@ group 0, 0        previous of lane p        previous of lane p-1
 group 0, +1       previous of lane p-1      previous of lane p-2
 ================  ========================  ========================
 
-A lane forms sat(F(i-1) + X - em), sat(F(i-1) + X - ex) and sat(F(i) + X) in
-one cycle and, in the next, selects by the subread base and folds four base
-maxima and the delete maximum into the five running maxima from lane p-1. A
-base term counts only where it is the position's own base (t[j+1] for group
-1, t[j] for group 0) or its F(i-1) is of the match kind. The delete term
-counts where its F(i) is of the match kind, and for every row in group 0
-when t[j+1] = t[j] below column T. Each band pair gives its lanes t[j], t[j+1] and the
-flag of the backward pass's first column from registers that each cell
-loads at its compute strobe, since the next column can enter the pair two
-cycles later.
+A lane forms F(i-1) + X - em, F(i-1) + X - ex, F(i-1) + X - ei and F(i) + X
+in one cycle and, in the next, selects by the subread base and folds four
+base maxima, the delete maximum and the two insertion maxima into the seven
+running maxima from lane p-1. The terms are kept as 18-bit sums without
+saturation. A term that is greater than a running maximum is above the floor
+and fits its 16 bits, so the maxima are the ones that saturated terms would
+give. A term that does not count leaves the running maximum unchanged, so its
+count gates the select after the comparison rather than the term before it.
+A base term counts only where it
+is the position's own base (t[j+1] for group 1, t[j] for group 0) or its
+F(i-1) is of the match kind. The delete term counts where its F(i) is of the
+match kind, and for every row in group 0 when t[j+1] = t[j] below column T.
+The insertion term counts where its F(i-1) is of the match kind, in the
+branch maximum when the subread base is the deletion's n and in the stick
+maximum otherwise. Each band pair gives its lanes t[j], n and the flag of the
+backward pass's first column from registers that each cell loads at its
+compute strobe, since the next column can enter the pair two cycles later.
+Here n is t[j+1] except in the first backward column, which carries t[T-1]
+in its match base. That column takes no match move, and pass control keeps
+t[T-1] from the column T flit of the forward pass.
 
 For group 1, the rows of column j that are not in column j+1's band fold the
 floor. That is lane W-1 unless delta(j+1) is -1, and also lane W-2 when it
@@ -759,7 +780,11 @@ new price P(n) and the penalties are looked up one cycle ahead of each group,
 while group 1 folds and while it leaves the top lane, and added to each
 maximum in one sum. For group 0 that lookup needs t[j-1], which is the base
 of the column in the top pair at that time, because columns enter the array
-two or three cycles apart.
+two or three cycles apart. The two insertion maxima take P(n) and the branch
+or stick penalty of 4 t[j-1] + n in the same way, and are held at the floor
+for group 1 and at j = 1. The deletion and both insertion sums are then
+compared at once in the output cycle, so that compare is no deeper than the
+one of sub(b) and ins(b).
 
 Timing of a pass
 ----------------
