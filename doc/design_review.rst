@@ -313,14 +313,18 @@ route and the top's clock-tree stage.
                                                                                    the last base. Paths that delete or insert in column j-1
                                                                                    are left out, so such candidates lie below the edit's real
                                                                                    score and some qualities rise.
-65   Row 64's deletion drops the passes that hold the deleted base,      serious   Not fixed. Counting one insertion after a match-kind cell   model test
-     since against the edit they insert it in column j-1. Template ACG             for the deletion (one more band-wide maximum and an adder   ``deletion_is_taken_against_a_minority_that_holds_the_base``
-     with five passes AG and three ACG (flat penalties of 100):                    in every lane) raised the partition's synthesized area to   (a listed miss, strict expected failure); model
-     deleting the C really gains 200, its candidate says -100, and ACG             16,405 um2, against 15,600 without it, and its outline to   test
-     stays. A 30-base draft with an extra A (CATC A GTAA) kept it with             30,110 um2 against the locked 28,800                        ``delete_entry_keeps_a_base_that_three_of_eight_passes_lack``
-     5 of 8 passes without it under the default tables. With three                 (runs/candidate_context.rst). The specification states the  (quality 62)
-     passes that lack a base instead, its quality reads 62 where the               weakness (Candidate scores; Sums, selection and rounds).
-     deletion's real margin gives 25.
+65   Row 64's deletion drops the passes that hold the deleted base,      serious   Fixed. A deletion at j > 1 also counts the paths that       model tests
+     since against the edit they insert it in column j-1. Template ACG             leave a match-kind cell of column j-1 by one insertion,     ``deletion_is_taken_against_a_minority_that_holds_the_base``
+     with five passes AG and three ACG (flat penalties of 100):                    priced in the context 4 t[j-1] + n, and then skip the       (now an ordinary test), the two held-base windows
+     deleting the C really gains 200, its candidate says -100, and ACG             edited column (specification, Candidate scores). Each       and the realignment test with the new term (68
+     stays. A 30-base draft with an extra A (CATC A GTAA) kept it with             scorer lane folds that term into a branch and a stick       deletions decided by it, 15 at j = T), all failing
+     5 of 8 passes without it under the default tables. With three                 maximum, and the final stage adds P(n) and the branch or    on the model before the mend; unit-bench pass case
+     passes that lack a base instead, its quality reads 62 where the               stick penalty and takes the best of the three deletion      ``pass_held``; top bench ``limit`` windows 7108
+     deletion's real margin gives 25.                                              sums. At j = T the first backward column carries t[T-1] to  and 7109
+                                                                                   the lanes. The partition synthesizes to 80,123 logic cells
+                                                                                   against the size check's bar of 78,000, which stays open
+                                                                                   (signoff/pending, runs/deletion_area.rst), and its outline
+                                                                                   estimate is 30,128 um2 against 31,000.
 66   Two edits of one round a few bases apart can serve the same         moderate  Fixed. A round that scores a template made by two or more   model tests
      passes: each raises S alone, both lower it. Window 9077 (wide                 edits compares its S with the round before. If it is not    ``rounds_raise_the_score_when_two_edits_serve_the_same_passes``
      tables, T = 73, 12 passes): ins C at 1 (+10 alone) and ins A at 5             greater, that template is dropped and the template before   (now an ordinary test) and the two-deletion window
