@@ -246,18 +246,21 @@ cycle where the scheduler reads that line. A read that ignores the write to its 
 returns the old contents of the written address, and the lengths of passes 9 to 24 come
 out wrong.
 
-On the RTL of eb78383 with the cases of this commit, the top catches 27 of 30 mutants and
+On the RTL of ac5f051 with the cases of this commit, the top catches 27 of 30 mutants and
 18 of 20 in control logic, and the partition 30 of 30 and 17 of 20, in ``signoff run
 signoff/ccs_engine.toml --only lock,design,bench,coverage,mutants`` and the same for
-``signoff/ccs_aligner.toml``. The draws follow the RTL text, so they changed with the
-repriced candidates. Three of the top's new survivors were gaps of the cases: the final
-stage's floor rule (window c104 of ``config``), its first-position flag (window c105) and
-an operand bit of scorer lane 20 (window 5107 of ``slope``) are now caught, and so is a
-control mutant of the selector's cap (window 6102 of ``growth``), each seen with the mutant
-written into the RTL by hand. The scorer-lane
-mutant near the end of this list was an earlier such gap. The survivors below change no
-port under legal inputs, apart from the three entries that give the window which
-catches them.
+``signoff/ccs_aligner.toml``. The draws follow the RTL text, so they change with every
+RTL change. Earlier survivors that were gaps of the cases are caught by windows written
+for them: the final stage's floor rule (window c104 of ``config``), its first-position flag
+(window c105), an operand bit of scorer lane 20 (window 5107 of ``slope``) and a control
+mutant of the selector's cap (window 6102 of ``growth``), each seen with the mutant
+written into the RTL by hand. The scorer-lane mutant near the end of this list was an
+earlier such gap. One survivor of ac5f051 is not yet answered: bit 6 of band pair 5's
+exit sum in ``u_aligner1`` inverted in its comparison with the floor (``sum <
+-18'sd32768``). It changes an exit value only where that sum lies within 64 of the floor,
+and no window of the top's cases drives that pair's exit so low; a window that does is
+still to be written. The survivors argued below, of this draw and earlier ones, change no
+port under legal inputs, apart from the entries that give the window which catches them.
 Each argument rests on a property of internal signals, and each property listed in the
 table further down is asserted in every run of ``make own-assertions``. The counts are
 the cycles or events in which a property's condition applied, summed over the thirteen

@@ -18,36 +18,41 @@ the channel kept free along the notch for the floorplan ECO's link pins.
 
 ## Status
 
-The current RTL (eb78383) prices every candidate in the context that its
-edit gives column j-1, so that no candidate sum lies above the edited
-template's score (review row 64). It keeps the four mends of 6ae63f7 at the
-ports (review rows 58 to 61), and the band width is 24, since the forward
-store now keeps a match-kind bit with each score and 24 cells fill its four
-macros (`runs/w_decision.rst`, `runs/candidate_context.rst`). **Nothing of
-the current RTL is signed off yet.** Its partition is laid out, and its
-recording sign-off **fails** on two items: one hold endpoint of a scan path
-at -7.3 ps (fast corner), behind a clock buffer that the hold-fix stage's
-slew mend added, and one router marker that the hold fix's reroute left
-beside a forward-store macro; the other 26 checks pass, with setup +10.4 ps,
-a die of 27,977 um2 and IR drop 0.76% (`runs/signoff_aligner.rst`). Both
-need an ECO of the routed partition, not yet written. The top was at its
-clock-tree stage on the partition's views at the time of this commit. What
-ran on the current RTL:
+The current RTL (ac5f051) mends the last two selection and scoring defects
+of the repriced candidates. A deletion now also counts the passes that hold
+the deleted base, which insert it in column j-1 (review row 65), and a round
+whose several edits do not raise the window's score S is dropped for the
+best single edit of the round before, while the round before the limit
+applies only its best single edit (review row 66). It keeps the repricing of
+eb78383 (review row 64) and the four mends of 6ae63f7 at the ports (review
+rows 58 to 61). The band width is 24. **Nothing of the current RTL is laid
+out or signed off yet.** What ran on it:
 
-- The model's tests: 48 pass, and 2 listed misses fail as expected (review
-  rows 65 and 66). The partition's unit bench: 11 of 11 runs. CI (`.ci/run`)
-  passed on ce7a0c6 in 22 min 39 s beside the partition's layout stages.
+- The model's tests: 54 pass, with no expected failure left. The partition's
+  unit bench: 12 of 12 runs, with the new pass case `pass_held`.
 - Both benches with coverage and mutants (`make bench-aligner
   bench-engine`): the partition's 15 of 15 bench items, coverage, 30 of 30
   mutants and 17 of 20 in control logic; the top's 16 of 16 bench items,
-  coverage, 27 of 30 mutants and 18 of 20 in control logic; each survivor
-  is argued, with an RTL assertion or a proof, in `doc/checks.rst`.
-- Partition synthesis: 78,685 cells, 73,573 logic cells against the 78,000
-  bar, 15,600 um2 with the macros, +197.7 ps on the synthesized netlist; the
-  floorplan sizes the outline at 27,977 um2 against the locked 28,800.
-- The own early checks on the new netlists and RTL (four-state reset at both
-  levels, the RTL assertions, the entry delay proofs of stages 12 and 17)
-  pass, in the layout chain started on b274470.
+  coverage, 27 of 30 mutants and 18 of 20 in control logic. The round figure is 2,600 cycles against 2,750,
+  since a window at round limit 2 spends about 280 cycles on its first
+  round's single-edit walk. Each survivor but one is argued, with an RTL
+  assertion or a proof, in `doc/checks.rst`; the top's survivor in a band
+  pair's exit saturation of `u_aligner1` still needs a window that drives
+  that exit near the floor.
+- Partition synthesis: 85,454 cells, **80,123 logic cells against the
+  78,000 bar** (open, `signoff/pending`), 16,583 um2 with the macros; the
+  floorplan's estimate of the outline is 30,128 um2 against the locked
+  31,000. The deletion's insertion term adds about 370 cells to each of the
+  24 scorer lanes (`runs/deletion_area.rst`).
+
+The partition of eb78383, which lacks both mends, is signed off after the
+partition's ECO stage (`make eco-aligner`), which mends on the hold fix's
+database what that stage leaves: **SIGNOFF PASS**, 28 checks, in a run that
+recorded its figures (dd74869, `runs/signoff_aligner.rst`). Five delay
+buffers went ahead of two scan shift paths (-7.3 ps and +3.8 ps fast before),
+and a full reroute with M2 keep-out strips along the macros' edges cleared
+the router's marker: setup +4.9 ps, hold +8.3 ps, die 27,977 um2, IR drop
+0.76%. The top and the floorplan ECO of eb78383 were not built.
 
 The last layouts are of 6ae63f7, which lacks the repriced candidates:
 
@@ -75,20 +80,17 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   - Partition register skew 97.2 ps against its 35 ps share. The latest
     registers are those whose clock pins the hold-fix stage's slew mend put
     behind a buffer; without them the registers spread 77.6 ps.
-- Known weaknesses: where an edit changes the base after column j-1, its
-  candidate counts only paths that leave that column by its match move, so
-  it lies below the edit's real score wherever the best path deletes or
-  inserts there; a wrong base that a minority of passes also holds can then
-  stay, and qualities read above the real margin (review row 65, a listed
-  model test that fails); two edits of one round that serve the same passes
-  can lower the score and make a window alternate until its round limit
-  (review row 66, a listed model test that fails); of the top's mutants
-  the walker's length, `walk_valid`, a band pair's row load at the
-  store-only column and two template-ring moves survive, and three of the
-  partition's in control logic, each with its argument and an assertion or
-  proof (`doc/checks.rst`); the partition's hold-fix stage routes the whole partition again (75 minutes, 1 h 51 min
-  on the machine of 64ba440), so a rebuild of all three layouts and their
-  sign-offs from an empty build folder takes about eight hours there; the
+- Known weaknesses: a window that reaches a low round limit polishes less
+  than before the round fallback, since the round before its limit applies
+  one edit; of the top's mutants
+  the walker's length, `walk_valid`, a band pair's exit saturation and two
+  template-ring moves survive, and three of the partition's in control
+  logic (`doc/checks.rst`); the partition's hold-fix stage routes the whole
+  partition again (75 minutes, 1 h 51 min on the machine of 64ba440), and
+  its ECO stage, where it has something to mend, routes it again once more
+  (1 h), so a rebuild of all three layouts and their sign-offs from an empty
+  build folder takes about nine hours; the ECO stage's path for a database
+  with nothing to mend has not run yet; the
   top's global placement is not repeatable run to run; the top's post-route stage
   and the ECO's route step retry a DRT-1231 stop in the same session; the
   top's routers do not fit in memory beside a sign-off of the top; `make
@@ -105,8 +107,9 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   layout stages (20 min 18 s on a quieter machine, 5ee53df).
 
 The table holds the layouts of 6ae63f7; the current RTL has none yet. Its
-RTL-level figures are in the Status above, and its round takes 2,319 cycles
-(the top's bench).
+RTL-level figures are in the Status above, and its round takes 2,600 cycles
+(the top's bench). The signed-off partition of eb78383 is described in
+`runs/signoff_aligner.rst`.
 
 Figures that rest on the SRAMs' typical-only timing views, timed at the slow
 and fast corners with 10% derates, are estimates and marked (est.): slack,
@@ -151,9 +154,12 @@ The RTL was frozen at 3a8cb64 for release 1.0 and changed after it only for
 four failing tests at the ports (review rows 58 to 61): the partition at
 4d1c3e5 and f832fc4 (a longer entry delay for backward passes, the pass
 score on the group-1 beats), the top at the merges d534e74 (resets) and
-e51a856 (edit pricing). The RTL of 6ae63f7 is frozen again. A later change
-needs a reason from a report, a review or a failing test, stated in its
-commit.
+e51a856 (edit pricing). The RTL of 6ae63f7 was frozen again, and changed
+since for the candidates' context (eb78383, review row 64), the deletion's
+insertion term (review row 65) and the round fallback (review row 66), each
+for failing tests at the ports; the current RTL (ac5f051) is to be laid out
+once with all of them. A later change needs a reason from a report, a
+review or a failing test, stated in its commit.
 
 ## Layout of the repository
 
