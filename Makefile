@@ -95,7 +95,7 @@ build/ccs_aligner/routed.odb: build/ccs_aligner/route.odb
 	for kind in spef v def odb; do cp build/ccs_aligner/final.$$kind build/ccs_aligner/routed.$$kind || exit 1; done
 build/ccs_aligner/routed.spef: build/ccs_aligner/routed.odb
 # The hold-fix stage runs in up to six OpenROAD sessions (scripts/holdfix.sh).
-HOLDFIX_FILES := flow/common/holdfix.tcl flow/common/hold_mend.tcl flow/common/vt_swap.tcl flow/common/slew_mend.tcl flow/common/cut_resistance.tcl scripts/holdfix.sh
+HOLDFIX_FILES := flow/common/holdfix.tcl flow/common/reroute.tcl flow/common/hold_mend.tcl flow/common/vt_swap.tcl flow/common/slew_mend.tcl flow/common/cut_resistance.tcl scripts/holdfix.sh
 define holdfix_stage
 build/ccs_$(1)/holdfix.sha: FORCE | $(2)
 	@$$(STAMP) $$@ flow/$(1)/holdfix.tcl $(COMMON_TCL) $(HOLDFIX_FILES) $(2) $(3)
@@ -108,7 +108,7 @@ $(eval $(call holdfix_stage,aligner,build/ccs_aligner/routed.odb,$(ALIGNER_SDC) 
 # left: hold endpoints below its margin that only a buffer mends, and router markers
 # named in its route report. It reads holdfix.odb and extracts it again, since it
 # overwrites the final files, and writes final.* and eco.odb.
-ECO_FILES := flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/vt_swap.tcl flow/common/cut_resistance.tcl scripts/eco.sh
+ECO_FILES := flow/common/eco.tcl flow/common/reroute.tcl flow/common/hold_mend.tcl flow/common/vt_swap.tcl flow/common/cut_resistance.tcl scripts/eco.sh
 build/ccs_aligner/eco.sha: FORCE | build/ccs_aligner/holdfix.odb
 	@$(STAMP) $@ flow/aligner/eco.tcl $(COMMON_TCL) $(ECO_FILES) build/ccs_aligner/holdfix.odb build/ccs_aligner/final_drc.rpt $(ALIGNER_SDC)
 

@@ -37,6 +37,7 @@ source flow/common/platform.tcl
 source flow/common/hold_mend.tcl
 source flow/common/vt_swap.tcl
 source flow/common/cut_resistance.tcl
+source flow/common/reroute.tcl
 
 set step $::env(ECO_STEP)
 # Setup slack that a swapped cell must keep (ps), and the data slew limit (ps, slow
@@ -52,35 +53,6 @@ set eco_fill_rows 1
 # A router marker against a macro keeps the route this far off every macro's edges on the
 # marker's layer (um)
 set eco_keepout 0.1
-
-proc eco_timing {level spef} {
-    global corners
-    set ::flow_test_controls_free 1
-    set ::clock_tree_built 1
-    read_sdc constraints/$level.func.sdc
-    set_propagated_clock [all_clocks]
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-    # Read again once the parasitics are in, since the port budgets count from the mean
-    # register arrival at the time the SDC is read.
-    read_sdc constraints/$level.func.sdc
-    est::set_parasitics_src placement
-}
-
-proc eco_report {title} {
-    puts "timing $title"
-    report_worst_slack -max
-    report_tns -max
-    report_worst_slack -min
-    report_tns -min
-}
-
-proc eco_write_count {file count} {
-    set out [open $file w]
-    puts $out $count
-    close $out
-}
 
 # Markers of a router report, each as {nets instances layer box}: the nets and
 # instances of its "srcs:" line and its box in um ("bbox = (x0, y0) - (x1, y1) on Layer
@@ -137,8 +109,8 @@ edit {
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     puts "cut layers with a resistance: [set_cut_resistances $platform]"
-    eco_timing $level build/$level/eco_input.spef
-    eco_report "before the ECO"
+    routed_timing $level build/$level/eco_input.spef
+    report_slacks "before the ECO"
     report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins}
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -167,7 +139,7 @@ edit {
     if {![llength $ends] && ![llength $marker_nets]} {
         puts "eco: no hold endpoint below $eco_margin ps and no marker, so the input goes through"
         write_db build/$level/eco_edit.odb
-        eco_write_count build/$level/eco_edit.nets 0
+        write_count build/$level/eco_edit.nets 0
         close [open build/$level/eco_keepouts.txt w]
         return
     }
@@ -223,63 +195,13 @@ edit {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    eco_report "after the edits, new nets unrouted"
+    report_slacks "after the edits, new nets unrouted"
 
+    # Nets of the new cells and of the small cells beside them lose their wires
     set ::rerouted {}
-    proc destroy_wire {net} {
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $::rerouted [$net getName]]} {
-            dict set ::rerouted [$net getName] 1
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set changed {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            continue
-        }
-        set name [$inst getName]
-        set master_name [[$inst getMaster] getName]
-        if {[dict exists $before $name]} {
-            lassign [dict get $before $name] location old_master
-            if {$location eq [$inst getLocation] && ($old_master eq $master_name || [lsearch -exact $swapped $name] >= 0)} {
-                continue
-            }
-        }
-        lappend changed $name
-        foreach pin [$inst getITerms] {
-            destroy_wire [$pin getNet]
-        }
-    }
+    lassign [take_off_changed_wires $before $swapped $eco_beside_pins] changed beside
     if {[llength $changed] != [lindex $mended 0]} {
         error "eco: [llength $changed] cells changed for [lindex $mended 0] buffers made"
-    }
-    # Neighbours' nets, as in the hold fix (flow/common/holdfix.tcl)
-    set reach [expr {round(1.0 * $dbu)}]
-    set beside {}
-    foreach name $changed {
-        set box [[$block findInst $name] getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        foreach other [$block getInsts] {
-            set master [$other getMaster]
-            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [lsearch -exact $changed [$other getName]] >= 0} {
-                continue
-            }
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-                continue
-            }
-            dict set beside [$other getName] 1
-            foreach pin [$other getITerms] {
-                set net [$pin getNet]
-                if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $eco_beside_pins} {
-                    continue
-                }
-                destroy_wire $net
-            }
-        }
     }
     foreach name $marker_nets {
         set net [$block findNet $name]
@@ -289,9 +211,9 @@ edit {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             error "eco: net $name of a router marker has no signal wire to take off"
         }
-        destroy_wire $net
+        take_off_wire $net
     }
-    puts "eco: [llength $changed] cells new: $changed; [dict size $beside] cells beside them; [dict size $::rerouted] nets to route again: [dict keys $::rerouted]"
+    puts "eco: [llength $changed] cells new: $changed; [llength $beside] cells beside them; [dict size $::rerouted] nets to route again: [dict keys $::rerouted]"
     # A marker against a macro gets keep-out strips on its layer for the route, eco_keepout
     # um wide along every edge of every macro: the router then keeps that layer's wires
     # and vias off the macros' edges, where no wire of that layer needs to go (the macros'
@@ -348,43 +270,15 @@ edit {
     global_connect
     check_placement
     write_db build/$level/eco_edit.odb
-    eco_write_count build/$level/eco_edit.nets [dict size $::rerouted]
+    write_count build/$level/eco_edit.nets [dict size $::rerouted]
 }
 route {
     read_db build/$level/eco_edit.odb
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set block [ord::get_db_block]
-    foreach pin_name [split [string trim $::env(ECO_PINS)]] {
-        if {$pin_name eq ""} {
-            continue
-        }
-        set pin [$block findITerm $pin_name]
-        if {$pin eq "NULL"} {
-            error "eco: $pin_name, named by DRT-1231, is not in the database"
-        }
-        set net [$pin getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: $pin_name had no access point; net [$net getName] is routed again"
-    }
-    # A level that sets eco_route_all has every signal wire taken off here and is routed
-    # again in full on its global route (see the level's script for why); the others
-    # keep every wire that the edit step left.
-    if {[info exists eco_route_all] && $eco_route_all} {
-        set taken 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr taken
-            }
-        }
-        puts "eco: every signal wire taken off ($taken nets) for a full detailed route"
-        detailed_route -output_drc build/$level/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    } else {
-        detailed_route -output_drc build/$level/eco_drc.rpt -droute_end_iter 16 -verbose 1
-    }
+    # A level that sets eco_route_all is routed again in full (see the level's script)
+    route_again $::env(ECO_PINS) [expr {[info exists eco_route_all] && $eco_route_all}] build/$level/eco_drc.rpt
     # The keep-outs of the edit step come out again: they served the route alone.
     set file [open build/$level/eco_keepouts.txt]
     set wanted [split [string trim [read $file]] \n]
@@ -510,8 +404,8 @@ finish {
     puts "RVT views read: [load_rvt_views] Liberty files"
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    eco_timing $level build/$level/final.spef
-    eco_report "on the extracted route"
+    routed_timing $level build/$level/final.spef
+    report_slacks "on the extracted route"
     lassign [swap_hold_vt $eco_margin $swap_setup_guard $data_slew_limit] swapped swap_left
     puts "eco, extracted route: [llength $swapped] cells swapped to RVT, $swap_left endpoints still below $eco_margin ps"
 
@@ -519,7 +413,7 @@ finish {
     write_verilog build/$level/final.v
     write_def build/$level/final.def
 
-    eco_report "after the ECO"
+    report_slacks "after the ECO"
     report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins}
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     write_db build/$level/eco.odb

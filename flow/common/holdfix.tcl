@@ -26,6 +26,7 @@ source flow/common/hold_mend.tcl
 source flow/common/vt_swap.tcl
 source flow/common/slew_mend.tcl
 source flow/common/cut_resistance.tcl
+source flow/common/reroute.tcl
 
 set step $::env(HOLDFIX_STEP)
 # Setup slack that a swapped cell must keep (ps), and the slew limits (ps, slow corner)
@@ -35,45 +36,6 @@ set clock_slew_limit 58.0
 # Nets of cells beside a new buffer with more pins than this keep their wires (edit step)
 set holdfix_beside_pins 16
 
-proc holdfix_timing {level spef} {
-    global corners
-    set ::flow_test_controls_free 1
-    set ::clock_tree_built 1
-    read_sdc constraints/$level.func.sdc
-    set_propagated_clock [all_clocks]
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-    # Read again once the parasitics are in, since the port budgets count from the mean
-    # register arrival at the time the SDC is read.
-    read_sdc constraints/$level.func.sdc
-    # A level that holds partitions may derate their timing views' delays further for
-    # hold (holdfix_partition_derate, early), where the views run late against flat timing.
-    if {[info exists ::holdfix_partition_derate]} {
-        set partitions [get_cells -filter "ref_name == $::holdfix_partition_master" *]
-        if {![llength $partitions]} {
-            error "hold fix: no instance of $::holdfix_partition_master to derate"
-        }
-        set_timing_derate -cell_delay -early $::holdfix_partition_derate $partitions
-        puts "hold fix: early delay derate $::holdfix_partition_derate on [llength $partitions] partitions"
-    }
-    est::set_parasitics_src placement
-}
-
-proc holdfix_report {title} {
-    puts "timing $title"
-    report_worst_slack -max
-    report_tns -max
-    report_worst_slack -min
-    report_tns -min
-}
-
-proc holdfix_write_count {file count} {
-    set out [open $file w]
-    puts $out $count
-    close $out
-}
-
 switch $step {
 edit {
     read_db build/$level/$holdfix_input.odb
@@ -81,8 +43,8 @@ edit {
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     puts "cut layers with a resistance: [set_cut_resistances $platform]"
-    holdfix_timing $level build/$level/$holdfix_input.spef
-    holdfix_report "before the hold fix"
+    routed_timing $level build/$level/$holdfix_input.spef
+    report_slacks "before the hold fix"
 
     # Where every cell stands now
     set block [ord::get_db_block]
@@ -134,75 +96,17 @@ edit {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    holdfix_report "after the edits, new nets unrouted"
+    report_slacks "after the edits, new nets unrouted"
     report_checks -path_delay max -fields {slew cap input_pins}
 
-    # Nets of new or moved cells lose their wires and are routed again. A swap to the
-    # RVT twin keeps the layout, so its wires stay.
+    # Nets of new or moved cells and of the small cells beside them lose their wires
     set ::rerouted {}
-    proc destroy_wire {net} {
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $::rerouted [$net getName]]} {
-            dict set ::rerouted [$net getName] 1
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master_name [[$inst getMaster] getName]
-        if {[dict exists $before $name]} {
-            lassign [dict get $before $name] location old_master
-            if {$location eq [$inst getLocation] && ($old_master eq $master_name || [lsearch -exact $swapped $name] >= 0)} {
-                continue
-            }
-        }
-        lappend changed $name
-        foreach pin [$inst getITerms] {
-            destroy_wire [$pin getNet]
-        }
-    }
+    lassign [take_off_changed_wires $before $swapped $holdfix_beside_pins] changed beside
     set made [expr {$slew_buffers + [lindex $mended 0]}]
-    set changed_nets [dict size $::rerouted]
     if {[llength $changed] != $made} {
         error "hold fix: [llength $changed] cells changed for $made buffers made"
     }
-    # The nets of the cells within 1 um of a new buffer lose their wires too, ahead of
-    # the incremental global route: the router keeps the other nets' wires as they are,
-    # and a run that routed the new nets alone stopped 775 markers short around them
-    # (wires and vias of the neighbours' pins where the buffers now stand), as the
-    # post-route stage had found at the top (flow/common/postroute.tcl). Clock nets and
-    # nets of more than holdfix_beside_pins pins keep their wires, which the detailed
-    # router mends where they meet the new cells: routed again whole, the top's
-    # u_template_sequencer/net5033 (135 pins, BUFx10) came out at 343 ps of slew against
-    # the kit's 320 (layout of 5adacc7's stage), and clock wires moved under a frozen tree.
-    set reach [expr {round(1.0 * [$block getDefUnits])}]
-    set beside {}
-    foreach name $changed {
-        set box [[$block findInst $name] getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        foreach other [$block getInsts] {
-            set master [$other getMaster]
-            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [lsearch -exact $changed [$other getName]] >= 0} {
-                continue
-            }
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-                continue
-            }
-            dict set beside [$other getName] 1
-            foreach pin [$other getITerms] {
-                set net [$pin getNet]
-                if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $::holdfix_beside_pins} {
-                    continue
-                }
-                destroy_wire $net
-            }
-        }
-    }
-    puts "hold fix: [llength $changed] cells new or moved: $changed ($changed_nets nets); [dict size $beside] cells beside them: [dict keys $beside]; [dict size $::rerouted] nets to route again"
+    puts "hold fix: [llength $changed] cells new or moved: $changed; [llength $beside] cells beside them: $beside; [dict size $::rerouted] nets to route again"
     global_route -end_incremental
     set boxes {}
     foreach name $changed {
@@ -284,43 +188,14 @@ edit {
     global_connect
     check_placement
     write_db build/$level/holdfix_edit.odb
-    holdfix_write_count build/$level/holdfix_edit.nets [dict size $::rerouted]
+    write_count build/$level/holdfix_edit.nets [dict size $::rerouted]
 }
 route {
     read_db build/$level/holdfix_edit.odb
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set block [ord::get_db_block]
-    foreach pin_name [split [string trim $::env(HOLDFIX_PINS)]] {
-        if {$pin_name eq ""} {
-            continue
-        }
-        set pin [$block findITerm $pin_name]
-        if {$pin eq "NULL"} {
-            error "hold fix: $pin_name, named by DRT-1231, is not in the database"
-        }
-        set net [$pin getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "hold fix: $pin_name had no access point; net [$net getName] is routed again"
-    }
-    # A level that sets holdfix_route_all has every signal wire taken off here and is
-    # routed again in full on its global route, kept in the database (see the level's
-    # script for why); the others keep every wire that the edit step left.
-    if {[info exists holdfix_route_all] && $holdfix_route_all} {
-        set taken 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr taken
-            }
-        }
-        puts "hold fix: every signal wire taken off ($taken nets) for a full detailed route"
-        detailed_route -output_drc build/$level/final_drc.rpt -droute_end_iter 64 -verbose 1
-    } else {
-        detailed_route -output_drc build/$level/final_drc.rpt -droute_end_iter 16 -verbose 1
-    }
+    # A level that sets holdfix_route_all is routed again in full (see the level's script)
+    route_again $::env(HOLDFIX_PINS) [expr {[info exists holdfix_route_all] && $holdfix_route_all}] build/$level/final_drc.rpt
     write_db build/$level/holdfix_routed.odb
 }
 extract {
@@ -339,8 +214,8 @@ finish {
     puts "RVT views read: [load_rvt_views] Liberty files"
     source flow/common/design.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    holdfix_timing $level build/$level/final.spef
-    holdfix_report "on the extracted route"
+    routed_timing $level build/$level/final.spef
+    report_slacks "on the extracted route"
     lassign [swap_hold_vt $holdfix_margin $swap_setup_guard $data_slew_limit] swapped swap_left
     puts "hold fix, extracted route: [llength $swapped] cells swapped to RVT, $swap_left endpoints still below $holdfix_margin ps"
 
@@ -348,7 +223,7 @@ finish {
     write_verilog build/$level/final.v
     write_def build/$level/final.def
 
-    holdfix_report "after the hold fix"
+    report_slacks "after the hold fix"
     report_clock_skew
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set rvt 0
