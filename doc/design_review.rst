@@ -330,8 +330,8 @@ route and the top's clock-tree stage.
      tables, T = 73, 12 passes): ins C at 1 (+10 alone) and ins A at 5             greater, that template is dropped and the template before   (now an ordinary test) and the two-deletion window
      (+2 alone) change S by -142 together, and the window swings                   takes only that round's best single edit, and the round     at limits 2 and 15; top bench ``limit`` windows
      between two templates until round 15, at W = 24 and at W = 26.                before the limit applies only its own best single edit, so  7106 and 7107 (13 of 16 items on the RTL before
-                                                                                   the limit round never has a template to drop                the mend, 16 of 16 after); round figure 2,600
-                                                                                   (specification, Sums, selection and rounds). The edit       cycles
+                                                                                   the limit round never has a template to drop                the mend, 16 of 16 after); round figure 2,594
+                                                                                   (specification, Sums, selection and rounds). The edit       cycles on ac5f051
                                                                                    selector keeps the last kept round's S, length and best
                                                                                    single edit and decides on the round's first word. The
                                                                                    single-edit walk costs about 280 cycles at T = 256, and a

@@ -45,7 +45,10 @@ Round figure, top bench                2,319 cycles          2,600 cycles
                                        limit                 at the limit
 =====================================  ====================  ====================
 
-The round figure rose because the workload window with round limit 2 now
+The figures after the mend are of the fallback alone; with the deletion's
+insertion term merged as well (ac5f051) the bench passes 16 of 16 and the
+round figure reads 2,594 cycles. The round figure rose because the workload
+window with round limit 2 now
 spends its first round's selection on the single-edit walk. Such a window
 polishes less than before: ``workload_b`` ended 8 edits from the true
 sequence, against 1. The limit case's windows 7106 and 7107 hold the input

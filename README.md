@@ -33,7 +33,7 @@ out or signed off yet.** What ran on it:
 - Both benches with coverage and mutants (`make bench-aligner
   bench-engine`): the partition's 15 of 15 bench items, coverage, 30 of 30
   mutants and 17 of 20 in control logic; the top's 16 of 16 bench items,
-  coverage, 27 of 30 mutants and 18 of 20 in control logic. The round figure is 2,600 cycles against 2,750,
+  coverage, 27 of 30 mutants and 18 of 20 in control logic. The round figure is 2,594 cycles against 2,750,
   since a window at round limit 2 spends about 280 cycles on its first
   round's single-edit walk. Each survivor but one is argued, with an RTL
   assertion or a proof, in `doc/checks.rst`; the top's survivor in a band
@@ -107,7 +107,7 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   layout stages (20 min 18 s on a quieter machine, 5ee53df).
 
 The table holds the layouts of 6ae63f7; the current RTL has none yet. Its
-RTL-level figures are in the Status above, and its round takes 2,600 cycles
+RTL-level figures are in the Status above, and its round takes 2,594 cycles
 (the top's bench). The signed-off partition of eb78383 is described in
 `runs/signoff_aligner.rst`.
 
