@@ -54,6 +54,11 @@ and a full reroute with M2 keep-out strips along the macros' edges cleared
 the router's marker: setup +4.9 ps, hold +8.3 ps, die 27,977 um2, IR drop
 0.76%. The top and the floorplan ECO of eb78383 were not built.
 
+The layout of the current RTL at both levels was started from synthesis on
+7e30545 (partition outline 177.120 x 170.100 um, 30,128 um2, against the
+locked 31,000); no stage past the partition's placement had finished when
+this README was written.
+
 The last layouts are of 6ae63f7, which lacks the repriced candidates:
 
 - Partition `ccs_aligner`, layout of 6ae63f7: **SIGNOFF PASS**, 28 checks,
@@ -103,8 +108,8 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   own-assertions`, the proof of the entry delay and its bad input, the
   partition through placement with its early sign-off and floorplan
   targets, and the top's early sign-off on its own netlist. A run from a
-  fresh clone of ce7a0c6 passed in 22 min 39 s beside the partition's
-  layout stages (20 min 18 s on a quieter machine, 5ee53df).
+  fresh clone of ac5f051 passed in 19 min 45 s beside the layout stages of
+  the current RTL (20 min 18 s on a quieter machine, 5ee53df).
 
 The table holds the layouts of 6ae63f7; the current RTL has none yet. Its
 RTL-level figures are in the Status above, and its round takes 2,594 cycles
