@@ -255,11 +255,7 @@ for them: the final stage's floor rule (window c104 of ``config``), its first-po
 (window c105), an operand bit of scorer lane 20 (window 5107 of ``slope``) and a control
 mutant of the selector's cap (window 6102 of ``growth``), each seen with the mutant
 written into the RTL by hand. The scorer-lane mutant near the end of this list was an
-earlier such gap. One survivor of ac5f051 is not yet answered: bit 6 of band pair 5's
-exit sum in ``u_aligner1`` inverted in its comparison with the floor (``sum <
--18'sd32768``). It changes an exit value only where that sum lies within 64 of the floor,
-and no window of the top's cases drives that pair's exit so low; a window that does is
-still to be written. The survivors argued below, of this draw and earlier ones, change no
+earlier such gap. The survivors argued below, of this draw and earlier ones, change no
 port under legal inputs, apart from the entries that give the window which catches them.
 Each argument rests on a property of internal signals, and each property listed in the
 table further down is asserted in every run of ``make own-assertions``. The counts are
@@ -331,6 +327,14 @@ Band pair 0 of ``u_aligner2``, the store-only column loading the cells' rows
     range and no score changes. The check asserts that the rows which the two cells
     would load at the store-only column are out of range (``store_only_rows``, 14,144
     loads in the thirteen runs of 6a8c60d).
+
+Band pair 5 of ``u_aligner1``, bit 6 of an exit sum inverted in its comparison with the floor
+    The mutant inverts bit 6 of the 18-bit sum only at the input of ``sum < -18'sd32768``
+    in ``floor_sat``, and the value passed on is still ``sum[15:0]``. The floor is
+    -2^15, so for an 18-bit sum the comparison is decided by bits 17 to 15 alone, and no
+    lower bit can change it. The mutant is equivalent to the RTL. All 2^18 sums were
+    enumerated once against the inverted bit, with no difference.
+    This argument rests on arithmetic, not on an asserted property.
 
 Scorer lane 20 of ``u_aligner1``, bit 9 of ``previous`` stuck at 0 in the delta-0 operand select
     Caught by window 5107 of the ``slope`` case, written for it. The lane takes

@@ -35,10 +35,10 @@ out or signed off yet.** What ran on it:
   mutants and 17 of 20 in control logic; the top's 16 of 16 bench items,
   coverage, 27 of 30 mutants and 18 of 20 in control logic. The round figure is 2,594 cycles against 2,750,
   since a window at round limit 2 spends about 280 cycles on its first
-  round's single-edit walk. Each survivor but one is argued, with an RTL
-  assertion or a proof, in `doc/checks.rst`; the top's survivor in a band
-  pair's exit saturation of `u_aligner1` still needs a window that drives
-  that exit near the floor.
+  round's single-edit walk. Each survivor is argued, with an RTL assertion
+  or a proof, in `doc/checks.rst`; the new one, a bit inverted at the input
+  of a band pair's floor comparison, is equivalent, since a comparison with
+  -2^15 reads only the top three bits of the sum.
 - Partition synthesis: 85,454 cells, **80,123 logic cells against the
   78,000 bar** (open, `signoff/pending`), 16,583 um2 with the macros; the
   floorplan's estimate of the outline is 30,128 um2 against the locked
