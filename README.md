@@ -95,7 +95,9 @@ The last layouts are of 6ae63f7, which lacks the repriced candidates:
   its ECO stage, where it has something to mend, routes it again once more
   (1 h), so a rebuild of all three layouts and their sign-offs from an empty
   build folder takes about nine hours; the ECO stage's path for a database
-  with nothing to mend has not run yet; the
+  with nothing to mend ran once, on the partition of eb78383 after its ECO
+  (input through unchanged, no endpoint under 8 ps), and the route step that
+  the hold fix and the ECO now share has not run since it was shared; the
   top's global placement is not repeatable run to run; the top's post-route stage
   and the ECO's route step retry a DRT-1231 stop in the same session; the
   top's routers do not fit in memory beside a sign-off of the top; `make
