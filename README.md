@@ -55,9 +55,11 @@ the router's marker: setup +4.9 ps, hold +8.3 ps, die 27,977 um2, IR drop
 0.76%. The top and the floorplan ECO of eb78383 were not built.
 
 The layout of the current RTL at both levels was started from synthesis on
-7e30545 (partition outline 177.120 x 170.100 um, 30,128 um2, against the
-locked 31,000); no stage past the partition's placement had finished when
-this README was written.
+7e30545. The partition's outline is 177.120 x 170.100 um (30,128 um2,
+against the locked 31,000); its clock-tree stage read +34.4 ps of setup and
+its global route +5.2 ps of setup and +0.6 ps of hold after repair, and its
+detailed route was running when this README was written, beside the top's
+placement.
 
 The last layouts are of 6ae63f7, which lacks the repriced candidates:
 
