@@ -25,17 +25,17 @@ whose several edits do not raise the window's score S is dropped for the
 best single edit of the round before, while the round before the limit
 applies only its best single edit (review row 66). It keeps the repricing of
 eb78383 (review row 64) and the four mends of 6ae63f7 at the ports (review
-rows 58 to 61). The band width is 24. **Nothing of the current RTL is laid
-out or signed off yet.** What ran on it:
+rows 58 to 61). The band width is 24. **Nothing of the current RTL is
+signed off yet**, and its layout is under way (below). What ran on it:
 
 - The model's tests: 54 pass, with no expected failure left. The partition's
   unit bench: 12 of 12 runs, with the new pass case `pass_held`.
 - Both benches with coverage and mutants (`make bench-aligner
   bench-engine`): the partition's 15 of 15 bench items, coverage, 30 of 30
   mutants and 17 of 20 in control logic; the top's 16 of 16 bench items,
-  coverage, 27 of 30 mutants and 18 of 20 in control logic. The round figure is 2,594 cycles against 2,750,
-  since a window at round limit 2 spends about 280 cycles on its first
-  round's single-edit walk. Each survivor is argued, with an RTL assertion
+  coverage, 27 of 30 mutants and 18 of 20 in control logic. The round
+  figure is 2,594 cycles against 2,750, since a window at round limit 2
+  spends about 280 cycles on its first round's single-edit walk. Each survivor is argued, with an RTL assertion
   or a proof, in `doc/checks.rst`; the new one, a bit inverted at the input
   of a band pair's floor comparison, is equivalent, since a comparison with
   -2^15 reads only the top three bits of the sum.
@@ -61,7 +61,8 @@ its global route +5.2 ps of setup and +0.6 ps of hold after repair, and its
 detailed route was running when this README was written, beside the top's
 placement.
 
-The last layouts are of 6ae63f7, which lacks the repriced candidates:
+The last complete layouts, of both levels and the floorplan ECO, are of
+6ae63f7, which lacks the repriced candidates:
 
 - Partition `ccs_aligner`, layout of 6ae63f7: **SIGNOFF PASS**, 28 checks,
   in a run that recorded its figures (`runs/signoff_aligner.rst`); rebuilt
