@@ -38,9 +38,8 @@ Edit sum                      24-bit two's complement, one per candidate and pos
 W was planned at up to 40 with 12-bit offsets in the forward store. Offsets
 saturate on cells that can lie on the best path (a run of missing bases with a
 large insert penalty reads 4,095 below the reference where the truth is
-4,500), so the store keeps plain 16-bit scores, each with its cell's match
-kind in a seventeenth bit. Seven such fields fill a 128-bit macro and the
-four macros hold 28, which caps W at 28.
+4,500), so the store keeps plain 16-bit scores. Seven of them go in each
+128-bit macro and the four macros hold 28, which caps W at 28.
 
 Size
 ----
@@ -117,15 +116,6 @@ F(i, j) = max(sat(F(i-1, j-1) + Mterm(i, j)), sat(F(i-1, j) + Iterm(i, j)), sat(
 for j = 1 to T. Row 0 has only the delete move. The alignment score of the
 pass is F(L, T).
 
-A cell is of the match kind, m(i, j) = 1, when its match candidate
-F(i-1, j-1) + Mterm(i, j) is greater than its delete candidate and not less
-than its insert candidate, so that its best path enters column j by the
-match move and inserts nothing after it. The kind of a cell at the floor
-does not matter, since such a cell gives only floor terms, and there the
-model (which compares saturated candidates) and the RTL (which compares them
-one bit wider) may differ. Cells of column 0 count as match kind. The
-forward store keeps m with each score.
-
 Band
 ----
 
@@ -174,82 +164,68 @@ offsets o(j) as the forward pass.
 Candidate scores
 ----------------
 
-At position j (1 to T) the scorer rates nine edits: the four bases at j (the
-unedited base among them), the four bases inserted ahead of t[j], and the
-deletion of t[j]. Each score is the score of a set of paths through the
-edited template, with every column in its own context in that template.
+At position j (1 to T) the scorer rates eight edits: the three other bases
+at j, the four bases inserted ahead of t[j], and the deletion of t[j]. Each
+score is the score of a set of paths through the edited template, with every
+column in its own context in that template. The stream keeps a field for
+each of the four bases at j, and the one of t[j] is the floor.
 
-An edited column is entered from forward column j-1, by a match or by a
-delete, and is left into the next original column by its exit X. Insertions
-inside the edited column are not counted. Most edits also change the base
-that follows column j-1, and with it that column's context. The edit puts n
-after t[j-1]: n = b for sub(b) and ins(b), and n = t[j+1] for the deletion
-(t[T-1] at j = T, which becomes the last base). Where n differs from t[j]
-and j > 1, only forward cells of the match kind are counted in column j-1,
-and their match move is priced again in the context 4 t[j-1] + n. Their
-paths cross column j-1 by that one move, so the new price is exact. Paths
-that delete or insert in column j-1 are left out, which can only lower the
-score. A pass that holds the base that a deletion removes must insert it in
-column j-1, so the deletion also counts the paths that leave a match-kind
-cell of column j-1 by one insertion in the new context and then skip the
-edited column. The delete maxima below also keep only match-kind cells,
-which costs one band-wide maximum less than keeping both kinds.
+Every edit puts a base n after t[j-1]: n = b for sub(b) and ins(b), and
+n = t[j+1] for the deletion (t[T-1] at j = T, which becomes the last base).
+Column j-1 is therefore computed again in the context 4 t[j-1] + n, from the
+forward column j-2 and over the band of column j-1, by the forward recurrence
+with that context's match, insert and delete terms:
 
-For each row i of column j's band (cell k), with out-of-band values floor:
+- G(i) = max(sat(F(i-1, j-2) + M(i)), sat(G(i-1) + I(i)), sat(F(i, j-2) + D))
+- M(i) = -(pt[4 t[j-1] + n][match] + (r[i] == t[j-1] ? em[b(q[i])] : ex[b(q[i])]))
+- I(i) = -(pt[4 t[j-1] + n][r[i] == n ? branch : stick] + ei[b(q[i])])
+- D = -pt[4 t[j-1] + n][delete]
 
-- Fm = F(i-1, j-1), Fd = F(i, j-1), X1 = X(i, j), X0 = X(i, j-1)
-- E1 = -em[b(q[i])], E0 = -ex[b(q[i])] (rows 1 to L only)
-- S1 = sat(sat(Fm + E1) + X1), S0 = sat(sat(Fm + E0) + X1)
-- N1 = sat(sat(Fm + E1) + X0), N0 = sat(sat(Fm + E0) + X0)
-- D1 = sat(Fd + X1), D2 = sat(Fd + X0)
-- H = sat(sat(Fm - ei[b(q[i])]) + X1) (rows 1 to L only)
+with the match and insert terms for rows 1 to L only and floor for every
+value outside a band. Column 0 has no context and takes no insertion, so at
+j = 1 the column is F(i, 0) itself. For n = t[j] the column is F(i, j-1), and
+for every other n it holds every path through column j-1 at its price in the
+edited template. We write G_n(i) for the column of base n.
 
-The band-wide maxima are taken over rows 1 to L for Sub and Ins and over
-rows 0 to L for Dl and Di. Sub(b) and Ins(b) take a row only when b = t[j]
-or m(i-1, j-1) = 1. Di takes a row only when m(i, j-1) = 1, and so does Dl
-unless t[j+1] = t[j] and j < T, where it takes every row. Hb and Hs take H
-over rows 1 to L where m(i-1, j-1) = 1, Hb where r[i] equals the base that
-the deletion puts after t[j-1] and Hs elsewhere.
+The edited column takes no insertion. It is entered from column j-1 by a
+match or a delete and left by the exit X of the original column that follows
+it: column j after a substitution, column j-1 after an insertion, which is
+the exit into column j. For a base b, a context c of the edited column and
+an exit column e, the best such path is
 
-- Sub(b) = max over i of (r[i] == b ? S1 : S0)
-- Ins(b) = max over i of (r[i] == b ? N1 : N0)
-- Dl = max of D1, Di = max of D2
+- E(b, c, e) = max over rows i of column j-1's band of
+  max(sat(sat(G_b(i) - pt[c][match] - (r[i+1] == b ? em[b(q[i+1])] : ex[b(q[i+1])])) + X(i+1, e)),
+  sat(sat(G_b(i) - pt[c][delete]) + X(i, e)))
 
-Column j-1 followed by n is priced again by P(n) = pt[c(j-1)][match] -
-pt[4 t[j-1] + n][match], added to a maximum v: R(v, n) = v where v is
-floor, n = t[j] or j = 1, and sat(v + P(n)) otherwise. P(n) cannot make a
-score positive, since v contains the old match penalty. Where Dl takes every
-row it cannot be priced again, so paths that skip the edited column are
-left out there for n other than t[j]: Dl(n) = Dl for n = t[j] or j = 1,
-floor where t[j+1] = t[j] and j < T, and R(Dl, n) otherwise. With c'(b) =
-4 b + t[j+1] (4 b + b at j = T) and c''(b) = 4 b + t[j], the nine scores are
+where the match move needs i + 1 <= L. With c'(b) = 4 b + t[j+1] (4 b + b at
+j = T) and c''(b) = 4 b + t[j], the nine scores are
 
-- sub(b) = max(sat(R(Sub(b), b) - pt[c'(b)][match]), sat(Dl(b) - pt[c'(b)][delete]))
-- ins(b) = max(sat(R(Ins(b), b) - pt[c''(b)][match]), sat(R(Di, b) - pt[c''(b)][delete]))
-- del = Dl(n) at j = 1, and for j > 1
-  max(Dl(n), sat(R(Hb, n) - pt[4 t[j-1] + n][branch]), sat(R(Hs, n) - pt[4 t[j-1] + n][stick]))
+- sub(b) = E(b, c'(b), j) for b other than t[j]
+- ins(b) = E(b, c''(b), j-1)
+- del = max over rows i of column j-1's band of sat(G_n(i) + X(i, j)), with
+  n = t[j+1], or t[T-1] at j = T
 
-Here n = t[j+1], or t[T-1] at j = T. Column 0 takes no insertion, so at j = 1
-the deletion keeps Dl alone. The deletion of one base of a run (t[j+1] =
-t[j]) keeps every path through Dl, and Hb and Hs then add nothing new, since
-column j-1 keeps its context. The substitutions there keep their match paths
-only.
+The deletion skips the edited column, and X(i, j) is the move from row i
+into column j+1 (at j = T, the end of the path at row L). sub(t[j]) is not
+an edit. It is not scored and reads as the floor. Every penalty is
+non-negative and every score is at most 0, so the result does not depend on
+the order in which a sum is taken and saturated.
+
+Each score is a score that the edited template reaches, and it lacks only
+the paths that insert in the edited column or leave the band. A pass that
+lacks the base before an error, or holds an extra base there, crosses column
+j-1 by a delete or an insertion. For example, with match 0, branch 10, stick
+15 and delete 12 in every context, em 0, ex 30 and ei 10 at quality 30, the
+draft CATGCTAGTCGAGTGCATCGA (an extra G at 11) scores -84 over eight passes:
+the draft twice, the truth CATGCTAGTCAGTGCATCGA five times and the truth
+without its C at 10 once. The pass without the C deletes in column 10, and
+against the template without the G it scores -12. The deletion of the G at
+11 sums to -62, the truth's score.
 
 The delete terms price the passes that skip the edited base. Without them a
 pass that lacks a base has to pay a mismatch and a deletion against the
 unedited template and only a deletion against the edit, and a correct base is
 removed when three of eight passes lack it.
-
-For example, with match 0, branch 10, stick 15 and delete 12 in every
-context, em 0, ex 30 and ei 10 at quality 30, the draft CAACTAAGAGGCCTGGA
-scores -279 over eight passes: the draft itself five times,
-CAGAAAAACAGGCTGCGA, CAACACTAAGAGTGCCTGGA and CAAACTAAAGGCCTGGCA. Every
-single edit scores lower. An A inserted ahead of position 4 gives -281, since
-the second of those passes inserts a C after column 3, which pays the branch
-penalty while a C follows and the stick penalty once the new A does. With
-column 3 kept in the draft's context (A, C), the same paths would score -276,
-a gain of 3, and the window would take that insertion and remove it again in
-turn until its round limit.
 
 The scores of a position leave the partition in two cycles of five:
 sub(A), sub(C), sub(G), sub(T), del in the first, ins(A) to ins(T) and the
@@ -271,11 +247,12 @@ gain(j) > gain(j+1) and gain(j) >= gain(j-1), where gain(0) and gain(T+1) do
 not block. This picks exactly one position in a run of equal gains (a
 homopolymer) and never two neighbours.
 
-Gains are measured from S because sub(t[j]) leaves out the paths that insert
-in column j and can lie well below S. For example, with match 0, branch 10,
-stick 15 and delete 12 in every context, em 0, ex 30 and ei 10 at quality 30,
-the draft GCTTGACCTGACGTGATA scores S = -305 over eight passes whose best
-paths insert a C in column 1. At position 1 sub(G) sums to -342 and ins(C) to
+Gains are measured from S because the paths that insert nothing in column j,
+which an edited column would count for t[j], can lie well below S. For
+example, with match 0, branch 10, stick 15 and delete 12 in every context,
+em 0, ex 30 and ei 10 at quality 30, the draft GCTTGACCTGACGTGATA scores
+S = -305 over eight passes whose best paths insert a C in column 1. Its paths
+that insert nothing in column 1 sum to -342, and at position 1 ins(C) sums to
 -334, the score of the template with that C, so gain(1) = -29.
 
 Each candidate sum is a score that the edited template reaches, so a
@@ -309,9 +286,9 @@ dropped one included.
 For example, with match 1, branch 10, stick 24 and delete 18 where a base
 equals its successor and 22 elsewhere, em 3, ex 26 and ei 6 at quality 30,
 the draft TGACTGAGGAAAGGAGGGAAGCA scores S = -1377 over eight passes. Round 1
-chooses the deletions of the G at 14 and of the G at 17, each with a gain of
+chooses the deletions of the G at 14 and of the G at 18, each with a gain of
 19. Either alone gives -1358, but both give -1382, so round 2 drops that
-template and round 3 scores the draft without the G at 17. With a round limit
+template and round 3 scores the draft without the G at 18. With a round limit
 of 2, round 1 applies only that deletion.
 
 The window is finished when the round was the limit, or when it has nothing
@@ -362,17 +339,16 @@ one addition of a precomputed term to each of the three predecessors and a
 saturating three-way compare-select, in one cycle.
 
 Completed columns are written to the forward store, four 256x128 SRAMs
-holding column j at address j, each cell as its 16-bit score and its match
-kind, seven cells a macro, through short per-macro stages that follow the
-wavefront.
+holding column j at address j, each cell as its 16-bit score, seven cells a
+macro, through short per-macro stages that follow the wavefront.
 
 The backward pass runs the same array mirrored, two cycles a column, and
-hands each column's exits X to the candidate scorer. The scorer reads
-forward column j-1 from the store, forms the per-cell terms and carries seven
-band-wide maxima from lane to lane along the backward wavefront, twice per
-position. Four are selected by base, one holds the delete terms, and two hold
-the deletion's insertion terms. The details are in the section on the aligner
-microarchitecture.
+hands each column's exits X to the candidate scorer. While the array computes
+column j-1, the scorer reads forward column j-2 from the store, computes
+column j-1 again for each base that an edit at j puts after it, and carries
+the paths to the edited column and four band-wide maxima from lane to lane
+along the backward wavefront, once for each group of position j. The details
+are in the section on the aligner microarchitecture.
 
 The subread buffer (128x64 SRAM) holds the current and the next subread in two
 halves. Subread bases enter the array at cell W-1 with their emission
@@ -403,9 +379,9 @@ output times of one window polished with a round limit of 2 and of 1.
 Part of a slot (T = 256, W = 24, s = 8)        Cycles
 =============================================  =====================
 Forward pass, 2T + s + 3W/2 + 16               572
-Backward pass and scorer, 2T + s + 2W + 24     592
+Backward pass and scorer, 2T + s + 2W + 26     594
 Handover between passes and slots              5
-Slot                                           1,169
+Slot                                           1,171
 =============================================  =====================
 
 The forward and backward terms are the partition's measured pass times (see
@@ -415,7 +391,7 @@ backward pass because it may have to load every row. The backward wavefront
 starts at cell W-1 only after that cell has finished forward column T, so
 its fill cannot hide in the forward drain, and the backward pass runs at two
 cycles a column to stay within the goal. Two slots and the selector's tail
-of 14 cycles give 2,352 cycles at s = 8 against the goal of 2,750. With a
+of 14 cycles give 2,356 cycles at s = 8 against the goal of 2,750. With a
 round limit of 2 the first round is the one before the limit, so the measured
 figure also holds that round's single-edit walk of about 280 cycles.
 
@@ -631,11 +607,14 @@ Precompute, cell k             match candidate sat(F + match term), insert and
                                delete terms, row moved into the cell
 Compute, cell k                insert and delete candidates, three-way maximum,
                                score and exit registers of the cell
-Scorer lane, two cycles later  terms of one candidate group of the cell's row
-Scorer fold                    terms folded into the running maxima of the lane
-Final subtract                 the new price of column j-1 and the transition
-                               penalties of the edited contexts, after lane W-1
-Final compare                  candidate scores, then the ``scr_`` pin registers
+Scorer entry, cell k           group 0 exit one cycle after the compute cycle, then
+                               the entries from column j-2 and the row one cycle
+                               later
+Scorer chain, cell k           group 0 three cycles and group 1 four cycles after
+                               the compute cycle: paths to the edited column and
+                               their fold into the running maxima
+Final stage                    the delete offsets taken off, the floor applied,
+                               then the ``scr_`` pin registers
 =============================  ======================================================
 
 Each cell keeps one score register, its exit register X and its row. The
@@ -697,14 +676,14 @@ with W + 8.
 Forward store
 -------------
 
-Column j is stored at address j, for columns 0 to T-1. Each cell takes 17
-bits, its score and its match kind, and each 128-bit macro holds seven cells,
-so the four macros hold up to 28 (W = 24 uses 7, 7, 7 and 3). Column 0 is
-written from the start values by a store-only column that passes the array
-ahead of column 1. Column T is not needed by the scorer and is not written.
-The cells of one macro finish a column one cycle apart. Each field waits in
-stages that load on the compute strobe of the cell two places up, and the
-macro is written in the cycle after its top cell finishes the column.
+Column j is stored at address j, for columns 0 to T-1. Each cell takes its
+16-bit score, and each 128-bit macro holds seven cells, so the four macros
+hold up to 28 (W = 24 uses 7, 7, 7 and 3). Column 0 is written from the
+start values by a store-only column that passes the array ahead of column 1.
+Column T is not needed by the scorer and is not written. The cells of one
+macro finish a column one cycle apart. Each field waits in stages that load
+on the compute strobe of the cell two places up, and the macro is written in
+the cycle after its top cell finishes the column.
 
 =========================  ==================  ==============================
 Cell of the macro (0-6)    Stages to write     Stages to read
@@ -721,70 +700,90 @@ read twice per column, once for each parity of cells, and every field
 reaches its scorer lane in the lane's own slot. A macro with fewer than
 seven cells uses the same rule with its own top cell.
 
-The compute stage takes the match kind from its comparisons: the match
-candidate is over the delete candidate and the insert candidate is not over
-the match candidate. The start values count as match kind.
-
 Candidate scorer
 ----------------
 
-Lane p of the scorer works with band cell p in the backward pass. In the two
-cycles after the cell has computed column j it forms the terms of group 1 of
-position j+1 and then of group 0 of position j, both for the row of the cell
-at column j. Group 1 uses X(i, j) with the forward column j and group 0 uses
-X(i, j) with the forward column j-1. Each lane keeps the forward score of
-its field (fetched) and the same value one cycle later (previous), and its
-operands come from itself and its neighbours by the shift of column j. Each
-band pair gives its two lanes that shift from a register of its own, loaded
+Position j is scored while the backward pass computes column j-1, since
+every edit at j changes the base after t[j-1] and column j-1 is the one that
+has to be computed again. Lane p works with array cell p, which holds band
+cell W-1-p of column j-1 (row i). The forward store delivers column j-2 in
+that column's slot, so the lane has both entries of its row, and the exits
+of columns j-1 and j are in the array's exit registers.
+
+The new column G_n is a forward recurrence, whose insertions run up the
+rows, while the backward wavefront runs down them. We therefore turn it
+round. With Q(i) the best score from cell (i, j-1) of the edited template to
+the end, without the cell's own entry,
+
+- Q(i) = max(X(i, e) - pt[c][delete], X(i+1, e) - pt[c][match] - emission(i+1), Q(i+1) + I(i+1))
+- a candidate is the maximum over i of A_n(i) + Q(i), with
+  A_n(i) = max(F(i-1, j-2) + M(i), F(i, j-2) + D)
+
+where c and e are the edited context and exit column and I, M and D are the
+terms of column j-1 in the context 4 t[j-1] + n. This gives the scores of
+the specification, since G_n(i) + Q(i) is the best path through cell
+(i, j-1). Q(i+1) + I(i+1) and the match term of row i+1 come from the lane
+of row i+1, one cycle ahead in the wavefront, so Q runs down the lanes beside
+the running maxima.
+
+Each lane has five slots: sub(b) in group 0 and ins(b) in group 1 for b = A
+to T with n = b, and the deletion in group 0, whose Q has no match term. Per
+cycle and slot it takes Q = max(X, P) with P from the lane above, passes
+P = max(X - emission + offset, Q - I) to the lane below and folds A + Q into
+the slot's running maximum. To keep the slot's terms free of the delete
+penalties, every Q carries pt[c][delete] and every A carries
+pt[4 t[j-1] + n][delete], so the lanes add only the offsets
+pt[c][delete] - pt[c][match] and pt[4 t[j-1] + n][delete] -
+pt[4 t[j-1] + n][match], and the final stage takes both penalties off again.
+Since every term is at most 0 and a floor operand leaves a sum at or below
+the floor once the offsets are taken off, the sums need no saturation until
+the final stage. They are 18 bits wide.
+
+The lane's stages, counted from the compute cycle of its cell for column
+j-1:
+
+=================  ===============================================================
+Cycle              Work
+=================  ===============================================================
+compute            own exit X(i, j) copied before the cell overwrites it
++1                 group 0 exit X(i, j) taken from the cell that holds it (below)
++2                 group 1 exit X(i, j-1), the row, and A for each base n
++3                 group 0 chain and fold
++4                 group 1 chain and fold
+=================  ===============================================================
+
+X(i, j) of the lane's row is in cell p + 1 + delta(j): its own copy for
+delta(j) = -1, and the exit registers of cells p+1 and p+2 for 0 and +1,
+which compute column j-1 one and two cycles later. Each lane keeps delta(j)
+from the column before. The entries come from column j-2 in the store by
+delta(j-1), from lane p+1 (fetched) and the one-cycle copies (previous) of
+lanes p, p-1 and p-2:
+
+=========  ========================  ========================
+delta      F(i-1, j-2)               F(i, j-2)
+=========  ========================  ========================
+-1         fetched of lane p+1       previous of lane p
+0          previous of lane p        previous of lane p-1
++1         previous of lane p-1      previous of lane p-2
+=========  ========================  ========================
+
+Each band pair gives its two lanes delta from a register of its own, loaded
 one cycle ahead from the same sources as the pair's column register, so the
-operand selects do not wait on the column register's fanout.
+operand selects do not wait on the column register's fanout. The row above
+the band top enters lane 0's group 0 chain, because its exit in column j is
+in that column's band unless delta(j) is -1. At j = 1 the lanes take
+F(i, 0) itself, kept from column 1's fetch, and no insertion.
 
-================  ========================  ========================
-Group, delta      F(i-1, .)                 F(i, .)
-================  ========================  ========================
-group 1           fetched of lane p+1       previous of lane p
-group 0, -1       fetched of lane p+1       previous of lane p
-group 0, 0        previous of lane p        previous of lane p-1
-group 0, +1       previous of lane p-1      previous of lane p-2
-================  ========================  ========================
-
-A lane forms F(i-1) + X - em, F(i-1) + X - ex, F(i-1) + X - ei and F(i) + X
-in one cycle and, in the next, selects by the subread base and folds four
-base maxima, the delete maximum and the two insertion maxima into the seven
-running maxima from lane p-1. The terms are kept as 18-bit sums without
-saturation. A term that is greater than a running maximum is above the floor
-and fits its 16 bits, so the maxima are the ones that saturated terms would
-give. A term that does not count leaves the running maximum unchanged, so its
-count gates the select after the comparison rather than the term before it.
-A base term counts only where it
-is the position's own base (t[j+1] for group 1, t[j] for group 0) or its
-F(i-1) is of the match kind. The delete term counts where its F(i) is of the
-match kind, and for every row in group 0 when t[j+1] = t[j] below column T.
-The insertion term counts where its F(i-1) is of the match kind, in the
-branch maximum when the subread base is the deletion's n and in the stick
-maximum otherwise. Each band pair gives its lanes t[j], n and the flag of the
-backward pass's first column from registers that each cell loads at its
-compute strobe, since the next column can enter the pair two cycles later.
-Here n is t[j+1] except in the first backward column, which carries t[T-1]
-in its match base. That column takes no match move, and pass control keeps
-t[T-1] from the column T flit of the forward pass.
-
-For group 1, the rows of column j that are not in column j+1's band fold the
-floor. That is lane W-1 unless delta(j+1) is -1, and also lane W-2 when it
-is +1.
-
-The final stage after lane W-1 prices column p-1 again, adds the transition
-penalties of the edited contexts and drives ``scr_``. Both groups of a slot
-use t[j+1] for the edited context, except 4 b + b for group 0 at j = T. The
-new price P(n) and the penalties are looked up one cycle ahead of each group,
-while group 1 folds and while it leaves the top lane, and added to each
-maximum in one sum. For group 0 that lookup needs t[j-1], which is the base
-of the column in the top pair at that time, because columns enter the array
-two or three cycles apart. The two insertion maxima take P(n) and the branch
-or stick penalty of 4 t[j-1] + n in the same way, and are held at the floor
-for group 1 and at j = 1. The deletion and both insertion sums are then
-compared at once in the output cycle, so that compare is no deeper than the
-one of sub(b) and ins(b).
+The constants of a column (offsets of four entry contexts and four edited
+contexts, branch and stick penalties of the four contexts 4 t[j-1] + n, the
+deletion's base and the flags of positions 1 and T) are looked up once, as
+the column reaches lane 0, and shift through one register a lane in step
+with the wavefront: one chain for the entry stage and one that carries group
+0's and then group 1's constants with the column's bases to the final stage.
+The final stage takes the delete penalties off each maximum (two for a
+substitution or an insertion, one for the deletion) and applies the floor. Group 1 carries the pass score F(L, T) in place of the deletion.
+Nothing is scored in the first backward column, and position 1 leaves with
+column 0.
 
 Timing of a pass
 ----------------
@@ -800,7 +799,7 @@ store. A later first flit delays ``ctl_done`` by the same number of cycles.
 Pass                   Cycles                  T = 256, s = 8, W = 24
 =====================  ======================  ========================
 Forward                2T + s + 3W/2 + 16      572
-Backward               2T + s + 2W + 24        592
+Backward               2T + s + 2W + 26        594
 =====================  ======================  ========================
 
 Subread buffer
@@ -844,8 +843,15 @@ Cell row                      pass start, a fill step, or the cell's          W
                               store-only
 Cell score                    pass start or the cell's compute strobe         W
 Cell exit                     the cell's compute strobe                       W
-Lane forward score            the lane's compute strobe                       W
-Scorer rows above the band    compute strobe of cell W-2, of cell W-1         2
+Lane forward score            the lane's compute strobe, except in column 0   W
+Lane exit copy                the lane's compute strobe                       W
+Lane group 0 exit             one cycle after the lane's compute strobe       W
+Lane entry stage              two cycles after the lane's compute strobe      W
+Scorer lead column and top    compute strobe of cell 0, of cell W-1           2
+row
+Scorer constant stages        one cycle after cell 0's compute strobe (entry  3
+                              stage), two cycles after (lead copy), two or
+                              three cycles after (chain stage)
 Forward store stages          one compute strobe, shared by every write and   one per strobe that
                               read stage that loads on it                     loads a stage (20 at
                                                                               W = 24)

@@ -168,9 +168,6 @@ class PassResult:
         em = self.tables.emission
         r, q = self.bases, self.quals
         F = [[FLOOR] * W for _ in range(T + 1)]
-        # Cells whose score came from the match move: greater than the delete move and
-        # not below the insert move. Column 0 has no moves and counts as match.
-        kinds = [[True] * W] + [[False] * W for _ in range(T)]
         k0 = -self.low[0]
         if 0 <= k0 < W:
             F[0][k0] = 0
@@ -190,7 +187,6 @@ class PassResult:
                 if i < 0 or i > L:
                     continue
                 best = FLOOR
-                match_kind = False
                 kp = i - previous_low
                 if 0 <= kp < W:
                     best = sat(previous[kp] + d_term)
@@ -203,17 +199,13 @@ class PassResult:
                         candidate = sat(previous[kp - 1] + m_term)
                         if candidate > best:
                             best = candidate
-                            match_kind = True
                     if k >= 1:
                         i_term = -((p_branch if base == tn else p_stick) + em[3 * bin_ + EMIT_INSERT])
                         candidate = sat(column[k - 1] + i_term)
                         if candidate > best:
                             best = candidate
-                            match_kind = False
                 column[k] = best
-                kinds[j][k] = match_kind
         self.F = F
-        self.match_kind = kinds
 
     def _backward(self):
         T, L, W = self.T, self.L, self.width
@@ -275,100 +267,82 @@ class PassResult:
         self.B = B
         self.X = X
 
-    def kind(self, i, j):
-        k = i - self.low[j]
-        return 0 <= k < self.width and self.match_kind[j][k]
-
     def candidates(self, j):
         """Nine scores of position j: sub(A..T), del, ins(A..T)."""
-        L, W, T = self.L, self.width, self.T
+        T = self.T
         pt = self.tables.transition
-        em = self.tables.emission
-        r, q = self.bases, self.quals
         tj = self.t(j)
         tn = self.t(j + 1)
-        # Band-wide maxima by candidate base. For a base other than t[j], only forward
-        # cells of the match kind count, since column j-1 is priced again below. Of the
-        # delete maxima, Dl counts every cell where t[j+1] = t[j] (j < T), and Di never
-        # does.
-        homopolymer = tn == tj and j < T
         # A deletion puts t[j+1] after t[j-1], or makes t[T-1] the last base
         after = tn if j < T else self.t(T - 1) if T > 1 else tj
-        sub_max = [FLOOR] * 4
-        ins_max = [FLOOR] * 4
-        dl = di = FLOOR
-        # A pass that holds the deleted base inserts it in column j-1 after a
-        # match-kind cell, by the branch move where it reads the new successor and
-        # by the stick move otherwise.
-        held = [FLOOR] * 2
-        low = self.low[j]
-        for k in range(W):
-            i = low + k
-            if i < 0 or i > L:
-                continue
-            fm = self.value(self.F, i - 1, j - 1)
-            fd = self.value(self.F, i, j - 1)
-            fm_match = self.kind(i - 1, j - 1)
-            fd_match = self.kind(i, j - 1)
-            x1 = self.X[j][k]
-            x0 = self.value(self.X, i, j - 1)
-            if i >= 1:
-                bin_ = q[i - 1] >> 2
-                base = r[i - 1]
-                a1 = sat(fm - em[3 * bin_ + EMIT_MATCH])
-                a0 = sat(fm - em[3 * bin_ + EMIT_MISMATCH])
-                s1 = sat(a1 + x1)
-                s0 = sat(a0 + x1)
-                n1 = sat(a1 + x0)
-                n0 = sat(a0 + x0)
-                for b in range(4):
-                    if b != tj and not fm_match:
-                        continue
-                    value = s1 if base == b else s0
-                    if value > sub_max[b]:
-                        sub_max[b] = value
-                    value = n1 if base == b else n0
-                    if value > ins_max[b]:
-                        ins_max[b] = value
-                if fm_match:
-                    value = sat(sat(fm - em[3 * bin_ + EMIT_INSERT]) + x1)
-                    move = 0 if base == after else 1
-                    held[move] = max(held[move], value)
-            if fd_match or homopolymer:
-                dl = max(dl, sat(fd + x1))
-            if fd_match:
-                di = max(di, sat(fd + x0))
-
-        # Column j-1 followed by base n in place of t[j]: its match move priced again
-        if j == 1:
-            prior = [0] * 4
-        else:
-            tp = self.t(j - 1)
-            prior = [pt[4 * (4 * tp + tj) + MATCH] - pt[4 * (4 * tp + n) + MATCH] for n in range(4)]
-
-        def again(value, n):
-            if j == 1 or n == tj or value == FLOOR:
-                return value
-            return sat(value + prior[n])
-
-        def deleted(n):
-            if j > 1 and n != tj and homopolymer:
-                return FLOOR
-            return again(dl, n)
-
+        columns = [self.recomputed(j, n) for n in range(4)]
         sub = []
         ins = []
         for b in range(4):
             c = 4 * b + (b if j == T else tn)
-            sub.append(max(sat(again(sub_max[b], b) - pt[4 * c + MATCH]), sat(deleted(b) - pt[4 * c + DELETE])))
+            if b == tj:
+                # The template's own base is not an edit and is not scored
+                sub.append(FLOOR)
+            else:
+                sub.append(self.edited(columns[b], j, j, b, pt[4 * c + MATCH], pt[4 * c + DELETE]))
             c = 4 * b + tj
-            ins.append(max(sat(again(ins_max[b], b) - pt[4 * c + MATCH]), sat(again(di, b) - pt[4 * c + DELETE])))
-        deletion = deleted(after)
-        if j > 1:
-            c = 4 * self.t(j - 1) + after
-            for move, penalty in enumerate((pt[4 * c + BRANCH], pt[4 * c + STICK])):
-                deletion = max(deletion, sat(again(held[move], after) - penalty))
+            ins.append(self.edited(columns[b], j, j - 1, b, pt[4 * c + MATCH], pt[4 * c + DELETE]))
+        low = self.low[j - 1]
+        deletion = FLOOR
+        for k, score in enumerate(columns[after]):
+            deletion = max(deletion, sat(score + self.value(self.X, low + k, j)))
         return sub + [deletion] + ins
+
+    def recomputed(self, j, n):
+        """Band of column j-1 followed by base n, computed from column j-2."""
+        if j == 1:
+            return list(self.F[0])
+        L, W = self.L, self.width
+        pt = self.tables.transition
+        em = self.tables.emission
+        r, q = self.bases, self.quals
+        tp = self.t(j - 1)
+        c = 4 * tp + n
+        p_match = pt[4 * c + MATCH]
+        p_branch = pt[4 * c + BRANCH]
+        p_stick = pt[4 * c + STICK]
+        d_term = -pt[4 * c + DELETE]
+        low = self.low[j - 1]
+        column = [FLOOR] * W
+        for k in range(W):
+            i = low + k
+            if i < 0 or i > L:
+                continue
+            best = sat(self.value(self.F, i, j - 2) + d_term)
+            if i >= 1:
+                base = r[i - 1]
+                bin_ = q[i - 1] >> 2
+                emit = em[3 * bin_ + (EMIT_MATCH if base == tp else EMIT_MISMATCH)]
+                best = max(best, sat(self.value(self.F, i - 1, j - 2) - (p_match + emit)))
+                if k >= 1:
+                    i_term = -((p_branch if base == n else p_stick) + em[3 * bin_ + EMIT_INSERT])
+                    best = max(best, sat(column[k - 1] + i_term))
+            column[k] = best
+        return column
+
+    def edited(self, column, j, exit_column, b, p_match, p_delete):
+        """Paths from the recomputed column j-1 through one column of base b,
+        entered by a match or a delete and left by the exits of exit_column."""
+        L = self.L
+        em = self.tables.emission
+        r, q = self.bases, self.quals
+        low = self.low[j - 1]
+        best = FLOOR
+        for k, score in enumerate(column):
+            i = low + k
+            if i < 0 or i > L:
+                continue
+            best = max(best, sat(sat(score - p_delete) + self.value(self.X, i, exit_column)))
+            if i + 1 <= L:
+                bin_ = q[i] >> 2
+                emit = em[3 * bin_ + (EMIT_MATCH if r[i] == b else EMIT_MISMATCH)]
+                best = max(best, sat(sat(score - (p_match + emit)) + self.value(self.X, i + 1, exit_column)))
+        return best
 
 
 def align(template, bases, quals, tables, span, width=DEFAULT_WIDTH):

@@ -152,6 +152,7 @@ def pass_cases(rng, width):
     cases["pass_steep"] = steep_pass(rng, width)
     cases["pass_context"] = context_pass(random.Random(3232))
     cases["pass_held"] = held_pass(random.Random(3535))
+    cases["pass_crossing"] = crossing_pass(width)
     return {name: pass_words(*case, width) for name, case in cases.items()}
 
 
@@ -403,6 +404,39 @@ def held_base_window(holders):
     passes = [draft if n in holders else truth for n in range(1, 9)]
     reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
     return model.encode_bases(draft), reads, model.encode_bases(truth)
+
+
+CROSSING_DRAFTS = {
+    "A": ("CATGCTAGTCGAGTGCATCGA", "dttttdst"),
+    "B": ("CATGCTAGTCGAGTGCATCGA", "dtdttdss"),
+    "C": ("CATGCTAGTCTGTGCATCGA", "dtdttdss"),
+    "D": ("CATGCTAGTCGTGCATCGA", "dtdttdss"),
+}
+
+
+def crossing_window(name):
+    """A draft with one error at position 11 of CATGCTAGTCAGTGCATCGA (an extra G in A and B,
+    the A read as T in C, the A missing in D) and eight passes at quality 30, each the
+    draft (d), the truth (t) or the truth without its C at 10 (s). Against the truth, an s
+    pass crosses column 10 by a delete. Window A is scored under settled_tables(), the
+    others under the default tables."""
+    truth = "CATGCTAGTCAGTGCATCGA"
+    draft, order = CROSSING_DRAFTS[name]
+    texts = {"d": draft, "t": truth, "s": truth[:9] + truth[10:]}
+    reads = [(model.encode_bases(texts[kind]), [30] * len(texts[kind])) for kind in order]
+    tables = settled_tables() if name == "A" else model.default_tables()
+    return model.encode_bases(draft), reads, model.encode_bases(truth), tables
+
+
+def crossing_pass(width):
+    """The s pass of window A against its draft, which is two bases longer. After the
+    deletion of the G at 11 its best path deletes in column 10."""
+    draft, reads, truth, tables = crossing_window("A")
+    bases, quals = reads[6]
+    deletion = model.align(draft, bases, quals, tables, 2, width).candidates(11)[4]
+    check(deletion == model.align(truth, bases, quals, tables, 2, width).score() == -12,
+          "pass_crossing: the deletion of the G at 11 must score as the truth, -12")
+    return draft, bases, quals, tables, 2
 
 
 def shared_passes_window():
@@ -670,6 +704,16 @@ def link_cases(width):
     case.config(tables)
     draft, reads, truth = held_base_window({1, 3, 6})
     case.window(0x7109, 4, draft, reads, truth)
+    # One error after column 10 and passes that cross that column by a delete or an
+    # insertion against the truth. Each window must end as the truth after two rounds.
+    for identifier, name in zip(range(0x7110, 0x7114), "ABCD"):
+        draft, reads, truth, crossing_tables = crossing_window(name)
+        if name in "AB":
+            case.config(crossing_tables)
+        window = model.polish(draft, reads, crossing_tables, 4, width)
+        check(window.template == truth and window.rounds == 2 and not window.limit_reached,
+              "limit: crossing window %s must end as the truth after two rounds" % name)
+        case.window(identifier, 4, draft, reads, truth)
     cases.append(case)
 
     rng = random.Random(6001)
@@ -774,12 +818,15 @@ def expect(name, reports):
         check(windows[0].limit_reached and windows[0].pending > 0, "limit must stop with edits pending")
         check(all(w.rounds == 1 and w.pending == 0 for w in windows[1:5]),
               "limit: the settled draft must come back after one round")
-        check(windows[5].limit_reached and windows[5].history[0].applied == [17],
+        check(windows[5].limit_reached and windows[5].history[0].applied == [18],
               "limit: the round ahead of the limit must apply one deletion")
         check(windows[6].history[1].reverted and not windows[6].limit_reached,
               "limit: the round after both deletions must go back and the window settle")
-        check(all(w.rounds == 2 and not w.limit_reached and len(w.template) == 20 for w in windows[7:]),
+        check(all(w.rounds == 2 and not w.limit_reached and len(w.template) == 20 for w in windows[7:9]),
               "limit: the extra G must be deleted in the first of two rounds")
+        check(len(windows) == 13 and all(w.rounds == 2 and not w.limit_reached and w.pending == 0
+                                         and len(w.template) == 20 for w in windows[9:]),
+              "limit: each crossing window must be mended in the first of two rounds")
     if name == "config":
         check(windows[0].qualities != windows[1].qualities, "config tables must change the output")
         check(63 in windows[2].qualities, "config must reach the largest quality")

@@ -214,7 +214,6 @@ module ccs_aligner
   logic               fill;
   logic               fill_pending;
   logic signed [15:0] score [W];
-  logic [W-1:0]       match_kind;
   logic signed [15:0] exit_score [W];
   row_t               row [W];
   logic [W-1:0]       prefetch_strobe;
@@ -223,9 +222,8 @@ module ccs_aligner
   logic [W-1:0]       group1_strobe;
   logic signed [1:0]  scorer_delta [W/2];
   logic [1:0]         scorer_base [W];
-  logic [1:0]         scorer_next [W];
-  logic [W-1:0]       scorer_first;
-  logic signed [1:0]  top_compute_delta;
+  logic [W-1:0]       scorer_last;
+  column_t            lead_column;
   logic               top_compute_last;
   column_t            top_column;
 
@@ -244,7 +242,6 @@ module ccs_aligner
     .column_in         (column),
     .entry_row         (entry_row),
     .score             (score),
-    .match_kind        (match_kind),
     .exit_score        (exit_score),
     .row               (row),
     .prefetch_strobe   (prefetch_strobe),
@@ -253,9 +250,8 @@ module ccs_aligner
     .group1_strobe     (group1_strobe),
     .scorer_delta      (scorer_delta),
     .scorer_base       (scorer_base),
-    .scorer_next       (scorer_next),
-    .scorer_first      (scorer_first),
-    .top_compute_delta (top_compute_delta),
+    .scorer_last       (scorer_last),
+    .lead_column       (lead_column),
     .top_compute_last  (top_compute_last),
     .top_column        (top_column)
   );
@@ -377,7 +373,6 @@ module ccs_aligner
 
   // Forward store
   logic signed [15:0] fetch_score [W];
-  logic [W-1:0]       fetch_kind;
 
   ccs_forward_store #(
     .BAND_WIDTH (W)
@@ -388,11 +383,9 @@ module ccs_aligner
     .backward        (backward),
     .template_length (template_length),
     .score           (score),
-    .match_kind      (match_kind),
     .prefetch_strobe (prefetch_strobe),
     .compute_strobe  (compute_strobe),
-    .fetch_score     (fetch_score),
-    .fetch_kind      (fetch_kind)
+    .fetch_score     (fetch_score)
   );
 
   // Candidate scorer
@@ -416,15 +409,12 @@ module ccs_aligner
     .row               (row),
     .entry_row         (entry_row[0]),
     .fetch_score       (fetch_score),
-    .fetch_kind        (fetch_kind),
     .scorer_base       (scorer_base),
-    .scorer_next       (scorer_next),
-    .scorer_first      (scorer_first),
+    .scorer_last       (scorer_last),
     .compute_strobe    (compute_strobe),
     .group1_strobe     (group1_strobe),
     .scorer_delta      (scorer_delta),
-    .top_compute_delta (top_compute_delta),
-    .top_column        (top_column),
+    .lead_column       (lead_column),
     .pass_score        (pass_score),
     .score_valid       (score_valid),
     .score_group       (score_group),

@@ -16,7 +16,6 @@ module ccs_band_array
   input  column_t               column_in,
   input  row_t                  entry_row [2],
   output logic signed [15:0]    score [BAND_WIDTH],
-  output logic [BAND_WIDTH-1:0] match_kind,
   output logic signed [15:0]    exit_score [BAND_WIDTH],
   output row_t                  row [BAND_WIDTH],
   output logic [BAND_WIDTH-1:0] prefetch_strobe,
@@ -25,9 +24,8 @@ module ccs_band_array
   output logic [BAND_WIDTH-1:0] group1_strobe,
   output logic signed [1:0]     scorer_delta [BAND_WIDTH/2],
   output logic [1:0]            scorer_base [BAND_WIDTH],
-  output logic [1:0]            scorer_next [BAND_WIDTH],
-  output logic [BAND_WIDTH-1:0] scorer_first,
-  output logic signed [1:0]     top_compute_delta,
+  output logic [BAND_WIDTH-1:0] scorer_last,
+  output column_t               lead_column,
   output logic                  top_compute_last,
   output column_t               top_column
 );
@@ -46,10 +44,8 @@ module ccs_band_array
     row_t               row_up [2];
     logic signed [15:0] pair_score [2];
     logic [1:0]         pair_base [2];
-    logic [1:0]         pair_next [2];
     logic signed [15:0] pair_exit [2];
     row_t               pair_row [2];
-    logic signed [1:0]  compute_delta;
     logic               compute_last;
 
     if (m == 0) begin : g_first
@@ -63,7 +59,6 @@ module ccs_band_array
       assign above[1] = FLOOR;
       assign row_up[0] = entry_row[0];
       assign row_up[1] = entry_row[1];
-      assign top_compute_delta = compute_delta;
       assign top_compute_last = compute_last;
       assign top_column = pair_column[m+1];
     end else begin : g_inner_above
@@ -90,7 +85,6 @@ module ccs_band_array
       .score_above       (above),
       .row_above         (row_up),
       .score             (pair_score),
-      .match_kind        (match_kind[2*m+1:2*m]),
       .exit_score        (pair_exit),
       .row               (pair_row),
       .prefetch_strobe   (prefetch_strobe[2*m+1:2*m]),
@@ -99,9 +93,7 @@ module ccs_band_array
       .group1_strobe     (group1_strobe[2*m+1:2*m]),
       .scorer_delta      (scorer_delta[m]),
       .scorer_base       (pair_base),
-      .scorer_next       (pair_next),
-      .scorer_first      (scorer_first[2*m+1:2*m]),
-      .compute_delta     (compute_delta),
+      .scorer_last       (scorer_last[2*m+1:2*m]),
       .compute_last      (compute_last)
     );
 
@@ -113,8 +105,8 @@ module ccs_band_array
     assign row[2*m+1] = pair_row[1];
     assign scorer_base[2*m] = pair_base[0];
     assign scorer_base[2*m+1] = pair_base[1];
-    assign scorer_next[2*m] = pair_next[0];
-    assign scorer_next[2*m+1] = pair_next[1];
   end
+
+  assign lead_column = pair_column[1];
 
 endmodule

@@ -2,7 +2,7 @@
 // Cell 2m and cell 2m+1 work one cycle apart on the same column, so a single
 // precompute stage (match candidate, insert and delete terms) and a single
 // compute stage (two saturating subtractions and the three-way maximum) serve
-// both. Each cell keeps its latest score with its match kind, its exit score
+// both. Each cell keeps its latest score, its exit score
 // and its subread row, and every register group with a load strobe has its own
 // clock gate.
 module ccs_band_pair
@@ -24,7 +24,6 @@ module ccs_band_pair
   input  logic signed [15:0] score_above [2],
   input  row_t               row_above [2],
   output logic signed [15:0] score [2],
-  output logic [1:0]         match_kind,
   output logic signed [15:0] exit_score [2],
   output row_t               row [2],
   output logic [1:0]         prefetch_strobe,
@@ -33,9 +32,7 @@ module ccs_band_pair
   output logic [1:0]         group1_strobe,
   output logic signed [1:0]  scorer_delta,
   output logic [1:0]         scorer_base [2],
-  output logic [1:0]         scorer_next [2],
-  output logic [1:0]         scorer_first,
-  output logic signed [1:0]  compute_delta,
+  output logic [1:0]         scorer_last,
   output logic               compute_last
 );
 
@@ -190,7 +187,7 @@ module ccs_band_pair
     compute_last <= column.last;
   end
 
-  assign compute_delta = compute_shift;
+  assign scorer_last = {2{compute_last}};
 
   // The scorer's shift is the compute shift while the pair computes and the
   // column's shift otherwise. We register it one cycle ahead from the same
@@ -204,15 +201,11 @@ module ccs_band_pair
     end
   end
 
-  // Bases of the column for the scorer lanes, t[j] and the base that a deletion
-  // of t[j] puts after t[j-1] in a backward pass (t[j+1], or t[T-1] at j = T),
-  // and whether it is the pass's first column (j = T there). The next column
-  // can load two cycles after this one, so each cell takes its copy at its
-  // compute strobe and keeps it through its two groups.
+  // Base of the column for the scorer lanes. The next column can load two
+  // cycles after this one, so each cell takes its copy at its compute strobe
+  // and keeps it until its entry stage.
   logic       base_stage_clk;
   logic [1:0] base_stage;
-  logic [1:0] next_stage;
-  logic       first_stage;
 
   ccs_clock_gate u_base_stage_gate (
     .clk       (core_clk),
@@ -223,8 +216,6 @@ module ccs_band_pair
 
   always_ff @(posedge base_stage_clk) begin
     base_stage <= column.base;
-    next_stage <= column.match_block ? column.match_base : column.next_base;
-    first_stage <= column.match_block;
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_lane_base
@@ -239,8 +230,6 @@ module ccs_band_pair
 
     always_ff @(posedge lane_base_clk) begin
       scorer_base[c] <= base_stage;
-      scorer_next[c] <= next_stage;
-      scorer_first[c] <= first_stage;
     end
   end
 
@@ -255,8 +244,6 @@ module ccs_band_pair
   logic               match_over_delete;
   logic               match_over_insert;
   logic               delete_over_insert;
-  logic               insert_over_match;
-  logic               best_match;
   logic signed [17:0] exit_wide;
   logic signed [17:0] best_wide;
   logic signed [15:0] exit_value;
@@ -277,8 +264,6 @@ module ccs_band_pair
   assign match_over_delete = match_wide > delete_wide;
   assign match_over_insert = match_wide > insert_wide;
   assign delete_over_insert = delete_wide > insert_wide;
-  assign insert_over_match = insert_wide > match_wide;
-  assign best_match = match_over_delete & ~insert_over_match;
 
   always_comb begin
     exit_wide = match_over_delete ? match_wide : delete_wide;
@@ -323,10 +308,8 @@ module ccs_band_pair
     always_ff @(posedge score_clk) begin
       if (init) begin
         score[c] <= init_zero[c] ? 16'sd0 : FLOOR;
-        match_kind[c] <= 1'b1;
       end else begin
         score[c] <= best_value;
-        match_kind[c] <= best_match;
       end
     end
 

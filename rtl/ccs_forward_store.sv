@@ -1,6 +1,5 @@
 // Forward store: column j of the forward pass at address j of four 256x128
-// SRAMs, seven cells a macro, each as its score and match kind in 17 bits.
-// Cells of one macro finish a column one
+// SRAMs, seven 16-bit scores a macro. Cells of one macro finish a column one
 // cycle apart, so each field waits in short stages that load on the compute
 // strobe of the cell two places up until the macro's top cell is done. The
 // backward pass runs the band mirrored, which reverses the skew, and the same
@@ -15,11 +14,9 @@ module ccs_forward_store #(
   input  logic                  backward,
   input  logic [8:0]            template_length,
   input  logic signed [15:0]    score [BAND_WIDTH],
-  input  logic [BAND_WIDTH-1:0] match_kind,
   input  logic [BAND_WIDTH-1:0] prefetch_strobe,
   input  logic [BAND_WIDTH-1:0] compute_strobe,
-  output logic signed [15:0]    fetch_score [BAND_WIDTH],
-  output logic [BAND_WIDTH-1:0] fetch_kind
+  output logic signed [15:0]    fetch_score [BAND_WIDTH]
 );
 
   localparam int CELLS = 7;
@@ -123,18 +120,18 @@ module ccs_forward_store #(
       localparam int STAGES = (FIELDS - 1 - d) / 2;
       localparam int LANE = BAND_WIDTH - 1 - BASE - d;
 
-      logic [16:0] field_read;
+      logic [15:0] field_read;
 
-      assign field_read = read_data[17*d +: 17];
+      assign field_read = read_data[16*d +: 16];
 
       if (STAGES == 0) begin : g_direct
-        assign write_data[17*d +: 17] = {match_kind[BASE+d], score[BASE+d]};
-        assign {fetch_kind[LANE], fetch_score[LANE]} = field_read;
+        assign write_data[16*d +: 16] = score[BASE+d];
+        assign fetch_score[LANE] = field_read;
       end else begin : g_staged
-        logic [16:0] write_stage [STAGES+1];
-        logic [16:0] read_stage [STAGES+2];
+        logic [15:0] write_stage [STAGES+1];
+        logic [15:0] read_stage [STAGES+2];
 
-        assign write_stage[0] = {match_kind[BASE+d], score[BASE+d]};
+        assign write_stage[0] = score[BASE+d];
         assign read_stage[STAGES+1] = field_read;
 
         for (genvar s = 1; s <= STAGES; s++) begin : g_stage
@@ -147,12 +144,12 @@ module ccs_forward_store #(
           end
         end
 
-        assign write_data[17*d +: 17] = write_stage[STAGES];
-        assign {fetch_kind[LANE], fetch_score[LANE]} = read_stage[1];
+        assign write_data[16*d +: 16] = write_stage[STAGES];
+        assign fetch_score[LANE] = read_stage[1];
       end
     end
 
-    assign write_data[127:17*FIELDS] = '0;
+    assign write_data[127:16*FIELDS] = '0;
 
     ccs_sram_256x128 u_sram (
       .clk        (clk),

@@ -193,7 +193,6 @@ module ccs_pass_control
   logic       first_flit;
   logic [1:0] previous_base;
   logic [1:0] previous_next;
-  logic [1:0] last_predecessor;
   logic       flit_clk;
 
   ccs_clock_gate u_flit_gate (
@@ -219,9 +218,6 @@ module ccs_pass_control
         slope <= slope_corrected;
         offset <= offset + 10'(forward_delta);
         column_index <= column_index + 9'd1;
-        if (flit_last) begin
-          last_predecessor <= previous_base;
-        end
       end else if (!first_flit) begin
         column_index <= column_index + 9'd1;
       end
@@ -314,13 +310,11 @@ module ccs_pass_control
     column.base <= flit_base;
     if (backward) begin
       // The first backward column holds the band in place and takes its exit
-      // from the start score 0 at the cell of row L by a zero delete term. Its
-      // match base is free, so it carries t[T-1] to the scorer lanes, the base
-      // that a deletion at T leaves last.
+      // from the start score 0 at the cell of row L by a zero delete term.
       column.match_block <= first_flit;
       column.delta <= first_flit ? -2'sd1 : stored_delta;
       column.delete_penalty <= first_flit ? 8'd0 : transition[8*{match_context, 2'd3} +: 8];
-      column.match_base <= first_flit ? last_predecessor : previous_base;
+      column.match_base <= previous_base;
       column.next_base <= first_flit ? flit_next : previous_base;
     end else begin
       column.match_block <= 1'b0;

@@ -28,6 +28,26 @@ package ccs_pkg;
     logic [1:0]        base;
   } column_t;
 
+  // Constants of one column for the scorer lanes' entry stage: the offset
+  // pt[4 t[j-1] + n][delete] - pt[4 t[j-1] + n][match] of each base n
+  typedef struct packed {
+    logic              first_position;
+    logic [3:0][8:0]   offset;
+  } scorer_entry_t;
+
+  // Constants of one group for the scorer lanes' chain stage: the insert
+  // penalties of column j-1 in each context 4 t[j-1] + n, and the offset
+  // pt[c][delete] - pt[c][match] of each edited context c
+  typedef struct packed {
+    logic              group1;
+    logic              first_position;
+    logic [1:0]        delete_slot;
+    logic [1:0]        delete_base;
+    logic [3:0][7:0]   branch;
+    logic [3:0][7:0]   stick;
+    logic [3:0][8:0]   offset;
+  } scorer_chain_t;
+
   function automatic logic signed [15:0] sub_sat(input logic signed [15:0] score, input logic [8:0] penalty);
     logic signed [16:0] difference;
     difference = {score[15], score} - {8'd0, penalty};
@@ -43,6 +63,10 @@ package ccs_pkg;
   // Sums of up to three non-positive terms, saturated once at the floor
   function automatic logic signed [15:0] floor_sat(input logic signed [17:0] sum);
     return (sum < -18'sd32768) ? FLOOR : sum[15:0];
+  endfunction
+
+  function automatic logic signed [17:0] max_wide(input logic signed [17:0] left, input logic signed [17:0] right);
+    return (left > right) ? left : right;
   endfunction
 
   function automatic logic signed [15:0] max_score(input logic signed [15:0] left, input logic signed [15:0] right);

@@ -22,49 +22,43 @@ def clamp(x):
 
 
 # Independent full-matrix alignment. Each column is given as (base, context, successor,
-# insertions allowed, match rows, delete rows, one insertion). An edited column takes no
-# insertions, a column priced again in a new context keeps only the match move at the match
-# rows (and, with one insertion, also a single insertion after such a row, priced in the
-# column's context), and a column with delete rows takes its delete move only from those
-# rows of the column before.
+# insertions allowed). Where rows are given, column c holds only the rows in rows[c], and
+# where exits are given, a path leaves column c only from the rows in exits[c].
 
-def full_matrix(columns, bases, quals, tables):
-    """Scores and match kinds (match move greater than delete, not below insert)."""
+def allowed(table, i, column):
+    return table is None or table[column] is None or i in table[column]
+
+
+def full_matrix(columns, bases, quals, tables, rows=None, exits=None):
     pt, em = tables.transition, tables.emission
-    rows, cols = len(bases), len(columns)
-    score = [[FLOOR] * (cols + 1) for _ in range(rows + 1)]
-    kind = [[True] * (rows + 1)] + [[False] * (rows + 1) for _ in range(cols)]
-    score[0][0] = 0
-    for j in range(1, cols + 1):
-        base, context, successor, insertions, match_rows, delete_rows, insert_once = columns[j - 1]
-        for i in range(rows + 1):
-            delete = match = insert = FLOOR
-            if delete_rows is None or i in delete_rows:
-                delete = clamp(score[i][j - 1] - pt[4 * context + 3])
+    length, count = len(bases), len(columns)
+    score = [[FLOOR] * (count + 1) for _ in range(length + 1)]
+    if allowed(rows, 0, 0):
+        score[0][0] = 0
+    for j in range(1, count + 1):
+        base, context, successor, insertions = columns[j - 1]
+        for i in range(length + 1):
+            if not allowed(rows, i, j):
+                continue
+            best = FLOOR
+            if allowed(exits, i, j - 1):
+                best = clamp(score[i][j - 1] - pt[4 * context + 3])
             if i:
                 quality_bin = quals[i - 1] // 4
-                emission = em[3 * quality_bin] if bases[i - 1] == base else em[3 * quality_bin + 1]
-                match = clamp(score[i - 1][j - 1] - pt[4 * context] - emission)
+                if allowed(exits, i - 1, j - 1):
+                    emission = em[3 * quality_bin] if bases[i - 1] == base else em[3 * quality_bin + 1]
+                    best = max(best, clamp(score[i - 1][j - 1] - pt[4 * context] - emission))
                 if insertions:
                     move = 1 if bases[i - 1] == successor else 2
-                    insert = clamp(score[i - 1][j] - pt[4 * context + move] - em[3 * quality_bin + 2])
-            if match_rows is not None:
-                score[i][j] = match if i in match_rows else FLOOR
-                if insert_once and i - 1 in match_rows:
-                    quality_bin = quals[i - 1] // 4
-                    move = 1 if bases[i - 1] == successor else 2
-                    once = clamp(previous_match - pt[4 * context + move] - em[3 * quality_bin + 2])
-                    score[i][j] = max(score[i][j], once)
-                previous_match = match if i in match_rows else FLOOR
-                continue
-            score[i][j] = max(delete, match, insert)
-            kind[j][i] = match > delete and match >= insert
-    return score, kind
+                    best = max(best, clamp(score[i - 1][j] - pt[4 * context + move] - em[3 * quality_bin + 2]))
+            score[i][j] = best
+    return score
 
 
-def full_alignment(columns, bases, quals, tables):
-    columns = [column + (None,) * (7 - len(column)) for column in columns]
-    score, _ = full_matrix(columns, bases, quals, tables)
+def full_alignment(columns, bases, quals, tables, rows=None, exits=None):
+    score = full_matrix(columns, bases, quals, tables, rows, exits)
+    if not allowed(exits, len(bases), len(columns)):
+        return FLOOR
     return score[len(bases)][len(columns)]
 
 
@@ -207,65 +201,129 @@ def test_band_offsets_worked_examples():
     assert model.band_offsets(40, 36, 6) == [0] * 7 + [-1] * 13 + [-2] * 7 + [-3] * 13 + [-4]
 
 
+def band_rows(result):
+    """Rows of every column's band, within 0 to L."""
+    return [{i for i in range(low, low + result.width) if 0 <= i <= result.L} for low in result.low]
+
+
+def edited_alignment(template, j, index, bases, quals, tables, band=None, insert_in_edit=False):
+    """Best path through the template with edit index (stream order) at position j, every
+    column in its own context. The edited column takes no insertion unless insert_in_edit.
+    With band, each column keeps to the rows of the original column it stands for: the
+    edited column to column j's after a substitution and to column j-1's after an
+    insertion. After a deletion, column j-1 is left only from rows of column j."""
+    T = len(template)
+    edited = applied(template, j, index)
+    columns = template_columns(edited)
+    if index != 4 and not insert_in_edit:
+        columns[j - 1] = columns[j - 1][:3] + (False,)
+    rows = exits = None
+    if band is not None:
+        if index < 4:
+            source = list(range(T + 1))
+        elif index == 4:
+            source = list(range(j)) + list(range(j + 1, T + 1))
+        else:
+            source = list(range(j)) + [j - 1] + list(range(j, T + 1))
+        rows = [band[c] for c in source]
+        if index == 4:
+            exits = [None] * len(source)
+            exits[j - 1] = band[j]
+    return full_alignment(columns, bases, quals, tables, rows, exits)
+
+
 def test_candidate_scores_equal_realignment_against_each_edit():
-    # Each score is the best path through the edited template, with its own contexts,
-    # that takes no insertion in the edited column. Where the edit changes the base after
-    # column j-1, the path leaves that column from a cell whose score came from its match
-    # move, that move priced in the new context. A path that skips the edited column
-    # leaves column j-1 from a match-kind cell too, except where t[j+1] = t[j] (j < T):
-    # there a deletion of one base of the run takes every cell, and a substitution does
-    # not skip. A deletion elsewhere (j > 1) may also insert one base in column j-1 after
-    # a match-kind cell, priced in that column's new context.
+    # With a band that holds every row, each score is the best path through the edited
+    # template, in that template's contexts, that takes no insertion in the edited column.
+    # It equals the edited template's score wherever one of its best paths inserts nothing
+    # there, and lies below it elsewhere. The unedited base reads as the floor.
     rng = random.Random(14)
-    checked = repriced = inserted = inserted_last = 0
+    checked = below = context_changed = last_deletions = 0
     for _ in range(120):
         template, bases, quals = random_pass(rng, 12, 12)
         if len(template) < 2:
             continue
         tables = random_tables(rng)
         result = model.align(template, bases, quals, tables, 0, 28)
-        _, kind = full_matrix([column + (None,) * 3 for column in template_columns(template)],
-                              bases, quals, tables)
-        T, L = len(template), len(bases)
+        T = len(template)
+        assert all(len(rows) == len(bases) + 1 for rows in band_rows(result))
         for j in range(1, T + 1):
             scores = result.candidates(j)
-            unedited = template[j - 1]
-            homopolymer = j < T and template[j] == unedited
-            match_rows = {i for i in range(L + 1) if kind[j - 1][i]}
             for index in range(9):
-                edited = applied(template, j, index)
-                columns = [column + (None,) * 3 for column in template_columns(edited)]
-                following = edited[j - 1] if j <= len(edited) else edited[-1]
-                expected = None
-                if index != 4:
-                    base, context, successor = columns[j - 1][:3]
-                    skip = None
-                    if j > 1 and (index >= 5 or not homopolymer):
-                        skip = match_rows
-                    elif j > 1 and following != unedited:
-                        skip = set()
-                    columns[j - 1] = (base, context, successor, False, None, skip, None)
-                elif j > 1 and following != unedited and homopolymer:
-                    expected = FLOOR
-                held = index == 4 and j > 1 and (following != unedited or j == T)
-                if j > 1 and (following != unedited or held):
-                    base, context, successor = columns[j - 2][:3]
-                    columns[j - 2] = (base, context, successor, False, match_rows, None, None)
-                    repriced += following != unedited
-                if expected is None:
-                    score, _ = full_matrix(columns, bases, quals, tables)
-                    expected = score[L][len(columns)]
-                if held:
-                    columns[j - 2] = columns[j - 2][:6] + (True,)
-                    score, _ = full_matrix(columns, bases, quals, tables)
-                    if score[L][len(columns)] > expected:
-                        expected = score[L][len(columns)]
-                        inserted += 1
-                        inserted_last += j == T
-                assert scores[index] == expected, (template, j, index)
+                if index == template[j - 1]:
+                    assert scores[index] == FLOOR
+                    continue
+                expected = edited_alignment(template, j, index, bases, quals, tables)
+                real = edited_alignment(template, j, index, bases, quals, tables, insert_in_edit=True)
+                assert scores[index] == expected, (template, bases, j, index)
+                assert expected <= real
+                if index == 4:
+                    assert expected == real
+                    last_deletions += j == T and real > FLOOR
+                following = applied(template, j, index)[j - 1] if index != 4 or j < T else template[j - 2]
+                context_changed += j > 1 and following != template[j - 1]
+                below += expected < real
                 checked += 1
-    assert checked > 6000 and repriced > 3000, (checked, repriced)
-    assert inserted > 50 and inserted_last > 5, (inserted, inserted_last)
+    assert checked > 5000 and context_changed > 3000 and below > 500 and last_deletions > 10, \
+        (checked, context_changed, below, last_deletions)
+
+
+def test_candidate_scores_keep_to_the_band():
+    # With a band narrower than the alignment, each score is the best such path through
+    # the rows of the original columns. Subreads held at the band's edges or just past them,
+    # and subreads that drift across it, make some edits' best paths leave the band.
+    rng = random.Random(31)
+    tables = model.default_tables()
+    checked = cut = 0
+    cases = []
+    for offset in (-12, 11, 12, -13):
+        truth = gen_cases.random_template(rng, 30)
+        cases.append((truth, *gen_cases.held_read(rng, truth, offset, 3, 24), 0, tables))
+    for kind in ("extra", "missing"):
+        truth = gen_cases.random_template(rng, 30)
+        cases.append((truth, *gen_cases.drifting_read(rng, truth, kind, 8, 6), 6, random_tables(rng, 40)))
+    for template, bases, quals, span, tables in cases:
+        result = model.align(template, bases, quals, tables, span, 24)
+        band = band_rows(result)
+        for j in range(1, len(template) + 1):
+            scores = result.candidates(j)
+            for index in range(9):
+                if index == template[j - 1]:
+                    assert scores[index] == FLOOR
+                    continue
+                expected = edited_alignment(template, j, index, bases, quals, tables, band)
+                assert scores[index] == expected, (j, index)
+                unbanded = edited_alignment(template, j, index, bases, quals, tables)
+                assert expected <= unbanded
+                cut += expected < unbanded
+                checked += 1
+    assert checked == 6 * 30 * 8 and 50 < cut < checked // 2, (checked, cut)
+
+
+def test_recomputed_column_in_the_unedited_context_is_the_forward_column():
+    # Column j-1 computed again for n = t[j] is forward column j-1, and for any other n
+    # it is column j-1 of the template with n at j, over the same band
+    rng = random.Random(32)
+    for trial in range(60):
+        if trial % 2:
+            template, bases, quals = random_pass(rng, 20, 24)
+            tables, span = random_tables(rng), rng.randint(0, 6)
+        else:
+            length = rng.randint(16, 60)
+            skew = rng.randint(-length // 8, length // 8)
+            template, bases, quals = related_pass(rng, length, skew)
+            tables, span = model.default_tables(), abs(skew) + rng.randint(0, 3)
+        result = model.align(template, bases, quals, tables, span, 24)
+        band = band_rows(result)
+        for j in range(1, len(template) + 1):
+            assert result.recomputed(j, template[j - 1]) == result.F[j - 1]
+            n = rng.choice([b for b in range(4) if b != template[j - 1]])
+            other = list(template)
+            other[j - 1] = n
+            score = full_matrix(template_columns(other), bases, quals, tables, band)
+            low = result.low[j - 1]
+            column = [score[i][j - 1] if 0 <= i <= len(bases) else FLOOR for i in range(low, low + 24)]
+            assert result.recomputed(j, n) == column
 
 
 def test_candidate_scores_are_scores_of_the_edited_template():
@@ -367,9 +425,9 @@ def test_delete_entry_keeps_a_base_that_three_of_eight_passes_lack():
     reads = reads_of("ACG", 5) + reads_of("AG", 3)
     tables = model.flat_tables(100)
     sums = model.round_sums(template, reads, tables, 28)
-    base_c = sums[1][1]
     delete_c = sums[1][4]
-    assert base_c == -300
+    # The unedited base is not an edit and reads as the floor in every pass
+    assert sums[1][1] == 8 * FLOOR
     # Against AG, an ACG pass inserts its C in column 1 after matching the A, at the
     # stick penalty now that G follows (-100); the AG passes score 0.
     assert delete_c == -500
@@ -422,6 +480,69 @@ def test_extra_base_held_by_three_of_eight_passes_is_deleted_under_default_table
     assert window.history[0].edits() == [(11, "del")]
 
 
+@pytest.mark.parametrize("name", ["A", "B", "C", "D"])
+def test_error_next_to_a_pass_that_crosses_the_column_before_it_is_mended(name):
+    draft, reads, truth, tables = gen_cases.crossing_window(name)
+    assert window_score(truth, reads, tables) > window_score(draft, reads, tables)
+    window = model.polish(draft, reads, tables, 4)
+    assert model.decode_bases(window.template) == "CATGCTAGTCAGTGCATCGA"
+    assert window.rounds == 2 and not window.limit_reached and window.pending == 0
+    first = window.history[0]
+    assert len(first.chosen) == 1 and first.new_template == truth
+    assert first.gains[first.chosen[0] - 1] == window.history[1].score - first.score
+
+
+# Candidates leave out the paths that insert in the edited column. Two of the four passes
+# that hold the missing A also hold an extra base right after it, and against the truth they
+# insert that base in the A's column, so the insertion scores -148 against its real -98 and
+# the window keeps the error. A listed miss (design review row 69).
+@pytest.mark.xfail(strict=True, reason="the edited column takes no insertion")
+def test_insertion_that_passes_follow_with_an_extra_base_is_applied():
+    tables = model.Tables([0, 10, 15, 12] * 16, [0, 30, 10] * 16)
+    draft = model.encode_bases("CTACATATGTTATCTCCGT")
+    truth = model.encode_bases("CTACATATGTTATACTCCGT")
+    passes = (["CTACATATGTTATATCTCCGT"] + ["CTACATATGTTATCTCCGT"] * 4
+              + ["CTACATATGTTATACTCCGT"] * 2 + ["CTACATATGTTATAGCTCCGT"])
+    reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
+    assert window_score(draft, reads, tables) == -145
+    assert window_score(truth, reads, tables) == -98
+    window = model.polish(draft, reads, tables, 4)
+    assert window.template == truth
+
+
+# A single edit raises S only where the edited template's band holds the paths of its
+# candidate. Deleting the T at 3 lifts s from 12 to 13, the fifth pass loses its path in
+# the new band, and the window ends on a template that scores -809 against the draft's
+# -799. A listed miss (design review row 70).
+@pytest.mark.xfail(strict=True, reason="a single edit can move the band off a pass's path")
+def test_single_edit_that_moves_the_band_does_not_lower_the_score():
+    tables = model.Tables([0, 10, 15, 12] * 16, [0, 30, 10] * 16)
+    draft = model.encode_bases("GGTTGCCGACCCGCATCTGGCCTGAGTAGAT")
+    passes = ["GGGGGTAGTGTGCCGACCCGCATCTGGCCTGAGTAGAT", "GGTGCCGACCCGCATCTGGCCTGAGTAGAT",
+              "GGTGCCGACCCGCATCTGGCCTGAGTAGAT", "TACCCTTAGGTGCCGACCCGCATCTGGCCTGAGTAGAT",
+              "GGTGTTATAGGATTGTGCCGACCCGCATCTGGCCTGAGTAGAT", "GGTGCCGACTGGCCTGAGTAGAT",
+              "GGTGCCGACCCGCATCTGGCCTGAGTAGAT", "GGTGCCGACCCGCATCTGGCCTGAGTAGAT"]
+    reads = [(model.encode_bases(text), [30] * len(text)) for text in passes]
+    assert window_score(draft, reads, tables) == -799
+    window = model.polish(draft, reads, tables, 3)
+    assert window_score(window.template, reads, tables) >= -799
+
+
+def test_deletion_next_to_a_pass_that_deletes_the_base_before_it():
+    # Window A under flat tables: two passes equal to the draft, five to the truth and one
+    # to the truth without its C at 10
+    draft, reads, truth, tables = gen_cases.crossing_window("A")
+    assert window_score(draft, reads, tables) == -84
+    assert window_score(truth, reads, tables) == -62
+    crossing = reads[6]
+    assert len(crossing[0]) == 19
+    assert model.align(truth, *crossing, tables, 2, 24).score() == -12
+    assert model.align(draft, *crossing, tables, 2, 24).candidates(11)[4] == -12
+    sums = model.round_sums(draft, reads, tables)
+    assert sums[10][4] == -62
+    assert model.Selection(draft, sums).edits() == [(11, "del")]
+
+
 def cap_sums(template, edits):
     sums = []
     for j, base in enumerate(template, 1):
@@ -457,7 +578,7 @@ def test_insertion_cap_drops_lowest_gains_first():
 
 
 def test_round_limit_leaves_last_edits_unapplied():
-    rng = random.Random(19)
+    rng = random.Random(11)
     truth = [rng.randrange(4) for _ in range(48)]
     draft = truth[:10] + truth[13:]
     reads = [gen_cases.sequence_read(rng, truth) for _ in range(8)]
@@ -472,7 +593,7 @@ def test_round_limit_leaves_last_edits_unapplied():
 
     # Round 3 chooses two edits, and ahead of the limit round it applies only the better
     third = full.history[2]
-    assert len(third.chosen) == 2
+    assert len(third.chosen) == 2 and not third.reverted
     limited = model.polish(draft, reads, tables, 4, 28)
     assert limited.rounds == 4 and limited.limit_reached
     assert limited.history[2].applied == [third.single]
@@ -488,9 +609,20 @@ def window_score(template, reads, tables, width=model.DEFAULT_WIDTH):
                for n, (bases, quals) in enumerate(reads))
 
 
-def unedited_base_pricing(template, sums):
-    """A selection that measures gains from sub(t[j]) instead of the pass scores."""
-    rows = [row[:9] + [row[template[j]]] for j, row in enumerate(sums)]
+def uninserted_scores(template, reads, tables):
+    """For each position j, the window's best paths that insert nothing in column j."""
+    scores = []
+    for j in range(1, len(template) + 1):
+        columns = template_columns(template)
+        columns[j - 1] = columns[j - 1][:3] + (False,)
+        scores.append(sum(full_alignment(columns, bases, quals, tables) for bases, quals in reads))
+    return scores
+
+
+def unedited_base_pricing(template, sums, reads, tables):
+    """A selection that measures gains from the paths that insert nothing in column j
+    instead of the pass scores."""
+    rows = [row[:9] + [score] for row, score in zip(sums, uninserted_scores(template, reads, tables))]
     return model.Selection(template, rows)
 
 
@@ -519,17 +651,19 @@ def test_settled_draft_comes_back_unedited():
     assert window_score(inserted, reads, tables) == -334
     assert best_single_edit(draft, reads, tables) == -327
 
-    # The best paths insert in column 1, so sub(t[1]) lies below the passes' scores
+    # The best paths insert in column 1, so the paths that insert nothing there lie
+    # below the passes' scores. sub(t[1]) is not scored.
     sums = model.round_sums(draft, reads, tables, 26)
-    assert sums[0][draft[0]] == -342
+    assert uninserted_scores(draft, reads, tables)[0] == -342
+    assert sums[0][draft[0]] == 8 * FLOOR
     assert sums[0][5 + model.BASES.index("C")] == -334
     assert sums[0][model.SCORE_INDEX] == -305
 
-    # Priced from sub(t[j]), the insertion and its deletion take turns
+    # Priced from those paths, the insertion and its deletion take turns
     template = draft
     history = []
     for _ in range(3):
-        selection = unedited_base_pricing(template, model.round_sums(template, reads, tables, 26))
+        selection = unedited_base_pricing(template, model.round_sums(template, reads, tables, 26), reads, tables)
         history.append(selection.edits())
         template = selection.new_template
     assert history == [[(1, "ins C")], [(1, "del")], [(1, "ins C")]]
@@ -637,17 +771,18 @@ def test_round_that_lowers_the_score_falls_back_to_the_best_single_edit():
     tables = model.default_tables()
     draft, reads = gen_cases.shared_passes_window()
     assert window_score(draft, reads, tables) == -1377
-    both = applied(applied(draft, 17, 4), 14, 4)
+    both = applied(applied(draft, 18, 4), 14, 4)
     assert window_score(both, reads, tables) == -1382
     assert window_score(applied(draft, 14, 4), reads, tables) == -1358
-    assert window_score(applied(draft, 17, 4), reads, tables) == -1358
+    assert window_score(applied(draft, 18, 4), reads, tables) == -1358
 
     # The round before the limit applies only its best single edit
     limited = model.polish(draft, reads, tables, 2)
-    assert limited.template == applied(draft, 17, 4)
+    assert limited.template == applied(draft, 18, 4)
     assert limited.rounds == 2 and limited.limit_reached
     assert [s.score for s in limited.history] == [-1377, -1358]
-    assert limited.history[0].chosen == [14, 17] and limited.history[0].applied == [17]
+    assert limited.history[0].chosen == [14, 18] and limited.history[0].applied == [18]
+    assert [limited.history[0].gains[j - 1] for j in (14, 18)] == [19, 19]
     assert limited.qualities == limited.history[1].qualities
 
     # Both deletions lower the score, so the next round goes back to one of them
@@ -656,7 +791,7 @@ def test_round_that_lowers_the_score_falls_back_to_the_best_single_edit():
     assert window.rounds < 15 and not window.limit_reached
     assert [s.score for s in window.history[:3]] == [-1377, -1382, -1358]
     assert [s.reverted for s in window.history[:3]] == [False, True, False]
-    assert window.history[1].next_template == applied(draft, 17, 4)
+    assert window.history[1].next_template == applied(draft, 18, 4)
     assert lowering_edits(draft, reads, tables, window) == []
 
 
@@ -834,7 +969,7 @@ def test_pass_case_matches_model(path):
 
 def test_case_files_present():
     names = {os.path.basename(path) for path in glob.glob(os.path.join(CASES, "*.hex"))}
-    for name in ("pass_equal", "pass_short", "pass_long", "pass_small"):
+    for name in ("pass_equal", "pass_short", "pass_long", "pass_small", "pass_crossing"):
         assert name + ".hex" in names
     for name in ("workload_a", "workload_b", "workload_c", "passes24", "slope", "growth",
                  "limit", "config", "errors", "small", "edges"):
